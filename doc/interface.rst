@@ -95,9 +95,9 @@ beat_end             out   1     core_clk   Last beat of a frame
 beat_bytes           out   6     core_clk   Valid bytes in the beat, 0 means 64
 beat_error           out   1     core_clk   Beat carries an error
 beat_seq             out   16    core_clk   Sequence number of the frame
-region_free          in    9     core_clk   Free entries of the port's region, 0 to 256
+region_free          in    9     core_clk   Free rows of the port's region, 0 to 256
 cfg_enable           in    1     core_clk   Port enable
-cfg_admit_threshold  in    9     core_clk   Admission threshold in beats
+cfg_admit_threshold  in    9     core_clk   Admission threshold in rows
 cfg_fill_threshold1  in    9     core_clk   Occupancy for fill level 1
 cfg_fill_threshold2  in    9     core_clk   Occupancy for fill level 2
 cfg_fill_threshold3  in    9     core_clk   Occupancy for fill level 3
@@ -112,10 +112,11 @@ scan_in              in    12    per chain  [7:0] rx_clk chains, [11:8] core_clk
 scan_out             out   12    per chain  Same order as scan_in
 ==================== ===== ===== ========== ============================================
 
-region_free is 256 less the beats stored in the region, the beats waiting in
-the top's write queue to be stored and a beat in the top's beat register. That
-beat is counted even when it will bypass. region_free reads 0 rather than
-wrapping if the sum passes 256.
+region_free counts rows of two 32-byte words, 64 bytes each. It is 256 less
+the rows stored in the region, the rows waiting in the top's write queue, and
+one row for each of the top's pending word, a stored beat in its hold
+register and a beat in its beat register. That beat is counted even when it
+will bypass. region_free reads 0 rather than wrapping if the sum passes 256.
 
 4 Scan chains
 =============
@@ -228,8 +229,10 @@ testbench does not exercise this case.
 out_valid is 1 for each beat and there is no backpressure. While out_valid
 is 0 every other out_* value is undefined. out_port gives the beat's port.
 out_bytes counts the valid bytes with 0 meaning 64. A beat of one word
-carries 1 to 32 bytes in out_data[255:0]. Only the last beat of a frame can
-be partly filled.
+carries 1 to 32 bytes in out_data[255:0], and its out_data[511:256] is
+undefined. Only the last beat of a frame can be partly filled. Stored beats
+leave with exactly the boundaries, control and sequence number with which
+the partition sent them.
 
 The beats of one port leave in the order in which their words arrived. The
 order between ports is set by the arbiter and is not specified.
@@ -256,14 +259,14 @@ maximum as bypass_latency_ps.
 --------------
 
 Throughput is the number of output beats per 1,000 core cycles over the
-cycles in which two or more ports hold stored data (a region count above
-zero or a store pending). The testbench reports it as
-output_rate_permille. It must be 1000 with four ports at line rate and
-frames of 64 to 1,518 bytes, and with two stored ports and frames of 80 bytes
-or of 1,518 bytes. With two stored ports and frames of 65 to 79 bytes it
-cannot reach 1000, because they need 1.02 macro operations per core cycle.
-That figure is measured and reported (Hippocampus-IBUF specification,
-section 3).
+cycles in which two or more ports hold stored data (a port is stored from the
+cycle after one of its beats loses arbitration until its last stored beat
+leaves the read buffer). The testbench reports it as output_rate_permille
+for the sustained workload, and as stored_rate_permille, the lowest rate over
+the cases of a run, for every run in which two or more ports hold stored
+data. Both must be 1000 at every frame length from 64 to 1,518 bytes and for
+mixed lengths, with two, three or four ports stored
+(Hippocampus-IBUF specification, section 3).
 
 7 Admission and fill status
 ===========================
@@ -275,8 +278,9 @@ A frame is admitted at its first word when the port is enabled and
 
    region_free - in flight >= max(24, ADMIT)
 
-where in flight counts the beats that the partition has sent and that
-region_free does not yet reflect. When the start word closes an open admitted
+where region_free and ADMIT count rows of 64 bytes, and in flight counts the
+beats that the partition has sent and that region_free does not yet reflect.
+A beat holds at most two words, so it takes at most one row. When the start word closes an open admitted
 frame, the beats that this frame could still have sent (24 less those sent)
 are subtracted as well. The comparison includes equality, so a
 frame that finds the threshold itself is admitted. An ADMIT value above 256
@@ -289,10 +293,12 @@ frame to be dropped when region_free is below max(24, ADMIT) at its first
 word, admitted when region_free is at least max(24, ADMIT) + 4, and either
 outcome in between. A start that closes an open frame widens this band by
 that frame's remaining beats. A region cannot overflow, because an admitted
-frame has room for 24 beats, which is the largest frame.
+frame has room for 24 rows, which hold the largest frame, and the top counts
+its pending word and each waiting beat as a whole row.
 
-A region holds 256 beats. It can fill exactly, so that region_free reads 0,
-and no beat is lost. A write into a full region would be dropped and counted
+A region holds 256 rows of two words. It can fill exactly, so that
+region_free reads 0, and no word is lost. A row written into a full region
+would be dropped and counted
 in OVERFLOW, and an assertion flags it. The admission rule keeps it from
 happening.
 
@@ -323,7 +329,7 @@ DROPPED      every frame not admitted, and every run of words outside a frame
 RUNT         every one-word frame
 TRUNCATED    every admitted frame closed early (oversize, start while open,
              receive reset while open)
-OVERFLOW     every beat written into a full region (kept by the top)
+OVERFLOW     every row written into a full region (kept by the top)
 ============ ================================================================
 
 Words discarded while the core flushes the FIFO after rx_rst_n are not
@@ -356,17 +362,17 @@ Address          Name            Access  Bits   Field                     Reset
                                                 port n
 0x004            STATUS          RO      [0]    CORE_READY                0
 \                                        [1]    CFG_BUSY                  1
-0x010 + 0x10 n   PORTn_ADMIT     RW      [8:0]  THRESHOLD, beats          24
-0x014 + 0x10 n   PORTn_FILL1     RW      [8:0]  THRESHOLD, beats          64
-0x018 + 0x10 n   PORTn_FILL2     RW      [8:0]  THRESHOLD, beats          128
-0x01C + 0x10 n   PORTn_FILL3     RW      [8:0]  THRESHOLD, beats          192
+0x010 + 0x10 n   PORTn_ADMIT     RW      [8:0]  THRESHOLD, rows           24
+0x014 + 0x10 n   PORTn_FILL1     RW      [8:0]  THRESHOLD, rows           64
+0x018 + 0x10 n   PORTn_FILL2     RW      [8:0]  THRESHOLD, rows           128
+0x01C + 0x10 n   PORTn_FILL3     RW      [8:0]  THRESHOLD, rows           192
 0x100 + 0x20 n   PORTn_RECEIVED  RO core [31:0] COUNT                     0
 0x104 + 0x20 n   PORTn_ADMITTED  RO core [31:0] COUNT                     0
 0x108 + 0x20 n   PORTn_DROPPED   RO core [31:0] COUNT                     0
 0x10C + 0x20 n   PORTn_RUNT      RO core [31:0] COUNT                     0
 0x110 + 0x20 n   PORTn_TRUNCATED RO core [31:0] COUNT                     0
 0x114 + 0x20 n   PORTn_OVERFLOW  RO core [31:0] COUNT                     0
-0x118 + 0x20 n   PORTn_OCCUPANCY RO core [8:0]  BEATS, stored in region   0
+0x118 + 0x20 n   PORTn_OCCUPANCY RO core [8:0]  ROWS, stored in region    0
 ================ =============== ======= ====== ========================= =====
 
 CORE_READY is 1 when the core is out of reset, as seen from pclk, and a
@@ -442,8 +448,9 @@ from the first edge of each clock after the fall.
 Reset        Effect
 ============ ============================================================================
 core_rst_n   out_valid is 0 within two core cycles. A frame on the output is cut
-             without an end beat, and the stored beats, sequence numbers, counters and
-             the core copy of the configuration are lost. Every port ignores MAC words
+             without an end beat, and the stored words (in the write queue, the pending
+             word, half-filled rows, the region and the read buffer), sequence numbers,
+             counters and the core copy of the configuration are lost. Every port ignores MAC words
              from rx edge 1 and drives rx_fill = 3 from rx edge 1. From pclk edge 1
              CORE_READY reads 0 and core register reads complete at once with
              apb_pslverr set and apb_prdata 0. A counter read that is waiting ends the
@@ -451,7 +458,10 @@ core_rst_n   out_valid is 0 within two core cycles. A frame on the output is cut
 rx_rst_n{n}  Port n ignores MAC words from rx edge 1, and rx{n}_fill keeps showing
              the fill level. The core side reads and discards every word in the FIFO
              without counting it. An admitted frame that is open is closed by one beat
-             with end and error set and counted in TRUNCATED. Other ports run on.
+             with end and error set and counted in TRUNCATED. The top's store path of
+             the port is not reset: its pending word, rows and read buffer carry on,
+             and the closing beat joins the stored stream like any other beat. Other
+             ports run on.
 preset_n     Every APB register returns to its reset value. An access completes in its
              first access cycle with apb_pslverr set, apb_prdata 0 and no effect. The
              core keeps its configuration.
@@ -508,14 +518,18 @@ stored request of another           requests, and the pointer moves past the gra
                                     The order between ports is free.
 Bypass and stored request of one    Cannot occur. A port with stored data makes no bypass
 port                                request, and its new beats are written to the region.
-Read and write on one region        The read goes first and the write waits in the queue.
-                                    When both extra queue entries are occupied and the hold
-                                    register holds a beat to be stored, the oldest write is
-                                    forced and the port's stored request is masked for that
-                                    cycle (Hippocampus-IBUF specification, section 2.2).
-                                    No beat is lost and the port's order holds.
+Read and write on one region        The read-ahead goes first and the row waits in the
+                                    write queue. When the queue is full and another row is
+                                    formed, the oldest row is written and the read-ahead
+                                    waits for that cycle, while grants go on from the read
+                                    buffer (Hippocampus-IBUF specification, section 2.2).
+                                    No word is lost and the port's order holds.
+Pending word and a pause in the     When nothing else of the port waits to be written and
+stored stream                       the region holds no unread row, the pending word is
+                                    written alone as a half row and read back. The beat it
+                                    completes leaves without waiting for further traffic.
 Last stored beat and a new beat of  The stored beat reaches the read register at least one
-one port                            cycle before the new beat can bypass, so it leaves first.
+one port                            edge before the new beat can, so it leaves first.
 Counter read while the counter      The value at some cycle between the start and the end of
 counts                              the access. The order is free.
 Configuration write while a frame   The frame completes under its admitted settings. The
@@ -523,7 +537,7 @@ is open                             next frame's first word uses the new ones.
 Configuration write during a        The write is carried by the next transfer.
 transfer
 Admission at exactly the threshold  Admitted.
-Region that fills exactly           The 256th beat is stored and region_free reads 0. No
+Region that fills exactly           The 256th row is stored and region_free reads 0. No
                                     overflow.
 Start while a frame is open         Section 5.2.
 Core reset during a counter read    The read ends with apb_pslverr and apb_prdata 0.

@@ -44,10 +44,8 @@ both levels.
 Module     Parameter       Value Meaning
 ========== =============== ===== ============================================================
 ibuf_port  FIFO_DEPTH      10    FIFO entries, 6 to 10 allowed
-ibuf_store QUEUE_ENTRIES   2     write queue entries beyond the beat and hold registers
-ibuf_store FORCE_LIMIT     2     writes that may wait behind the beat register during a read
-                                 of the port
-ibuf_store WRITE_FROM_BEAT 0     no beat is written straight from the beat register
+ibuf_store QUEUE_ENTRIES   2     rows in the write queue, behind the hold register and P
+ibuf_store READ_SLOTS      4     row slots in the read buffer
 ========== =============== ===== ============================================================
 
 1.2 Units
@@ -74,8 +72,10 @@ The units of the top are listed below.
 ================== ===================== ==========================================================
 Unit               Clock                 Function
 ================== ===================== ==========================================================
-ibuf_store         core_clk              One per port. Beat and hold registers, two queue
-                                         entries, region address counters, read register.
+ibuf_store         core_clk              One per port. Beat and hold registers, pending word,
+                                         row write queue, region counters and macro control.
+ibuf_read_buffer   core_clk              One per port, in ibuf_store. Row slots read ahead of
+                                         the grants, beat rebuild, staging and read registers.
 ibuf_arbiter       core_clk              Round-robin over the four ports, each raising either a
                                          bypass or a stored request.
 ibuf_output        core_clk              4:1 AND-OR mux of the read registers and the output
@@ -128,7 +128,7 @@ sends the resulting level to the MAC as rx_fill for pause generation.
 -------
 
 The store controller of each port sits in the channel between that port's
-beat macros. Every partition output is registered again in the top before
+word macros. Every partition output is registered again in the top before
 use, and the top drives every partition input from a register.
 
 The beat register of the store controller takes each beat from the
@@ -136,39 +136,138 @@ partition, at most one per cycle, and a hold register copies it on the next
 edge, so every beat is present for two cycles. In the cycle after the beat
 register is loaded the arbiter sees a bypass request from the port when the
 beat is valid and the port is not stored. A beat that is not granted a
-bypass, or that arrives while the port is stored, waits in the write queue.
-The queue consists of the beat register, the hold register and two extra
-entries, four beats in all. Reads have priority on the region, and the queued
-writes use the port's free macro cycles, oldest first. A write takes the
-oldest extra entry when one is occupied and the hold register otherwise. A
-beat is never written from the beat register, so a beat that loses its
-bypass is not written in that cycle.
+bypass, or that arrives while the port is stored, is a stored beat. It
+enters the port's stored stream from the hold register in the next cycle.
 
-A write is forced only when the region holds a beat, both extra entries are
-occupied and the hold register holds a beat to be stored. The oldest extra
-entry is then written, and the port's stored request is masked in that
-cycle. The store-ordering model settled this depth and rule (section 9.1).
-With one extra entry two stored ports at line rate can both be forced in one
-cycle, which idles the output (section 3).
+2.2.1 Words and rows
+^^^^^^^^^^^^^^^^^^^^
 
-A port is stored while its region count is above zero or a write is pending.
-The flag is updated from the grant in the same cycle, so grant, flag and the
-next request close in one core cycle. A port raises either a bypass or a
-stored request, never both, so the arbiter sees one request per port. It
-grants at most one per cycle and moves its pointer past the granted port.
+A region stores the words of its port's stored stream, two to a row and
+across frame ends. Word k of the stream goes to row (k / 2) mod 256, half
+k mod 2. Half 0 is the low word macro and half 1 the high word macro. A beat
+holds two words, or one when it is a frame's odd last word. A beat is one
+word exactly when end is set and its byte count is 1 to 32. Word 0 of a beat
+is its data[255:0] and word 1 its data[511:256].
 
-Region n consists of two fakeram7_256x256 macros (beat data[255:0] and
-[511:256]) and one fakeram7_256x32 macro at one 8-bit address, which gives
-256 beats of 64 bytes. The control macro holds the control word
-{seq[15:0], error, bytes[5:0], end, start} in its low 25 bits, and the upper
-7 bits are written as 0. Each macro performs one operation per cycle, and its
-read data are captured at the edge after the read.
+Each word carries an 8-bit control field {start, end, error, bytes[4:0]},
+where bytes 0 means 32. A beat's start goes to its first word, its end to its
+last word, and its error to both. In a beat of two words, word 0 has bytes 0
+and word 1 has the beat's bytes[4:0]. A one-word beat gives its word the
+beat's bytes[4:0].
 
-The top returns region_free[n] to partition n from a register. It is 256
-less the beats in the region, the beats waiting in the write queue and a
-valid beat in the beat register. The beat register is counted even when its
-beat will bypass, which keeps the figure one cycle ahead of the grant and
-never too high. The figure is held at 0 if the sum passes 256.
+The control macro holds one 32-bit word per row, listed below.
+
+======== ================= ========================================================
+Bits     Field             Meaning
+======== ================= ========================================================
+[7:0]    control of half 0 {start, end, error, bytes[4:0]}
+[15:8]   control of half 1 {start, end, error, bytes[4:0]}, or start and end both set
+                           when the half is empty
+[31:16]  seq               sequence number of the frame that holds half 0
+======== ================= ========================================================
+
+A start in half 1 belongs to the frame after the one in half 0, and its
+number is seq + 1 modulo 65,536. This holds because a port numbers its
+admitted frames consecutively and every admitted frame of a stored port
+passes through its stored stream. Every frame has at least two words (the
+partition drops one-word frames), so a row holds at most one start, and no
+word carries both start and end. Every row therefore carries its own
+numbers, including the rows of a frame that became stored in its middle.
+
+2.2.2 Write side
+^^^^^^^^^^^^^^^^
+
+Each port has a pending word P, with its frame's sequence number. A stored
+beat in the hold register joins P as listed below.
+
+=========== ============= ============================= ============
+P before    Stored beat   Row formed                    P after
+=========== ============= ============================= ============
+empty       two words     {word 0, word 1}              empty
+empty       one word      none                          word 0
+word        two words     {P, word 0}                   word 1
+word        one word      {P, word 0}                   empty
+=========== ============= ============================= ============
+
+Each stored beat therefore forms at most one row, and the write queue holds
+rows. When P holds a word, no stored beat is in the hold register, the write
+queue is empty and the region holds no unread row, P is written alone as a
+half row (a flush), with half 1 marked empty. The next word starts a new
+row. A flush happens whenever the read side has caught up with the writes,
+including the gap between short frames of a port without backlog. It wastes
+half a row and one macro cycle.
+
+A formed row is written in the same cycle when the macros are free and the
+write queue is empty, and waits in the write queue otherwise. The queue holds
+QUEUE_ENTRIES rows and is written oldest first in the port's free macro
+cycles. When the queue is full and another row is formed, the oldest queued
+row is written in that cycle whatever the read side asks (a forced write).
+
+2.2.3 Read side
+^^^^^^^^^^^^^^^
+
+Each port has a read buffer of READ_SLOTS row slots after its macros. A row
+read is issued ahead of the grants, from registered state, when the region
+holds an unread row, a slot is free for it counting the slots that rows
+already issued will take, and no forced write takes the macros. Reads have
+priority over queued writes otherwise. A read's data are captured into the
+slot at the edge after the read.
+
+Beats are rebuilt at the buffer head. The head word starts a beat. When it
+has end set the beat is that word alone, and otherwise it is the head word
+and the next word. The rebuilt beat has the start and error of its first
+word, the end of its last word, and bytes {bytes = 0, bytes} of its word for
+one word or {bytes != 0, bytes} of its last word for two. Its sequence
+number is the row's seq, plus 1 when its first word is a start in half 1.
+These are exactly the beats that the partition sent, apart from data[511:256]
+of a one-word beat, which is undefined.
+
+The port raises its stored request when the buffer head holds a complete
+beat. The request comes from registered state, and a grant pops the beat in
+the same cycle, so the grant, the stored flag and the next request close in
+one core cycle. Four slots let a port that is granted in every cycle drain
+at one beat per cycle with the two-edge read latency, at either word
+alignment.
+
+2.2.4 Output path
+^^^^^^^^^^^^^^^^^
+
+At the grant edge a stored beat moves from the buffer head into a staging
+register, and at the next edge into the read register. A bypass beat moves
+from the beat register into the hold register at the grant edge, and into
+the read register at the next. Both paths therefore take two edges from the
+grant, and beats granted in different cycles never reach their read
+registers at the same edge. A 4:1 AND-OR mux of the four read
+registers feeds the output register, with out_port taken from the mux's
+one-hot select.
+
+A port is stored while any of its words is in the hold register as a stored
+beat, in the write queue, in P, in the region, in a read in flight or in the
+read buffer, or while its beat register holds a beat and the port is
+stored. The flag is updated from the grant in the same cycle. A port raises
+either a bypass or a stored request, never both, so the arbiter sees one
+request per port. It grants at most one per cycle and moves its pointer past
+the granted port. The last stored beat of a port reaches its read register
+one edge before a later beat of the port can, so order per port holds.
+
+2.2.5 Region and room
+^^^^^^^^^^^^^^^^^^^^^
+
+Region n consists of two fakeram7_256x256 macros (half 0 and half 1) and one
+fakeram7_256x32 macro (control and seq) at one 8-bit address: 256 rows of
+two 32-byte words, 16 KB. Each macro performs one operation per cycle, and
+its read data are captured at the edge after the read.
+
+The top returns region_free[n] to partition n from a register, in rows of
+two words (64 bytes, the size of a beat). It is 256 less the rows in the
+region, the rows in the write queue, and one row for each of P, a stored beat
+in the hold register and a valid beat in the beat register. The beat
+register is counted even when its beat will bypass, which keeps the figure
+one cycle ahead of the grant and never too high. Counting P and each beat as
+a whole row bounds the rows that they can still form, flush included, so an
+admitted frame of 24 beats always finds its rows. The figure is held at 0 if
+the sum passes 256. Occupancy, the fill thresholds and the admission
+threshold use the same unit.
 
 2.3 Pipeline
 ------------
@@ -198,11 +297,11 @@ Top   core 7       core_clk The output register takes the beat and out_valid ris
 ===== ============ ======== =====================================================
 
 Word 1 has been read into the packer before core edge 3 because its pointer
-crossed one rx cycle earlier. A stored beat takes three core edges from its
-grant. The macros are read at the grant edge, the read register takes rd_out
-at the next edge, and the output register takes it at the edge after that. A
-port's last stored beat reaches its read register at least one cycle before
-a later beat of that port can be granted a bypass.
+crossed one rx cycle earlier. A stored beat also takes three core edges from
+its grant: the staging register takes it at the grant edge, the read register
+at the next edge and the output register at the edge after that. A port's
+last stored beat reaches its read register at least one edge before a later
+beat of that port can.
 
 2.4 Bypass latency
 ------------------
@@ -229,55 +328,42 @@ and beats of a frame follow at the MAC rate and do not add to the figure.
 3 Throughput
 ============
 
-A region performs one macro operation per cycle, so the reads and writes of
-one port together cannot exceed one per core cycle. With three or four
-stored ports each port is read in at most one cycle of three, which leaves
-at least two thirds of its cycles for writes, and the output carries one beat
-per core cycle. With exactly two stored ports each is read every other
-cycle, which leaves each port 0.5 write cycles per core cycle.
+A region performs one macro operation per cycle, so the row reads and row
+writes of one port together cannot exceed one per core cycle. Because a
+region stores words two to a row across frame ends, a frame of W words costs
+W / 2 row writes and W / 2 row reads, whatever its length.
 
 At line rate a frame of B bytes occupies (B + 20) x 8 / 200 ns of the MAC
 (20 bytes of preamble and gap), and never less than its ceil(B / 32) words
-at 1.28 ns each. The beats per core cycle that one port brings at line rate
-are listed below.
+at 1.28 ns each. The MAC bus carries at most one word per 1.28 ns, so a port
+never brings more than 0.391 rows per core cycle. The macro operations of
+one port are listed below for two stored ports sharing the output, each
+granted every other cycle.
 
-========== ======= ============== ====================
-Frame      Beats   Frame period   Beats per core cycle
-========== ======= ============== ====================
-64 bytes   1       3.36 ns        0.298
-65 bytes   2       3.84 ns        0.521
-79 bytes   2       3.96 ns        0.505
-80 bytes   2       4.00 ns        0.500
-129 bytes  3       6.40 ns        0.469
-1518 bytes 24      61.52 ns       0.390
-========== ======= ============== ====================
+========== ===== ============ ============ =========== ==========
+Frame      Words Frame period Rows written Rows read   Operations
+========== ===== ============ ============ =========== ==========
+64 bytes   2     3.36 ns      0.298        0.500       0.798
+65 bytes   3     3.84 ns      0.391        0.375       0.766
+79 bytes   3     3.96 ns      0.379        0.375       0.754
+80 bytes   3     4.00 ns      0.375        0.375       0.750
+129 bytes  5     6.40 ns      0.391        0.417       0.807
+1518 bytes 48    61.52 ns     0.390        0.500       0.890
+========== ===== ============ ============ =========== ==========
 
-Every frame of 80 bytes or more brings at most 0.5 beats per core cycle on
-average, and frames of 65 to 79 bytes are held to three words per 3.84 ns by
-the MAC bus. The average hides short runs. A MAC that keeps to line rate by
-inserting whole idle rx cycles sends 80-byte frames as 24 words in 25 rx
-cycles, so for that stretch a port brings 0.521 beats per core cycle, and the
-write queue must hold the excess until the idle cycle. One extra queue entry
-cannot hold it, and two can (section 9.1).
+Rows written are words per core cycle over two. Rows read are half the words
+of the beats that the port sends in half the cycles (a 65-byte frame is a
+beat of two words and one of one). With three or four stored ports each port
+is granted at most every third cycle and needs at most 0.72 operations. The
+output therefore carries one beat per core cycle while two or more ports
+hold stored data, at every frame length.
 
-The guaranteed bound follows. The output carries one beat per core cycle
-while three or four ports hold stored data, and while two ports do with
-frames of 80 bytes and more. Two stored ports with frames of 65 to 79 bytes
-need up to 0.521 + 0.5 = 1.02 macro operations per core cycle, which a
-single-port region cannot give, so the output cannot stay full then. This
-case is measured and reported. No beat is lost in it, because a full write
-queue forces its oldest write and the port's read waits for a cycle.
-
-The output rate of the testbench's two_stored run, in beats per 1,000 core
-cycles while two ports hold stored data, is listed below for each queue.
-
-========== ================== ==================== =======================
-Frame      One extra entry    Two extra entries    Requirement
-========== ================== ==================== =======================
-80 bytes   982                1000                 1000
-1518 bytes not recorded       1000                 1000
-65 bytes   not recorded       977                  reported (1.02 needed)
-========== ================== ==================== =======================
+The margin is spent in short runs. A forced write takes a read cycle, and a
+flush takes half a row. The read buffer holds up to two beats beyond the one
+being granted, so the other stored port can be granted for up to four
+consecutive cycles while one port's read waits. The testbench measures the
+rate with two and three stored ports at every frame length class (section
+9.2), and the locked goal reads the lowest figure.
 
 4 Clocks, resets and modes
 ==========================
