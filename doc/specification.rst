@@ -457,12 +457,13 @@ up to an even number of rows. The outline is derived below, in um.
 Item                Size           Derivation
 =================== ============== ==================================================
 core width          84.24 um       1,560 sites of 0.054 um
-rows                110            1,426.6 um2 / 0.58 / 84.24 um / 0.27 um = 108.1,
+rows                108            1,421.9 um2 / 0.58 / 84.24 um / 0.27 um = 107.8,
                                    rounded up to an even count
-core height         29.70 um       110 rows of 0.27 um
-die                 85.32 x 31.86  core with 0.54 um at the sides and 1.08 um
-                                   north and south for the pins
-utilization         57.0%          synthesized cells over the core (72.5% placed,
+core height         29.16 um       108 rows of 0.27 um
+die                 85.32 x 31.32  core with 0.54 um at the sides and 1.08 um
+                                   north and south for the pins, 2,672 um2 against
+                                   the outline goal of 2,720 um2
+utilization         57.9%          synthesized cells over the core (72.5% placed,
                                    with scan flops, port buffers and repair)
 =================== ============== ==================================================
 
