@@ -45,6 +45,9 @@ $(TOP_DIR)/synth.v: $(RTL) tools/synth.tcl constraints/ibuf.sdc $(wildcard $(POR
 PORT_FLOW := flow/ibuf_port
 PORT_DEPS  = $(COMMON) constraints/ibuf_port.sdc
 
+# The stage scripts read and write their databases here
+export PORT_RESULTS := $(PORT_DIR)
+
 floorplan-port: $(PORT_DIR)/2_power.odb
 place-port: $(PORT_DIR)/6_place.def
 abstract-port: $(PORT_DIR)/ibuf_port.lef $(PORT_DIR)/ibuf_port_SS.lib $(PORT_DIR)/ibuf_port_TT.lib $(PORT_DIR)/ibuf_port_FF.lib

@@ -3,7 +3,7 @@
 # Partition LEF for the top
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/final.odb
 

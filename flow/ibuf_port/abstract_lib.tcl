@@ -6,7 +6,7 @@
 # One corner a session: with several loaded, every view takes the slow
 # clock-to-output. The constraints leave out the driving cell (IBUF_VIEW),
 # which the model would otherwise count into every arc.
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 set ::env(IBUF_VIEW) 1
 
 read_db $results/final.odb

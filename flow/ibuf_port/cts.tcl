@@ -3,7 +3,7 @@
 # Partition clock trees and setup repair
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/6_place.odb
 source flow/common/liberty.tcl

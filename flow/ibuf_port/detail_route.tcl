@@ -3,7 +3,7 @@
 # Detailed routes on M2 to M6
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 source flow/ibuf_port/corners.tcl
 read_db $results/9_groute.odb

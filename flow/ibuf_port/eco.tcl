@@ -3,7 +3,7 @@
 # Timing repair on the routed partition
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 source flow/ibuf_port/corners.tcl
 read_db $results/10_route.odb

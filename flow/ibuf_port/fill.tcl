@@ -3,7 +3,7 @@
 # Row fill and the final database
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/11_eco.odb
 

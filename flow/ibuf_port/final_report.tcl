@@ -3,7 +3,7 @@
 # Final timing of one corner on extracted wires
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/final.odb
 source flow/common/liberty.tcl

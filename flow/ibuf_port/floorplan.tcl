@@ -3,7 +3,7 @@
 # Partition outline, rows, taps and pins
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 source flow/common/lef.tcl

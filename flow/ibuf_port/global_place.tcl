@@ -3,7 +3,7 @@
 # First global placement, for the scan order
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/3_scan.odb
 source flow/common/liberty.tcl

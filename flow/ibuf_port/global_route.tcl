@@ -3,7 +3,7 @@
 # Global routes and repair on their parasitics
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 source flow/ibuf_port/corners.tcl
 read_db $results/8_repair.odb

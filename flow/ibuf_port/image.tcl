@@ -3,7 +3,7 @@
 # Layout picture of the routed partition
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 source flow/common/lef.tcl
 read_def $results/final.def

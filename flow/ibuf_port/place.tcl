@@ -3,7 +3,7 @@
 # Timing-driven placement with repair
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/5_stitch.odb
 source flow/common/liberty.tcl

@@ -3,7 +3,7 @@
 # Partition power grid, rails to M6 pins
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/1_floorplan.odb
 source flow/common/liberty.tcl

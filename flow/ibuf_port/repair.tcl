@@ -3,7 +3,7 @@
 # Hold repair at both corners behind the tree
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 source flow/ibuf_port/corners.tcl
 read_db $results/7_cts.odb

@@ -3,7 +3,7 @@
 # Partition flops to scan flops
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/2_power.odb
 source flow/common/liberty.tcl

@@ -3,7 +3,7 @@
 # Partition scan chains
 # -----------------------------------------------------------------------------
 
-set results build/ibuf_port
+set results $::env(PORT_RESULTS)
 
 read_db $results/4_global.odb
 source flow/common/liberty.tcl
