@@ -218,6 +218,21 @@ handoff: $(PORT_DIR)/final.gds $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb \
 	cp $(PORT_DIR)/ibuf_port_SS.spef $(PORT_DIR)/ibuf_port_TT.spef $(PORT_DIR)/ibuf_port_FF.spef $(HANDOFF)/
 	ls $(HANDOFF)
 
+# Every view loaded once in the router and the layout viewer. The twin plants
+# a renamed LEF pin and then a budget on a missing port in the partition's views.
+VIEWS_CHECK := $(BUILD)/check_views
+
+.PHONY: check-views check-views-fault
+
+check-views:
+	scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)
+
+check-views-fault:
+	@$(call expect_fail,VIEWS_LEVELS=ibuf_port VIEWS_FAULT=tests/cases/views_pin_renamed.sed VIEWS_FAULT_VIEW=ibuf_port.lef \
+	  scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)_fault)
+	@$(call expect_fail,VIEWS_LEVELS=ibuf_port VIEWS_FAULT=tests/cases/views_sdc_missing_port.sed VIEWS_FAULT_VIEW=ibuf_port.func.sdc \
+	  scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)_fault)
+
 # -----------------------------------------------------------------------------
 # Verification scripts
 # -----------------------------------------------------------------------------
