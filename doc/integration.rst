@@ -1,0 +1,357 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst
+   Placing and connecting the block in a chip
+   ----------------------------------------------------------------------------
+
+===================================
+Hippocampus-IBUF integration notes
+===================================
+
+1 Design
+========
+
+Hippocampus-IBUF is delivered as one hard block, ibuf, with an outline of
+397.44 x 200.07 um (T8). It contains four placements of the hardened port
+partition ibuf_port (85.32 x 31.32 um, P8) in a row along its south edge,
+12 SRAM macros in four columns above them, and the output unit at the centre
+of its north edge. The MACs connect on the south edge, the ingress pipeline on
+the north edge, and the management fabric and scan on the west edge. The
+construction is given in the Hippocampus-IBUF specification and the rules
+seen at the ports in the Hippocampus-IBUF interface specification.
+
+Each region stores two 32-byte words per row across frame ends
+(Hippocampus-IBUF specification, section 2.2). region_free, the region
+occupancy and the admission and fill thresholds count rows of 64 bytes. The
+layouts of runs P8 and T8 were built with one beat per row. The pin list and
+the APB map are the same for both store paths.
+
+Figures are marked with the run of the Hippocampus-IBUF run records that gave
+them. Every figure in ps is at SS (0.63 V, 100 C) unless a corner is named.
+
+2 Pins
+======
+
+2.1 Top
+-------
+
+The pins of ibuf are listed below by edge, with their spans in the T8 layout.
+Pins on the north and south edges are placed on the vertical layers M5 and
+M7, and pins on the west edge on the horizontal layers M4 and M6. Port n's
+MAC pins lie under partition n.
+
+======== ========= ============================== ========================================== =====
+Edge     Layers    Span (um)                      Ports                                      Pins
+======== ========= ============================== ========================================== =====
+south    M5        x = 13.536 to 91.896           rx0_*, rx_clk0, rx_rst_n0                  269
+south    M5        x = 109.440 to 187.800         rx1_*, rx_clk1, rx_rst_n1                  269
+south    M5        x = 205.344 to 283.704         rx2_*, rx_clk2, rx_rst_n2                  269
+south    M5        x = 301.248 to 379.608         rx3_*, rx_clk3, rx_rst_n3                  269
+north    M5, M7    x = 146.880 to 243.384         out_*                                      540
+north    M5        x = 197.760 and 199.680        core_rst_n, core_clk                       2
+west     M4, M6    y = 36.736 to 197.976          pclk, preset_n, apb_*, test_mode, scan_en, 231
+                                                  scan_in, scan_out
+======== ========= ============================== ========================================== =====
+
+2.2 Partition
+-------------
+
+The pins of ibuf_port are all on M5 and are listed below. They face the MAC
+pins of the top below them and the store channel of their column above them.
+The supply pins are the partition's M6 straps (section 7.1).
+
+======== ============================== =================================================== =====
+Edge     Span (um)                      Ports                                               Pins
+======== ============================== =================================================== =====
+south    x = 1.440 to 79.800            rx_*, rx_clk, rx_rst_n                              269
+north    x = 7.008 to 84.216            core_clk, core_rst_n, beat_*, region_free, cfg_*,   746
+                                        cnt_*
+north    x = 1.056 to 6.936             test_mode, scan_en, scan_in, scan_out               26
+======== ============================== =================================================== =====
+
+The partitions are placed R0 at y = 5.4 um and x = 12.096, 108.000,
+203.904 and 299.808 um (Hippocampus-IBUF specification, section 5.2).
+
+3 Timing at the boundary
+========================
+
+3.1 Clocks
+----------
+
+The clocks enter on the pins below and are asynchronous to each other. In
+shift mode every clock runs at 100 MHz (Hippocampus-IBUF specification,
+section 4.1).
+
+============= ============ ============= ==================================================
+Clock pin     func period  shift period  Sinks
+============= ============ ============= ==================================================
+core_clk      1.00 ns      10 ns         top flops, 12 SRAMs, core_clk of every partition
+rx_clk0 to 3  1.28 ns      10 ns         rx_clk of partition n, through one buffer
+pclk          10 ns        10 ns         APB registers of the top
+============= ============ ============= ==================================================
+
+The insertion delay from each clock pin is listed below. The flat figures
+come from timing the routed top with the partitions' netlists and sign-off's
+parasitics (``make clock-figures``). The timing views carry a clock tree path
+per clock pin, from the router's own extraction, which prices the long clock
+wires low and puts the top's register trees about 90 ps earlier than sign-off's
+parasitics do (Hippocampus-IBUF skew schedule, section 5). The flat figures are the ones to
+plan with.
+
+==================== ================= ============= ============= =====================
+Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
+==================== ================= ============= ============= =====================
+core_clk             top flops         324 ps (T8)   213 ps (T8)   123 to 237 ps (T8)
+core_clk             partition flops   313 ps (T8)   196 ps (T8)
+core_clk             SRAM clock pins   253 ps (T8)   157 ps (T8)
+rx_clk0 to 3         partition flops   187 ps (T8)   113 ps (T8)   155 to 175 ps (T8)
+pclk                 APB flops         179 ps (T8)   129 ps (T8)   86 to 96 ps (T8)
+ibuf_port core_clk   partition flops                               113 to 126 ps (P8)
+ibuf_port rx_clk     partition flops                               140 to 160 ps (P8)
+==================== ================= ============= ============= =====================
+
+The timing-view figures are the minimum and maximum clock tree paths at an
+input slew of 20 ps. The skew of core_clk over the top's and partitions' flops
+is 51 ps, with the SRAMs moved by their offset, and that of the rx clocks
+11 ps (T8).
+
+3.2 Scheduled pins
+------------------
+
+Inside the top, two groups of core_clk sinks are clocked early on purpose
+(Hippocampus-IBUF skew schedule, section 2). The SRAM clock pins lead the
+top's flops by 80 ps at SS and 50 ps at FF, which gives the write buses into
+the SRAMs their hold margin. Each partition's core_clk pin leads them by the
+partition's own insertion delay, 116 ps at SS and 69 ps at FF, so that the
+partition's flops land with the top's flops and the paths across the
+partition boundary see no skew. The tolerance of every scheduled arrival is
+20 ps. The partition offset is read from the partition's timing view, so a
+partition rebuilt with a different insertion delay needs the top's clock
+tree built again with the new view.
+
+3.3 Port budgets
+----------------
+
+The budgets of the func mode are listed below. Each is the part of the clock
+period left to the chip, as an input or output delay with a minimum of 0. A
+budget counts from the clock edge as it reaches the block's own registers,
+at the register whose arrival lies nearest the clock's mean, and the hand-off
+SDC names that register with ``-reference_pin``. The top holds no register on
+the rx clocks, so the MAC budgets count from the rx_clk{n} edge at the pin.
+In shift mode every port has 4 ns.
+
+================================= =========== ========= ========= ===============================
+Ports                             Clock       Input     Output    Counted from
+================================= =========== ========= ========= ===============================
+rx{n}_data, _valid, _start, _end, rx_clk{n}   450 ps              rx_clk{n} pin
+_bytes, _error
+rx{n}_fill                        rx_clk{n}             450 ps    rx_clk{n} pin
+out_*                             core_clk              550 ps    mean arrival at the top's flops
+apb_*                             pclk        4 ns      4 ns      mean arrival at the APB flops
+test_mode, scan_en                core_clk    400 ps              mean arrival at the top's flops
+scan_in, scan_out of core chains  core_clk    400 ps    400 ps    mean arrival at the top's flops
+scan_in, scan_out of rx chains    rx_clk{n}   512 ps    512 ps    rx_clk{n} pin
+scan_in[24], scan_out[24]         pclk        4 ns      4 ns      mean arrival at the APB flops
+================================= =========== ========= ========= ===============================
+
+The chip's driver of every input is modelled as a BUFx4_ASAP7_75t_L, and
+every output drives 4 fF, out_* 10 fF. The resets are bounded to 500 ps from
+their pins without clock latency and carry no hold check. Every clock crossing
+lies inside the block and is constrained there (Hippocampus-IBUF
+specification, section 4.1).
+
+4 Resets
+========
+
+The three resets assert asynchronously and are released through a two-flop
+synchronizer in each domain. Every flop other than the synchronizers resets
+synchronously, so each clock must run while its reset is low. The reset pins
+are listed below with their minimum low times (Hippocampus-IBUF interface
+specification, section 10).
+
+============ ================================================ ==============================
+Reset        Minimum low time                                 Domain
+============ ================================================ ==============================
+core_rst_n   16 core_clk cycles and 4 cycles of every rx_clk  core side, every FIFO read
+             and of pclk                                      side
+rx_rst_n{n}  4 rx_clk{n} cycles and 4 core_clk cycles         MAC side of port n
+preset_n     4 pclk cycles                                    APB registers
+============ ================================================ ==============================
+
+The resets may be released in any order. A MAC word sampled before rx_clk{n}
+edge 3 (4) after the release of core_rst_n or rx_rst_n{n} is ignored. The
+configuration reaches the core only after both core_rst_n and preset_n are
+released, and until it has been applied every port drops its frames and counts
+them in DROPPED.
+STATUS.CORE_READY reads 1 once the core is out of reset and a configuration
+transfer has completed, at the latest from pclk edge 8 (9) after the later of
+the two releases, so software waits for it before it sends traffic that must
+not be dropped. The windows after each release are given in the
+Hippocampus-IBUF interface specification, section 10.3.
+
+5 Fill status and pause
+=======================
+
+rx{n}_fill gives the fill level of region n in binary on rx_clk{n}, from 0
+(emptiest) to 3 (fullest). The MAC must treat level 3 as a pause request. The
+level counts the thresholds PORTn_FILL1 to PORTn_FILL3 that the occupancy
+reaches, moves one step at a time, holds each step for at least three core
+cycles and shows it on rx{n}_fill at most four rx cycles after the step
+(Hippocampus-IBUF interface specification, section 7.2). rx{n}_fill reads 3
+while core_rst_n is low, and gives the fill level from rx edge 5 (6) after its
+release.
+
+Pause is a request only. A frame that finds less room than its admission
+threshold is dropped whole and counted in DROPPED, and an admitted frame
+always finds room for all its beats (Hippocampus-IBUF specification,
+section 2.2.5), so no frame is cut by a full region.
+
+6 APB
+=====
+
+The APB port follows APB3 with 32-bit words on pclk at 100 MHz. The map is
+listed below with the behaviour of each group while a reset is low. Fields and
+reset values are given in the Hippocampus-IBUF interface specification,
+section 9.
+
+================ ============================= ======= ===================== =========================
+Address          Registers                     Access  preset_n low          core_rst_n low
+================ ============================= ======= ===================== =========================
+0x000            CTRL                          RW      PSLVERR, no effect    served, sent after release
+0x004            STATUS                        RO      PSLVERR, reads 0      served, CORE_READY 0
+0x010 + 0x10 n   PORTn_ADMIT, PORTn_FILL1 to 3 RW      PSLVERR, no effect    served, sent after release
+to 0x01C
+0x100 + 0x20 n   PORTn_RECEIVED to             RO core PSLVERR, reads 0      PSLVERR, reads 0
+to 0x118         PORTn_OCCUPANCY
+================ ============================= ======= ===================== =========================
+
+An address outside the map, or a write to a read-only register, completes
+with PSLVERR and no effect. apb_pready is low only during a counter read, for
+at most three cycles. After preset_n rises, accesses that complete before
+pclk edge 3 (4) still get PSLVERR. After core_rst_n rises, counter reads are
+served from pclk edge 3 (4).
+
+7 Power
+=======
+
+7.1 Pins and grid
+-----------------
+
+The supplies are VDD and VSS at 0.7 V nominal. The top's grid has M1 and M2
+rails and straps on M5 to M9, and reaches the partitions' M6 pins and the SRAMs' M4 pins through
+macro grids (Hippocampus-IBUF specification, section 7). The chip connects to
+the M8 and M9 straps, which are 1.6 um wide at a pitch of 8.0 um for each
+VDD and VSS pair. The top's LEF gives the whole grid as pin shapes of VDD and
+VSS.
+
+A partition's supply pins are six VDD and six VSS straps on M6, 0.288 um
+wide at a pitch of 5.4 um across its full width, fed by the top's M7 straps.
+
+7.2 Bumps and IR drop
+---------------------
+
+The static drop limit of 2% per rail is shared between the levels because
+their drops add. The top is allowed 1.7% and a partition 0.3%. Sign-off
+computes the top's drop from ideal supplies at 512 feed points per rail on
+the M9 straps, 16 under each of 32 VDD and 32 VSS bumps with 16 um pads
+(flow/ibuf/bumps.toml). The pad centres are listed below. The chip must
+place supply bumps over these centres, or the IR figures no longer hold.
+
+====== ===================================================================== ======================
+Rail   Pad centres, x (um)                                                   Pad centres, y (um)
+====== ===================================================================== ======================
+VDD    10.864, 58.864, 114.864, 162.864, 210.864, 258.864, 314.864, 362.864  25.17, 75.17, 125.17,
+                                                                             175.17
+VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.17, 75.17, 125.17,
+                                                                             175.17
+====== ===================================================================== ======================
+
+The power behind the figures is that of the bench's workload run, 162 mW
+for the whole block (T8), with 12 mW for each fakeram7_256x256 and 3 mW for
+each fakeram7_256x32. The static drops are listed below.
+
+========== ======= ======================== ========================
+Level      Limit   VDD                      VSS
+========== ======= ======================== ========================
+ibuf       1.7%    1.22%, 8.5 mV (T8)       1.58%, 11.1 mV (T8)
+ibuf_port  0.3%    0.080%, 0.56 mV (P8)     0.082%, 0.57 mV (P8)
+========== ======= ======================== ========================
+
+The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
+the package are not analysed.
+
+8 Routing layers
+================
+
+The layers that each level uses are listed below. The top's LEF obstructs M1
+to M9 over its whole outline, so the chip routes around the block.
+
+========== =========== =========== ================ ================================
+Level      Layers used Signal pins Left free        Power
+========== =========== =========== ================ ================================
+ibuf_port  M1 to M6    M5          M7 to M9         M1 and M2 rails, M5 and M6 straps
+ibuf       M1 to M9    M4 to M7    none             M1 and M2 rails, M5 to M9 straps
+========== =========== =========== ================ ================================
+
+Signal wires of both levels start at M2, since M1 holds cell pins and rails.
+The top routes signals up to M7 and crosses the partitions on M7 only. Over
+the SRAMs, which block M1 to M4, it routes on M5 to M7. M8 and M9 carry power
+only.
+
+9 Views
+=======
+
+The hand-off views are written by ``make handoff`` into build/handoff and
+listed below. The timing views and the SPEF are given for SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of RC rules, so
+the three SPEF files of a level hold the same extraction. ``make check-views``
+loads every view once and fails on a cell that does not resolve, a pin that
+differs between LEF, Liberty and netlist, an unannotated net with a load, a
+warning on the SDC, a GDS without its single top cell or with shapes outside
+the kit's layers, and a path of the build machine inside a view.
+
+============================== ========== ========== ================================================
+File                           Level      Corner     Use
+============================== ========== ========== ================================================
+ibuf.lef                       ibuf       all        abstract for placing the block in the chip
+ibuf_SS.lib, _TT, _FF          ibuf       each       timing model of the block
+ibuf.v                         ibuf       all        routed netlist with fill, decap and tap cells
+ibuf_SS.spef, _TT, _FF         ibuf       each       parasitics of the top's own nets
+ibuf.func.sdc, ibuf.shift.sdc  ibuf       all        constraints of each mode, budgets as numbers
+ibuf.gds                       ibuf       all        layout with the partitions and kit cells merged
+ibuf_port.lef                  ibuf_port  all        abstract of the partition in the top
+ibuf_port_SS.lib, _TT, _FF     ibuf_port  each       timing model of the partition
+ibuf_port.v                    ibuf_port  all        routed netlist with fill, decap and tap cells
+ibuf_port_SS.spef, _TT, _FF    ibuf_port  each       parasitics of the partition
+ibuf_port.func.sdc, .shift.sdc ibuf_port  all        constraints of each mode, budgets as numbers
+ibuf_port.gds                  ibuf_port  all        layout of the partition with kit cells merged
+============================== ========== ========== ================================================
+
+For flat timing of the whole block, read ibuf.v with ibuf_port.v and the
+partition's SPEF by instance path. For timing at the chip, the block's
+timing model is enough.
+
+10 Known limits
+===============
+
+The limits that integration must allow for are listed below.
+
+* Hold at FF misses by 3.4 ps on three of the top's own scan inputs into the
+  first flop of a chain, in both modes (T8, sign-off). Timed on the hand-off
+  views, which carry the router's extraction, the worst hold at FF in shift
+  mode is -11.8 ps (T8), at scan_in[37] into u_port1.
+* One SRAM clock pin arrives 23.7 ps at SS and 26.9 ps at FF from its
+  scheduled time, against a tolerance of 20 ps (T8).
+* The SRAMs have one typical timing view, which is used at every corner with
+  10% derating each way, so the figures of paths through them are estimates.
+* The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells
+  of ibuf.gds are empty, and the chip must supply their layout. Sign-off's DRC
+  took them as their LEF pins.
+* The top's timing model and SPEF come from the router's extraction, which
+  gives the clock insertion delays of section 3.1 about 90 ps short at the
+  top. The flat figures there come from sign-off's parasitics, which are not
+  part of the hand-off.
+* Only the func and shift modes are constrained. No capture or at-speed test
+  mode is given. The 73 scan chains hold at most 491 flops (T8).
+* The drop figures are static and assume ideal supplies at the bump feed
+  points.
