@@ -238,11 +238,11 @@ served from pclk edge 3 (4).
 -----------------
 
 The supplies are VDD and VSS at 0.7 V nominal. The top's grid has M1 and M2
-rails and straps on M5 to M9, and reaches the partitions' M6 pins and the SRAMs' M4 pins through
-macro grids (Hippocampus-IBUF specification, section 7). The chip connects to
-the M8 and M9 straps, which are 1.6 um wide at a pitch of 8.0 um for each
-VDD and VSS pair. The top's LEF gives the whole grid as pin shapes of VDD and
-VSS.
+rails and straps on M5 to M9, and reaches the partitions' M6 pins and the
+SRAMs' M4 pins through macro grids (Hippocampus-IBUF specification,
+section 7). The chip connects to the M8 and M9 straps, which are 1.6 um wide
+at a pitch of 8.0 um for each VDD and VSS pair. The top's LEF gives the whole
+grid as pin shapes of VDD and VSS.
 
 A partition's supply pins are six VDD and six VSS straps on M6, 0.288 um
 wide at a pitch of 5.4 um across its full width, fed by the top's M7 straps.

@@ -72,7 +72,7 @@ done
 # No path of this machine inside a view
 machine_path='(^|[^A-Za-z0-9_.$/])/(opt|var|work|home|tmp|root|usr|mnt|srv|etc|proc)/'
 for view in "${views[@]}"; do
-  found=$(grep -a -o -m 1 -E "$machine_path[^[:space:]\"';]*" "$handoff/$view" | head -n 1 | tr -cd '[:print:]')
+  found=$(grep -a -o -m 1 -E "$machine_path[^[:space:]\"';]*" "$handoff/$view" | head -n 1 | tr -cd '[:print:]' | sed 's|^[^/]*||')
   [ -z "$found" ] || fault "$view" "names a path of this machine, $found"
 done
 
