@@ -219,7 +219,8 @@ handoff: $(PORT_DIR)/final.gds $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb \
 	ls $(HANDOFF)
 
 # Every view loaded once in the router and the layout viewer. The twin plants
-# a renamed LEF pin and then a budget on a missing port in the partition's views.
+# a renamed LEF pin, a budget on a missing port and a dropped net of the SPEF
+# in the partition's views, one at a time.
 VIEWS_CHECK := $(BUILD)/check_views
 
 .PHONY: check-views check-views-fault
@@ -231,6 +232,8 @@ check-views-fault:
 	@$(call expect_fail,VIEWS_LEVELS=ibuf_port VIEWS_FAULT=tests/cases/views_pin_renamed.sed VIEWS_FAULT_VIEW=ibuf_port.lef \
 	  scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)_fault)
 	@$(call expect_fail,VIEWS_LEVELS=ibuf_port VIEWS_FAULT=tests/cases/views_sdc_missing_port.sed VIEWS_FAULT_VIEW=ibuf_port.func.sdc \
+	  scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)_fault)
+	@$(call expect_fail,VIEWS_LEVELS=ibuf_port VIEWS_FAULT=tests/cases/views_spef_net_dropped.sed VIEWS_FAULT_VIEW=ibuf_port_TT.spef \
 	  scripts/check_views.sh $(HANDOFF) $(VIEWS_CHECK)_fault)
 
 # -----------------------------------------------------------------------------

@@ -73,13 +73,13 @@ proc compare_names {view what expected found} {
     set name
   }]
   if {[llength $missing]} {
-    fail "$view: [llength $missing] pins of $what missing, [lrange [lsort $missing] 0 4]"
+    fail "$view: [llength $missing] pins of $what missing, [join [lrange [lsort $missing] 0 4] ", "]"
   }
   if {[llength $extra]} {
-    fail "$view: [llength $extra] pins not in $what, [lrange [lsort $extra] 0 4]"
+    fail "$view: [llength $extra] pins not in $what, [join [lrange [lsort $extra] 0 4] ", "]"
   }
   if {[llength $turned]} {
-    fail "$view: [llength $turned] pins differ in direction from $what, [lrange [lsort $turned] 0 4]"
+    fail "$view: [llength $turned] pins differ in direction from $what, [join [lrange [lsort $turned] 0 4] ", "]"
   }
   return [expr {![llength $missing] && ![llength $extra] && ![llength $turned]}]
 }
@@ -133,7 +133,7 @@ proc check_netlist {} {
     }
   }
   if {[llength $untimed]} {
-    fail "$level.v: [llength $untimed] cells without a timing view at $corner, [lrange $untimed 0 4]"
+    fail "$level.v: [llength $untimed] cells without a timing view at $corner, [join [lrange $untimed 0 4] ", "]"
   } else {
     pass "$level.v: [llength [$block getInsts]] instances of [dict size $masters] cells resolved at $corner,\
       $physical fill, decap and tap cells without timing"
@@ -163,6 +163,10 @@ proc check_netlist {} {
       if {![llength $object]} {
         set object [get_ports -quiet $name]
       }
+      if {![llength $object]} {
+        lappend loaded "$name (not found)"
+        continue
+      }
       set net [get_nets -quiet -of_objects $object]
       set loads {}
       if {[llength $net]} {
@@ -175,9 +179,12 @@ proc check_netlist {} {
         incr unloaded
       }
     }
+    if {[llength $loaded] + $unloaded != $unannotated} {
+      lappend loaded "[expr {$unannotated - [llength $loaded] - $unloaded}] drivers not listed"
+    }
     if {[llength $loaded] || $partial > 0} {
       fail "$spef: [llength $loaded] loaded drivers without parasitics, $partial partly annotated,\
-        [lrange $loaded 0 4]"
+        [join [lrange $loaded 0 4] ", "]"
     } else {
       pass "$spef: every loaded net annotated, $unloaded unloaded drivers without parasitics"
     }
