@@ -28,20 +28,29 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 
+# Blockages and regions are placement aids with no mask layer
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 # Top from the DEF
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cell layouts: standard cells of both thresholds and the partition. The
-# SRAMs have no layout in the kit and keep their LEF outline only.
-layouts = [
-    os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
-    os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
-    os.path.abspath(port_gds),
-]
-for path in layouts:
-    layout.read(path)
+# Cell layouts: the partition first, then the standard cells of both
+# thresholds for the top's own instances. Cells that the partition's GDS
+# already brought are skipped, so no kit cell gets its shapes twice. The
+# SRAMs have no layout in the kit and stay empty.
+layout.read(os.path.abspath(port_gds))
+kit_options = pya.LoadLayoutOptions()
+kit_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for name in ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]:
+    layout.read(os.path.join(platform, "gds", name), kit_options)
+
+# Kit cells that the design does not use
+for cell_index in [cell.cell_index() for cell in layout.top_cells()]:
+    if cell_index != top.cell_index():
+        layout.prune_cell(cell_index, -1)
 
 # Cells still empty after the merge
 missing = []
@@ -52,6 +61,11 @@ for cell in layout.each_cell():
         missing.append(cell.name)
 if missing:
     print("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
+    sys.exit(1)
+
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [top.name]:
+    print("gds: top cells besides %s: %s" % (top.name, " ".join(tops[:10])))
     sys.exit(1)
 
 layout.write(out)
