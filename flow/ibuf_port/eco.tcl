@@ -19,13 +19,12 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 
 # Only cells on failing paths change. Their nets are routed again from the
-# global routes; all other wires stay. Hold keeps 5 ps in hand on extracted
-# wires, because paths inside a block can read 4 to 6 ps worse in flat timing
-# of the whole chip than in the block alone. A 6 ps margin took the hold
-# cells to 9.3% of the cell area, too near the limit of 10%.
+# global routes; all other wires stay. Hold keeps 11 ps in hand on extracted
+# wires, 1 ps under the global-route stage, so that only the ends that
+# routing moved are repaired. Sign-off then reads at least 10 ps at FF.
 global_route -start_incremental
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 11
 detailed_placement
 global_route -end_incremental
 detailed_route \

@@ -27,11 +27,15 @@ global_route -congestion_report_file $results/reports/9_groute.congestion.rpt -v
 # Repair
 # -----------------------------------------------------------------------------
 
-# Cells that repair moves or adds are routed again at the end
+# Cells that repair moves or adds are routed again at the end. Hold keeps
+# 12 ps in hand, so that the routed partition still meets hold when flat
+# timing of the whole chip reads it 4 to 6 ps worse than the block alone.
+# Hops on one clock leaf meet 12 ps without a delay cell. At 14 ps most of
+# them took one, and the hold cells rose from 3% to 7% of the cell area.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 1 -max_buffer_percent 40
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/9_groute.congestion.rpt

@@ -19,9 +19,9 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 
 # The misses are the inputs, held against a zero minimum delay from the
-# mean clock arrival, and scan hops, QN straight into the next SI. Most hops
-# lie within 4 ps of the fast corner's bound, so every ps of margin costs
-# hundreds of cells: 1 ps here, and the rest is left to the routed ECO.
+# mean clock arrival, and scan hops between two clock leaves. The margin
+# stays at 1 ps on placement estimates: 11 ps here padded the region_free
+# inputs and took 70 ps of setup from them. It is raised at global route.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 1 -max_buffer_percent 40
 
