@@ -40,8 +40,16 @@ if {$rows % 2} {
 # Margins of whole rows and sites, wider north and south for the pins
 set side_margin  0.54
 set edge_margin  1.08
-set core_height  [expr {$rows * $row_height}]
 set die_width    [expr {$core_width + 2 * $side_margin}]
+
+# The die may cover at most 2,720 um2, which leaves room for 110 rows
+set die_area_goal 2720
+set max_rows [expr {int(($die_area_goal / $die_width - 2 * $edge_margin) / $row_height)}]
+if {$rows > $max_rows} {
+  error "floorplan: $rows rows exceed the $max_rows that a die of $die_area_goal um2 allows"
+}
+
+set core_height  [expr {$rows * $row_height}]
 set die_height   [expr {$core_height + 2 * $edge_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -90,12 +98,14 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 puts $report [format "%-22s %8.2f x %6.2f um" die \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $report [format "%-22s %8.1f um2" die_area \
+  [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 puts $report [format "%-22s %8.2f x %6.2f um" core \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $report [format "%-22s %8.1f um2" synthesized_cell_area $cell_area]
 puts $report [format "%-22s %8.1f %%" utilization \
   [expr {100.0 * $cell_area / ([$core dx] / double($dbu)) / ([$core dy] / double($dbu))}]]
-puts $report [format "%-22s %8d" rows $rows]
+puts $report [format "%-22s %8d of %d" rows $rows $max_rows]
 puts $report [format "%-22s %8d" pins_south [llength $south]]
 puts $report [format "%-22s %8d" pins_north [llength $north]]
 puts $report [format "%-22s %8d" pins_scan [llength $scan]]
