@@ -67,7 +67,11 @@ set_case_analysis $test_value [get_ports scan_en]
 # Electrical
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views of the block are written without the driving cell
+# (IBUF_VIEW), because the model would count it into every arc.
+if {![info exists ::env(IBUF_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0  [all_outputs]
 set_load 10.0 [get_ports out_*]
 

@@ -21,10 +21,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/ibuf_$corner.spef
 
 set ::clock_tree_built 1
+set ::env(IBUF_VIEW) 1
 read_sdc constraints/ibuf.sdc
 set_propagated_clock [all_clocks]
 
-# The model would count the port's driving cell into every arc, so the
-# inputs are taken as ideal drivers here
-set_drive 0 [all_inputs]
 write_timing_model -library_name ibuf_$corner -cell_name ibuf $handoff/ibuf_$corner.lib
