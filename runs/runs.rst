@@ -155,10 +155,12 @@ partition, which is so by design (scan_en alone switches the scan muxes and
 the clock gates), and the configuration now allows it with that reason.
 Mutants caught 23 of 30; the sharper bench checks of record 2.5 catch 29.
 
-The figures of the final run are listed below.
+The figures of the first passing run, before the counter clock gates of
+record 2.6, are listed below. The clean rebuild P8 after those gates gave
++142.9 ps of setup and 0.082% of IR drop (record 2.9).
 
 =============================  ==============  =================
-figure                         limit           partition, P8
+figure                         limit           first pass
 =============================  ==============  =================
 setup slack, func, SS          0 ps            +158.8 ps
 hold slack, FF / TT / SS       0 ps            +4.6 / +10.0 / +20.9 ps
