@@ -15,8 +15,19 @@ package ibuf_pkg;
   // Word entry in the port FIFO: data, start, end, bytes, error
   localparam int ENTRY_BITS = WORD_BITS + 1 + 1 + WBYTE_BITS + 1;
 
-  // Beat control word in the 256x32 macro: start, end, bytes, error, seq
+  // Beat control: start, end, bytes, error, seq
   localparam int CTRL_BITS  = 1 + 1 + BBYTE_BITS + 1 + SEQ_BITS;
+
+  // Row in a region: two words, and the control word {seq, half 1, half 0}
+  localparam int WORD_CONTROL_BITS = 1 + 1 + 1 + WBYTE_BITS;
+  localparam int ROW_CONTROL_BITS  = 2 * WORD_CONTROL_BITS + SEQ_BITS;
+  localparam int ROW_BITS          = 2 * WORD_BITS + ROW_CONTROL_BITS;
+
+  // Word control {start, end, error, bytes}, and the mark of an empty half
+  localparam int WORD_START = 7;
+  localparam int WORD_END   = 6;
+  localparam int WORD_ERROR = 5;
+  localparam logic [WORD_CONTROL_BITS-1:0] EMPTY_HALF = 8'b1100_0000;
 
   // Region of one port
   localparam int REGION_DEPTH = 256;
