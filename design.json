@@ -9,6 +9,7 @@
     "rtl/ibuf_config.sv",
     "rtl/ibuf_output.sv",
     "rtl/ibuf_port.sv",
+    "rtl/ibuf_read_buffer.sv",
     "rtl/ibuf_reset_sync.sv",
     "rtl/ibuf_sram_beat.sv",
     "rtl/ibuf_sram_ctrl.sv",

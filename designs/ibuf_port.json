@@ -46,6 +46,7 @@
       "rtl/ibuf_arbiter.sv",
       "rtl/ibuf_config.sv",
       "rtl/ibuf_output.sv",
+      "rtl/ibuf_read_buffer.sv",
       "rtl/ibuf_sram_beat.sv",
       "rtl/ibuf_sram_ctrl.sv",
       "rtl/ibuf_store.sv",
