@@ -5,9 +5,8 @@
 module ibuf_store
   import ibuf_pkg::*;
 #(
-  parameter int QUEUE_ENTRIES   = 2,
-  parameter int FORCE_LIMIT     = 2,
-  parameter bit WRITE_FROM_BEAT = 1'b0
+  parameter int QUEUE_ENTRIES = 2,
+  parameter int READ_SLOTS    = 4
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -31,13 +30,14 @@ module ibuf_store
   output logic                            read_valid,
   output logic [CTRL_BITS+BEAT_BITS-1:0]  read_beat,
 
-  // Status for the counter read
+  // Status for the counter read, in rows
   output logic [COUNT_BITS-1:0]           overflow_count,
   output logic [FREE_BITS-1:0]            occupancy
 );
 
   localparam int STORE_BITS   = CTRL_BITS + BEAT_BITS;
-  localparam int INDEX_BITS   = (QUEUE_ENTRIES > 2) ? 2 : 1;
+  localparam int INDEX_BITS   = (QUEUE_ENTRIES > 1) ? $clog2(QUEUE_ENTRIES) : 1;
+  localparam int QUEUE_BITS   = $clog2(QUEUE_ENTRIES + 1);
   localparam int BACKLOG_BITS = FREE_BITS + 1;
 
   // ---------------------------------------------------------------------------
@@ -49,7 +49,7 @@ module ibuf_store
   logic [STORE_BITS-1:0] incoming;
   logic                  beat_valid_q;
   logic [STORE_BITS-1:0] beat_q;
-  logic                  hold_pending_q;
+  logic                  hold_stored_q;
   logic [STORE_BITS-1:0] hold_q;
 
   assign incoming = {beat_seq, beat_error, beat_bytes, beat_end, beat_start, beat_data};
@@ -80,83 +80,155 @@ module ibuf_store
   // Requests
   // ---------------------------------------------------------------------------
 
-  logic                  stored_q;
-  logic [FREE_BITS-1:0]  count_q;
-  logic [2:0]            queue_count_q;
-  logic                  queue_empty;
-  logic                  queue_full;
-  logic [2:0]            pending;
-  logic                  force_write;
-  logic                  bypass_request;
-  logic                  stored_request;
-  logic                  bypass_grant;
-  logic                  read_grant;
-
-  assign queue_empty = queue_count_q == 3'd0;
-  assign queue_full  = queue_count_q == 3'(QUEUE_ENTRIES);
-
-  // Writes pending behind the beat register that could not all stay queued
-  // after another read force the oldest one, and the read waits a cycle.
-  assign pending     = queue_count_q + 3'(hold_pending_q);
-  assign force_write = (count_q != '0) & (pending > 3'(FORCE_LIMIT));
+  logic stored_q;
+  logic stored_request;
+  logic bypass_request;
+  logic bypass_grant;
+  logic read_grant;
+  logic beat_stored;
 
   assign bypass_request = beat_valid_q & !stored_q;
-  assign stored_request = (count_q != '0) & !force_write;
   assign request        = bypass_request | stored_request;
 
   assign bypass_grant = grant & bypass_request;
   assign read_grant   = grant & stored_request;
 
-  // ---------------------------------------------------------------------------
-  // Write selection, oldest first
-  // ---------------------------------------------------------------------------
+  // A beat that is not sent on goes on to the hold register as a stored beat
+  assign beat_stored = beat_valid_q & !bypass_grant;
 
-  logic                  beat_pending;
-  logic                  beat_writable;
-  logic                  write_from_queue;
-  logic                  write_from_hold;
-  logic                  write_from_beat;
-  logic                  write;
-  logic                  region_full;
-  logic                  write_store;
-  logic                  write_drop;
-  logic [STORE_BITS-1:0] queue_head;
-  logic [STORE_BITS-1:0] write_beat;
-
-  // A beat that lost its bypass goes on to the hold register, and only a
-  // beat of a stored port may be written straight from the beat register.
-  assign beat_pending     = beat_valid_q & !bypass_grant;
-  assign beat_writable    = WRITE_FROM_BEAT & beat_valid_q & stored_q;
-  assign write_from_queue = !queue_empty;
-  assign write_from_hold  = queue_empty & hold_pending_q;
-  assign write_from_beat  = queue_empty & !hold_pending_q & beat_writable;
-
-  assign write       = (!queue_empty | hold_pending_q | beat_writable) & !read_grant;
-  assign region_full = count_q[FREE_BITS-1];
-  assign write_store = write & !region_full;
-  assign write_drop  = write & region_full;
-
-  always_comb begin
-    write_beat = hold_q;
-    if (write_from_queue) begin
-      write_beat = queue_head;
-    end else if (WRITE_FROM_BEAT && !hold_pending_q) begin
-      write_beat = beat_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q  <= 1'b0;
+      hold_stored_q <= 1'b0;
+    end else begin
+      beat_valid_q  <= beat_valid;
+      hold_stored_q <= beat_stored;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Write queue behind the hold register
+  // Stored beat as words
   // ---------------------------------------------------------------------------
 
-  logic [INDEX_BITS-1:0] queue_head_q;
-  logic [INDEX_BITS-1:0] queue_tail_q;
-  logic                  queue_push;
-  logic                  queue_pop;
-  logic [QUEUE_ENTRIES-1:0][STORE_BITS-1:0] queue_q;
+  logic [WORD_BITS-1:0]         hold_low;
+  logic [WORD_BITS-1:0]         hold_high;
+  logic                         hold_start;
+  logic                         hold_end;
+  logic [BBYTE_BITS-1:0]        hold_bytes;
+  logic                         hold_error;
+  logic [SEQ_BITS-1:0]          hold_seq;
+  logic                         hold_one_word;
+  logic [WORD_CONTROL_BITS-1:0] first_control;
+  logic [WORD_CONTROL_BITS-1:0] second_control;
 
-  assign queue_push = hold_pending_q & !(write & write_from_hold);
-  assign queue_pop  = write & write_from_queue;
+  assign {hold_seq, hold_error, hold_bytes, hold_end, hold_start, hold_high, hold_low} = hold_q;
+
+  // One word exactly when an end beat carries 1 to 32 bytes
+  assign hold_one_word = hold_end & (hold_bytes != '0) & (hold_bytes <= BBYTE_BITS'(WORD_BITS / 8));
+
+  assign first_control  = {hold_start, hold_one_word, hold_error, hold_one_word ? hold_bytes[WBYTE_BITS-1:0] : '0};
+  assign second_control = {1'b0, hold_end, hold_error, hold_bytes[WBYTE_BITS-1:0]};
+
+  // ---------------------------------------------------------------------------
+  // Pending word and row forming
+  // ---------------------------------------------------------------------------
+
+  logic                         pending_valid_q;
+  logic [WORD_BITS-1:0]         pending_data_q;
+  logic [WORD_CONTROL_BITS-1:0] pending_control_q;
+  logic [SEQ_BITS-1:0]          pending_seq_q;
+  logic                         pending_load;
+  logic                         pending_clk;
+  logic                         queue_empty;
+  logic                         region_empty;
+  logic                         row_formed;
+  logic                         flush;
+  logic [ROW_BITS-1:0]          formed_row;
+
+  // The pending word goes first, then the stored beat's words
+  assign row_formed = hold_stored_q & (pending_valid_q | !hold_one_word);
+  assign flush      = pending_valid_q & !hold_stored_q & queue_empty & region_empty;
+
+  always_comb begin
+    if (pending_valid_q) begin
+      formed_row = {pending_seq_q, hold_stored_q ? first_control : EMPTY_HALF, pending_control_q, hold_low, pending_data_q};
+    end else begin
+      formed_row = {hold_seq, second_control, first_control, hold_high, hold_low};
+    end
+  end
+
+  // The last word of a stored beat stays behind when it has no partner
+  assign pending_load = hold_stored_q & (pending_valid_q ^ hold_one_word);
+
+  ibuf_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_data_q    <= pending_valid_q ? hold_high : hold_low;
+    pending_control_q <= pending_valid_q ? second_control : first_control;
+    pending_seq_q     <= hold_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid_q <= 1'b0;
+    end else if (hold_stored_q) begin
+      pending_valid_q <= pending_valid_q ^ hold_one_word;
+    end else if (flush) begin
+      pending_valid_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro cycle, from registered state only
+  // ---------------------------------------------------------------------------
+
+  logic [QUEUE_BITS-1:0] queue_count_q;
+  logic [FREE_BITS-1:0]  region_rows_q;
+  logic                  read_in_flight_q;
+  logic                  queue_full;
+  logic                  force_write;
+  logic                  slot_room;
+  logic                  read_issue;
+  logic                  write;
+  logic                  region_full;
+  logic                  write_store;
+  logic                  write_drop;
+  logic [ROW_BITS-1:0]   queue_head;
+  logic [ROW_BITS-1:0]   write_row;
+
+  assign queue_empty  = queue_count_q == '0;
+  assign queue_full   = queue_count_q == QUEUE_BITS'(QUEUE_ENTRIES);
+  assign region_empty = region_rows_q == '0;
+  assign region_full  = region_rows_q[FREE_BITS-1];
+
+  // A row formed into a full queue pushes the oldest row out in this cycle
+  assign force_write = queue_full & row_formed;
+
+  // The slot check counts the read in flight and ignores this cycle's pop
+  assign read_issue = !region_empty & slot_room & !force_write;
+
+  assign write       = (!queue_empty | row_formed | flush) & !read_issue;
+  assign write_store = write & !region_full;
+  assign write_drop  = write & region_full;
+  assign write_row   = queue_empty ? formed_row : queue_head;
+
+  // ---------------------------------------------------------------------------
+  // Write queue
+  // ---------------------------------------------------------------------------
+
+  logic [INDEX_BITS-1:0]                  queue_head_q;
+  logic [INDEX_BITS-1:0]                  queue_tail_q;
+  logic                                   queue_push;
+  logic                                   queue_pop;
+  logic [QUEUE_ENTRIES-1:0][ROW_BITS-1:0] queue_q;
+
+  assign queue_push = row_formed & !(write & queue_empty);
+  assign queue_pop  = write & !queue_empty;
 
   always_comb begin
     queue_head = queue_q[0];
@@ -167,21 +239,24 @@ module ibuf_store
     end
   end
 
-  // The tail entry loads whenever the hold register has a pending beat. It
-  // only counts when pushed, so the enable needs no grant and is early.
+  // The tail entry loads every formed row and counts it only when pushed, so
+  // its enable is early. A full queue always pops the same entry.
   for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_queue
-    logic entry_clk;
+    logic                entry_clk;
+    logic [ROW_BITS-1:0] row_q;
 
     ibuf_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((hold_pending_q & (queue_tail_q == INDEX_BITS'(entry))) | !rst_n),
+      .enable      ((row_formed & (queue_tail_q == INDEX_BITS'(entry))) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_q[entry] <= hold_q;
+      row_q <= formed_row;
     end
+
+    assign queue_q[entry] = row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -196,84 +271,60 @@ module ibuf_store
       if (queue_push) begin
         queue_tail_q <= (queue_tail_q == INDEX_BITS'(QUEUE_ENTRIES - 1)) ? '0 : queue_tail_q + 1'b1;
       end
-      queue_count_q <= queue_count_q + 3'(queue_push) - 3'(queue_pop);
+      queue_count_q <= queue_count_q + QUEUE_BITS'(queue_push) - QUEUE_BITS'(queue_pop);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Beat and hold flags
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid_q   <= 1'b0;
-      hold_pending_q <= 1'b0;
-    end else begin
-      beat_valid_q   <= beat_valid;
-      hold_pending_q <= beat_pending & !(write & write_from_beat);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Region pointers, count and stored flag
+  // Region pointers and rows
   // ---------------------------------------------------------------------------
 
   logic [ADDR_BITS-1:0] write_pointer_q;
   logic [ADDR_BITS-1:0] read_pointer_q;
-  logic                 idle;
-  logic                 last_stored;
-  logic                 stored_next;
-
-  // Stored while anything of this port is in the region or the queue
-  assign idle        = (count_q == '0) & queue_empty & !hold_pending_q;
-  assign last_stored = (count_q == FREE_BITS'(1)) & queue_empty & !hold_pending_q;
-  assign stored_next = beat_pending | !(idle | (last_stored & read_grant));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q  <= '0;
-      count_q         <= '0;
-      stored_q        <= 1'b0;
+      write_pointer_q  <= '0;
+      read_pointer_q   <= '0;
+      region_rows_q    <= '0;
+      read_in_flight_q <= 1'b0;
     end else begin
       if (write_store) begin
         write_pointer_q <= write_pointer_q + 1'b1;
       end
-      if (read_grant) begin
+      if (read_issue) begin
         read_pointer_q <= read_pointer_q + 1'b1;
       end
       if (write_store) begin
-        count_q <= count_q + 1'b1;
-      end else if (read_grant) begin
-        count_q <= count_q - 1'b1;
+        region_rows_q <= region_rows_q + 1'b1;
+      end else if (read_issue) begin
+        region_rows_q <= region_rows_q - 1'b1;
       end
-      stored_q <= stored_next;
+      read_in_flight_q <= read_issue;
     end
   end
 
-  assign occupancy = count_q;
+  assign occupancy = region_rows_q;
 
   // ---------------------------------------------------------------------------
   // Region macros
   // ---------------------------------------------------------------------------
 
-  logic                  macro_enable;
-  logic [ADDR_BITS-1:0]  macro_address;
-  logic [WORD_BITS-1:0]  read_low;
-  logic [WORD_BITS-1:0]  read_high;
-  logic [31:0]           read_control;
-  logic [31:0]           write_control;
+  logic                        macro_enable;
+  logic [ADDR_BITS-1:0]        macro_address;
+  logic [WORD_BITS-1:0]        read_low;
+  logic [WORD_BITS-1:0]        read_high;
+  logic [ROW_CONTROL_BITS-1:0] read_control;
 
-  assign macro_enable  = read_grant | write_store;
-  assign macro_address = read_grant ? read_pointer_q : write_pointer_q;
-  assign write_control = {{(32 - CTRL_BITS){1'b0}}, write_beat[STORE_BITS-1:BEAT_BITS]};
+  assign macro_enable  = read_issue | write_store;
+  assign macro_address = read_issue ? read_pointer_q : write_pointer_q;
 
   ibuf_sram_beat u_sram_low (
     .clk        (clk),
     .enable     (macro_enable),
     .write      (write_store),
     .address    (macro_address),
-    .write_data (write_beat[WORD_BITS-1:0]),
+    .write_data (write_row[WORD_BITS-1:0]),
     .read_data  (read_low)
   );
 
@@ -282,7 +333,7 @@ module ibuf_store
     .enable     (macro_enable),
     .write      (write_store),
     .address    (macro_address),
-    .write_data (write_beat[BEAT_BITS-1:WORD_BITS]),
+    .write_data (write_row[2*WORD_BITS-1:WORD_BITS]),
     .read_data  (read_high)
   );
 
@@ -291,60 +342,74 @@ module ibuf_store
     .enable     (macro_enable),
     .write      (write_store),
     .address    (macro_address),
-    .write_data (write_control),
+    .write_data (write_row[ROW_BITS-1:2*WORD_BITS]),
     .read_data  (read_control)
   );
 
   // ---------------------------------------------------------------------------
-  // Read register
+  // Read buffer, staging and read register
   // ---------------------------------------------------------------------------
 
-  logic                  read_grant_q;
-  logic                  bypass_q;
-  logic                  read_clk;
-  logic                  read_valid_q;
-  logic [STORE_BITS-1:0] read_next;
-  logic [STORE_BITS-1:0] read_q;
+  logic buffer_empty;
+  logic buffer_last;
+
+  ibuf_read_buffer #(
+    .READ_SLOTS (READ_SLOTS)
+  ) u_read_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .capture      (read_in_flight_q),
+    .row_low      (read_low),
+    .row_high     (read_high),
+    .row_control  (read_control),
+    .room         (slot_room),
+    .ready        (stored_request),
+    .empty        (buffer_empty),
+    .last         (buffer_last),
+    .pop          (read_grant),
+    .bypass       (bypass_grant),
+    .bypass_beat  (hold_q),
+    .read_valid   (read_valid),
+    .read_beat    (read_beat)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stored flag
+  // ---------------------------------------------------------------------------
+
+  logic held_before_buffer;
+  logic idle;
+  logic last_beat;
+  logic stored_next;
+
+  // Stored while any word of this port is in the hold register, P, the
+  // queue, the region, a read in flight or the read buffer
+  assign held_before_buffer = hold_stored_q | pending_valid_q | !queue_empty | !region_empty | read_in_flight_q;
+  assign idle               = !held_before_buffer & buffer_empty;
+  assign last_beat          = !held_before_buffer & buffer_last;
+  assign stored_next        = beat_stored | !(idle | (last_beat & read_grant));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_grant_q <= 1'b0;
-      bypass_q     <= 1'b0;
-      read_valid_q <= 1'b0;
+      stored_q <= 1'b0;
     end else begin
-      read_grant_q <= read_grant;
-      bypass_q     <= bypass_grant;
-      read_valid_q <= read_grant_q | bypass_q;
+      stored_q <= stored_next;
     end
   end
 
-  // Macro read data are only defined in the cycle after the read
-  assign read_next = read_grant_q ? {read_control[CTRL_BITS-1:0], read_high, read_low} : hold_q;
-
-  ibuf_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_grant_q | bypass_q | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_q <= read_next;
-  end
-
-  assign read_valid = read_valid_q;
-  assign read_beat  = read_q;
-
   // ---------------------------------------------------------------------------
-  // Free entries for admission
+  // Free rows for admission
   // ---------------------------------------------------------------------------
 
-  // The beat register counts as waiting even when it will bypass, which
-  // keeps the figure one cycle ahead of the grant and never too high.
+  // P, the stored beat and the beat register count one row each. The beat
+  // register counts even when it will bypass, which keeps the figure one
+  // cycle ahead of the grant and never too high.
   logic [BACKLOG_BITS-1:0] waiting;
   logic [FREE_BITS-1:0]    region_free_q;
 
-  assign waiting = BACKLOG_BITS'(count_q) + BACKLOG_BITS'(queue_count_q) + BACKLOG_BITS'(hold_pending_q) + BACKLOG_BITS'(beat_valid_q);
+  assign waiting = BACKLOG_BITS'(region_rows_q) + BACKLOG_BITS'(queue_count_q) + BACKLOG_BITS'(pending_valid_q)
+                 + BACKLOG_BITS'(hold_stored_q) + BACKLOG_BITS'(beat_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,8 +427,8 @@ module ibuf_store
   // Overflow counter
   // ---------------------------------------------------------------------------
 
-  // The drop is registered first to keep the grant off the carry chain, and
-  // the count is clocked only on a drop
+  // The drop is registered first to keep it off the carry chain, and the
+  // count is clocked only on a drop
   logic                  write_drop_q;
   logic                  overflow_clk;
   logic [COUNT_BITS-1:0] overflow_q;
@@ -400,13 +465,16 @@ module ibuf_store
   // No write into a full region
   assert property (@(posedge clk) disable iff (!rst_n) !(write & region_full));
 
-  // Per-port order, no bypass while the port holds beats
+  // Per-port order, no bypass while the port holds words
   assert property (@(posedge clk) disable iff (!rst_n) !(bypass_grant & !idle));
 
-  // Stored flag matches the region and queue
+  // Stored flag matches what the port holds
   assert property (@(posedge clk) disable iff (!rst_n) stored_q == !idle);
 
   // Queue never overruns
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push & !queue_pop & queue_full));
+
+  // A flush finds the macros free
+  assert property (@(posedge clk) disable iff (!rst_n) flush |-> write & queue_empty);
 
 endmodule
