@@ -86,6 +86,7 @@ module ibuf_read_buffer
 
   logic [SLOT_BITS-1:0]         head_q;
   logic                         head_half_q;
+  logic [2*READ_SLOTS-1:0]      position_q;
   logic [SLOT_BITS-1:0]         next_slot;
   logic [SLOT_BITS-1:0]         after_slot;
   logic [WORD_BITS-1:0]         first_word;
@@ -103,45 +104,57 @@ module ibuf_read_buffer
   // First word from the head slot's half, second from its half 1 or from the
   // next slot's half 0
   always_comb begin
-    first_word      = '0;
-    second_word     = '0;
     first_control   = '0;
     second_control  = '0;
     head_seq        = '0;
     head_high_empty = 1'b0;
     next_high_empty = 1'b0;
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
-      logic head_low_select;
-      logic head_high_select;
-      logic next_low_select;
+      logic                         here;
       logic [WORD_CONTROL_BITS-1:0] low_control;
       logic [WORD_CONTROL_BITS-1:0] high_control;
       logic                         high_empty;
 
-      head_low_select  = (head_q == SLOT_BITS'(slot)) & !head_half_q;
-      head_high_select = (head_q == SLOT_BITS'(slot)) & head_half_q;
-      next_low_select  = (next_slot == SLOT_BITS'(slot)) & head_half_q;
-      low_control      = slot_control[slot][WORD_CONTROL_BITS-1:0];
-      high_control     = slot_control[slot][2*WORD_CONTROL_BITS-1:WORD_CONTROL_BITS];
-      high_empty       = high_control[WORD_START] & high_control[WORD_END];
+      here         = head_q == SLOT_BITS'(slot);
+      low_control  = slot_control[slot][WORD_CONTROL_BITS-1:0];
+      high_control = slot_control[slot][2*WORD_CONTROL_BITS-1:WORD_CONTROL_BITS];
+      high_empty   = high_control[WORD_START] & high_control[WORD_END];
 
-      first_word  = first_word  | ({WORD_BITS{head_low_select}} & slot_low[slot])
-                                | ({WORD_BITS{head_high_select}} & slot_high[slot]);
-      second_word = second_word | ({WORD_BITS{head_low_select}} & slot_high[slot])
-                                | ({WORD_BITS{next_low_select}} & slot_low[slot]);
-
-      first_control  = first_control  | ({WORD_CONTROL_BITS{head_low_select}} & low_control)
-                                      | ({WORD_CONTROL_BITS{head_high_select}} & high_control);
-      second_control = second_control | ({WORD_CONTROL_BITS{head_low_select}} & high_control)
-                                      | ({WORD_CONTROL_BITS{next_low_select}} & low_control);
-
-      if (head_q == SLOT_BITS'(slot)) begin
+      if (here) begin
+        first_control   = head_half_q ? high_control : low_control;
         head_seq        = slot_control[slot][ROW_CONTROL_BITS-1:2*WORD_CONTROL_BITS];
         head_high_empty = high_empty;
+        if (!head_half_q) begin
+          second_control = high_control;
+        end
       end
       if (next_slot == SLOT_BITS'(slot)) begin
         next_high_empty = high_empty;
+        if (head_half_q) begin
+          second_control = low_control;
+        end
       end
+    end
+  end
+
+  // The words take their selects from a one-hot copy of the head position,
+  // which keeps the 512 loads off the decode that the request waits for
+  always_comb begin
+    first_word  = '0;
+    second_word = '0;
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      logic low_here;
+      logic high_here;
+      logic high_before;
+
+      low_here    = position_q[2*slot];
+      high_here   = position_q[2*slot+1];
+      high_before = position_q[2*((slot + READ_SLOTS - 1) % READ_SLOTS)+1];
+
+      first_word  = first_word  | ({WORD_BITS{low_here}} & slot_low[slot])
+                                | ({WORD_BITS{high_here}} & slot_high[slot]);
+      second_word = second_word | ({WORD_BITS{low_here}} & slot_high[slot])
+                                | ({WORD_BITS{high_before}} & slot_low[slot]);
     end
   end
 
@@ -154,9 +167,12 @@ module ibuf_read_buffer
   // Head advance
   // ---------------------------------------------------------------------------
 
-  logic [SLOT_BITS-1:0] head_next;
-  logic                 head_half_next;
-  logic [1:0]           freed;
+  logic [SLOT_BITS-1:0]    head_next;
+  logic                    head_half_next;
+  logic [2*READ_SLOTS-1:0] position_next;
+  logic [1:0]              freed;
+  logic [HELD_BITS-1:0]    held_kept;
+  logic [HELD_BITS-1:0]    held_popped;
 
   // An empty half 1, left by a flush, is stepped over
   always_comb begin
@@ -177,21 +193,32 @@ module ibuf_read_buffer
 
   assign last = held_q == HELD_BITS'(freed);
 
+  // Both counts are ready before the grant, which only picks one
+  assign held_kept   = held_q + HELD_BITS'(capture);
+  assign held_popped = held_kept - HELD_BITS'(freed);
+
+  always_comb begin
+    position_next = '0;
+    position_next[2*head_next+head_half_next] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q      <= '0;
       head_half_q <= 1'b0;
+      position_q  <= (2*READ_SLOTS)'(1);
       tail_q      <= '0;
       held_q      <= '0;
     end else begin
       if (pop) begin
         head_q      <= head_next;
         head_half_q <= head_half_next;
+        position_q  <= position_next;
       end
       if (capture) begin
         tail_q <= slot_after(tail_q);
       end
-      held_q <= held_q + HELD_BITS'(capture) - (pop ? HELD_BITS'(freed) : '0);
+      held_q <= pop ? held_popped : held_kept;
     end
   end
 
@@ -202,6 +229,7 @@ module ibuf_read_buffer
   logic                  beat_end;
   logic [BBYTE_BITS-1:0] beat_bytes;
   logic [SEQ_BITS-1:0]   beat_seq;
+  logic [SEQ_BITS-1:0]   next_seq;
   logic [STORE_BITS-1:0] head_beat;
   logic                  staging_clk;
   logic                  staging_valid_q;
@@ -211,7 +239,8 @@ module ibuf_read_buffer
   assign beat_end   = one_word | second_control[WORD_END];
   assign beat_bytes = one_word ? {first_control[WBYTE_BITS-1:0] == '0, first_control[WBYTE_BITS-1:0]}
                                : {second_control[WBYTE_BITS-1:0] != '0, second_control[WBYTE_BITS-1:0]};
-  assign beat_seq   = head_seq + SEQ_BITS'(head_half_q & first_control[WORD_START]);
+  assign next_seq   = {head_seq[SEQ_BITS-1:8] + 8'(&head_seq[7:0]), head_seq[7:0] + 8'd1};
+  assign beat_seq   = (head_half_q & first_control[WORD_START]) ? next_seq : head_seq;
   assign head_beat  = {beat_seq, first_control[WORD_ERROR], beat_bytes, beat_end, first_control[WORD_START],
                        second_word, first_word};
 
@@ -265,6 +294,9 @@ module ibuf_read_buffer
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // The one-hot copy follows the head
+  assert property (@(posedge clk) disable iff (!rst_n) position_q == (2*READ_SLOTS)'(1) << {head_q, head_half_q});
 
   // Read buffer never overruns
   assert property (@(posedge clk) disable iff (!rst_n) !(capture & (held_q == HELD_BITS'(READ_SLOTS))));
