@@ -49,10 +49,17 @@ module ibuf_store
   logic [STORE_BITS-1:0] incoming;
   logic                  beat_valid_q;
   logic [STORE_BITS-1:0] beat_q;
+  logic                  beat_one_word;
   logic                  hold_stored_q;
   logic [STORE_BITS-1:0] hold_q;
+  logic                  hold_one_word_q;
 
   assign incoming = {beat_seq, beat_error, beat_bytes, beat_end, beat_start, beat_data};
+
+  // One word exactly when an end beat carries 1 to 32 bytes. The flag moves
+  // with the hold register, so the macro cycle choice needs no decode.
+  assign beat_one_word = beat_q[BEAT_BITS+1] & (beat_q[BEAT_BITS+2+:BBYTE_BITS] != '0)
+                       & (beat_q[BEAT_BITS+2+:BBYTE_BITS] <= BBYTE_BITS'(WORD_BITS / 8));
 
   ibuf_clock_gate u_beat_gate (
     .clk         (clk),
@@ -73,7 +80,8 @@ module ibuf_store
   end
 
   always_ff @(posedge hold_clk) begin
-    hold_q <= beat_q;
+    hold_q          <= beat_q;
+    hold_one_word_q <= beat_one_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -117,16 +125,12 @@ module ibuf_store
   logic [BBYTE_BITS-1:0]        hold_bytes;
   logic                         hold_error;
   logic [SEQ_BITS-1:0]          hold_seq;
-  logic                         hold_one_word;
   logic [WORD_CONTROL_BITS-1:0] first_control;
   logic [WORD_CONTROL_BITS-1:0] second_control;
 
   assign {hold_seq, hold_error, hold_bytes, hold_end, hold_start, hold_high, hold_low} = hold_q;
 
-  // One word exactly when an end beat carries 1 to 32 bytes
-  assign hold_one_word = hold_end & (hold_bytes != '0) & (hold_bytes <= BBYTE_BITS'(WORD_BITS / 8));
-
-  assign first_control  = {hold_start, hold_one_word, hold_error, hold_one_word ? hold_bytes[WBYTE_BITS-1:0] : '0};
+  assign first_control  = {hold_start, hold_one_word_q, hold_error, hold_one_word_q ? hold_bytes[WBYTE_BITS-1:0] : '0};
   assign second_control = {1'b0, hold_end, hold_error, hold_bytes[WBYTE_BITS-1:0]};
 
   // ---------------------------------------------------------------------------
@@ -146,7 +150,7 @@ module ibuf_store
   logic [ROW_BITS-1:0]          formed_row;
 
   // The pending word goes first, then the stored beat's words
-  assign row_formed = hold_stored_q & (pending_valid_q | !hold_one_word);
+  assign row_formed = hold_stored_q & (pending_valid_q | !hold_one_word_q);
   assign flush      = pending_valid_q & !hold_stored_q & queue_empty & region_empty;
 
   always_comb begin
@@ -158,7 +162,7 @@ module ibuf_store
   end
 
   // The last word of a stored beat stays behind when it has no partner
-  assign pending_load = hold_stored_q & (pending_valid_q ^ hold_one_word);
+  assign pending_load = hold_stored_q & (pending_valid_q ^ hold_one_word_q);
 
   ibuf_clock_gate u_pending_gate (
     .clk         (clk),
@@ -177,7 +181,7 @@ module ibuf_store
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
     end else if (hold_stored_q) begin
-      pending_valid_q <= pending_valid_q ^ hold_one_word;
+      pending_valid_q <= pending_valid_q ^ hold_one_word_q;
     end else if (flush) begin
       pending_valid_q <= 1'b0;
     end
@@ -188,7 +192,9 @@ module ibuf_store
   // ---------------------------------------------------------------------------
 
   logic [QUEUE_BITS-1:0] queue_count_q;
-  logic [FREE_BITS-1:0]  region_rows_q;
+  logic [ADDR_BITS:0]    write_pointer_q;
+  logic [ADDR_BITS:0]    read_pointer_q;
+  logic [FREE_BITS-1:0]  region_rows;
   logic                  read_in_flight_q;
   logic                  queue_full;
   logic                  force_write;
@@ -203,8 +209,9 @@ module ibuf_store
 
   assign queue_empty  = queue_count_q == '0;
   assign queue_full   = queue_count_q == QUEUE_BITS'(QUEUE_ENTRIES);
-  assign region_empty = region_rows_q == '0;
-  assign region_full  = region_rows_q[FREE_BITS-1];
+  assign region_empty = write_pointer_q == read_pointer_q;
+  assign region_full  = (write_pointer_q[ADDR_BITS-1:0] == read_pointer_q[ADDR_BITS-1:0])
+                      & (write_pointer_q[ADDR_BITS] != read_pointer_q[ADDR_BITS]);
 
   // A row formed into a full queue pushes the oldest row out in this cycle
   assign force_write = queue_full & row_formed;
@@ -215,7 +222,7 @@ module ibuf_store
   assign write       = (!queue_empty | row_formed | flush) & !read_issue;
   assign write_store = write & !region_full;
   assign write_drop  = write & region_full;
-  assign write_row   = queue_empty ? formed_row : queue_head;
+  assign write_row   = queue_head | ({ROW_BITS{queue_empty}} & formed_row);
 
   // ---------------------------------------------------------------------------
   // Write queue
@@ -230,12 +237,11 @@ module ibuf_store
   assign queue_push = row_formed & !(write & queue_empty);
   assign queue_pop  = write & !queue_empty;
 
+  // Write data as one AND-OR over the queue entries and the formed row
   always_comb begin
-    queue_head = queue_q[0];
-    for (int entry = 1; entry < QUEUE_ENTRIES; entry++) begin
-      if (queue_head_q == INDEX_BITS'(entry)) begin
-        queue_head = queue_q[entry];
-      end
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      queue_head = queue_head | ({ROW_BITS{!queue_empty & (queue_head_q == INDEX_BITS'(entry))}} & queue_q[entry]);
     end
   end
 
@@ -279,14 +285,12 @@ module ibuf_store
   // Region pointers and rows
   // ---------------------------------------------------------------------------
 
-  logic [ADDR_BITS-1:0] write_pointer_q;
-  logic [ADDR_BITS-1:0] read_pointer_q;
-
+  // The pointers carry a wrap bit, and the rows in the region are their
+  // difference, so the macro cycle choice only steps two pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q  <= '0;
       read_pointer_q   <= '0;
-      region_rows_q    <= '0;
       read_in_flight_q <= 1'b0;
     end else begin
       if (write_store) begin
@@ -295,16 +299,13 @@ module ibuf_store
       if (read_issue) begin
         read_pointer_q <= read_pointer_q + 1'b1;
       end
-      if (write_store) begin
-        region_rows_q <= region_rows_q + 1'b1;
-      end else if (read_issue) begin
-        region_rows_q <= region_rows_q - 1'b1;
-      end
       read_in_flight_q <= read_issue;
     end
   end
 
-  assign occupancy = region_rows_q;
+  assign region_rows = write_pointer_q - read_pointer_q;
+
+  assign occupancy = region_rows;
 
   // ---------------------------------------------------------------------------
   // Region macros
@@ -317,7 +318,7 @@ module ibuf_store
   logic [ROW_CONTROL_BITS-1:0] read_control;
 
   assign macro_enable  = read_issue | write_store;
-  assign macro_address = read_issue ? read_pointer_q : write_pointer_q;
+  assign macro_address = read_issue ? read_pointer_q[ADDR_BITS-1:0] : write_pointer_q[ADDR_BITS-1:0];
 
   ibuf_sram_beat u_sram_low (
     .clk        (clk),
@@ -408,7 +409,7 @@ module ibuf_store
   logic [BACKLOG_BITS-1:0] waiting;
   logic [FREE_BITS-1:0]    region_free_q;
 
-  assign waiting = BACKLOG_BITS'(region_rows_q) + BACKLOG_BITS'(queue_count_q) + BACKLOG_BITS'(pending_valid_q)
+  assign waiting = BACKLOG_BITS'(region_rows) + BACKLOG_BITS'(queue_count_q) + BACKLOG_BITS'(pending_valid_q)
                  + BACKLOG_BITS'(hold_stored_q) + BACKLOG_BITS'(beat_valid_q);
 
   always_ff @(posedge clk) begin
@@ -432,6 +433,9 @@ module ibuf_store
   logic                  write_drop_q;
   logic                  overflow_clk;
   logic [COUNT_BITS-1:0] overflow_q;
+  logic [COUNT_BITS-1:0] overflow_next;
+  logic [2:0]            byte_full;
+  logic [3:0]            byte_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -448,11 +452,23 @@ module ibuf_store
     .gated_clk   (overflow_clk)
   );
 
+  // Each byte takes its carry from the full bytes below it, so the increment
+  // is no 32-bit ripple chain
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      byte_full[index] = &overflow_q[8*index+:8];
+    end
+    byte_carry = {&byte_full[2:0], &byte_full[1:0], byte_full[0], 1'b1};
+    for (int index = 0; index < 4; index++) begin
+      overflow_next[8*index+:8] = overflow_q[8*index+:8] + 8'(byte_carry[index]);
+    end
+  end
+
   always_ff @(posedge overflow_clk) begin
     if (!rst_n) begin
       overflow_q <= '0;
     end else begin
-      overflow_q <= overflow_q + 1'b1;
+      overflow_q <= overflow_next;
     end
   end
 
@@ -470,6 +486,9 @@ module ibuf_store
 
   // Stored flag matches what the port holds
   assert property (@(posedge clk) disable iff (!rst_n) stored_q == !idle);
+
+  // No word carries both start and end, which mark an empty half
+  assert property (@(posedge clk) disable iff (!rst_n) !(hold_stored_q & hold_start & hold_one_word_q));
 
   // Queue never overruns
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push & !queue_pop & queue_full));
