@@ -10,6 +10,11 @@ TOP_TIMING = $(PORT_DIR)/ibuf_port_SS.lib
 OPENROAD  ?= openroad
 GDS_MERGE ?= QT_QPA_PLATFORM=offscreen klayout -zz
 
+# The stage scripts take their results folder and the partition's views from
+# here, so that BUILD can point elsewhere
+export IBUF_RESULTS = $(TOP_DIR)
+export PORT_VIEWS   = $(PORT_DIR)
+
 .PHONY: floorplan-top place-top cts-top route-top final-top gds-top eco-top \
         bumps-top drop-top image-top
 

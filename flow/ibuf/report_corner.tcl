@@ -18,9 +18,15 @@ set_propagated_clock [all_clocks]
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-if {$stage in {13_droute 14_fill final 16_eco}} {
+# The timer sees an extraction only once its SPEF is read back. The
+# constraints follow, so that the port budgets count from the extracted
+# tree's mean arrival.
+if {$stage in {13_droute 14_fill 15_eco final}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/${stage}_$corner.spef
+  read_spef $results/${stage}_$corner.spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 } elseif {$stage in {11_groute 12_hold}} {
   estimate_parasitics -global_routing
 } else {
