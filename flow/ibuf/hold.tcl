@@ -10,12 +10,35 @@ read_db $results/11_groute.odb
 
 set ::clock_tree_built 1
 source flow/ibuf/constraints.tcl
+
+# Wire figures
+# The platform's layer values come from other designs. On this top's routes
+# sign-off's extraction reads M4 to M6 8 to 13% lower in capacitance and M2
+# a third lower in resistance, so estimates from them made short paths look
+# slower than they are, and this repair left FF hold up to 17 ps short of
+# what sign-off saw. The values below are fitted to that extraction (ohm and
+# fF per um, by least squares over every routed net of run T8).
+foreach {layer resistance capacitance} {
+  M2 30.0e-3 0.1996
+  M3 31.9e-3 0.1512
+  M4 18.2e-3 0.1645
+  M5 19.1e-3 0.1558
+  M6 12.0e-3 0.1674
+  M7 12.7e-3 0.1872
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set_propagated_clock [all_clocks]
 
 # Routes are not kept in the database, so each session routes again
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
+
+# Port budgets count from the mean clock arrival, which the constraints
+# find only once the wires are priced
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # Delay cells
 # The partitions clock their input registers behind their own trees, so
@@ -31,7 +54,7 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 # cells past 10% of the area, since each MAC input already needs about
 # 100 ps, so each partition scan input alone gets one more delay cell.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match u_port* [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne "ibuf_port"} {
     continue
   }
   foreach iterm [$inst getITerms] {
