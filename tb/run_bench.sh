@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload latency resets_core resets_rx resets_apb short_frames two_stored admission apb idle cases counters)
@@ -25,15 +25,19 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -f tb/models.f "${rtl[@]}" -f tb/bench.f > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 
-# Every ordering model case on file
-cases=$(ls tests/cases/*.txt 2>/dev/null | xargs -r -n1 basename | sed 's/\.txt$//' | paste -sd, -)
-
+# The run cases replays the list, so every ordering model case must be on it
 status=0
+listed=$(grep -v '^#' tests/cases/store.list | sort)
+on_file=$(ls tests/cases/store_*.txt 2>/dev/null | xargs -r -n1 basename | sed 's/\.txt$//' | sort)
+if [ "$listed" != "$on_file" ]; then
+  echo "tests/cases/store.list differs from tests/cases/store_*.txt:"
+  diff <(echo "$listed") <(echo "$on_file") | sed 's/^/    /'
+  status=1
+fi
+
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  extra=()
-  [ "$test" = cases ] && [ -n "$cases" ] && extra=("+cases=$cases")
-  "$build/obj/ibuf_tb" +verilator+seed+1 "+test=$test" "${extra[@]}" +period_ns=1 > "$build/$test.log" 2>&1 || true
+  "$build/obj/ibuf_tb" +verilator+seed+1 "+test=$test" +period_ns=1 > "$build/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1 || true)
   printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
