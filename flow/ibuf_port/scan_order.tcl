@@ -9,7 +9,7 @@
 # between leaves lost 5 to 10 ps of skew and derate and needed one. Each
 # chain keeps its flops, its ports and its length, and its flops are grouped
 # by leaf: groups in the order of their mean place in the stitched chain,
-# flops within a group in their stitched order.
+# and within a group each flop followed by the nearest one left.
 
 set block [ord::get_db_block]
 
@@ -47,6 +47,9 @@ proc leaf_changes {chain} {
 proc scan_source {net} {
   set inversions 0
   while 1 {
+    if {$net eq "NULL"} {
+      return [list none "" $inversions]
+    }
     foreach bterm [$net getBTerms] {
       return [list port [$bterm getName] $inversions]
     }
@@ -111,8 +114,8 @@ foreach port [lsort -dictionary [dict keys $first]] {
     }
     set inst [dict get $next_flop $inst]
   }
-  set index [string map {scan_in scan_out} $port]
-  set out_port [$block findBTerm $index]
+  set out_name [string map {scan_in scan_out} $port]
+  set out_port [$block findBTerm $out_name]
 
   # The scan output is reached from the last flop's QN by this load
   set net [$out_port getNet]
@@ -120,14 +123,14 @@ foreach port [lsort -dictionary [dict keys $first]] {
   while 1 {
     set driver [scan_driver $net]
     if {$driver eq ""} {
-      error "scan_order: $index has no driver"
+      error "scan_order: $out_name has no driver"
     }
     set inst [$driver getInst]
     if {$inst eq [lindex $chain end]} {
       break
     }
     if {![scan_repeater $inst]} {
-      error "scan_order: $index is not fed by the last flop of its chain"
+      error "scan_order: $out_name is not fed by the last flop of its chain"
     }
     set tail [$inst findITerm A]
     set net  [$tail getNet]
@@ -152,8 +155,25 @@ foreach port [lsort -dictionary [dict keys $first]] {
     lappend groups [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 1}]]
   }
   set order {}
+  lassign [[lindex $chain 0] getLocation] x y
   foreach group [lsort -real -index 0 $groups] {
-    lappend order {*}[lindex $group 1]
+    set left [lindex $group 1]
+    while {[llength $left]} {
+      set nearest 0
+      set best -1
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [[lindex $left $index] getLocation] member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set inst [lindex $left $nearest]
+      lappend order $inst
+      lassign [$inst getLocation] x y
+      set left [lreplace $left $nearest $nearest]
+    }
   }
 
   # A chain never ends on a synchronizer's first stage
