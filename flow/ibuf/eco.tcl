@@ -1,84 +1,368 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Last hold and schedule repairs on sign-off parasitics
+# Hold and schedule repair on extracted routes
 # -----------------------------------------------------------------------------
 
-# Timing here reads the sign-off run's parasitics of the final layout
-# (IBUF_SPEF_DIR, a folder with SS.spef and FF.spef), because the router's
-# own extraction priced the long clock wires at a fraction of their load
-# and put the tree 110 ps earlier than sign-off did.
 source flow/ibuf/read.tcl
 read_physical
 read_corners {SS FF}
-read_db $results/final.odb
+read_db $results/14_fill.odb
 
 set ::clock_tree_built 1
 source flow/ibuf/constraints.tcl
 source flow/ibuf/clocks.tcl
-set_propagated_clock [all_clocks]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set spef_dir build/so_top_full/parasitics
-if {[info exists ::env(IBUF_SPEF_DIR)]} {
-  set spef_dir $::env(IBUF_SPEF_DIR)
+# Margins
+# The router's extraction reads about 7% more wire capacitance than
+# sign-off's, and times FF hold up to 4.3 ps better on the endpoints near
+# zero (run T8), so hold is repaired to 5 ps on it. Scheduled pins are
+# trimmed once they land more than 8 ps off target at either corner, since
+# sign-off's arrivals differ from these by up to 5 ps.
+set hold_margin   5.0
+set pin_aim       8.0
+set pin_tolerance 20.0
+set rounds        4
+
+# -----------------------------------------------------------------------------
+# Timing on extracted routes
+# -----------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so one extraction serves both
+# corners. The constraints are read again behind it, so that the port
+# budgets follow the extracted tree's mean arrival, as in sign-off.
+proc extract_routes {} {
+  global platform results sdc
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/15_eco.spef
+  foreach name {SS FF} {
+    read_spef -corner $name $results/15_eco.spef
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
-foreach corner_name {SS FF} {
-  read_spef -corner $corner_name $spef_dir/$corner_name.spef
+
+proc worst_hold {scene} {
+  set path [lindex [find_timing_paths -path_delay min -scene $scene -group_path_count 1] 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# Clock arrival at a pin at SS and FF
+proc pin_arrivals {iterm} {
+  global corner
+  set times {}
+  foreach corner {SS FF} {
+    lappend times [rise_arrival [sta_pin $iterm] core_clk]
+  }
+  return $times
+}
+
+# Target arrival of each schedule group at SS and FF
+proc schedule_targets {} {
+  global corner
+  set targets {}
+  foreach corner {SS FF} {
+    set groups [clock_groups core_clk]
+    set top_mean [lindex [group_stats [dict get $groups flop]] 2]
+    foreach group {sram partition_pin} {
+      dict lappend targets $group [expr {$top_mean - [schedule_offset $group]}]
+    }
+  }
+  return $targets
+}
+
+proc pin_errors {iterm targets} {
+  lmap time [pin_arrivals $iterm] target $targets {expr {$time - $target}}
+}
+
+proc worst_error {errors} {
+  tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]
 }
 
 # -----------------------------------------------------------------------------
-# Schedule trims and hold
+# Trims of one scheduled pin
 # -----------------------------------------------------------------------------
 
-# Early scheduled pins get one trim buffer; late ones stay and are
-# reported, since only the tree stage can hang them higher
-set corner SS
+# A buffer that drives the pin alone and is the only load of its input net
+# can be resized or left out without touching any other sink
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  set driver [output_iterm_of_net $net]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+    return NULL
+  }
+  return $inst
+}
+
+proc put_trim {iterm cell} {
+  lassign [iterm_point $iterm] x y
+  set name [string map {. _ / _} [[$iterm getInst] getName]]_trim
+  insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+}
+
+# Joins the pin to the input of the buffer that drives it, which is then
+# left without load; remove_driver deletes it
+proc skip_driver {iterm} {
+  set buffer [[output_iterm_of_net [$iterm getNet]] getInst]
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm A] getNet]
+  return $buffer
+}
+
+proc remove_driver {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Each candidate is made, timed and taken back. Its effect is the change of
+# arrival against the pin as it stands once taken back, which is then timed
+# on the same kind of wires, and is added to the extracted errors.
+proc trim_pin {iterm errors cells} {
+  set label [[$iterm getInst] getName]
+  set best [list [worst_error $errors] keep {} $errors]
+  set driver [pin_driver $iterm]
+  set candidates [lmap cell $cells {list insert $cell}]
+  if {$driver ne "NULL"} {
+    set own [[$driver getMaster] getName]
+    lappend candidates {skip {}}
+    foreach cell $cells {
+      if {$cell ne $own} {
+        lappend candidates [list size $cell]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate kind cell
+    switch $kind {
+      insert {
+        put_trim $iterm $cell
+        set times [pin_arrivals $iterm]
+        remove_driver [skip_driver $iterm]
+      }
+      skip {
+        set original [$iterm getNet]
+        skip_driver $iterm
+        set times [pin_arrivals $iterm]
+        $iterm disconnect
+        $iterm connect $original
+      }
+      size {
+        set original [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster $cell]
+        set times [pin_arrivals $iterm]
+        $driver swapMaster $original
+      }
+    }
+    set expected [lmap error $errors time $times base [pin_arrivals $iterm] {expr {$error + $time - $base}}]
+    if {[worst_error $expected] < [lindex $best 0] - 2.0} {
+      set best [list [worst_error $expected] $kind $cell $expected]
+    }
+  }
+
+  lassign $best worst kind cell expected
+  switch $kind {
+    insert { put_trim $iterm $cell }
+    skip   { remove_driver [skip_driver $iterm] }
+    size   { $driver swapMaster [[ord::get_db] findMaster $cell] }
+  }
+  puts [format "eco: %-32s SS %6.1f FF %6.1f ps off, %s %s, expected SS %6.1f FF %6.1f" $label \
+    {*}$errors $kind $cell {*}$expected]
+  return [expr {$kind ne "keep"}]
+}
+
+# Cells a trim may use: clock pins of the SRAMs take the smaller buffers,
+# the partitions' core_clk pins the larger
+set trim_cells {
+  sram          {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  partition_pin {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+
+# -----------------------------------------------------------------------------
+# Resets into the partitions
+# -----------------------------------------------------------------------------
+
+# Flat timing bounds each reset from its port to the partitions' reset
+# synchronizers at 500 ps, counted from the core clock's mean arrival over
+# every register, the partitions' included. The top's timer sees only the
+# partition's view, which reads these paths about 110 ps better, and the
+# trims that bring the partitions' flops onto the schedule left the farthest
+# one 4 ps short in flat timing. The buffers and inverters that carry a
+# reset to a partition take their SLVT twins, which keep the footprint and
+# the wires.
+proc partition_repeaters {net} {
+  set found {}
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "ibuf_port"} {
+      set reaches 1
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      lassign [partition_repeaters [[output_iterm $inst] getNet]] below beyond
+      if {$beyond} {
+        lappend found $inst {*}$below
+        set reaches 1
+      }
+    }
+  }
+  return [list $found $reaches]
+}
+
+set swapped 0
+foreach port [get_ports {core_rst_n preset_n rx_rst_n*}] {
+  foreach inst [lindex [partition_repeaters [port_net [get_full_name $port]]] 0] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_L $name]} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped repeaters on the resets into the partitions take SLVT"
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+
+# Each round extracts the routes, trims the scheduled pins that are off,
+# repairs hold, places the new cells between the standing ones and routes
+# again. A pin that no trim brings closer is left as it is.
 remove_fillers
-global_route -start_incremental
-set groups [clock_groups core_clk]
-set top_mean [lindex [group_stats [dict get $groups flop]] 2]
+set settled {}
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  extract_routes
+  set hold [dict create SS [worst_hold SS] FF [worst_hold FF]]
+  set targets [schedule_targets]
+  set off {}
+  foreach entry [scheduled_pins] {
+    lassign $entry iterm group
+    set errors [pin_errors $iterm [dict get $targets $group]]
+    if {[worst_error $errors] > $pin_aim && $iterm ni $settled} {
+      lappend off [list $iterm $group $errors]
+    }
+  }
+  set hold_short [expr {min([lindex [dict get $hold SS] 0], [lindex [dict get $hold FF] 0]) < $hold_margin - 1.0}]
+  puts [format "eco: round %d, hold SS %.1f ps (%s), FF %.1f ps (%s), %d scheduled pins to trim" $round \
+    {*}[dict get $hold SS] {*}[dict get $hold FF] [llength $off]]
+  if {$round > $rounds || (!$hold_short && ![llength $off])} {
+    break
+  }
+
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    dict set standing $inst [$inst getMaster]
+  }
+  global_route -start_incremental
+
+  set trims 0
+  foreach entry $off {
+    lassign $entry iterm group errors
+    if {[trim_pin $iterm $errors [dict get $trim_cells $group]]} {
+      incr trims
+    } else {
+      lappend settled $iterm
+    }
+  }
+
+  # Hold with the margin
+  # A positive margin has the repair pad every end that meets it narrowly,
+  # which took 2,800 cells for 113 ends. The margin goes on the clocks'
+  # hold uncertainty instead (10 ps in the constraints), and the repair
+  # mends only the ends that miss; the next round reads the constraints
+  # again.
+  set before [llength [$block getInsts]]
+  if {$hold_short} {
+    set_clock_uncertainty -hold [expr {10.0 + $hold_margin}] [all_clocks]
+    repair_timing -hold -hold_margin -0.01 -max_buffer_percent 5
+  }
+  set added [expr {[llength [$block getInsts]] - $before}]
+  puts "eco: round $round, $trims pins trimmed, $added hold cells"
+
+  # Standing cells keep their sites, so that only new and resized cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $standing $inst] && [dict get $standing $inst] eq [$inst getMaster] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  # Trials that were taken back leave their nets to be wired again too
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $results/reports/15_eco.drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  if {[file size $results/reports/15_eco.drc.rpt] > 0} {
+    error "eco: round $round left routing violations ($results/reports/15_eco.drc.rpt)"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+# The stage fails rather than hand on a layout that misses, so that the
+# final views never come from a repair that fell short
+set report [open $results/reports/15_eco.schedule.txt w]
+puts $report [format "%-32s %-14s %8s %8s" pin group SS_ps FF_ps]
+set misses {}
 foreach entry [scheduled_pins] {
   lassign $entry iterm group
-  set target [expr {$top_mean - [schedule_offset $group]}]
-  set time [rise_arrival [sta_pin $iterm] core_clk]
-  set action ""
-  if {$target - $time > 12.0} {
-    set name [string map {. _ / _} [[$iterm getInst] getName]]
-    set cell [expr {$group eq "sram" ? "BUFx4_ASAP7_75t_L" : "BUFx12_ASAP7_75t_SL"}]
-    lassign [iterm_point $iterm] x y
-    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location [list $x $y] \
-      -buffer_name ${name}_trim -net_name ${name}_trim
-    set action trimmed
+  set errors [pin_errors $iterm [dict get $targets $group]]
+  puts $report [format "%-32s %-14s %8.1f %8.1f" [[$iterm getInst] getName] $group {*}$errors]
+  if {[worst_error $errors] > $pin_tolerance} {
+    lappend misses "[[$iterm getInst] getName] [format %.1f [worst_error $errors]] ps off schedule"
   }
-  puts [format "eco: %-36s %7.1f ps, target %7.1f %s" [[$iterm getInst] getName] $time $target $action]
+}
+close $report
+foreach scene {SS FF} {
+  lassign [dict get $hold $scene] slack endpoint
+  if {$slack < 0} {
+    lappend misses "hold at $scene [format %.1f $slack] ps at $endpoint"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend misses "net [$net getName] has no wires"
+  }
+}
+if {[llength $misses]} {
+  error "eco: [join $misses {; }]"
 }
 
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-detailed_placement
-global_route -end_incremental
-
 # -----------------------------------------------------------------------------
-# Routes, fill and results
+# Fill and results
 # -----------------------------------------------------------------------------
 
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $results/reports/16_eco.drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-filler_placement {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
-  DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage 16_eco
+foreach corner {SS FF} {
+  report_clock_groups $results/reports/15_eco_$corner.clocks.txt
+}
+save_stage 15_eco

@@ -3,10 +3,9 @@
 # Final database, DEF and netlist of the top
 # -----------------------------------------------------------------------------
 
-# Written before any extraction, which drops the router's patches
 source flow/ibuf/read.tcl
 read_physical
-read_db $results/14_fill.odb
+read_db $results/15_eco.odb
 
 global_connect
 check_placement -verbose

@@ -24,7 +24,7 @@ cts-top: $(TOP_DIR)/10_repair.def
 route-top: $(TOP_DIR)/14_fill.def
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/reports/final_SS.timing.txt $(TOP_DIR)/reports/final_FF.timing.txt
 gds-top: $(TOP_DIR)/final.gds
-eco-top: $(TOP_DIR)/16_eco.def
+eco-top: $(TOP_DIR)/15_eco.def
 bumps-top: $(TOP_FLOW)/bumps.toml
 drop-top: $(TOP_DIR)/reports/drop_VSS.csv
 image-top: $(TOP_DIR)/reports/8_place.png $(TOP_DIR)/reports/final.png
@@ -81,23 +81,24 @@ $(TOP_DIR)/13_droute.odb $(TOP_DIR)/13_droute.def &: $(TOP_DIR)/12_hold.odb $(TO
 $(TOP_DIR)/14_fill.odb $(TOP_DIR)/14_fill.def &: $(TOP_DIR)/13_droute.odb $(TOP_FLOW)/fill.tcl $(TOP_DEPS)
 	$(call pnr_stage,$(TOP_FLOW)/fill.tcl,$(TOP_DIR)/logs/14_fill.log)
 
-# Final database and DEF, written before extraction; then each corner's
-# reports in a session of its own
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/14_fill.odb $(TOP_FLOW)/final.tcl $(TOP_DEPS)
-	$(call pnr_stage,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/logs/15_final.log)
+# Routed ECO: hold with its margin and the schedule's trims, on the flow's
+# own extraction, in rounds of repair, routing and extraction
+$(TOP_DIR)/15_eco.odb $(TOP_DIR)/15_eco.def &: $(TOP_DIR)/14_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_CLOCKS) $(TOP_DEPS)
+	$(call pnr_stage,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/15_eco.log)
+
+# Final database, DEF and netlist from the ECO; then each corner's reports
+# in a session of its own
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/15_eco.odb $(TOP_FLOW)/final.tcl $(TOP_DEPS)
+	$(call pnr_stage,$(TOP_FLOW)/final.tcl,$(TOP_DIR)/logs/16_final.log)
 
 $(TOP_DIR)/reports/final_%.timing.txt: $(TOP_DIR)/final.odb $(TOP_FLOW)/report_corner.tcl $(TOP_FLOW)/cells.tcl $(TOP_CLOCKS)
-	CORNER=$* IBUF_STAGE=final $(call pnr_stage,$(TOP_FLOW)/report_corner.tcl,$(TOP_DIR)/logs/15_final_$*.log)
+	CORNER=$* IBUF_STAGE=final $(call pnr_stage,$(TOP_FLOW)/report_corner.tcl,$(TOP_DIR)/logs/16_final_$*.log)
 
 # GDS: the top's DEF with the cells' and the partition's layouts; the SRAMs
 # have none in the kit and stay black boxes
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_FLOW)/gds.py $(PORT_DIR)/final.gds
 	$(GDS_MERGE) -rd def_file=$(TOP_DIR)/final.def -rd out=$@ -rd port_gds=$(PORT_DIR)/final.gds \
-	  -r $(TOP_FLOW)/gds.py > $(TOP_DIR)/logs/16_gds.log 2>&1
-
-# Last violations, on the final database
-$(TOP_DIR)/16_eco.odb $(TOP_DIR)/16_eco.def &: $(TOP_DIR)/final.odb $(TOP_FLOW)/eco.tcl $(TOP_CLOCKS) $(TOP_DEPS)
-	$(call pnr_stage,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/16_eco.log)
+	  -r $(TOP_FLOW)/gds.py > $(TOP_DIR)/logs/17_gds.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Bumps, drop estimate and picture
