@@ -49,7 +49,7 @@ case $level in
     netlist "$port_db" "$work/ibuf_port.v"
     netlists=("$work/ibuf_port.v" "$work/ibuf.v")
     clocks=(core_clk pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3)
-    chains=73
+    chains=99
     reports=("$top_report" "$port_report")
     defines=(+define+SCAN_TOP)
     ;;
@@ -61,7 +61,7 @@ for report in "${reports[@]}"; do
   [ -f "$report" ] || fail "$report is missing"
 done
 
-# Chain table from the stitch reports. At the top, chain 25 + 12 n + k runs
+# Chain table from the stitch reports. At the top, chain 51 + 12 n + k runs
 # through partition n's chain k on that partition's clock.
 awk -v level="$level" -v names="${clocks[*]}" '
   BEGIN { split(names, name, " "); for (i in name) index_of[name[i]] = i - 1 }
@@ -73,8 +73,8 @@ awk -v level="$level" -v names="${clocks[*]}" '
   {
     for (port = 0; port < 4; port++) {
       clock = ($1 == "core_clk") ? "core_clk" : "rx_clk" port
-      chain[25 + 12 * port + $2] = index_of[clock]
-      length_of[25 + 12 * port + $2] = $3
+      chain[51 + 12 * port + $2] = index_of[clock]
+      length_of[51 + 12 * port + $2] = $3
     }
   }
   END {
