@@ -126,19 +126,21 @@ set_input_delay  {*}$apb_side -min 0           $apb_inputs
 set_output_delay {*}$apb_side -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_side -min 0           $apb_outputs
 
-# Scan: chains 0 to 23 on core_clk and 24 on pclk, then twelve chains a port,
+# Scan: chains 0 to 49 on core_clk and 50 on pclk, then twelve chains a port,
 # eight on its rx clock and four on core_clk
+set core_chains 50
+set own_chains  [expr {$core_chains + 1}]
 set_input_delay {*}$core_side -max $core_scan [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_side -min 0          [get_ports {test_mode scan_en}]
-for {set chain 0} {$chain < 73} {incr chain} {
-  if {$chain < 24} {
+for {set chain 0} {$chain < $own_chains + 4 * 12} {incr chain} {
+  if {$chain < $core_chains} {
     set side $core_side
     set budget $core_scan
-  } elseif {$chain == 24} {
+  } elseif {$chain == $core_chains} {
     set side $apb_side
     set budget $apb_scan
-  } elseif {($chain - 25) % 12 < 8} {
-    set side [at_mean_arrival rx_clk[expr {($chain - 25) / 12}]]
+  } elseif {($chain - $own_chains) % 12 < 8} {
+    set side [at_mean_arrival rx_clk[expr {($chain - $own_chains) / 12}]]
     set budget $rx_scan
   } else {
     set side $core_side

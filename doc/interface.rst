@@ -58,8 +58,8 @@ apb_pready       out   1     pclk       APB ready
 apb_pslverr      out   1     pclk       APB error
 test_mode        in    1     static     0 in func mode, 1 in shift mode
 scan_en          in    1     static     0 in func mode, 1 in shift mode
-scan_in          in    73    per chain  Scan chain inputs (section 4)
-scan_out         out   73    per chain  Scan chain outputs (section 4)
+scan_in          in    99    per chain  Scan chain inputs (section 4)
+scan_out         out   99    per chain  Scan chain outputs (section 4)
 ================ ===== ===== ========== ================================================
 
 The port budgets at the top are an input delay of 450 ps and an output delay
@@ -121,23 +121,23 @@ will bypass. region_free reads 0 rather than wrapping if the sum passes 256.
 4 Scan chains
 =============
 
-The 73 chains of ibuf are numbered as below. scan_out uses the same bit for
+The 99 chains of ibuf are numbered as below. scan_out uses the same bit for
 the same chain. Partition n's chains enter through its own scan_in[11:0] at
-top bits 25 + 12n to 36 + 12n.
+top bits 51 + 12n to 62 + 12n.
 
 ================== =========== ==============================================
 Top bits           Clock       Chains
 ================== =========== ==============================================
-[23:0]             core_clk    top core chains
-[24]               pclk        top pclk chain
-[32:25]            rx_clk0     u_port0 scan_in[7:0]
-[36:33]            core_clk    u_port0 scan_in[11:8]
-[44:37]            rx_clk1     u_port1 scan_in[7:0]
-[48:45]            core_clk    u_port1 scan_in[11:8]
-[56:49]            rx_clk2     u_port2 scan_in[7:0]
-[60:57]            core_clk    u_port2 scan_in[11:8]
-[68:61]            rx_clk3     u_port3 scan_in[7:0]
-[72:69]            core_clk    u_port3 scan_in[11:8]
+[49:0]             core_clk    top core chains
+[50]               pclk        top pclk chain
+[58:51]            rx_clk0     u_port0 scan_in[7:0]
+[62:59]            core_clk    u_port0 scan_in[11:8]
+[70:63]            rx_clk1     u_port1 scan_in[7:0]
+[74:71]            core_clk    u_port1 scan_in[11:8]
+[82:75]            rx_clk2     u_port2 scan_in[7:0]
+[86:83]            core_clk    u_port2 scan_in[11:8]
+[94:87]            rx_clk3     u_port3 scan_in[7:0]
+[98:95]            core_clk    u_port3 scan_in[11:8]
 ================== =========== ==============================================
 
 In the RTL the top's own scan_out[24:0] and every partition scan_out are tied

@@ -429,8 +429,8 @@ The block has two modes. In func mode test_mode and scan_en are held at 0.
 In shift mode both are held at 1 and every clock runs at 100 MHz.
 
 Scan uses mux-D flops, which are swapped in by script after the floorplan and
-stitched by location after a first global placement. There are 73 chains.
-The top has 24 core_clk chains and one pclk chain, and each partition has
+stitched by location after a first global placement. There are 99 chains.
+The top has 50 core_clk chains and one pclk chain, and each partition has
 eight rx_clk and four core_clk chains. A chain stays inside one clock domain,
 so no lockup latch is needed. It holds at most 500 flops and never ends on a
 synchronizer's first stage. Every clock gate takes scan_en on its test

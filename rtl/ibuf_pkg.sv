@@ -44,7 +44,7 @@ package ibuf_pkg;
   localparam int PORT_RX_CHAINS   = 8;
   localparam int PORT_CORE_CHAINS = 4;
   localparam int PORT_CHAINS      = PORT_RX_CHAINS + PORT_CORE_CHAINS;
-  localparam int TOP_CORE_CHAINS  = 24;
+  localparam int TOP_CORE_CHAINS  = 50;
   localparam int TOP_PCLK_CHAINS  = 1;
   localparam int TOP_OWN_CHAINS   = TOP_CORE_CHAINS + TOP_PCLK_CHAINS;
   localparam int SCAN_CHAINS      = TOP_OWN_CHAINS + PORTS * PORT_CHAINS;

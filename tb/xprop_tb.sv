@@ -54,8 +54,8 @@ module xprop_tb;
 
   logic                    test_mode = 1'b0;
   logic                    scan_en = 1'b0;
-  logic [72:0]             scan_in = '0;
-  logic [72:0]             scan_out;
+  logic [98:0]             scan_in = '0;
+  logic [98:0]             scan_out;
 
   ibuf dut (
     .core_clk    (core_clk),
