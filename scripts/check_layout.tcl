@@ -54,8 +54,8 @@ if {$level eq "ibuf_port"} {
   set chain_clocks {rx_clk 8 core_clk 4}
 } else {
   set top_layer    M7
-  set chain_count  25
-  set chain_clocks {core_clk 24 pclk 1}
+  set chain_count  51
+  set chain_clocks {core_clk 50 pclk 1}
 }
 
 # -----------------------------------------------------------------------------
