@@ -167,8 +167,8 @@ module ibuf
     .cnt_truncated       (cnt_truncated[0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[25+:PORT_CHAINS]),
-    .scan_out            (scan_out[25+:PORT_CHAINS])
+    .scan_in             (scan_in[TOP_OWN_CHAINS+0*PORT_CHAINS+:PORT_CHAINS]),
+    .scan_out            (scan_out[TOP_OWN_CHAINS+0*PORT_CHAINS+:PORT_CHAINS])
   );
 
   ibuf_port u_port1 (
@@ -203,8 +203,8 @@ module ibuf
     .cnt_truncated       (cnt_truncated[1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[37+:PORT_CHAINS]),
-    .scan_out            (scan_out[37+:PORT_CHAINS])
+    .scan_in             (scan_in[TOP_OWN_CHAINS+1*PORT_CHAINS+:PORT_CHAINS]),
+    .scan_out            (scan_out[TOP_OWN_CHAINS+1*PORT_CHAINS+:PORT_CHAINS])
   );
 
   ibuf_port u_port2 (
@@ -239,8 +239,8 @@ module ibuf
     .cnt_truncated       (cnt_truncated[2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[49+:PORT_CHAINS]),
-    .scan_out            (scan_out[49+:PORT_CHAINS])
+    .scan_in             (scan_in[TOP_OWN_CHAINS+2*PORT_CHAINS+:PORT_CHAINS]),
+    .scan_out            (scan_out[TOP_OWN_CHAINS+2*PORT_CHAINS+:PORT_CHAINS])
   );
 
   ibuf_port u_port3 (
@@ -275,8 +275,8 @@ module ibuf
     .cnt_truncated       (cnt_truncated[3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[61+:PORT_CHAINS]),
-    .scan_out            (scan_out[61+:PORT_CHAINS])
+    .scan_in             (scan_in[TOP_OWN_CHAINS+3*PORT_CHAINS+:PORT_CHAINS]),
+    .scan_out            (scan_out[TOP_OWN_CHAINS+3*PORT_CHAINS+:PORT_CHAINS])
   );
 
   // ---------------------------------------------------------------------------
