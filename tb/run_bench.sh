@@ -31,7 +31,7 @@ listed=$(grep -v '^#' tests/cases/store.list | sort)
 on_file=$(ls tests/cases/store_*.txt 2>/dev/null | xargs -r -n1 basename | sed 's/\.txt$//' | sort)
 if [ "$listed" != "$on_file" ]; then
   echo "tests/cases/store.list differs from tests/cases/store_*.txt:"
-  diff <(echo "$listed") <(echo "$on_file") | sed 's/^/    /'
+  diff <(echo "$listed") <(echo "$on_file") | sed 's/^/    /' || true
   status=1
 fi
 
