@@ -321,17 +321,17 @@ proc trim_schedule {step {lead 0.0}} {
 # Worst setup and hold slack into each class of SRAM input pin and out of
 # the read data, which the SRAM offset trades against each other
 proc report_sram_paths {file_name} {
+  set srams [get_cells -filter "ref_name =~ fakeram7*" *]
   set report [open $file_name w]
   puts $report [format "%-12s %10s %10s" pins setup_ps hold_ps]
   foreach class {addr_in ce_in we_in wd_in} {
-    set pins [get_pins -hierarchical *u_macro/$class*]
+    set pins [get_pins -of_objects $srams -filter "name =~ $class*"]
     set setup [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
     set hold  [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
     puts $report [format "%-12s %10.1f %10.1f" $class [get_property $setup slack] [get_property $hold slack]]
   }
-  set pins [get_pins -hierarchical *u_macro/rd_out*]
-  set setup [lindex [find_timing_paths -path_delay max -from [get_cells -of_objects $pins] -group_path_count 1] 0]
-  set hold  [lindex [find_timing_paths -path_delay min -from [get_cells -of_objects $pins] -group_path_count 1] 0]
+  set setup [lindex [find_timing_paths -path_delay max -from $srams -group_path_count 1] 0]
+  set hold  [lindex [find_timing_paths -path_delay min -from $srams -group_path_count 1] 0]
   puts $report [format "%-12s %10.1f %10.1f" rd_out [get_property $setup slack] [get_property $hold slack]]
   close $report
 }
