@@ -29,6 +29,7 @@ P5     ibuf_port   hold repair          +154        +453      0      +4         
 P6     ibuf_port   global route         +157        +450      0      +3           0          n/a    1,982
 P7     ibuf_port   detailed route       +157        +455      0      +3           0          0      1,982
 P8     ibuf_port   ECO, fill, GDS       +143        n/a       0      +4.6 (FF)    0          0      1,989
+P9     ibuf_port   scan order, ECO, GDS +148        n/a       0      +12.2 (FF)   0          0      1,891
 T1     ibuf        first placement      +6          n/a       0      n/a          n/a        n/a    n/a
 T2     ibuf        placement            +84         +233      0      n/a          n/a        n/a    n/a
 T3     ibuf        first routed layout  +94         n/a       0      -7.3 (FF)    0          0      n/a
@@ -363,3 +364,64 @@ estimates and sign-off's extraction. The change was not kept; the flow
 stays at T8, and the fix is the ECO stage on sign-off's parasitics of the
 routed layout (flow/ibuf/eco.tcl), which repairs hold with the same
 parasitics that sign-off reads.
+
+2.11 Hold margin in the partition
+---------------------------------
+
+Flat timing at the top can read hold inside a block 4 to 6 ps worse than the
+block alone, so the partition's +4.6 ps at FF (P8) was too thin. Raising the
+hold margins of the flow alone met +11 ps at FF but took the hold cells over
+their limit of 10% of the cell area:
+
+::
+
+   margins 1/1/11 ps:    hold FF +11.0 ps, hold cells 10.7 %
+   margins 6/6/11 ps:    hold FF +11.0 ps, hold cells 10.8 %
+   margins 11/11/11 ps:  hold FF +11.1 ps, hold cells 11.3 %
+
+(margins of the hold stage, global route and the routed ECO). Nearly all the
+hold cells sat on scan hops between two clock leaves. Chains stitched by
+location before the tree changed leaf on 108 to 322 of their hops, skew and
+derate cost such a hop 5 to 10 ps, and 594 of the 699 unbuffered ones were
+under 11 ps. The 703 hops within one leaf all met 11.6 ps with no cell,
+because pessimism removal takes back the derates on their shared clock path.
+
+The chains are now reordered by clock leaf right after the tree
+(flow/ibuf_port/scan_order.tcl). Each chain keeps its flops, ports and
+length, and each flop is followed by its nearest neighbour on the same leaf.
+Leaf changes fell to 10 to 40 per chain. Hold keeps 12 ps in hand at global
+route and 11 ps in the routed ECO. The hold stage stays at 1 ps, because 11 ps
+there took 70 ps of setup from the region_free inputs. The floorplan now
+stops if its rows would take the die over the outline goal of 2,720 um2; it
+gives 108 of the 110 rows allowed.
+
+Sign-off of run P9 (``signoff run signoff/ibuf_port.toml --record`` in a clean
+clone at commit e32a2e6):
+
+::
+
+   SIGNOFF PASS ibuf_port: 26 passed
+   hold FF func and shift +12.152 ps, u_packer.beat_high[181] to beat_high[110]/SI
+
+The figures before and after are listed below.
+
+==================================  ============  =============  =============
+figure                              limit         P8             P9
+==================================  ============  =============  =============
+setup, func, SS                     0             +142.9 ps      +148.2 ps
+hold FF, func / shift               0             +4.6 / +4.6    +12.2 / +12.2
+hold TT / SS                        0             +10.2 / +21.2  +20.4 / +35.1
+hold in the partitions, flat, FF    0             +4.7 / +6.5    +12.2 / +12.5
+hold cells                          10% of area   8.33%          3.51%
+SLVT                                32% of cells  0.19%          0.21%
+IR drop, VDD / VSS                  0.3%          0.080/0.082%   0.080/0.080%
+cells, synthesized / placed         21,300        7,082 / 11,112 7,082 / 9,408
+die area                            2,720 um2     2,672.2 um2    2,672.2 um2
+wire length                         none          41,707 um      46,386 um
+==================================  ============  =============  =============
+
+Flat timing (make flat-timing) was read on T8's top with P9's views, func
+and shift at FF. The scan hops between leaf groups add 11% of wire length;
+power on the workload is unchanged (1.758 mW at TT). The record row of
+runs/signoff.csv is written by the final sign-off of both levels.
+
