@@ -259,14 +259,21 @@ maximum as bypass_latency_ps.
 --------------
 
 Throughput is the number of output beats per 1,000 core cycles over the
-cycles in which two or more ports hold stored data (a port is stored from the
-cycle after one of its beats loses arbitration until its last stored beat
-leaves the read buffer). The testbench reports it as output_rate_permille
-for the sustained workload, and as stored_rate_permille, the lowest rate over
-the cases of a run, for every run in which two or more ports hold stored
-data. Both must be 1000 at every frame length from 64 to 1,518 bytes and for
-mixed lengths, with two, three or four ports stored
-(Hippocampus-IBUF specification, section 3).
+cycles in which two or more ports each hold at least two stored beats that
+are not yet granted and that reached the top's beat register six or more
+core edges earlier. A stored beat needs up to five edges from the beat
+register to the head of its read buffer, when its last word waited as the
+pending word, so these are the cycles in which two ports can each be
+granted. Over the wider interval in which a port merely holds stored data
+the output also idles whenever the stored ports together bring less than
+one beat per cycle, whatever the design.
+
+The testbench reports the figure as output_rate_permille for the sustained
+workload, and as stored_rate_permille, the lowest rate over the cases of a
+run, for every run in which two or more ports hold stored data. Both must be
+1000 at every frame length from 64 to 1,518 bytes and for mixed lengths,
+with two, three or four ports stored (Hippocampus-IBUF specification,
+section 3).
 
 7 Admission and fill status
 ===========================
