@@ -8,7 +8,9 @@ Hippocampus-IBUF design review
 The design plan of Hippocampus-IBUF was reviewed before design work, once in
 its first form (R1 to R9) and once more after its fixes (S1 to S4). Each finding
 was shown with a case that fails. One further fault (M1) was found later by
-the store-ordering model and the testbench. The findings are listed below
+the store-ordering model and the testbench. The revision of the store path to
+word-packed regions (Hippocampus-IBUF specification, section 2.2) was reviewed
+once more before its RTL was written (W1 to W4). The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
 as in the Hippocampus-IBUF specification, section 9.2, and model runs as in
@@ -42,19 +44,20 @@ Hippocampus-IBUF interface specification.
        exercised.
    * - R2
      - Two stored ports at line rate with 65-byte frames each need 0.52
-       writes and 0.5 reads per core cycle, 1.02 operations on a single-port
-       region, so the output cannot carry a beat in every cycle. A read can
-       also delay a port's writes for two cycles, so both ports can need a
-       forced write in one cycle.
+       writes and 0.5 reads per core cycle when a region stores one beat per
+       row, 1.02 operations on a single-port region, so the output cannot
+       carry a beat in every cycle. A read can also delay a port's writes for
+       two cycles, so both ports can need a forced write in one cycle.
      - serious
-     - A short write queue per port with read priority, which forces its
-       oldest write only when it is full. The store-ordering model settled
-       its depth and forcing rule (see M1, section 2.2). The bound is stated
-       (section 3). The 65 to 79-byte case cannot be fixed with single-port
-       macros (see S3).
-     - make model runs line, line_wide and dense. workload (1000).
-       two_stored with 80 and 1,518-byte frames (1000) and 65-byte frames
-       (977, reported).
+     - Regions store words two to a row across frame ends, so a frame of W
+       words costs W / 2 row writes and W / 2 row reads, at most 0.89
+       operations a cycle for two stored ports (section 3). A write queue of
+       two rows with read priority forces its oldest row only when full, and
+       the forced write holds back the read-ahead in its cycle (W3).
+     - two_stored with two and three stored ports at 64, 65, 72, 79, 80, 96,
+       97, 128, 129, 256 and 1,518 bytes and two mixes, each 1000;
+       stored_rate_permille 1000 in every run that prints it. make model
+       (runs/model.rst).
    * - R3
      - At depth 6 a plain 12-state reflected Gray pointer wraps from 1110 to
        0000, three bits at once. A synchronizer that samples during the
@@ -176,14 +179,13 @@ Hippocampus-IBUF interface specification.
        release). resets_apb for the same check after preset_n.
    * - S3
      - Two stored ports with frames of 65 to 79 bytes cannot keep the output
-       full, because single-port regions give one macro operation per cycle
-       and these ports need 1.02.
+       full, because single-port regions that store a beat per row give one
+       macro operation per cycle and these ports need 1.02.
      - serious
-     - Open. Storing words in full rows across frame ends would need a
-       redesign of the store path. The limit is stated (section 3) and
-       measured.
-     - two_stored with 65-byte frames (977 beats per 1,000 cycles,
-       reported).
+     - Closed by the word-packed regions (R2, W1 to W4). two_stored read 977
+       at 65 and 72 bytes and 994 at 79 bytes before the change, and 1000
+       after it.
+     - two_stored, short_frames (four stored ports at 65 to 79 bytes).
    * - S4
      - rx_fill was Gray-coded at the pin while its reset value was given in
        binary. A MAC decoding binary would read level 2 as 3 and 3 as 2, and
@@ -209,3 +211,58 @@ Hippocampus-IBUF interface specification.
        1000 at 80 and 1,518 bytes and 977 at 65 bytes (section 3).
      - make model run line. two_stored. cases, with the model's
        counterexamples replayed.
+   * - W1
+     - Port 0 (stored) is granted in cycle 1 and, with an edge added to the
+       stored path, reaches its read register at edge 4. Port 1 is granted a
+       bypass in cycle 2 and also reaches its read register at edge 4. The
+       AND-OR output mux has no arbitration of its own, so edge 5 takes the
+       OR of two beats; in the reverse order an edge carries no beat.
+     - serious
+     - A granted stored beat moves from the buffer head into a staging
+       register at the grant edge and into the read register at the next,
+       the same two edges as a bypass beat (section 2.2.4). Bypass latency
+       is unchanged.
+     - short_frames, grants alternating between a stored and a bypassing
+       port (60 alternations each way), with the output mux's one-hot
+       assertion. latency (10,840 ps, every light-load beat at its bypass
+       time).
+   * - W2
+     - Port 2 receives a 1,518-byte frame; beats 1 to 5 bypass and beat 6
+       loses. Beats 6 to 24 fill rows without a start, so a sequence number
+       loaded only from rows that hold a start gives 19 beats a stale
+       out_seq, and a frame's odd last word read ahead can take the next
+       frame's number.
+     - serious
+     - Every row carries the number of the frame in half 0, taken from the
+       beat, and a start in half 1 takes that number plus one (section
+       2.2.1).
+     - two_stored, a port that becomes stored in the middle of a long frame
+       (out_seq, start, end, bytes and error of every beat), and every run
+       with odd-word frames, whose ends fall in both halves.
+   * - W3
+     - Port 1 drains alone while its MAC sends 1,518-byte frames at line
+       rate. The read-ahead reads a row every cycle, the write queue fills
+       and forces its oldest row, but nothing stops the read-ahead in that
+       cycle, so the region is asked for a read and a write together.
+     - serious
+     - A forced write holds back the read-ahead in its cycle, and grants go
+       on from the read buffer (section 2.2.2).
+     - make model (runs/model.rst). two_stored, one port draining alone.
+       RTL assertions on queue and buffer overrun and on writes into a full
+       region. The bench's standard runs do not fill the write queue, so a
+       forced write is not reached by the bench (section 9.3).
+   * - W4
+     - With a two-edge read latency and requests from registered state, a
+       port granted every cycle needs the head row, the row in the macro and
+       the row being issued, plus a word for beats that straddle rows; two
+       slots work only if the read issue sees the same cycle's grant, which
+       puts the buffer room and the macro enable into the arbitration loop.
+       The cell cost was also understated.
+     - moderate
+     - Four row slots, read issue from registered state, and the cell
+       figures corrected (section 8). Synthesis gives 12,635 cells a store
+       unit and 54,970 for the top's own logic.
+     - two_stored, one port draining alone at 1000 (drain_alone_long and
+       drain_alone_short). Placed timing of the arbitration loop at SS
+       (runs/runs.rst, record 2.12).
+
