@@ -24,15 +24,15 @@ are given in the Hippocampus-IBUF interface specification.
 1.1 Levels
 ----------
 
-The two levels are listed below with their cell counts from the first
-synthesis (section 8).
+The two levels are listed below with their synthesized cell counts
+(section 8).
 
 ========== ========= ======================= ============================================ ===================
 Level      Module    Instances               Contents                                     Cells
 ========== ========= ======================= ============================================ ===================
-Partition  ibuf_port u_port0 to u_port3      MAC capture, clock-crossing FIFO, packer,    7,120 each
+Partition  ibuf_port u_port0 to u_port3      MAC capture, clock-crossing FIFO, packer,    7,096 each
                                              admission, fill status, port counters
-Top        ibuf      one                     four store controllers, 12 SRAM macros,      28,343 of its own
+Top        ibuf      one                     four store controllers, 12 SRAM macros,      54,970 of its own
                                              arbiter, output mux, APB registers
 ========== ========= ======================= ============================================ ===================
 
@@ -622,38 +622,37 @@ total                        7,120  3,750 registers, 1,426.6 um2
 ============================ ====== ====================================================
 
 The partition counts at each depth and the top's own counts are listed below
-against the planned figures, which were estimates.
+against the planned figures. The plan's figures were estimates, and each
+level's plan is now twice its first synthesis (56,000 and 14,200 cells).
 
 ==================== ========== ======= ====================================================
 Level                Planned    Cells   Note
 ==================== ========== ======= ====================================================
-ibuf_port, depth 10  20,000     7,120   FIFO_DEPTH chosen
-ibuf_port, depth 8   20,000     6,266
-ibuf_port, depth 6   20,000     5,361
-ibuf (own)           16,000     28,343  u_store0 to u_store3 about 5,790 each, u_output
-                                        2,169, u_apb 833, u_config 800, reset
-                                        synchronizers 3 each, top level 1,381
-ibuf, whole          96,000     56,800  4 x 7,120 + 28,343, before placement
+ibuf_port, depth 10  20,000     7,096   FIFO_DEPTH chosen, after the counter clock gates
+ibuf_port, depth 8   20,000     6,266   first synthesis
+ibuf_port, depth 6   20,000     5,361   first synthesis
+ibuf (own), beats    16,000     28,343  store unit of one beat per row, u_store0 to
+                                        u_store3 about 5,790 each, u_output 2,169
+ibuf (own), words    41,900 to  54,970  word-packed regions, u_store0 to u_store3 12,635
+                     46,100             each, u_output 1,630, u_apb 1,011, u_config 729,
+                                        top level 1,023
+ibuf, whole          96,000     83,354  4 x 7,096 + 54,970, before placement
 ==================== ========== ======= ====================================================
 
 FIFO_DEPTH sets most of the partition size, and it is set to 10, the allowed
 value nearest the planned 20,000. The partition stays about 13,000 cells
 short of that figure. Every register serves the function, and no logic is
-added to reach a size. The top exceeds its planned figure mainly through the
-store controllers, which hold the beat, hold, queue and read registers of 537
-bits each. The top level's own cells are mostly inverters, because ASAP7's
-DFFHQN has only a QN output, so a register that keeps its polarity needs an
-inverter.
+added to reach a size.
 
-Any depth from 6 to 10 keeps pace with the MAC. An entry written at an rx
-edge can be written again once its read has crossed back. This takes at most
-three core edges for the write pointer to cross and the word to be read
-(3.0 ns) and three rx edges for the read pointer to return (3.84 ns), plus
-the two crossing delays. The round trip is 6.84 ns plus those delays, so six
-entries hold back-to-back words while both crossing delays together stay
-below 0.84 ns (six rx periods are 7.68 ns). The packer drains a word per
-core cycle, faster than the MAC fills one per rx cycle, so the FIFO does not
-accumulate words.
+A word-packed store unit holds 5,781 registers: four read buffer slots of 544
+bits, two write queue rows of 544 bits, and the beat, hold, staging and read
+registers of 537 bits each. About 2,770 of its cells are the buffer's head
+mux and the read register's input mux, and 2,460 are inverters. ASAP7's
+DFFHQN has only a QN output, so synthesis puts an inverter on a register's
+output wherever polarity must be kept, most of them on the write queue rows
+at the write mux. The plan's figure of 13,600 to 17,800 added cells counted
+the registers but not these inverters and muxes, and the revision adds
+26,600.
 
 9 Verification
 ==============
