@@ -84,7 +84,7 @@ KLAYOUT  ?= klayout
 PORT_REPORTS = $(PORT_FLOW)/clock_report.tcl $(PORT_FLOW)/share_report.tcl
 PORT_MULTI   = $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/hold_cells.tcl $(PORT_REPORTS)
 
-$(PORT_DIR)/7_cts.odb: $(PORT_DIR)/6_place.odb $(PORT_FLOW)/cts.tcl $(PORT_FLOW)/scan_order.tcl $(PORT_REPORTS) $(PORT_DEPS)
+$(PORT_DIR)/7_cts.odb: $(PORT_DIR)/6_place.odb $(PORT_FLOW)/cts.tcl flow/scan/order.tcl $(PORT_REPORTS) $(PORT_DEPS)
 	$(call pnr_stage,$(PORT_FLOW)/cts.tcl,$(PORT_DIR)/logs/7_cts.log)
 
 $(PORT_DIR)/8_repair.odb: $(PORT_DIR)/7_cts.odb $(PORT_FLOW)/repair.tcl $(PORT_MULTI) $(PORT_DEPS)

@@ -246,6 +246,15 @@ foreach iterm $partition_pins {
 }
 
 # -----------------------------------------------------------------------------
+# Scan order
+# -----------------------------------------------------------------------------
+
+# The store units hold most of the top's 23,900 scan flops. Chains stitched
+# by location change clock leaf on most hops, and each such hop needs a
+# delay cell at FF, so they are reordered by leaf once the tree stands.
+source flow/scan/order.tcl
+
+# -----------------------------------------------------------------------------
 # Placement and results
 # -----------------------------------------------------------------------------
 

@@ -61,7 +61,7 @@ $(TOP_DIR)/8_place.odb $(TOP_DIR)/8_place.def &: $(TOP_DIR)/7_stitch.odb $(TOP_T
 # Clock tree and schedule, then setup repair with the tree's port budgets
 TOP_CLOCKS = $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/schedule.tcl doc/skew_schedule.tsv $(TOP_FLOW)/constraints.tcl constraints/ibuf.sdc
 
-$(TOP_DIR)/9_cts.odb $(TOP_DIR)/9_cts.def &: $(TOP_DIR)/8_place.odb $(TOP_FLOW)/cts.tcl $(TOP_CLOCKS) $(TOP_TIMING) $(TOP_DEPS)
+$(TOP_DIR)/9_cts.odb $(TOP_DIR)/9_cts.def &: $(TOP_DIR)/8_place.odb $(TOP_FLOW)/cts.tcl flow/scan/order.tcl $(TOP_CLOCKS) $(TOP_TIMING) $(TOP_DEPS)
 	$(call pnr_stage,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/logs/9_cts.log)
 
 $(TOP_DIR)/10_repair.odb $(TOP_DIR)/10_repair.def &: $(TOP_DIR)/9_cts.odb $(TOP_FLOW)/repair.tcl $(TOP_CLOCKS) $(TOP_DEPS)

@@ -37,7 +37,7 @@ detailed_placement
 # Scan order
 # -----------------------------------------------------------------------------
 
-source flow/ibuf_port/scan_order.tcl
+source flow/scan/order.tcl
 
 # -----------------------------------------------------------------------------
 # Setup repair

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# scan_order.tcl
+# order.tcl
 # Scan chains reordered by clock leaf
 # -----------------------------------------------------------------------------
 
@@ -25,7 +25,7 @@ proc scan_driver {net} {
 }
 
 proc scan_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 # Hops between two leaves along a chain
@@ -64,7 +64,7 @@ proc scan_source {net} {
     if {![scan_repeater $inst]} {
       return [list none "" $inversions]
     }
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
       incr inversions
     }
     set net [[$inst findITerm A] getNet]
