@@ -39,6 +39,8 @@ T6     ibuf        setup repair         +99         n/a       0      +3         
 T7     ibuf        route, fill, GDS     n/a         n/a       0      -11.4 (FF)   0          0      7,294
 T8     ibuf        route, fill, GDS     +113        n/a       0      -3.4 (FF)    0          0      7,323
 T9     ibuf        route, fill, GDS     +103        n/a       0      -1.8 (FF)    n/a        n/a    n/a
+T10    ibuf        placement, words     +113        +240      0      n/a          n/a        n/a    n/a
+T11    ibuf        route, ECO, words    +49         +116      0      +5.7 (FF)    0          0      14,147
 =====  ==========  ===================  ==========  ========  =====  ===========  =========  =====  =======
 
 Commands: P1 and P2 ``make synth-port`` with FIFO_DEPTH 8 and 10; P3
@@ -424,4 +426,69 @@ Flat timing (make flat-timing) was read on T8's top with P9's views, func
 and shift at FF. The scan hops between leaf groups add 11% of wire length;
 power on the workload is unchanged (1.758 mW at TT). The record row of
 runs/signoff.csv is written by the final sign-off of both levels.
+
+2.12 Word-packed regions and the second RTL freeze
+--------------------------------------------------
+
+The store path was revised so that a region stores words two to a row
+across frame ends (Hippocampus-IBUF specification, section 2.2), because two
+stored ports with 65 to 79-byte frames read only 977 beats per 1,000 cycles
+with a beat per row (review finding S3). The synthesis of the revised top
+(make synth-top, SS, with the partition's timing view) is listed below by
+unit.
+
+================  =========  =========
+unit              beats      words
+================  =========  =========
+u_store0 to 3     5,790 each 12,635 each
+u_output          2,171      1,630
+u_apb             883        1,011
+u_config          798        729
+u_arbiter         13         12
+top level         1,298      1,023
+total             28,362     54,970
+================  =========  =========
+
+The total holds 24,204 registers and stays within sign-off's size check
+(1.5 times the planned 56,000). The plan expected 41,900 to 46,100, because
+it left out the inverters that keep register polarity and the head mux of
+the read buffer (section 8 of the specification). Synthesis closes at SS
+with +71.7 ps, on the arbitration loop (a read buffer's head position, its
+head control mux, the request, the arbiter, the grant and the pop).
+
+The first placement (run T10, make place-top) stopped in scan stitching:
+
+::
+
+   Error: stitch.tcl, 19 stitch: 23854 flops on core_clk need more than 24 chains of 500
+
+The top now has 50 core_clk chains and one pclk chain, 99 chains in all with
+the partitions'. Placed at SS with ideal clocks, scan flops, clock gates, OCV
+and uncertainty, core_clk has +113.1 ps and the arbitration loop +115.2 ps
+(u_store3 head position to u_store0 head position, 284 um), against the plan's
+bar of about 50 ps.
+
+The first routed layout of the revision (run T11, make final-top on P9's
+views) ran out of hold buffers in the routed ECO:
+
+::
+
+   [INFO RSZ-0046] Found 2870 endpoints with hold violations.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Almost all were scan hops between two clock leaves inside the store units,
+as in the partition (record 2.11). The top's chains are now reordered by
+clock leaf after the tree with the partition's script (flow/scan/order.tcl),
+which took leaf changes from 19,230 to 4,323. The hold stage then inserted
+9,020 hold cells and the routed ECO 191, and the layout closed with +48.9 ps
+of setup at SS and +5.7 ps of hold at FF in the flow's own reports, with hold
+cells at 4.76% and SLVT at 6.18% of the cells.
+
+The RTL is frozen again at commit 435a6fb. Coverage at this freeze is 99.06%
+of lines and 98.08% of branches at the top, and sign-off's mutants check
+caught 28 of 30 (all) and 18 of 20 (control) mutants (build folder
+so_func_top). The survivors are a counter bit that needs 16,384 drops on one
+port (a sharper counters run follows), a lost reset on one rx reset
+synchronizer stage, a shortened configuration request and region_full stuck
+at 0, the last three as in record 2.5.
 
