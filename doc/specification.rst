@@ -509,8 +509,8 @@ gap between partitions 10.58 um     95.904 - 85.32 um, limit 12 um
 die width              397.44 um    4 column pitches, 6 um margins at the sides and
                                     0.864 um core margins, with grid rounding
 south strip            4.32 um      16 rows for the MAC port buffers
-partition row          31.86 um     partition height, partitions at y = 5.4 um
-band below the SRAMs   14.88 um     253 of the 772 north pins of a partition lie
+partition row          31.32 um     partition height, partitions at y = 5.4 um
+band below the SRAMs   15.10 um     253 of the 772 north pins of a partition lie
                                     outside the channel's span and turn toward it on
                                     M4 and M6 at half their tracks (18.2 per um), plus
                                     the 1 um keep-out
@@ -518,8 +518,10 @@ SRAM column            127.08 um    84 + 1.08 + 42 um (beat macro, gap, control 
 north band             20 um        minimum height, above the 16.6 um that the 1,088
                                     read bus tracks to the centre line need beyond the
                                     43.1 um beside the control macros
-die height             200.34 um    1.08 + 4.32 + 31.86 + 14.88 + 127.08 + 20 + 1.08 um,
+die height             200.07 um    1.08 + 4.32 + 31.32 + 15.10 + 127.08 + 20 + 1.08 um,
                                     with grid rounding
+die area               79,518 um2   397.44 x 200.07 um, against the outline goal of
+                                    84,000 um2
 ====================== ============ ======================================================
 
 The partitions are placed R0 at y = 5.4 um and x = 12.096, 108.000, 203.904
