@@ -541,11 +541,15 @@ fakeram timing model, which has one corner only, so it is an estimate.
 ========= ======== ============= ======================================================
 Level     Clock    Setup slack   Worst path
 ========= ======== ============= ======================================================
-Partition core_clk +170 ps
-Partition rx_clk   +449 ps
-Top       core_clk +84 ps (est.) arbitration loop, u_store1 region count to u_store0
-                                 queue count, 98 um and 28 logic levels
+Partition core_clk +172.6 ps     region_free input to the admission margin
+Partition rx_clk   +478.7 ps     FIFO read pointer synchronizer to the write count
+Top       core_clk +118.9 ps     a read register through the scan outputs; the
+                   (est.)        arbitration loop has +130.1 ps (a read buffer's head
+                                 position through the arbiter to its next value)
+Top       rx_clk   +230.9 ps     partition scan output to the top's scan output
 ========= ======== ============= ======================================================
+
+The figures are those of the builds of runs P9 and T11.
 
 6 Clock tree
 ============
