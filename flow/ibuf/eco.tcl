@@ -104,11 +104,23 @@ proc pin_driver {iterm} {
   return $inst
 }
 
+# A new trim goes in front of the pin's own driver where there is one, and
+# beside that driver's source, where the chain's wire starts. Put at the
+# pin, it sat at the end of the rows beside the SRAM, the grid's weakest
+# spot, and took the VSS drop there from 1.58 to 1.84%. Returns the pin that
+# the trim drives.
 proc put_trim {iterm cell} {
-  lassign [iterm_point $iterm] x y
+  set load $iterm
+  set driver [pin_driver $iterm]
+  if {$driver ne "NULL"} {
+    set load [$driver findITerm A]
+  }
+  set source [output_iterm_of_net [$load getNet]]
+  lassign [iterm_point [expr {$source eq "NULL" ? $load : $source}]] x y
   set name [string map {. _ / _} [[$iterm getInst] getName]]_trim
-  insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location [list $x $y] \
+  insert_buffer -buffer_cell $cell -load_pins [sta_pin $load] -location [list $x $y] \
     -buffer_name $name -net_name $name
+  return $load
 }
 
 # Joins the pin to the input of the buffer that drives it, which is then
@@ -147,9 +159,9 @@ proc trim_pin {iterm errors cells} {
     lassign $candidate kind cell
     switch $kind {
       insert {
-        put_trim $iterm $cell
+        set load [put_trim $iterm $cell]
         set times [pin_arrivals $iterm]
-        remove_driver [skip_driver $iterm]
+        remove_driver [skip_driver $load]
       }
       skip {
         set original [$iterm getNet]
