@@ -699,26 +699,40 @@ each run. Its runs are listed below.
 Run           Checks
 ============= ===============================================================================
 workload      Four ports at line rate with frames of 64 to 1,518 bytes. Reports
-              output_rate_permille and checks rx_fill against the occupancy.
-latency       100 frames at light load with the rx phase swept over 25 phases. Reports
-              bypass_latency_ps against the limit.
+              output_rate_permille and stored_rate_permille and checks rx_fill against the
+              occupancy.
+latency       100 frames at light load with the rx phase swept over 25 phases. Every beat
+              must leave exactly at its bypass time. Reports bypass_latency_ps.
 resets_core   Core reset in mid-traffic with settings that differ from the reset copy,
               an access and a MAC word in the first cycle after release, CORE_READY,
-              and a second core reset with every setting changed and checked again.
-resets_rx     rx_rst_n of each port in turn in mid-frame, with a MAC word at release.
-resets_apb    preset_n in mid-traffic, accesses during reset and in the first cycle after.
-short_frames  65, 72 and 79-byte frames back to back on one port and then on four.
-two_stored    Two stored ports with 80, 1,518 and 65-byte frames. Reports the rate of each.
+              a second core reset with every setting changed, and a third with a word
+              pending on two ports and two ports in mid-frame.
+resets_rx     rx_rst_n of each port in turn in mid-frame, with a MAC word at release, and
+              each port reset while stored behind a deep backlog with a word pending.
+resets_apb    preset_n in mid-traffic, with words pending on two ports, and accesses
+              during reset and in the first cycle after.
+short_frames  65, 72 and 79-byte frames back to back on one port and then on four, pauses
+              of a stored stream with a word pending in half 0 and after a full row, and
+              grants alternating between a stored and a bypassing port.
+two_stored    Two and three stored ports at 64, 65, 72, 79, 80, 96, 97, 128, 129, 256 and
+              1,518 bytes and two mixes, a port that becomes stored in the middle of a
+              long frame (every beat's out_seq, start, end, bytes and error), and one
+              port draining alone. Each rate must be 1000.
 admission     Frame rules, MAC errors, disabled ports, thresholds of 8, 24, 40, 100 and 300
-              under overload, OCCUPANCY reads and rx_fill.
+              under overload, the overload filled to each port's limit in rows with odd
+              and even-word frames, OCCUPANCY reads and rx_fill.
 apb           Register map, reset values, unused bits, PSLVERR, counters during traffic,
               a stray end word after a frame counted exactly in DROPPED.
 idle          All ports idle for 2 us with clocks running, for the idle power figure,
               then exact rx_fill levels for fill thresholds of 0 and 1.
 counters      33,008 admitted frames on port 0, taking ADMITTED past 32,768.
-cases         The model's counterexamples replayed on two stored ports. Checks order and
-              content and reports the rate of each case without a limit.
+cases         The ordering model's counterexamples replayed on two stored ports. Checks
+              order and content and requires 1000 for each case.
 ============= ===============================================================================
+
+Every run in which two or more ports hold stored data prints
+stored_rate_permille, the lowest rate over its cases, over the cycles that
+the interface specification defines (section 6.4), and fails below 1000.
 
 The figures of the sign-off bench (signoff run signoff/ibuf.toml --only
 lock,design,bench) are listed below.
@@ -729,7 +743,9 @@ Figure                      Run          Result      Limit
 output_rate_permille        workload     1000        1000, over a 3,022-cycle window
 bypass_latency_ps           latency      10,840      13,120, over 25 phases
 core_ready_after_release_ns resets_core  49          pclk edge 8 after release, or 9
-peak_occupancy              admission    237         region of 256 beats
+stored_rate_permille        every run    1000        1000, the locked goal reads the lowest
+drain_alone_rate_permille   two_stored   1000        1000, one port granted every cycle
+peak_occupancy              admission    237         region of 256 rows
 =========================== ============ =========== ====================================
 
 The simulation has no crossing delay, so bypass_latency_ps equals the bound
