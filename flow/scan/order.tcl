@@ -28,6 +28,17 @@ proc scan_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+# Loads of a net: input pins and ports
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Hops between two leaves along a chain
 proc leaf_changes {chain} {
   set changes 0
@@ -117,9 +128,15 @@ foreach port [lsort -dictionary [dict keys $first]] {
   set out_name [string map {scan_in scan_out} $port]
   set out_port [$block findBTerm $out_name]
 
-  # The scan output is reached from the last flop's QN by this load
+  # The scan output's own branch moves to the new last flop: the repeaters
+  # that drive nothing else. Where the way back meets a net with other loads,
+  # as when repair buffered a flop's output for its logic and the scan output
+  # together, that net is the flop's function and stays, so the branch is
+  # cut below it. The part left behind must not invert.
   set net [$out_port getNet]
   set tail $out_port
+  set branch 1
+  set inversions 0
   while 1 {
     set driver [scan_driver $net]
     if {$driver eq ""} {
@@ -132,8 +149,18 @@ foreach port [lsort -dictionary [dict keys $first]] {
     if {![scan_repeater $inst]} {
       error "scan_order: $out_name is not fed by the last flop of its chain"
     }
-    set tail [$inst findITerm A]
-    set net  [$tail getNet]
+    if {$branch && [net_loads $net] == 1} {
+      set tail [$inst findITerm A]
+    } else {
+      set branch 0
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        incr inversions
+      }
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    error "scan_order: $out_name shares an inverting repeater with the logic of [[lindex $chain end] getName]"
   }
 
   # ---------------------------------------------------------------------------
