@@ -247,10 +247,12 @@ Hippocampus-IBUF interface specification.
      - serious
      - A forced write holds back the read-ahead in its cycle, and grants go
        on from the read buffer (section 2.2.2).
-     - make model (runs/model.rst). two_stored, one port draining alone.
-       RTL assertions on queue and buffer overrun and on writes into a full
-       region. The bench's standard runs do not fill the write queue, so a
-       forced write is not reached by the bench (section 9.3).
+     - make model (runs/model.rst). two_stored, one port draining alone
+       while its MAC goes on at line rate with 1,518 and 65-byte frames,
+       which forces writes (388 and 391 on port 0, counted by a probe
+       outside the repository) and checks that the region never takes a
+       read and a write in one cycle. RTL assertions on queue and buffer
+       overrun and on writes into a full region.
    * - W4
      - With a two-edge read latency and requests from registered state, a
        port granted every cycle needs the head row, the row in the macro and

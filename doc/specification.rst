@@ -716,8 +716,10 @@ short_frames  65, 72 and 79-byte frames back to back on one port and then on fou
               grants alternating between a stored and a bypassing port.
 two_stored    Two and three stored ports at 64, 65, 72, 79, 80, 96, 97, 128, 129, 256 and
               1,518 bytes and two mixes, a port that becomes stored in the middle of a
-              long frame (every beat's out_seq, start, end, bytes and error), and one
-              port draining alone. Each rate must be 1000.
+              long frame (every beat's out_seq, start, end, bytes and error), one
+              port draining alone, and one port draining alone while its MAC goes on at
+              line rate with 1,518 and 65-byte frames, which fills its write queue and
+              forces writes. Each rate must be 1000.
 admission     Frame rules, MAC errors, disabled ports, thresholds of 8, 24, 40, 100 and 300
               under overload, the overload filled to each port's limit in rows with odd
               and even-word frames, OCCUPANCY reads and rx_fill.
@@ -725,7 +727,10 @@ apb           Register map, reset values, unused bits, PSLVERR, counters during 
               a stray end word after a frame counted exactly in DROPPED.
 idle          All ports idle for 2 us with clocks running, for the idle power figure,
               then exact rx_fill levels for fill thresholds of 0 and 1.
-counters      33,008 admitted frames on port 0, taking ADMITTED past 32,768.
+counters      32,772 repetitions on every port of a lone start, a runt that closes that
+              frame and an end word outside a frame, which takes ADMITTED, DROPPED, RUNT
+              and TRUNCATED past 32,768 and RECEIVED past 65,536 on every port, each read
+              exactly.
 cases         The ordering model's counterexamples replayed on two stored ports. Checks
               order and content and requires 1000 for each case.
 ============= ===============================================================================
@@ -767,17 +772,27 @@ The following are not exercised or not checked exactly.
 
 * The exact admission boundary under load. It is checked exactly only at an
   empty region (thresholds of 256 and 257, and an open frame's reservation
-  of 24 beats); under load it is checked against the bounds seen from outside
+  of 24 rows); under load it is checked against the bounds seen from outside
   (Hippocampus-IBUF interface specification, section 7.1), because the bench
-  does not see the beats in flight.
-* The wrap of the sequence number past 65,535.
+  does not see the beats in flight, the pending word or the write queue.
+  OCCUPANCY is checked to within about 8 rows at a full region for the same
+  reason.
+* The wrap of the sequence number past 65,535, and the upper halves of the
+  counters beyond RECEIVED's bit 16.
 * FIFO depths other than 10. The bench runs the default only, and the Gray
   code assertion is evaluated at that depth.
 * FIFO overflow, which cannot happen at line rate. Slowing core_clk so that
   the FIFO fills writes more than one word per core cycle, which the
   write-pointer crossing assertion forbids, so the overflow rule cannot be
   reached within the specification.
-* A region that fills exactly. A stored port is always read, so the peak
-  occupancy in the bench is 237 of 256 beats.
-* Three or four stored ports in the model. They are covered by the bench's
-  workload run only.
+* A region that fills exactly, and so a write into a full region and the
+  OVERFLOW count. A stored port is always read, so the peak occupancy in the
+  bench is 237 of 256 rows.
+* Forced writes on ports 1 to 3. Only port 0 is taken through them; the four
+  store units are one module.
+* The stored rate over the wider interval in which a port merely holds
+  stored data. There the output idles whenever the stored ports bring less
+  than a beat per cycle, whatever the design, so the figure is taken over the
+  cycles of section 6.4 of the interface specification.
+* One-word beats and frame ends in the replayed model cases. The case format
+  carries two-word beats only.
