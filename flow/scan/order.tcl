@@ -28,17 +28,6 @@ proc scan_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# Loads of a net: input pins and ports
-proc net_loads {net} {
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 # Hops between two leaves along a chain
 proc leaf_changes {chain} {
   set changes 0
@@ -128,15 +117,10 @@ foreach port [lsort -dictionary [dict keys $first]] {
   set out_name [string map {scan_in scan_out} $port]
   set out_port [$block findBTerm $out_name]
 
-  # The scan output's own branch moves to the new last flop: the repeaters
-  # that drive nothing else. Where the way back meets a net with other loads,
-  # as when repair buffered a flop's output for its logic and the scan output
-  # together, that net is the flop's function and stays, so the branch is
-  # cut below it. The part left behind must not invert.
+  # The last flop stays last. Repair may have buffered its output for its
+  # logic and the scan output together, so the scan output's wire is left as
+  # it is; the walk only checks that it comes from that flop.
   set net [$out_port getNet]
-  set tail $out_port
-  set branch 1
-  set inversions 0
   while 1 {
     set driver [scan_driver $net]
     if {$driver eq ""} {
@@ -149,19 +133,10 @@ foreach port [lsort -dictionary [dict keys $first]] {
     if {![scan_repeater $inst]} {
       error "scan_order: $out_name is not fed by the last flop of its chain"
     }
-    if {$branch && [net_loads $net] == 1} {
-      set tail [$inst findITerm A]
-    } else {
-      set branch 0
-      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
-        incr inversions
-      }
-    }
     set net [[$inst findITerm A] getNet]
   }
-  if {$inversions % 2} {
-    error "scan_order: $out_name shares an inverting repeater with the logic of [[lindex $chain end] getName]"
-  }
+  set last  [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
 
   # ---------------------------------------------------------------------------
   # New order
@@ -182,7 +157,7 @@ foreach port [lsort -dictionary [dict keys $first]] {
     lappend groups [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 1}]]
   }
   set order {}
-  lassign [[lindex $chain 0] getLocation] x y
+  lassign [[lindex [concat $chain [list $last]] 0] getLocation] x y
   foreach group [lsort -real -index 0 $groups] {
     set left [lindex $group 1]
     while {[llength $left]} {
@@ -203,14 +178,9 @@ foreach port [lsort -dictionary [dict keys $first]] {
     }
   }
 
-  # A chain never ends on a synchronizer's first stage
-  set other [expr {[llength $order] - 1}]
-  while {[string match *stage1* [[lindex $order $other] getName]]} {
-    incr other -1
-  }
-  set moved [lindex $order $other]
-  set order [lreplace $order $other $other]
-  lappend order $moved
+  # The stitched last flop, never a synchronizer's first stage, ends the chain
+  lappend chain $last
+  lappend order $last
 
   set hops_before [leaf_changes $chain]
   set hops_after  [leaf_changes $order]
@@ -219,8 +189,7 @@ foreach port [lsort -dictionary [dict keys $first]] {
   # Reconnection
   # ---------------------------------------------------------------------------
 
-  # First stage on the net that fed the old one, then QN to SI, and the
-  # scan output's load moved to the new last flop
+  # First stage on the net that fed the old one, then QN to SI
   set head_net [[[lindex $chain 0] findITerm SI] getNet]
   set old_nets {}
   foreach inst $chain {
@@ -238,8 +207,6 @@ foreach port [lsort -dictionary [dict keys $first]] {
       $output connect $net
     }
   }
-  $tail disconnect
-  $tail connect $net
 
   # Repeaters left with no load go, back to the flop that fed them
   foreach old_net [lsort -unique $old_nets] {
