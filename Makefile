@@ -123,7 +123,7 @@ $(PORT_DIR)/ibuf_port_%.lib: $(PORT_DIR)/final.odb $(PORT_FLOW)/abstract_lib.tcl
 
 # Sign-off of the partition, all checks or timing alone
 signoff-port: $(PORT_DIR)/final.def $(PORT_DIR)/final.gds
-	signoff run signoff/ibuf_port.toml --out $(BUILD)/so_port_full
+	signoff run signoff/ibuf_port.toml --record --out $(BUILD)/so_port_full
 
 timing-port: $(PORT_DIR)/final.def
 	signoff run signoff/ibuf_port.toml --only slack,electrical --out $(BUILD)/so_port_timing
@@ -186,11 +186,12 @@ gds: gds-port
 
 # Every level from its sources to GDS, sign-off of each, then the project's
 # own measurements; the partition is signed off first, since the top's
-# levels check reads its report
+# levels check reads its report. Each run writes its figures to
+# runs/signoff.csv, which is committed from the release run.
 signoff: signoff-port signoff-top measure
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	signoff run signoff/ibuf.toml --out $(BUILD)/so_top_full
+	signoff run signoff/ibuf.toml --record --out $(BUILD)/so_top_full
 
 measure: flat-timing clock-figures shares idle-power xprop scan-sim xprop-routed scan-sim-routed
 
