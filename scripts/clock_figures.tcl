@@ -154,27 +154,36 @@ foreach corner {SS FF} {
     figure $corner "$clock skew" $skew [dict get $limits [expr {$rx ? "rx_skew" : "core_skew"}]]
 
     # Scheduled arrivals against the mean of the ungated flops: each group's
-    # mean, and each SRAM clock pin on its own
+    # mean, each SRAM clock pin on its own, and each partition's core_clk pin
+    # by the mean of the flops behind it
     if {$schedule_status ne "read" || ![dict exists $middle_of flop]} {
       continue
     }
     set reference [mean [dict get $middle_of flop]]
+    set tolerance [dict get $limits schedule_tolerance]
     dict for {group values} $middle_of {
       if {$group in {flop gate}} {
         continue
       }
       set target [expr {$reference - [offset $corner $clock $group]}]
-      figure $corner "$clock $group mean from schedule" [expr {[mean $values] - $target}] \
-        [dict get $limits schedule_tolerance] abs
-      if {$group eq "sram"} {
-        set worst 0.0
-        foreach value $values {
-          if {abs($value - $target) > abs($worst)} {
-            set worst [expr {$value - $target}]
-          }
-        }
-        figure $corner "$clock worst sram pin from schedule" $worst [dict get $limits schedule_tolerance] abs
+      figure $corner "$clock $group mean from schedule" [expr {[mean $values] - $target}] $tolerance abs
+    }
+    set pin_values {}
+    foreach row $rows {
+      lassign $row name sink group early late
+      if {$name ne $clock} {
+        continue
       }
+      if {$group eq "sram"} {
+        dict lappend pin_values [list sram [lindex [split $sink /] 0]] [expr {($early + $late) / 2.0}]
+      } elseif {$group eq "partition" && !$rx} {
+        dict lappend pin_values [list partition [lindex [split $sink /] 0]] [expr {($early + $late) / 2.0}]
+      }
+    }
+    foreach key [lsort [dict keys $pin_values]] {
+      lassign $key group pin
+      set target [expr {$reference - [offset $corner $clock $group]}]
+      figure $corner "$clock $group pin $pin" [expr {[mean [dict get $pin_values $key]] - $target}] $tolerance abs
     }
   }
 }
