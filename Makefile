@@ -185,10 +185,20 @@ final: final-port
 gds: gds-port
 
 # Every level from its sources to GDS, sign-off of each, then the project's
-# own measurements; the partition is signed off first, since the top's
-# levels check reads its report. Each run writes its figures to
+# own measurements. The partition's views come first, since the top's
+# synthesis reads its timing view. The partition is then signed off beside
+# the top's flow and before the top's sign-off, whose levels check reads its
+# report. Every step
+# runs even when one before it fails, and the exit status tells whether all
+# passed. Each run writes its figures to
 # runs/signoff.csv, which is committed from the release run.
-signoff: signoff-port signoff-top measure
+signoff:
+	status=0; \
+	$(MAKE) abstract-port || status=1; \
+	$(MAKE) -k -j2 signoff-port $(TOP_DIR)/final.def $(TOP_DIR)/final.gds || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k measure || status=1; \
+	exit $$status
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	signoff run signoff/ibuf.toml --record --out $(BUILD)/so_top_full

@@ -6,7 +6,7 @@
 TOP_FLOW  := flow/ibuf
 TOP_DEPS   = $(COMMON) $(TOP_FLOW)/read.tcl
 TOP_VIEWS  = $(PORT_DIR)/ibuf_port.lef
-TOP_TIMING = $(PORT_DIR)/ibuf_port_SS.lib
+TOP_TIMING = $(PORT_DIR)/ibuf_port_SS.lib $(PORT_DIR)/ibuf_port_TT.lib $(PORT_DIR)/ibuf_port_FF.lib
 OPENROAD  ?= openroad
 GDS_MERGE ?= QT_QPA_PLATFORM=offscreen klayout -zz
 
