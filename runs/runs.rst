@@ -492,3 +492,63 @@ port (a sharper counters run follows), a lost reset on one rx reset
 synchronizer stage, a shortened configuration request and region_full stuck
 at 0, the last three as in record 2.5.
 
+2.13 Hold at FF at the top and the routed ECO
+---------------------------------------------
+
+On T8 sign-off left hold open at FF on three of the top's own scan inputs,
+and flat timing and the clock figures missed by a few ps:
+
+::
+
+   fail hold/func/FF: -0.003431 ns, scan_in[3] to u_store0.read_q[191]$_DFF_P_/SI;
+   3 of 27842 endpoints miss
+
+On the failing path the hold stage's global-route estimate read +9.9 ps
+where sign-off read -3.4 ps. Most of the 13 ps is the net from the port's
+delay cell to the flop, listed below.
+
+=========================  =========  ================
+view of the net            wire cap   data path delay
+=========================  =========  ================
+hold stage estimate        5.67 fF    45.3 ps
+flow's own extraction      3.86 fF    n/a
+sign-off extraction        3.33 fF    35.9 ps
+=========================  =========  ================
+
+The platform's layer values price M4 to M6 capacitance 8 to 13% high and M2
+resistance about a third high against sign-off's extraction of this top.
+The hold stage now uses layer values fitted per layer over every routed net
+of T8, which took the worst estimate error at FF from 17.3 to 13.7 ps. The
+flow's final reports had also timed the routed top with no wires at all,
+because the extraction was never read back; they now read it.
+
+The flow's own extraction still reads 6.9% more capacitance than sign-off's,
+and on endpoints under 10 ps at FF it times hold up to 4.3 ps better. A
+routed ECO stage (flow/ibuf/eco.tcl, 15_eco) now runs after fill in the flow
+that make signoff runs, and final.def, final.odb and final.gds are written
+from it. In rounds of up to four it extracts, trims the scheduled clock
+pins on extracted wires, repairs hold with 5 ps in hand, reroutes
+incrementally and refills. It stops with an error on a hold miss, a
+scheduled pin more than 20 ps off, a routing violation or an unwired net.
+Two trims at an SRAM's edge had taken the VSS drop from 1.58 to 1.84%, so
+new trims go in front of the pin's own driver. The SRAM pins that were late
+at SS only had LVT trim buffers from global route, which slow more from FF
+to SS than the SLVT tree; the ECO swaps or upsizes them.
+
+The figures on T8's netlist with this flow (a complete top run and its
+sign-off) are listed below.
+
+===================================  =================  =================
+figure                               T8                 T8 netlist, ECO
+===================================  =================  =================
+sign-off setup / hold FF             +113.4 / -3.4 ps   +127.1 / +5.1 ps
+flat timing                          -5.4 ps FF         met, +4.6 ps FF
+worst SRAM pin off schedule, SS/FF   23.7 / -26.9 ps    15.3 / -13.1 ps
+core_clk skew, SS / FF               50.6 / 33.9 ps     30.8 / 20.8 ps
+hold cells, top                      8.53%              8.77%
+IR drop VSS / VDD                    1.58 / 1.22%       1.58 / 1.23%
+===================================  =================  =================
+
+The word-packed top of record 2.12 takes this flow unchanged; its figures
+are those of the release run (record 2.14).
+
