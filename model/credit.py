@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # credit.py
-# Arrival credit of line-rate frames per frame size
+# Word arrival credit of line-rate frames per frame size
 # -----------------------------------------------------------------------------
 import math
 import random
@@ -12,26 +12,32 @@ FRAMES = 3000
 PHASES = 7
 SEEDS = 5
 
+# Model credit in fifths of a word
+EARN = 4
+SPEND = 5
 
-def beat_cycles(size, phase, jitter, seed):
+
+def beat_cycles(sizes, phase, jitter, seed):
     generator = random.Random(seed)
-    words = math.ceil(size / 32)
-    frame_period = (size + 20) * 8 / 200 / RX_PERIOD
 
     # Word visible to the packer, one more cycle when the synchronizer resolves late
     visible = []
     last = 0
+    start = 0.0
     for frame in range(FRAMES):
-        start = math.ceil(frame * frame_period - 1e-9)
+        size = generator.choice(sizes)
+        words = math.ceil(size / 32)
+        frame_start = start
+        start += max((size + 20) * 8 / 200, words * RX_PERIOD) / RX_PERIOD
         for word in range(words):
-            cycle = math.ceil(((start + word) * RX_PERIOD + phase) / CORE_PERIOD)
+            cycle = math.ceil(((math.ceil(frame_start - 1e-9) + word) * RX_PERIOD + phase) / CORE_PERIOD)
             if jitter and generator.random() < 0.5:
                 cycle += 1
             cycle = max(cycle, last)
             last = cycle
             visible.append((cycle, word == words - 1))
 
-    # Packer reads one word per cycle
+    # Packer reads one word per cycle and sends a beat of two words or an odd last word
     beats = []
     cycle = -1
     taken = 0
@@ -39,38 +45,32 @@ def beat_cycles(size, phase, jitter, seed):
         cycle = max(ready, cycle + 1)
         taken += 1
         if taken == 2 or end:
-            beats.append(cycle)
+            beats.append((cycle, taken))
             taken = 0
     return beats
 
 
 def needed(beats):
-    arrivals = set(beats)
-    run = 0
-    longest = 0
-    for cycle in range(beats[0], beats[-1] + 1):
-        run = run + 1 if cycle in arrivals else 0
-        longest = max(longest, run)
-    for limit in range(2, 32):
+    arrivals = dict(beats)
+    for limit in range(SPEND * 2, 100):
         credit = limit
         conforming = True
-        for cycle in range(beats[0], beats[-1] + 1):
-            if cycle in arrivals:
-                if credit < 2:
-                    conforming = False
-                    break
-                credit -= 1
-            else:
-                credit = min(limit, credit + 1)
+        for cycle in range(beats[0][0], beats[-1][0] + 1):
+            size = arrivals.get(cycle, 0)
+            if credit < SPEND * size:
+                conforming = False
+                break
+            credit = min(limit, credit + EARN - SPEND * size)
         if conforming:
-            return limit, longest
-    return None, longest
+            return limit
+    return None
 
 
-print(f"{'bytes':>6} {'credit':>7} {'run':>4} {'credit, late sync':>18} {'run':>4}")
-for size in (80, 90, 96, 128, 160, 200, 256, 1518):
-    steady = [needed(beat_cycles(size, phase / PHASES, False, 0)) for phase in range(PHASES)]
-    late = [needed(beat_cycles(size, phase / PHASES, True, seed))
+print(f"{'bytes':>12} {'credit':>7} {'credit, late sync':>18}")
+for sizes in ((64,), (65,), (80,), (96,), (97,), (112,), (128,), (1518,), (64, 65, 80, 96, 97, 128)):
+    steady = [needed(beat_cycles(sizes, phase / PHASES, False, seed))
+              for phase in range(PHASES) for seed in range(SEEDS)]
+    late = [needed(beat_cycles(sizes, phase / PHASES, True, seed))
             for phase in range(PHASES) for seed in range(SEEDS)]
-    print(f"{size:>6} {max(c for c, _ in steady):>7} {max(r for _, r in steady):>4} "
-          f"{max(c for c, _ in late):>18} {max(r for _, r in late):>4}")
+    name = str(sizes[0]) if len(sizes) == 1 else "64 to 128"
+    print(f"{name:>12} {max(steady):>7} {max(late):>18}")
