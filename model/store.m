@@ -63,6 +63,8 @@ type
   -- A word is its place in its port's word order times KINDS plus its kind,
   -- and a frame is its place among the port's held frames. Place 0 is the
   -- next due at the output, and places drop as beats of the port leave.
+  -- A word is one scalar rather than a record because every record level
+  -- nested in an array made the generated verifier far slower to compile.
   word_t : 0 .. WORD_LIMIT * KINDS - 1;
 
   beat_t : record
