@@ -666,27 +666,49 @@ the registers but not these inverters and muxes, and the revision adds
 9.1 Store-ordering model
 ------------------------
 
-The store and bypass path of two ports is model-checked in Murphi
-(make model), one core cycle per rule, for order, loss, queue overflow, full
-regions, the stored flag, deadlock and a full output while two stored ports
-can be read. The runs and their counterexamples are kept in the run record
-"Store and bypass ordering model checking". The runs that settled the write queue are listed below.
+The store and bypass path is model-checked in Murphi (make model), one core
+cycle per rule, with word-packed regions: P and the flush, the row write
+queue with forcing, the read buffer with its room rule, the beat rebuild, the
+staging register and the grant. Frames hold 2 to 4 words, so frame ends fall
+in both halves of a row, and frames are admitted by the rule of section 2.2.5
+with a threshold of 2 rows. Port 1 is either a second real port (regions of 3
+rows) or a rival that requests in any cycle or in every cycle (regions of 4
+to 8 rows). Order, loss, the rebuilt start, end and sequence number, queue
+and read buffer overrun, full regions, the stored flag, the one-hot read
+registers and draining after the stream pauses hold in every run. The output
+check requires a stored request from every port whose head beat was written
+to the region two or more edges earlier. The runs and their counterexamples
+are kept in the run record "Store and bypass ordering model checking". The
+runs that settled the sizes are listed below.
 
-============================= ================== ==================================
-Run                           Queue              Outcome
-============================= ================== ==================================
-line_one_extra                one extra entry    output idles with line-rate traffic
-line_two_extra_early_force    two, forced early  output idles with line-rate traffic
-line                          two extra entries  pass
-line_wide                     two, regions of 8  pass
-line_unforced                 two extra entries  no forced write at line rate
-dense                         two extra entries  order and loss hold with forcing
-burst_three_two_extra         two extra entries  pass with credit 4, no run limit
-============================= ================== ==================================
+================= =========== ==== ===== ===== =====================================
+Run               Port 1      Rows Queue Slots Outcome
+================= =========== ==== ===== ===== =====================================
+shared            every cycle 8    2     4     pass, no forced write
+shared_one_entry  every cycle 8    1     4     pass, forced writes cost no grant
+free_wide         any cycle   6    2     4     pass
+free_one_entry    any cycle   5    1     4     request lost behind a forced write
+free_three_slots  any cycle   4    2     3     request lost to the room rule
+free_deep         any cycle   7    2     4     request lost behind a forced write
+pair              real        3    2     4     pass
+================= =========== ==== ===== ===== =====================================
 
-The model leaves out ports 2 and 3, region addresses, frames and resets, and
-its line-rate traffic rests on a timing calculation rather than a proof. The
-testbench's two_stored run confirms it at 80 and 1,518 bytes.
+A port that shares the output with another stored port never misses a grant
+with either queue depth, so two queue entries are kept because they avoid
+forced writes while ports share the output and give a port drained alone a
+deeper backlog before its buffer runs dry. A port granted in every cycle
+needs up to one read and half a write per cycle, so its buffer runs dry
+behind a deep enough backlog; four slots and two entries hold it up to 6 rows
+of backlog, and three slots fail through the room rule alone. No rate is
+required of a port drained alone. The model leaves out ports 2 and 3, regions
+above 8 rows and their addresses, frames above 4 words, data, bytes and
+error, the sequence number wrap and resets. Its line-rate traffic rests on a
+timing calculation rather than a proof.
+
+The four counterexamples of this model are written in a packed case format
+(beats with their word counts, starts and ends, and the rival's requests),
+which the testbench's run cases does not replay yet. It replays the nine
+cases of the earlier beat-per-row model.
 
 9.2 Testbench
 -------------
