@@ -816,5 +816,6 @@ The following are not exercised or not checked exactly.
   stored data. There the output idles whenever the stored ports bring less
   than a beat per cycle, whatever the design, so the figure is taken over the
   cycles of section 6.4 of the interface specification.
-* One-word beats and frame ends in the replayed model cases. The case format
-  carries two-word beats only.
+* The four counterexamples of the word-packed model (section 9.1). They are
+  in tests/cases in the packed format, which the run cases does not replay,
+  so make bench reports them as cases left out and fails.
