@@ -12,8 +12,8 @@ Hippocampus-IBUF integration notes
 ========
 
 Hippocampus-IBUF is delivered as one hard block, ibuf, with an outline of
-397.44 x 200.07 um (T8). It contains four placements of the hardened port
-partition ibuf_port (85.32 x 31.32 um, P8) in a row along its south edge,
+397.44 x 200.07 um (T12). It contains four placements of the hardened port
+partition ibuf_port (85.32 x 31.32 um, P10) in a row along its south edge,
 12 SRAM macros in four columns above them, and the output unit at the centre
 of its north edge. The MACs connect on the south edge, the ingress pipeline on
 the north edge, and the management fabric and scan on the west edge. The
@@ -22,9 +22,7 @@ seen at the ports in the Hippocampus-IBUF interface specification.
 
 Each region stores two 32-byte words per row across frame ends
 (Hippocampus-IBUF specification, section 2.2). region_free, the region
-occupancy and the admission and fill thresholds count rows of 64 bytes. The
-layouts of runs P8 and T8 were built with one beat per row. The pin list and
-the APB map are the same for both store paths.
+occupancy and the admission and fill thresholds count rows of 64 bytes.
 
 Figures are marked with the run of the Hippocampus-IBUF run records that gave
 them. Every figure in ps is at SS (0.63 V, 100 C) unless a corner is named.
@@ -35,7 +33,7 @@ them. Every figure in ps is at SS (0.63 V, 100 C) unless a corner is named.
 2.1 Top
 -------
 
-The pins of ibuf are listed below by edge, with their spans in the T8 layout.
+The pins of ibuf are listed below by edge, with their spans in the T12 layout.
 Pins on the north and south edges are placed on the vertical layers M5 and
 M7, and pins on the west edge on the horizontal layers M4 and M6. Port n's
 MAC pins lie under partition n.
@@ -47,9 +45,9 @@ south    M5        x = 13.536 to 91.896           rx0_*, rx_clk0, rx_rst_n0     
 south    M5        x = 109.440 to 187.800         rx1_*, rx_clk1, rx_rst_n1                  269
 south    M5        x = 205.344 to 283.704         rx2_*, rx_clk2, rx_rst_n2                  269
 south    M5        x = 301.248 to 379.608         rx3_*, rx_clk3, rx_rst_n3                  269
-north    M5, M7    x = 146.880 to 243.384         out_*                                      540
-north    M5        x = 197.760 and 199.680        core_rst_n, core_clk                       2
-west     M4, M6    y = 36.736 to 197.976          pclk, preset_n, apb_*, test_mode, scan_en, 231
+north    M5, M7    x = 156.672 to 242.328         out_*                                      540
+north    M7, M5    x = 198.032 and 197.868        core_rst_n, core_clk                       2
+west     M4, M6    y = 36.736 to 197.976          pclk, preset_n, apb_*, test_mode, scan_en, 283
                                                   scan_in, scan_out
 ======== ========= ============================== ========================================== =====
 
@@ -92,22 +90,20 @@ pclk          10 ns        10 ns         APB registers of the top
 
 The insertion delay from each clock pin is listed below. The flat figures
 come from timing the routed top with the partitions' netlists and sign-off's
-parasitics (``make clock-figures``). The timing views carry a clock tree path
-per clock pin, from the router's own extraction, which prices the long clock
-wires low and puts the top's register trees about 90 ps earlier than sign-off's
-parasitics do (Hippocampus-IBUF skew schedule, section 5). The flat figures are the ones to
-plan with.
+parasitics (``make clock-figures``) and are the ones to plan with. The timing
+views carry a clock tree path per clock pin. Those of the top's view fall well
+short of the flat figures (section 10).
 
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         324 ps (T8)   213 ps (T8)   123 to 237 ps (T8)
+core_clk             top flops         324 ps (T8)   213 ps (T8)   141 to 256 ps (T12)
 core_clk             partition flops   313 ps (T8)   196 ps (T8)
 core_clk             SRAM clock pins   253 ps (T8)   157 ps (T8)
-rx_clk0 to 3         partition flops   187 ps (T8)   113 ps (T8)   155 to 175 ps (T8)
-pclk                 APB flops         179 ps (T8)   129 ps (T8)   86 to 96 ps (T8)
-ibuf_port core_clk   partition flops                               113 to 126 ps (P8)
-ibuf_port rx_clk     partition flops                               140 to 160 ps (P8)
+rx_clk0 to 3         partition flops   187 ps (T8)   113 ps (T8)   156 to 176 ps (T12)
+pclk                 APB flops         179 ps (T8)   129 ps (T8)   94 to 106 ps (T12)
+ibuf_port core_clk   partition flops                               113 to 126 ps (P10)
+ibuf_port rx_clk     partition flops                               140 to 160 ps (P10)
 ==================== ================= ============= ============= =====================
 
 The timing-view figures are the minimum and maximum clock tree paths at an
@@ -122,7 +118,7 @@ Inside the top, two groups of core_clk sinks are clocked early on purpose
 (Hippocampus-IBUF skew schedule, section 2). The SRAM clock pins lead the
 top's flops by 80 ps at SS and 50 ps at FF, which gives the write buses into
 the SRAMs their hold margin. Each partition's core_clk pin leads them by the
-partition's own insertion delay, 116 ps at SS and 69 ps at FF, so that the
+partition's own insertion delay, 120 ps at SS and 72 ps at FF (P10), so that the
 partition's flops land with the top's flops and the paths across the
 partition boundary see no skew. The tolerance of every scheduled arrival is
 20 ps. The partition offset is read from the partition's timing view, so a
@@ -151,7 +147,7 @@ apb_*                             pclk        4 ns      4 ns      mean arrival a
 test_mode, scan_en                core_clk    400 ps              mean arrival at the top's flops
 scan_in, scan_out of core chains  core_clk    400 ps    400 ps    mean arrival at the top's flops
 scan_in, scan_out of rx chains    rx_clk{n}   512 ps    512 ps    rx_clk{n} pin
-scan_in[24], scan_out[24]         pclk        4 ns      4 ns      mean arrival at the APB flops
+scan_in[50], scan_out[50]         pclk        4 ns      4 ns      mean arrival at the APB flops
 ================================= =========== ========= ========= ===============================
 
 The chip's driver of every input is modelled as a BUFx4_ASAP7_75t_L, and
@@ -273,8 +269,8 @@ each fakeram7_256x32. The static drops are listed below.
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.22%, 8.5 mV (T8)       1.58%, 11.1 mV (T8)
-ibuf_port  0.3%    0.080%, 0.56 mV (P8)     0.082%, 0.57 mV (P8)
+ibuf       1.7%    1.21%, 8.5 mV (T12)      1.40%, 9.8 mV (T12)
+ibuf_port  0.3%    0.080%, 0.56 mV (P10)    0.080%, 0.56 mV (P10)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -336,10 +332,6 @@ timing model is enough.
 
 The limits that integration must allow for are listed below.
 
-* Hold at FF misses by 3.4 ps on three of the top's own scan inputs into the
-  first flop of a chain, in both modes (T8, sign-off). Timed on the hand-off
-  views, which carry the router's extraction, the worst hold at FF in shift
-  mode is -11.8 ps (T8), at scan_in[37] into u_port1.
 * One SRAM clock pin arrives 23.7 ps at SS and 26.9 ps at FF from its
   scheduled time, against a tolerance of 20 ps (T8).
 * The SRAMs have one typical timing view, which is used at every corner with
@@ -347,11 +339,17 @@ The limits that integration must allow for are listed below.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells
   of ibuf.gds are empty, and the chip must supply their layout. Sign-off's DRC
   took them as their LEF pins.
-* The top's timing model and SPEF come from the router's extraction, which
-  gives the clock insertion delays of section 3.1 about 90 ps short at the
-  top. The flat figures there come from sign-off's parasitics, which are not
-  part of the hand-off.
+* The top's SPEF and timing model come from the router's extraction, which
+  reads about 6.9% more capacitance than sign-off's and times hold at FF a
+  few ps better near zero. Sign-off meets hold at FF by 2.8 ps in both modes
+  (T12), where the router's extraction gives 6.6 ps. Sign-off's parasitics
+  are not part of the hand-off.
+* The top's timing model was written without reading back the extraction,
+  so its arcs carry no wire parasitics. Its core_clk clock tree paths of 141
+  to 256 ps at SS fall 60 to 160 ps short of the routed arrivals at the
+  top's flops. The partition's timing model is not affected.
 * Only the func and shift modes are constrained. No capture or at-speed test
-  mode is given. The 73 scan chains hold at most 491 flops (T8).
+  mode is given. The 99 scan chains hold at most 478 flops (T12), 51 chains
+  of the top and 12 in each partition, whose longest holds 368 (P10).
 * The drop figures are static and assume ideal supplies at the bump feed
   points.
