@@ -62,8 +62,8 @@ sinks.
      - Hold on the write buses into the SRAMs against setup on the grant to
        address and enable (section 3.1).
    * - Partition core_clk pins
-     - 116
-     - 69
+     - 120
+     - 72
      - The partition's own insertion delay, read from its timing view, so
        that its flops land with the top's flops (section 3.2).
    * - Partition flops
@@ -94,11 +94,11 @@ cells, so it scales with the tree's own delay and is 50 ps at FF.
 ---------------------------
 
 Each partition clocks its flops behind its own tree. The routed partition's
-timing view gives that insertion as its clock tree path, 116 ps at SS and
-69 ps at FF (mean of early and late at a 20 ps input slew). The top drives
-each partition's core_clk pin earlier than its own flops by that much, so
-the partition's flops land with the top's flops and every beat, request
-and status path across the boundary sees no skew by design. The pins of
+timing view gives that insertion as its clock tree path, 120 ps at SS and
+72 ps at FF in run P10 (mean of early and late at a 20 ps input slew). The
+top drives each partition's core_clk pin earlier than its own flops by that
+much, so the partition's flops land with the top's flops and every beat,
+request and status path across the boundary sees no skew by design. The pins of
 the two outer partitions lie about 310 um from the north pin, so the
 register tree waits behind two buffers at its root for their wires to
 arrive in time.
@@ -165,15 +165,16 @@ mean was 17 ps late at SS and one SRAM pin 31 ps late.
 5 Open items
 ============
 
-The tree stage hangs each scheduled pin 12 ps early on the placement's wire
-estimate, and the trims after global routing aim 10 ps early, because the
-pins landed 10 to 15 ps later on the sign-off parasitics than on global
-routes, and a trim can delay a pin but never advance it. One SRAM pin
-(about 25 ps off at both corners) is left for a trim on the sign-off
-parasitics in the ECO stage (``make eco-top``), which is not yet part of the
-signed flow.
+The routed ECO stage on extracted wires is part of the signed flow
+(Hippocampus-IBUF run records, section 2.13). In rounds of up to four it
+trims every scheduled pin that lands more than 8 ps off its target at
+either corner, by a buffer in front of the pin's own driver or a larger
+driver, and stops with an error on a pin more than 20 ps off. In run T12 it
+trimmed seven pins in the first round (u_port0 and six SRAM clock pins) and
+one more in the second. On the router's extraction every scheduled pin then
+landed within 11.7 ps of its target at SS and 14.8 ps at FF. Eight pins
+stay between 8 and 15 ps off because no trim brought them closer, and the
+SRAM pins as a group land a few ps late at SS and 4 to 15 ps early at FF.
 
-The router's own extraction, which the flow's per-corner reports use,
-priced the long clock wires at a fraction of their load and put the
-register tree about 90 ps earlier than the sign-off parasitics. Its clock
-figures are not used here.
+The flat figures of run T12 on sign-off's parasitics were not yet available
+for section 4, which still gives those of run T8.
