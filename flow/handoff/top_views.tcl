@@ -20,6 +20,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/ibuf_$corner.spef
 
+# The timer sees the extracted wires only once the SPEF is read back; without
+# it the timing model would carry no wire delay at all.
+read_spef $handoff/ibuf_$corner.spef
+
 set ::clock_tree_built 1
 set ::env(IBUF_VIEW) 1
 read_sdc constraints/ibuf.sdc
