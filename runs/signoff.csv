@@ -1,4 +1,79 @@
 name,figure,value
+ibuf,bench_admission_overload_rate_permille,1000
+ibuf,bench_alternating_grants,60
+ibuf,bench_bypass_latency_ps,10840
+ibuf,bench_case_store_burst_three_rate_permille,1000
+ibuf,bench_case_store_dense_readable_rate_permille,1000
+ibuf,bench_case_store_line_credit_six_rate_permille,1000
+ibuf,bench_case_store_line_early_force_rate_permille,1000
+ibuf,bench_case_store_line_no_extra_rate_permille,1000
+ibuf,bench_case_store_line_one_extra_from_beat_rate_permille,1000
+ibuf,bench_case_store_line_one_extra_rate_permille,1000
+ibuf,bench_case_store_line_two_extra_early_force_rate_permille,1000
+ibuf,bench_case_store_plan_stored_rate_permille,1000
+ibuf,bench_core_ready_after_release_ns,49
+ibuf,bench_cycles,6119
+ibuf,bench_drain_alone_long_rate_permille,1000
+ibuf,bench_drain_alone_rate_permille,1000
+ibuf,bench_drain_alone_short_rate_permille,1000
+ibuf,bench_forced_writes_1518_cycles,911
+ibuf,bench_forced_writes_65_cycles,967
+ibuf,bench_four_stored_short_rate_permille,1000
+ibuf,bench_idle_end_ns,2939
+ibuf,bench_idle_start_ns,939
+ibuf,bench_latency_phases_covered,25
+ibuf,bench_output_rate_permille,1000
+ibuf,bench_output_rate_window_cycles,3023
+ibuf,bench_peak_backlog_port0,245
+ibuf,bench_peak_backlog_port1,244
+ibuf,bench_peak_backlog_port2,243
+ibuf,bench_peak_backlog_port3,245
+ibuf,bench_peak_occupancy,237
+ibuf,bench_pending_pause_idle_cycles,3
+ibuf,bench_stored_mid_frame,8
+ibuf,bench_stored_rate_permille,1000
+ibuf,bench_three_stored_128_rate_permille,1000
+ibuf,bench_three_stored_129_rate_permille,1000
+ibuf,bench_three_stored_1518_rate_permille,1000
+ibuf,bench_three_stored_256_rate_permille,1000
+ibuf,bench_three_stored_64_rate_permille,1000
+ibuf,bench_three_stored_65_rate_permille,1000
+ibuf,bench_three_stored_72_rate_permille,1000
+ibuf,bench_three_stored_79_rate_permille,1000
+ibuf,bench_three_stored_80_rate_permille,1000
+ibuf,bench_three_stored_96_rate_permille,1000
+ibuf,bench_three_stored_97_rate_permille,1000
+ibuf,bench_three_stored_mix_rate_permille,1000
+ibuf,bench_three_stored_mix_short_rate_permille,1000
+ibuf,bench_two_stored_128_rate_permille,1000
+ibuf,bench_two_stored_129_rate_permille,1000
+ibuf,bench_two_stored_1518_rate_permille,1000
+ibuf,bench_two_stored_256_rate_permille,1000
+ibuf,bench_two_stored_64_rate_permille,1000
+ibuf,bench_two_stored_65_rate_permille,1000
+ibuf,bench_two_stored_72_rate_permille,1000
+ibuf,bench_two_stored_79_rate_permille,1000
+ibuf,bench_two_stored_80_rate_permille,1000
+ibuf,bench_two_stored_96_rate_permille,1000
+ibuf,bench_two_stored_97_rate_permille,1000
+ibuf,bench_two_stored_mix_rate_permille,1000
+ibuf,bench_two_stored_mix_short_rate_permille,1000
+ibuf,bench_workload_rate_permille,1000
+ibuf,cell_area_um2,14143.1
+ibuf,core_area_um2,78315.4
+ibuf,die_area_um2,79515.8
+ibuf,excepted_endpoints,920
+ibuf,exceptions,12
+ibuf,hold_slack_ns,0.002769
+ibuf,max_delays_ns,3.5
+ibuf,period_ns,1
+ibuf,power_mw,170.431
+ibuf,setup_slack_ns,0.069931
+ibuf,synth_cells,54982
+ibuf,timed_endpoints,105466
+ibuf,wire_length_um,1.49097e+06
+ibuf_port,bench_admission_overload_rate_permille,1000
+ibuf_port,bench_alternating_grants,60
 ibuf_port,bench_bypass_latency_ps,10840
 ibuf_port,bench_case_store_burst_three_rate_permille,1000
 ibuf_port,bench_case_store_dense_readable_rate_permille,1000
@@ -10,33 +85,63 @@ ibuf_port,bench_case_store_line_one_extra_rate_permille,1000
 ibuf_port,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf_port,bench_case_store_plan_stored_rate_permille,1000
 ibuf_port,bench_core_ready_after_release_ns,49
-ibuf_port,bench_cycles,6079
+ibuf_port,bench_cycles,6119
+ibuf_port,bench_drain_alone_long_rate_permille,1000
+ibuf_port,bench_drain_alone_rate_permille,1000
+ibuf_port,bench_drain_alone_short_rate_permille,1000
+ibuf_port,bench_forced_writes_1518_cycles,911
+ibuf_port,bench_forced_writes_65_cycles,967
+ibuf_port,bench_four_stored_short_rate_permille,1000
 ibuf_port,bench_idle_end_ns,2939
 ibuf_port,bench_idle_start_ns,939
 ibuf_port,bench_latency_phases_covered,25
 ibuf_port,bench_output_rate_permille,1000
-ibuf_port,bench_output_rate_window_cycles,3022
-ibuf_port,bench_peak_backlog_port0,238
-ibuf_port,bench_peak_backlog_port1,233
-ibuf_port,bench_peak_backlog_port2,236
-ibuf_port,bench_peak_backlog_port3,237
-ibuf_port,bench_peak_occupancy,236
+ibuf_port,bench_output_rate_window_cycles,3023
+ibuf_port,bench_peak_backlog_port0,245
+ibuf_port,bench_peak_backlog_port1,244
+ibuf_port,bench_peak_backlog_port2,243
+ibuf_port,bench_peak_backlog_port3,245
+ibuf_port,bench_peak_occupancy,237
+ibuf_port,bench_pending_pause_idle_cycles,3
+ibuf_port,bench_stored_mid_frame,8
+ibuf_port,bench_stored_rate_permille,1000
+ibuf_port,bench_three_stored_128_rate_permille,1000
+ibuf_port,bench_three_stored_129_rate_permille,1000
+ibuf_port,bench_three_stored_1518_rate_permille,1000
+ibuf_port,bench_three_stored_256_rate_permille,1000
+ibuf_port,bench_three_stored_64_rate_permille,1000
+ibuf_port,bench_three_stored_65_rate_permille,1000
+ibuf_port,bench_three_stored_72_rate_permille,1000
+ibuf_port,bench_three_stored_79_rate_permille,1000
+ibuf_port,bench_three_stored_80_rate_permille,1000
+ibuf_port,bench_three_stored_96_rate_permille,1000
+ibuf_port,bench_three_stored_97_rate_permille,1000
+ibuf_port,bench_three_stored_mix_rate_permille,1000
+ibuf_port,bench_three_stored_mix_short_rate_permille,1000
+ibuf_port,bench_two_stored_128_rate_permille,1000
+ibuf_port,bench_two_stored_129_rate_permille,1000
 ibuf_port,bench_two_stored_1518_rate_permille,1000
-ibuf_port,bench_two_stored_1518_window_cycles,1460
-ibuf_port,bench_two_stored_65_rate_permille,977
-ibuf_port,bench_two_stored_65_window_cycles,1591
+ibuf_port,bench_two_stored_256_rate_permille,1000
+ibuf_port,bench_two_stored_64_rate_permille,1000
+ibuf_port,bench_two_stored_65_rate_permille,1000
+ibuf_port,bench_two_stored_72_rate_permille,1000
+ibuf_port,bench_two_stored_79_rate_permille,1000
 ibuf_port,bench_two_stored_80_rate_permille,1000
-ibuf_port,bench_two_stored_80_window_cycles,1568
-ibuf_port,cell_area_um2,1989.38
+ibuf_port,bench_two_stored_96_rate_permille,1000
+ibuf_port,bench_two_stored_97_rate_permille,1000
+ibuf_port,bench_two_stored_mix_rate_permille,1000
+ibuf_port,bench_two_stored_mix_short_rate_permille,1000
+ibuf_port,bench_workload_rate_permille,1000
+ibuf_port,cell_area_um2,1891.51
 ibuf_port,core_area_um2,2456.44
 ibuf_port,die_area_um2,2672.22
 ibuf_port,excepted_endpoints,2292
 ibuf_port,exceptions,12
-ibuf_port,hold_slack_ns,0.004578
+ibuf_port,hold_slack_ns,0.011541
 ibuf_port,max_delays_ns,1.5
 ibuf_port,period_ns,1
-ibuf_port,power_mw,1.76832
-ibuf_port,setup_slack_ns,0.14288
+ibuf_port,power_mw,1.76437
+ibuf_port,setup_slack_ns,0.147842
 ibuf_port,synth_cells,7096
 ibuf_port,timed_endpoints,16452
-ibuf_port,wire_length_um,41707.3
+ibuf_port,wire_length_um,46470.5
