@@ -41,6 +41,8 @@ T8     ibuf        route, fill, GDS     +113        n/a       0      -3.4 (FF)  
 T9     ibuf        route, fill, GDS     +103        n/a       0      -1.8 (FF)    n/a        n/a    n/a
 T10    ibuf        placement, words     +113        +240      0      n/a          n/a        n/a    n/a
 T11    ibuf        route, ECO, words    +49         +116      0      +5.7 (FF)    0          0      14,147
+P10    ibuf_port   release, sign-off    +148        n/a       0      +11.5 (FF)   0          0      1,892
+T12    ibuf        release, sign-off    +70         n/a       0      +2.8 (FF)    0          0      14,143
 =====  ==========  ===================  ==========  ========  =====  ===========  =========  =====  =======
 
 Commands: P1 and P2 ``make synth-port`` with FIFO_DEPTH 8 and 10; P3
@@ -551,4 +553,74 @@ IR drop VSS / VDD                    1.58 / 1.22%       1.58 / 1.23%
 
 The word-packed top of record 2.12 takes this flow unchanged; its figures
 are those of the release run (record 2.14).
+
+2.14 Release run
+----------------
+
+The release run is ``make signoff THREADS=8`` on a clean clone at commit
+974521c, started on 2026-12-21 at 02:38 UTC (runs P10 and T12). Two earlier
+starts were stopped. The first stopped at the top's hold stage:
+
+::
+
+   [ERROR STA-1000] build/ibuf_port/ibuf_port_FF.lib can't be read: No such file or directory
+
+The top's stages read the partition's SS and FF timing views, but the
+Makefile named only the SS view as their input, so a clean build reached
+them before the FF view was written. The views now come first, and the
+partition's sign-off runs beside the top's flow. The second start was
+stopped because signoff/pending still held the top's hold row, which
+sign-off fails once nothing fails under it.
+
+Excerpts of both sign-off reports (``signoff run ... --record``, called by
+make signoff):
+
+::
+
+   PASS  slack        36 of 36 items passed, 205 s
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ibuf_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  lvs          7 of 7 items passed, 1254 s
+   PASS  slack        42 of 42 items passed, 1479 s
+   PASS  ir           2 of 2 items passed, 2576 s
+   PASS  drc          3 of 3 items passed, 3111 s
+   PASS  clocks       16 of 16 items passed, 4895 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS ibuf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures are listed below; runs/signoff.csv holds every figure of
+both runs.
+
+===============================  ================  ================
+figure                           ibuf_port, P10    ibuf, T12
+===============================  ================  ================
+setup slack, SS                  +147.8 ps         +69.9 ps
+hold slack, FF, func and shift   +11.5 ps          +2.8 ps
+IR drop                          0.080%            1.40%
+die area                         2,672.2 um2       79,515.8 um2
+synthesized / placed cells       7,096 / 9,418     54,982 / 77,900
+standard-cell area               1,891.5 um2       14,143.1 um2
+power, workload                  1.76 mW           170.4 mW
+mutants caught, all / control    96.7% / 95%       96.7% / 90%
+coverage, lines / branches       100% / 100%       99.1% / 98.6%
+===============================  ================  ================
+
+The top's first sign-off of the word-packed layout, in the build of run
+T11, failed on equivalence: moving the scan output's last repeater to a new
+last flop had rewired out_data[95], apb_prdata[17] and 14 registers, because
+repair had shared that repeater with the flop's logic. Each chain now keeps
+its stitched last flop last (flow/scan/order.tcl), and the release run's
+equivalence check passes.
+
+The top's timing views of the hand-off were first written without wire
+delay, because the extraction was not read back before the timing model
+(clock paths of 141 to 256 ps where the routed flops sit at 301 to 334 ps).
+flow/handoff/top_views.tcl now reads it back, and the views of the release
+build were written again with it (make handoff at the commit that fixed it);
+make check-views loads all 22 views cleanly.
 
