@@ -91,25 +91,27 @@ pclk          10 ns        10 ns         APB registers of the top
 The insertion delay from each clock pin is listed below. The flat figures
 come from timing the routed top with the partitions' netlists and sign-off's
 parasitics (``make clock-figures``) and are the ones to plan with. The timing
-views carry a clock tree path per clock pin. Those of the top's view fall well
-short of the flat figures (section 10).
+views carry a clock tree path per clock pin.
 
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         324 ps (T8)   213 ps (T8)   141 to 256 ps (T12)
-core_clk             partition flops   313 ps (T8)   196 ps (T8)
-core_clk             SRAM clock pins   253 ps (T8)   157 ps (T8)
-rx_clk0 to 3         partition flops   187 ps (T8)   113 ps (T8)   156 to 176 ps (T12)
-pclk                 APB flops         179 ps (T8)   129 ps (T8)   94 to 106 ps (T12)
+core_clk             top flops         358 ps (T12)  237 ps (T12)  197 to 326 ps (T12)
+core_clk             partition flops   344 ps (T12)  219 ps (T12)
+core_clk             SRAM clock pins   259 ps (T12)  157 ps (T12)
+rx_clk0 to 3         partition flops   188 ps (T12)  113 ps (T12)  156 to 176 ps (T12)
+pclk                 APB flops         193 ps (T12)  135 ps (T12)  94 to 106 ps (T12)
 ibuf_port core_clk   partition flops                               113 to 126 ps (P10)
 ibuf_port rx_clk     partition flops                               140 to 160 ps (P10)
 ==================== ================= ============= ============= =====================
 
 The timing-view figures are the minimum and maximum clock tree paths at an
-input slew of 20 ps. The skew of core_clk over the top's and partitions' flops
-is 51 ps, with the SRAMs moved by their offset, and that of the rx clocks
-11 ps (T8).
+input slew of 20 ps, from the views written again with the extracted wires
+(runs/runs.rst, record 2.14). The skew of core_clk over the top's and
+partitions' flops is 34 ps at SS, with the SRAMs moved by their offset, and
+that of the rx clocks 11 ps (T12). The top's flops behind root clock gates
+are reached 357.6 ps after the pin at SS, 7.6 ps over the specification's
+350 ps (section 10).
 
 3.2 Scheduled pins
 ------------------
@@ -262,9 +264,10 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
                                                                              175.17
 ====== ===================================================================== ======================
 
-The power behind the figures is that of the bench's workload run, 162 mW
-for the whole block (T8), with 12 mW for each fakeram7_256x256 and 3 mW for
-each fakeram7_256x32. The static drops are listed below.
+The power behind the figures is set by the specification, 12 mW for each
+fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
+at the bench's workload run. Sign-off's power check gives 170.4 mW for the
+whole block on that run (T12). The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
@@ -332,8 +335,12 @@ timing model is enough.
 
 The limits that integration must allow for are listed below.
 
-* One SRAM clock pin arrives 23.7 ps at SS and 26.9 ps at FF from its
-  scheduled time, against a tolerance of 20 ps (T8).
+* core_clk reaches the top's flops behind root clock gates 357.6 ps after the
+  pin at SS, against 350 ps (T12). Every scheduled pin is within 20 ps of its
+  target at both corners.
+* Flat timing misses the 500 ps bound from core_rst_n to the partitions'
+  reset synchronizers by 41.9 ps at SS (T12). The top's own timing, through
+  the partition's view, meets it.
 * The SRAMs have one typical timing view, which is used at every corner with
   10% derating each way, so the figures of paths through them are estimates.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells
@@ -344,10 +351,6 @@ The limits that integration must allow for are listed below.
   few ps better near zero. Sign-off meets hold at FF by 2.8 ps in both modes
   (T12), where the router's extraction gives 6.6 ps. Sign-off's parasitics
   are not part of the hand-off.
-* The top's timing model was written without reading back the extraction,
-  so its arcs carry no wire parasitics. Its core_clk clock tree paths of 141
-  to 256 ps at SS fall 60 to 160 ps short of the routed arrivals at the
-  top's flops. The partition's timing model is not affected.
 * Only the func and shift modes are constrained. No capture or at-speed test
   mode is given. The 99 scan chains hold at most 478 flops (T12), 51 chains
   of the top and 12 in each partition, whose longest holds 368 (P10).
