@@ -115,52 +115,90 @@ take no offset of their own.
 4 Target arrivals
 =================
 
-Each group's target is the mean arrival of the ungated top flops less the
-group's offset of section 2. The tolerance of every scheduled arrival is
-20 ps at both corners. The measured figures below come from flat timing of
-the routed top with the partitions' own netlists and the parasitics that
-sign-off extracts (``make clock-figures``), on the layout of run T8 in the
-Hippocampus-IBUF run records, built from a clean checkout at the frozen RTL.
-A figure is the arrival less the target, the mean of early and late arrival,
-in ps.
+Each target is the mean arrival of the ungated top flops less the group's
+offset of section 2. The tolerance of every scheduled arrival is 20 ps at
+both corners. The measured figures below come from flat timing of the routed
+top with the partitions' own netlists and the parasitics that sign-off
+extracts (``make clock-figures``), in the release run T12 of the
+Hippocampus-IBUF run records. A figure is the arrival less the target, the
+mean of early and late arrival, in ps. A partition's core_clk pin is given
+by the mean arrival at its flops, which is what its offset schedules. Every
+scheduled pin is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 60 20 20
 
-   * - Group
-     - Mean at SS
-     - Mean at FF
-     - Worst at SS
-     - Worst at FF
-   * - Top flops behind root clock gates
-     - -5.1
-     - -4.2
-     - within skew
-     - within skew
-   * - SRAM clock pins
-     - 6.9
-     - -8.1
-     - 23.7
-     - -26.9
-   * - Partition flops
+   * - Scheduled pin or group
+     - Arrival less target, SS (ps)
+     - Arrival less target, FF (ps)
+   * - Top flops behind root clock gates, mean
+     - 1.7
+     - 0.9
+   * - SRAM clock pins, mean
+     - 5.3
+     - -8.3
+   * - Partition flops, mean
+     - 0.3
+     - -5.5
+   * - u_port0 core_clk pin (mean of its flops)
+     - 6.8
+     - 0.6
+   * - u_port1 core_clk pin (mean of its flops)
+     - 3.3
+     - -4.9
+   * - u_port2 core_clk pin (mean of its flops)
+     - -8.0
+     - -11.4
+   * - u_port3 core_clk pin (mean of its flops)
+     - -1.0
+     - -6.5
+   * - u_store0.u_sram_ctrl.u_macro clock pin
+     - 8.8
+     - -6.4
+   * - u_store0.u_sram_high.u_macro clock pin
+     - 2.7
      - -11.3
-     - -14.5
-     - within skew
-     - within skew
+   * - u_store0.u_sram_low.u_macro clock pin
+     - 7.3
+     - -8.9
+   * - u_store1.u_sram_ctrl.u_macro clock pin
+     - 4.7
+     - -11.0
+   * - u_store1.u_sram_high.u_macro clock pin
+     - 0.9
+     - -5.1
+   * - u_store1.u_sram_low.u_macro clock pin
+     - -0.6
+     - -4.8
+   * - u_store2.u_sram_ctrl.u_macro clock pin
+     - 8.0
+     - -8.1
+   * - u_store2.u_sram_high.u_macro clock pin
+     - 0.9
+     - -4.7
+   * - u_store2.u_sram_low.u_macro clock pin
+     - 11.6
+     - -7.8
+   * - u_store3.u_sram_ctrl.u_macro clock pin
+     - 10.5
+     - -9.9
+   * - u_store3.u_sram_high.u_macro clock pin
+     - 3.6
+     - -13.9
+   * - u_store3.u_sram_low.u_macro clock pin
+     - 5.1
+     - -8.2
 
-The insertion delay at the top's latest flop is 324 ps at SS and 213 ps at
-FF, and at the partitions' latest flop 313 ps and 196 ps, under the
-specification's 350 ps and 600 ps. The rx clocks reach the partitions' flops
-187 ps after their pins at SS. The core_clk skew over the top's and the
-partitions' flops, with the SRAMs moved by their offset, is 51 ps at SS and
-34 ps at FF against 100 ps, and the rx clocks' skew is 11 ps against 80 ps.
-Every group's mean is within 15 ps of its target at both corners. One SRAM
-clock pin lands 23.7 ps from its target at SS and 26.9 ps at FF, and misses
-the 20 ps tolerance.
-
-Earlier layouts gave the same picture: on the first routed top the SRAMs'
-mean was 17 ps late at SS and one SRAM pin 31 ps late.
+Every scheduled pin lands within 13.9 ps of its target at both corners. The
+insertion delay at the top's ungated flops is 348.3 ps at SS and 230.1 ps at
+FF, and at the flops behind root clock gates 357.6 ps and 236.7 ps, which
+misses the specification's 350 ps at SS by 7.6 ps. The partitions' flops are
+reached at 344.1 ps (limit 600 ps) and the SRAM pins at 259.1 ps. The rx
+clocks reach the partitions' flops 187.8 ps after their pins at SS. The
+core_clk skew over the top's and the partitions' flops, with the SRAMs moved
+by their offset, is 34.4 ps at SS and 33.1 ps at FF against 100 ps, and the
+rx clocks' skew is 11.2 ps against 80 ps.
 
 5 Open items
 ============
@@ -170,11 +208,11 @@ The routed ECO stage on extracted wires is part of the signed flow
 trims every scheduled pin that lands more than 8 ps off its target at
 either corner, by a buffer in front of the pin's own driver or a larger
 driver, and stops with an error on a pin more than 20 ps off. In run T12 it
-trimmed seven pins in the first round (u_port0 and six SRAM clock pins) and
-one more in the second. On the router's extraction every scheduled pin then
-landed within 11.7 ps of its target at SS and 14.8 ps at FF. Eight pins
-stay between 8 and 15 ps off because no trim brought them closer, and the
-SRAM pins as a group land a few ps late at SS and 4 to 15 ps early at FF.
+trimmed seven pins in the first round and one more in the second, and the
+flat figures above meet the tolerance on every pin.
 
-The flat figures of run T12 on sign-off's parasitics were not yet available
-for section 4, which still gives those of run T8.
+The tree of the word-packed top is deeper than that of run T8, and its
+flops behind root clock gates are reached 7.6 ps later than the
+specification allows at SS. The root delay of section 3.2 (two buffers that
+let the outer partitions' pins lead their flops) is the first place to take
+that time back.
