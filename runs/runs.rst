@@ -624,3 +624,25 @@ flow/handoff/top_views.tcl now reads it back, and the views of the release
 build were written again with it (make handoff at the commit that fixed it);
 make check-views loads all 22 views cleanly.
 
+The project's own measurements of the release run (make measure, called by
+make signoff) are listed below. The run ended with exit status 1 from the
+first two.
+
+=======================  ======  ==============================================================
+script                   result  figure
+=======================  ======  ==============================================================
+make flat-timing         FAIL    hold met (+2.8 ps FF); the 500 ps reset bound into the
+                                 partitions misses by 41.9 ps at SS (12 endpoints)
+make clock-figures       FAIL    gated top flops reached at 357.6 ps at SS against 350 ps; every
+                                 scheduled pin within 13.9 ps; skew 34.4 ps
+make shares              PASS    hold cells 3.54% partition, 5.14% top; SLVT 0.21%, 5.56%
+make idle-power          PASS    9.58% of full-load standard-cell power
+make xprop, scan-sim     PASS    RTL, synthesized and routed netlists; 99 chains
+=======================  ======  ==============================================================
+
+Both misses stand in signoff/pending. The flat reset bound is counted from
+the mean clock arrival, which the deeper tree of the word-packed top moved
+later; the top's own sign-off times the same paths through the partition's
+view and meets them. The gated flops' insertion exceeds the specification
+by 7.6 ps.
+
