@@ -156,19 +156,20 @@ for {set chain 0} {$chain < $own_chains + 4 * 12} {incr chain} {
 # Resets
 # -----------------------------------------------------------------------------
 
-# Resets carry a zero input delay on their own domain for completeness; the
-# bounds below replace every check on them.
-set_input_delay {*}$core_side 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_side  0 [get_ports preset_n]
+# A reset's bound counts from its pin. Its input delay therefore takes the
+# clock's edge at the port, not a reference pin in the tree, which would
+# shorten the bound by the tree's insertion delay.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock pclk     0 [get_ports preset_n]
 foreach port $ports {
-  set_input_delay {*}[at_mean_arrival rx_clk$port] 0 [get_ports rx_rst_n$port]
+  set_input_delay -clock rx_clk$port 0 [get_ports rx_rst_n$port]
 }
 
 set resets [get_ports {core_rst_n preset_n rx_rst_n*}]
 
 # Every reset is asynchronous and reaches only reset synchronizers, here and
-# in the port partitions. The bound keeps the raw wire across the die short;
-# release is resolved by the synchronizers.
+# in the port partitions. The bound of 500 ps from the pin to every
+# synchronizer is derived in the specification (section 4.2).
 set_max_delay 500 -ignore_clock_latency -from $resets
 # The synchronizers take the release at any phase, so hold has no meaning here
 set_false_path -hold -from $resets

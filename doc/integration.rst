@@ -154,7 +154,9 @@ scan_in[50], scan_out[50]         pclk        4 ns      4 ns      mean arrival a
 
 The chip's driver of every input is modelled as a BUFx4_ASAP7_75t_L, and
 every output drives 4 fF, out_* 10 fF. The resets are bounded to 500 ps from
-their pins without clock latency and carry no hold check. Every clock crossing
+their pins to every reset synchronizer, counted from the clock's edge at the
+pin without clock latency, and carry no hold check (Hippocampus-IBUF
+specification, section 4.2). Every clock crossing
 lies inside the block and is constrained there (Hippocampus-IBUF
 specification, section 4.1).
 
@@ -330,6 +332,15 @@ For flat timing of the whole block, read ibuf.v with ibuf_port.v and the
 partition's SPEF by instance path. For timing at the chip, the block's
 timing model is enough.
 
+The partition's timing view gives each reset pin a setup arc against the
+partition's clock pin. That arc contains the partition's own clock insertion
+up to its reset synchronizers, which the reset bound leaves out, so a check
+of the bound through the view reads it looser than flat timing by that
+insertion. On the layout of run T12 with the reset constraints of release
+1.1, the worst path from core_rst_n into u_port0 has 407.8 ps of slack
+through the view and 295.8 ps in flat timing at SS, a difference of 112 ps.
+The flat figure is the one that is signed off (make flat-timing).
+
 10 Known limits
 ===============
 
@@ -338,9 +349,6 @@ The limits that integration must allow for are listed below.
 * core_clk reaches the top's flops behind root clock gates 357.6 ps after the
   pin at SS, against 350 ps (T12). Every scheduled pin is within 20 ps of its
   target at both corners.
-* Flat timing misses the 500 ps bound from core_rst_n to the partitions'
-  reset synchronizers by 41.9 ps at SS (T12). The top's own timing, through
-  the partition's view, meets it.
 * The SRAMs have one typical timing view, which is used at every corner with
   10% derating each way, so the figures of paths through them are estimates.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells

@@ -422,6 +422,35 @@ The FIFO write pointer and write token reset only from core_rst_n, through a
 synchronizer on rx_clk, and not from rx_rst_n. The pointer therefore does not
 jump, and no stale entry can be read as a new word after an rx reset.
 
+The reset inputs are asynchronous, so timing checks only their raw wires.
+Every path from a reset pin to a reset synchronizer, at the top and inside
+the partitions, must arrive within 500 ps of the pin. The bound counts from
+the pin and ignores clock latency, at both levels and in flat timing, so it
+does not change when the clock tree gets deeper. The bound protects the
+release counts of the interface specification (section 10.3). Those counts
+allow one edge more where a synchronizer's first stage resolves late, and
+no more. Two synchronizers of one domain therefore must take the release at
+the same edge or at adjacent edges, which holds while their wires differ by
+less than one period less the domain's skew and setup uncertainty. The kit's
+asynchronous flop has a negative recovery time at SS, which is left out.
+The largest wire that this allows in each domain is listed below.
+
+=========== ========= ======== =========== ===============
+Domain      Period    Skew     Uncertainty Largest wire
+=========== ========= ======== =========== ===============
+core_clk    1,000 ps  100 ps   30 ps       870 ps
+rx_clk{n}   1,280 ps  80 ps    38 ps       1,162 ps
+pclk        10,000 ps 100 ps   300 ps      9,600 ps
+=========== ========= ======== =========== ===============
+
+The same wire also carries the assertion. core_rst_n clears the top's
+synchronizer output at once, and out_valid is cleared at the next register
+edge through a timed path, which meets the two cycles of the interface
+specification (section 10.2) for any wire below one period. The bound is set
+at 500 ps for every reset, well inside the smallest limit of 870 ps, so that
+a later floorplan keeps a margin of more than a third of the core period.
+The bound applies in shift mode as well.
+
 4.3 Modes
 ---------
 
