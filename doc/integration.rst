@@ -338,7 +338,8 @@ up to its reset synchronizers, which the reset bound leaves out, so a check
 of the bound through the view reads it looser than flat timing by that
 insertion. On the layout of run T12 with the reset constraints of release
 1.1, the worst path from core_rst_n into u_port0 has 407.8 ps of slack
-through the view and 295.8 ps in flat timing at SS, a difference of 112 ps.
+through the view and 295.8 ps in flat timing at SS, a difference of 112 ps,
+and 426.2 ps against 359.1 ps at FF, a difference of 67 ps.
 The flat figure is the one that is signed off (make flat-timing).
 
 10 Known limits
