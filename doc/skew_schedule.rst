@@ -11,9 +11,11 @@ Hippocampus-IBUF skew schedule
 1 Design
 ========
 
-core_clk enters the top at the centre of the north edge. Its register tree
-drives the top's flops, directly or behind the 21 root clock gates of the
-store and output units, and is built by the clock tree builder. Two further
+core_clk enters the top at the centre of the north edge. A strong buffer
+beside the pin drives the rest, because the port is assumed to have only a
+BUFx4 behind it. Its register tree drives the top's flops, directly or
+behind the root clock gates of the store and output units, and is built by
+the clock tree builder with its trunks on M6 and M7. Two further
 groups of sinks are taken off that tree before it is built and hung on it
 afterwards, each at its own time: the clock pins of the 12 SRAMs and the
 core_clk pins of the four port partitions. The builder would otherwise put
@@ -98,10 +100,13 @@ timing view gives that insertion as its clock tree path, 120 ps at SS and
 72 ps at FF in run P10 (mean of early and late at a 20 ps input slew). The
 top drives each partition's core_clk pin earlier than its own flops by that
 much, so the partition's flops land with the top's flops and every beat,
-request and status path across the boundary sees no skew by design. The pins of
-the two outer partitions lie about 310 um from the north pin, so the
-register tree waits behind two buffers at its root for their wires to
-arrive in time.
+request and status path across the boundary sees no skew by design.
+
+The pins of the two outer partitions lie about 310 um from the north pin.
+Each partition pin has a trunk of its own from the pin buffer, three
+BUFx16f repeaters spread along the way on M6 and M7, so the outer pins
+are reached about 150 ps after the port at SS, in time to lead their
+flops. The register tree needs no delay at its root for them.
 
 3.3 Root clock gates
 --------------------

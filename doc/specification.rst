@@ -554,8 +554,10 @@ The figures are those of the builds of runs P9 and T11.
 6 Clock tree
 ============
 
-core_clk enters at the north centre. The top's tree reaches its flops at
-most 350 ps after the pin. Each partition's core_clk pin is driven early by
+core_clk enters at the north centre, where one strong buffer takes it from
+the pin. The top's tree reaches its flops at most 350 ps after the pin, with
+its trunks on M6 and M7, and each partition's core_clk pin has a trunk of
+its own from that buffer. Each partition's core_clk pin is driven early by
 the partition's own insertion delay, read from its timing view, so that
 partition flops are clocked together with the top's flops and below 600 ps.
 The macro clock pins are scheduled early by an offset chosen between two

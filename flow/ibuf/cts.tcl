@@ -194,11 +194,11 @@ proc trim_pin {iterm target name trim_buffer} {
   return [rise_arrival [sta_pin $iterm] core_clk]
 }
 
-# Root delay
-# The outer partitions' core_clk pins lie 310 um from the north pin, and
-# their best wires land about 170 ps after it. The register tree waits
-# behind two buffers at its root, so that those pins can still lead their
-# flops by the partition's own insertion while the top stays under 350 ps.
+# Pin buffer
+# The clock port has only a BUFx4 behind it. With the root and several hung
+# pins on the port's own net, that net took 23 ps and left a 66 ps edge. One
+# strong buffer at the pin drives them instead, and the partitions' trunks
+# start there too.
 set root_net  [port_net core_clk]
 set root_load {}
 foreach iterm [$root_net getITerms] {
@@ -206,24 +206,37 @@ foreach iterm [$root_net getITerms] {
     lappend root_load [sta_pin $iterm]
   }
 }
-lassign [iterm_point [lindex [$root_net getITerms] 0]] root_x root_y
-for {set index 0} {$index < 2} {incr index} {
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $root_load \
-    -location [list $root_x $root_y] -buffer_name core_clk_root_delay -net_name core_clk_root_delay
-  set root_load [sta_pin [lindex [$root_net getITerms] 0]]
-}
+set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - 2.0}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $root_load \
+  -location [list $pin_x $pin_y] -buffer_name core_clk_pin -net_name core_clk_pin
+set pin_net [[output_iterm [[lindex [$root_net getITerms] 0] getInst]] getNet]
 estimate_parasitics -placement
 
 set groups   [clock_groups core_clk]
 set top_mean [lindex [group_stats [dict get $groups flop]] 2]
-set taps     [tree_taps core_clk]
+
+# The port net keeps its one load. The partitions' trunks start at the pin
+# buffer, and the SRAMs may hang there too or anywhere on the tree.
+set taps {}
+set trunk_taps {}
+foreach tap [tree_taps core_clk] {
+  set net [lindex $tap 0]
+  if {$net eq $pin_net} {
+    lappend trunk_taps $tap
+  }
+  if {$net ne $root_net} {
+    lappend taps $tap
+  }
+}
 puts [format "schedule: top flops at %.1f ps, %d taps" $top_mean [llength $taps]]
 
 # SRAM clock pins, early by the schedule's offset
 set sram_target [expr {$top_mean - [schedule_offset sram]}]
 foreach iterm $sram_pins {
   set name [string map {. _ / _} [[$iterm getInst] getName]]
-  set tap [hang_pin $iterm $sram_target $taps $name BUFx8_ASAP7_75t_SL 1]
+  set tap [hang_pin $iterm $sram_target $taps $name BUFx12_ASAP7_75t_SL 1]
   puts [format "schedule: %s on %s" [[$iterm getInst] getName] [$tap getName]]
 }
 foreach iterm $sram_pins {
@@ -236,7 +249,7 @@ foreach iterm $sram_pins {
 set partition_target [expr {$top_mean - [schedule_offset partition_pin]}]
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
-  set tap [hang_pin $iterm $partition_target $taps $name BUFx12_ASAP7_75t_SL 2]
+  set tap [hang_pin $iterm $partition_target $trunk_taps $name BUFx16f_ASAP7_75t_SL 3]
   puts [format "schedule: %s on %s" $name [$tap getName]]
 }
 foreach iterm $partition_pins {
