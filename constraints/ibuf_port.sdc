@@ -128,18 +128,19 @@ set_output_delay {*}$core_side -min 0            $core_scan_out
 # Resets
 # -----------------------------------------------------------------------------
 
-# A reset's bound counts from its pin, as at the top. Its input delay
-# therefore takes the clock's edge at the port, not a reference pin in the
-# tree, which would shorten the bound by the tree's insertion delay.
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock rx_clk   0 [get_ports rx_rst_n]
+# A reset's bound counts from the top's pin, so the input delay takes the
+# clock's edge at the port, not a reference pin in the tree. The top's wire
+# up to the partition's pin has 300 ps of the 500 ps bound, and the
+# partition's own wire the other 200 ps.
+set_input_delay -clock core_clk 300 [get_ports core_rst_n]
+set_input_delay -clock rx_clk   300 [get_ports rx_rst_n]
 
 set resets [get_ports {core_rst_n rx_rst_n}]
 set reset_syncs [get_cells -hierarchical -filter {full_name =~ u_*reset*stage*} *]
 
 # Both resets are asynchronous and reach only the reset synchronizers of both
-# domains. The bound is the top's 500 ps (specification, section 4.2), which
-# the partition's own wire must meet alone.
+# domains. The bound is the top's 500 ps (specification, section 4.2), less
+# the top's share given as input delay above.
 set_max_delay 500 -ignore_clock_latency -from $resets -to $reset_syncs
 # The synchronizers take the release at any phase, so hold has no meaning here
 set_false_path -hold -from $resets -to $reset_syncs

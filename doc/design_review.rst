@@ -10,7 +10,10 @@ its first form (R1 to R9) and once more after its fixes (S1 to S4). Each finding
 was shown with a case that fails. One further fault (M1) was found later by
 the store-ordering model and the testbench. The revision of the store path to
 word-packed regions (Hippocampus-IBUF specification, section 2.2) was reviewed
-once more before its RTL was written (W1 to W4). The findings are listed below
+once more before its RTL was written (W1 to W4). The reset bound counted
+from the pins and the top's new core_clk distribution (section 4.2 and the
+skew schedule, section 3.2) were reviewed before the release that carries
+them (V1 to V5). The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
 as in the Hippocampus-IBUF specification, section 9.2, and model runs as in
@@ -267,4 +270,53 @@ Hippocampus-IBUF interface specification.
      - two_stored, one port draining alone at 1000 (drain_alone_long and
        drain_alone_short). Placed timing of the arbitration loop at SS
        (runs/runs.rst, record 2.12).
-
+   * - V1
+     - core_rst_n rises 50 ps after a core_clk edge at the pin. The release
+       reaches u_port0's synchronizer 225 ps later, but that same edge
+       reaches the synchronizer 260 to 289 ps after the pin, so the
+       synchronizer takes the release on an edge that came before the rise
+       at the pin, one edge earlier than the interface's count from the pin.
+       rx_rst_n and preset_n behave alike.
+     - moderate
+     - The interface specification (section 10.3) counts the edges as the
+       domain's registers see them, from the time the rise reaches them,
+       and says that at the pins a window can move by one edge either way.
+     - bench resets_core, resets_rx and resets_apb, which count from the
+       reset at the registers.
+   * - V2
+     - core_rst_n falls just before an rx edge at the pins. It reaches the
+       rx-side synchronizer about 200 ps later, while that edge reaches the
+       rx_fill register 188 ps after the pin, so rx_fill reads 3 only from
+       the next edge when counted at the pins.
+     - minor
+     - As V1, the assertion effects of the interface specification (section
+       10.2) are counted at the registers too.
+     - bench resets_core.
+   * - V3
+     - The partition's reset wire grows by 350 ps. The partition's own
+       500 ps bound still passes, and so does the top's check through the
+       partition's view, and only flat timing fails, after both levels are
+       signed off.
+     - minor
+     - The top's wire up to the partition's reset pins has 300 ps of the
+       bound, and the partition's constraints give that as the input delay
+       of its reset pins, so its own check holds its wire to 200 ps.
+     - sign-off of ibuf_port; make flat-timing (runs/runs.rst, record
+       2.16).
+   * - V4
+     - The partitions' trunks start at the pin buffer, the earliest point of
+       the tree, and reach the outer pins about 150 ps after the port.
+       Trims can only add delay, so a partition whose own insertion grows
+       past about 138 ps at SS can no longer be led by rebuilding the top's
+       tree, which the integration notes implied.
+     - minor
+     - The limit is stated in the skew schedule (section 3.2) and the
+       integration notes (section 3.2).
+     - make clock-figures, partition pins within 20 ps.
+   * - V5
+     - The skew schedule's open item still pointed to the root delay that
+       the new distribution removes, and the figures of the documents were
+       those of the earlier tree.
+     - minor
+     - Documents follow the release run of the new tree.
+     - runs/runs.rst, records 2.15 and 2.20.

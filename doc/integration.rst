@@ -125,7 +125,10 @@ partition's flops land with the top's flops and the paths across the
 partition boundary see no skew. The tolerance of every scheduled arrival is
 20 ps. The partition offset is read from the partition's timing view, so a
 partition rebuilt with a different insertion delay needs the top's clock
-tree built again with the new view.
+tree built again with the new view. The partitions' trunks start at the pin
+buffer, the earliest point of the tree, so the top can lead a partition by
+at most about 138 ps at SS. A partition whose own insertion exceeds that
+needs a later top tree or a new offset in the skew schedule.
 
 3.3 Port budgets
 ----------------

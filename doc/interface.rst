@@ -449,7 +449,9 @@ preset_n     4 pclk cycles
 --------------
 
 Every reset asserts asynchronously. Its effects are listed below, counted
-from the first edge of each clock after the fall.
+from the first edge of each clock after the fall. Edges are counted as the
+domain's registers see them, from the time at which the fall reaches them
+(section 10.3).
 
 ============ ============================================================================
 Reset        Effect
@@ -479,7 +481,11 @@ preset_n     Every APB register returns to its reset value. An access completes 
 
 Each domain leaves reset through a two-flop reset synchronizer. The windows
 after release are listed below in each domain's own cycles. Edge k is the
-k-th edge of that clock after the reset input rises. When edge 1 falls so
+k-th edge of that clock at the domain's registers after the rise of the
+reset input reaches them. A reset wire inside the block is bounded to
+500 ps, and each clock reaches the registers up to 350 ps after its pin, so
+counted at the block's pins each window can move by one edge either way
+(the integration notes give the delays). When edge 1 falls so
 close to the rise that the first stage resolves to the old value, each count
 grows by one, and the figure in parentheses applies.
 

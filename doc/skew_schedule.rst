@@ -103,10 +103,13 @@ much, so the partition's flops land with the top's flops and every beat,
 request and status path across the boundary sees no skew by design.
 
 The pins of the two outer partitions lie about 310 um from the north pin.
-Each partition pin has a trunk of its own from the pin buffer, three
-BUFx16f repeaters spread along the way on M6 and M7, so the outer pins
-are reached about 150 ps after the port at SS, in time to lead their
-flops. The register tree needs no delay at its root for them.
+Each partition pin has a trunk of its own from the pin buffer, four
+BUFx16f spread along the way on M6 and M7, so the outer pins are reached
+about 150 ps after the port at SS, in time to lead their flops. The
+register tree needs no delay at its root for them. These trunks start at
+the earliest point of the tree and can only be slowed by trims, so the top
+can lead a partition by at most about 138 ps at SS. A partition whose own
+insertion grows beyond that needs a later top tree or a new offset.
 
 3.3 Root clock gates
 --------------------
@@ -216,8 +219,6 @@ driver, and stops with an error on a pin more than 20 ps off. In run T12 it
 trimmed seven pins in the first round and one more in the second, and the
 flat figures above meet the tolerance on every pin.
 
-The tree of the word-packed top is deeper than that of run T8, and its
-flops behind root clock gates are reached 7.6 ps later than the
-specification allows at SS. The root delay of section 3.2 (two buffers that
-let the outer partitions' pins lead their flops) is the first place to take
-that time back.
+Release 1.0 reached the flops behind root clock gates 7.6 ps later than
+the specification allows at SS. The distribution of section 3.2 replaced
+its root delay (Hippocampus-IBUF run records, section 2.15).

@@ -425,8 +425,11 @@ jump, and no stale entry can be read as a new word after an rx reset.
 The reset inputs are asynchronous, so timing checks only their raw wires.
 Every path from a reset pin to a reset synchronizer, at the top and inside
 the partitions, must arrive within 500 ps of the pin. The bound counts from
-the pin and ignores clock latency, at both levels and in flat timing, so it
-does not change when the clock tree gets deeper. The bound protects the
+the pin and ignores clock latency, at both levels and in flat timing, so
+these checks do not change when the clock tree gets deeper. The top's wire
+up to a partition's reset pins has 300 ps of it, and the partition's own
+wire the other 200 ps, which the partition's constraints give as the input
+delay of its reset pins. The bound protects the
 release counts of the interface specification (section 10.3). Those counts
 allow one edge more where a synchronizer's first stage resolves late, and
 no more. Two synchronizers of one domain therefore must take the release at

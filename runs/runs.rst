@@ -646,3 +646,95 @@ later; the top's own sign-off times the same paths through the partition's
 view and meets them. The gated flops' insertion exceeds the specification
 by 7.6 ps.
 
+
+2.15 The top's core_clk distribution
+------------------------------------
+
+Release 1.0 reached the top's flops behind root clock gates 357.6 ps after
+core_clk at SS, against the specification's 350 ps. The clock path to the
+latest flop of the placed tree of T12 (clock tree stage, SS, derates
+included) showed where the time went.
+
+==============================  ========  =========================================
+stage                           ps        note
+==============================  ========  =========================================
+port net                        22.6      a BUFx4 driving 17.9 fF, 66 ps edge
+two root delay buffers          58.6      the first slowed by the port's edge
+tree, four levels               137.1     BUFx16f and BUFx12, one stage of 47 ps
+two balancing buffers, gate     67.6      fan-out of one, then the root clock gate
+below the gate, two levels      54.8      wire to the pin included
+total                           340.7     late arrival with 5% OCV
+==============================  ========  =========================================
+
+The port is assumed to have only a BUFx4 behind it, and the port's own net
+carried the root delay, an outer partition's trunk and three SRAM trunks.
+The root delay existed only so that the outer partitions' pins, about 310 um
+away, could lead their flops by the partition's insertion. The distribution
+is now built from that data flow (flow/ibuf/cts.tcl). A BUFx16f beside the
+pin takes the clock, so the port net has one load. Each partition pin has
+its own trunk from that buffer, three BUFx16f spread along the way, and the
+SRAM pins hang on the pin buffer or anywhere on the tree. The tree's trunks
+route on M6 and M7 (set_routing_layers -clock), and the root delay is gone.
+
+On the first trial (run T13, ``make final-top`` from the release placement,
+then ``scripts/clock_figures.sh ibuf`` on the flow's own extraction) the
+latest flop is an ungated one at 293.5 ps at the clock tree stage. On its
+path the port takes 9.1 ps, the pin buffer 28.4 ps, three tree levels
+111.5 ps, three balancing buffers 78.7 ps and two leaf levels 63.1 ps. The figures before and after are listed below.
+
+===============================  ================  ================
+figure (SS unless named)         T12, release 1.0  T13, new tree
+===============================  ================  ================
+top flops, ungated               348.3 ps          288.3 ps
+top flops behind root gates      357.6 ps          297.5 ps
+partition flops                  344.1 ps          288.8 ps
+SRAM clock pins                  259.1 ps          209.4 ps
+skew, core_clk                   34.4 ps           28.6 ps
+worst scheduled pin, SS / FF     11.6 / 13.9 ps    12.1 / 7.9 ps
+trunk wire on M6 and M7          88%               98%
+trunk / leaf wire                23.5 / 47.6 mm    23.8 / 47.5 mm
+setup WNS, flow, SS              +48.9 ps          +73.0 ps
+hold, flow, FF                   +5.7 ps           +6.6 ps
+===============================  ================  ================
+
+T12's figures are on sign-off's extraction and T13's on the flow's own, which
+read the clock paths a few ps faster. The release run of record 2.20
+measures the new tree on sign-off's extraction. The idea of moving the root
+clock gates beside the root was not tried, because the gates already sit
+high in the tree and their branches end with the ungated flops.
+
+2.16 The reset bound
+--------------------
+
+Flat timing of release 1.0 missed the 500 ps bound from core_rst_n to the
+partitions' reset synchronizers by 41.9 ps at SS. The reset inputs took
+their input delay from ``at_mean_arrival``, a reference pin in the clock
+tree, while the bound ignores clock latency, so the tree's insertion delay
+was charged to the wire and the bound shrank whenever the tree got deeper.
+The partition's timing view read the same paths about 110 ps better.
+
+The specification now states what the bound protects and derives it
+(section 4.2): two synchronizers of one domain must take a release at the
+same or at adjacent edges, which allows a wire of up to 870 ps for
+core_clk, and the bound is kept at 500 ps. The reset inputs take their
+input delay from the clock's edge at the pin at both levels and in flat
+timing, so the bound measures the wire. A review of this change (design
+review, V1 to V3) found that the partition's own check then allowed the
+whole 500 ps inside the partition, so the partition's reset pins carry the
+top's share of 300 ps as input delay and its own wire is held to 200 ps. It
+also found that the interface specification counted the reset windows from
+the pins, where a wire shorter than the clock's insertion can move a window
+by one edge, so the windows are now counted at the registers. On the T12 layout with the new
+constraints (make flat-timing with sign-off's netlists and parasitics), the
+worst path, core_rst_n to u_port0/u_rx_core_reset.stage2, has 225.0 ps of
+delay and +295.8 ps of slack at SS and +359.1 ps at FF. Sign-off's sdc,
+constrained, exceptions and clocks checks pass on the partition with the
+new constraints (note: "timed by set_max_delay alone, with no port budget:
+core_rst_n, rx_rst_n").
+
+Through the partition's timing view the same path has +407.8 ps at SS and
++426.2 ps at FF. The difference, 112 ps and 67 ps, is the partition's own
+core_clk insertion up to its synchronizer, which the view's setup arc
+contains and the bound leaves out. A Liberty view has no arc that could
+carry a bound that ignores clock latency, so the difference stays, and the
+integration notes give it.
