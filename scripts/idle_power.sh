@@ -53,17 +53,18 @@ for test in idle workload; do
   grep -h '^planted' "$work/$test.power.log" | sed "s/^/  $test /" || true
 done
 
-# Ratio, limit 15%. A run with many unmatched names has lost its activity.
+# Ratio, limit 15%. A run that lost the activity of a switching net has no
+# verdict.
 verdict=0
 awk -F'\t' -v idle_window="$(cat "$work/idle.window")" -v load_window="$(cat "$work/workload.window")" '
   FNR == 1 { next }
   { run = (FILENAME ~ /idle.power.tsv$/) ? "idle" : "workload"
-    total[run] = $1; macro[run] = $2; cells[run] = $3; annotated[run] = $4; unmatched[run] = $5 }
+    total[run] = $1; macro[run] = $2; cells[run] = $3; annotated[run] = $4; unmatched[run] = $5; lost[run] = $6 }
   END {
-    printf "  %-9s %-14s %11s %11s %11s %10s %9s\n", "run", "window_ns", "total_mW", "macro_mW", "cells_mW", "annotated", "unmatched"
-    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d\n", "idle", idle_window, 1e3 * total["idle"], 1e3 * macro["idle"], 1e3 * cells["idle"], annotated["idle"], unmatched["idle"]
-    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d\n", "workload", load_window, 1e3 * total["workload"], 1e3 * macro["workload"], 1e3 * cells["workload"], annotated["workload"], unmatched["workload"]
-    for (run in annotated) if (annotated[run] < 0.9 * (annotated[run] + unmatched[run])) exit 2
+    printf "  %-9s %-14s %11s %11s %11s %10s %9s %5s\n", "run", "window_ns", "total_mW", "macro_mW", "cells_mW", "annotated", "unmatched", "lost"
+    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d %5d\n", "idle", idle_window, 1e3 * total["idle"], 1e3 * macro["idle"], 1e3 * cells["idle"], annotated["idle"], unmatched["idle"], lost["idle"]
+    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d %5d\n", "workload", load_window, 1e3 * total["workload"], 1e3 * macro["workload"], 1e3 * cells["workload"], annotated["workload"], unmatched["workload"], lost["workload"]
+    for (run in annotated) if (lost[run] != 0 || annotated[run] < 0.9 * (annotated[run] + unmatched[run])) exit 2
     ratio = 100 * cells["idle"] / cells["workload"]
     printf "  idle over full-load standard-cell power: %.2f%% (limit 15%%)\n", ratio
     exit ratio > 15
@@ -73,7 +74,7 @@ if [ "$verdict" -eq 1 ]; then
   echo "$tool $name: FAIL, idle power over 15% of full load"
   exit 1
 elif [ "$verdict" -ne 0 ]; then
-  echo "$tool $name: FAIL, no verdict: most nets carry no activity"
+  echo "$tool $name: FAIL, no verdict: switching nets without activity (lost), or most nets without any"
   exit 2
 fi
 echo "$tool $name: PASS"

@@ -59,7 +59,8 @@ set scope {}
 set open {}
 set duration 0
 set annotated 0
-set unmatched 0
+set unmatched_names {}
+set annotated_drivers [dict create]
 while {[gets $file line] >= 0} {
   set line [string trim $line]
   if {[regexp {^\(DURATION ([0-9]+)\)} $line -> duration]} {
@@ -74,10 +75,11 @@ while {[gets $file line] >= 0} {
     # The first two scopes are the testbench and the design's instance
     set path [join [concat [lrange $scope 2 end] [list [string map {\\ ""} $name]]] /]
     if {![dict exists $driver_of $path]} {
-      incr unmatched
+      lappend unmatched_names [list $path $tc]
       continue
     }
     set driver [dict get $driver_of $path]
+    dict set annotated_drivers [get_full_name $driver] 1
     set density [expr {max(double($tc) / $duration, 1e-12)}]
     set duty [expr {$t0 + $t1 > 0 ? double($t1) / ($t0 + $t1) : 0.5}]
     if {[llength $scope] == 2 && [get_property $driver direction] eq "input"} {
@@ -100,7 +102,49 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "idle_power: $annotated nets annotated, $unmatched names not in the netlist, over $duration ps"
+
+# Names without a driver of their own
+# The simulator names every net on each side of a partition's pin, and the
+# ports of each SRAM's model inside it. Such a name is an alias when a driver
+# of its net was annotated under the other name, and a model pin when it
+# lies inside an SRAM. A name that toggles and is neither is lost activity.
+set aliases 0
+set model_pins 0
+set constants 0
+set lost 0
+foreach entry $unmatched_names {
+  lassign $entry path toggles
+  set net [get_nets -quiet $path]
+  if {$net eq ""} {
+    set cell [get_cells -quiet [file dirname $path]]
+    if {$cell ne "" && [string match fakeram7_* [get_property $cell ref_name]]} {
+      incr model_pins
+    } elseif {$toggles == 0} {
+      incr constants
+    } else {
+      incr lost
+      puts "idle_power: lost activity on $path ($toggles toggles), no such net"
+    }
+    continue
+  }
+  set found 0
+  foreach pin [sta::net_driver_pins $net] {
+    if {[dict exists $annotated_drivers [get_full_name $pin]]} {
+      set found 1
+    }
+  }
+  if {$found} {
+    incr aliases
+  } elseif {$toggles == 0} {
+    incr constants
+  } else {
+    incr lost
+    puts "idle_power: lost activity on $path ($toggles toggles), its driver is not annotated"
+  }
+}
+set unmatched [llength $unmatched_names]
+puts "idle_power: $annotated nets annotated, $unmatched names without a driver of their own, over $duration ps"
+puts "idle_power: of these $aliases aliases across partition pins, $model_pins SRAM model pins, $constants constant, $lost lost"
 
 # Optional planted fault
 if {[info exists ::env(POWER_EDIT)] && $::env(POWER_EDIT) ne ""} {
@@ -119,7 +163,7 @@ set total [lindex $groups 3]
 set macro [lindex $groups 19]
 set pad   [lindex $groups 23]
 set file [open $::env(POWER_OUT) w]
-puts $file [join {total_w macro_w standard_cell_w annotated unmatched duration_ps} \t]
-puts $file [join [list $total $macro [expr {$total - $macro - $pad}] $annotated $unmatched $duration] \t]
+puts $file [join {total_w macro_w standard_cell_w annotated unmatched lost duration_ps} \t]
+puts $file [join [list $total $macro [expr {$total - $macro - $pad}] $annotated $unmatched $lost $duration] \t]
 close $file
 puts "idle_power: done"
