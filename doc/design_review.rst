@@ -98,8 +98,9 @@ Hippocampus-IBUF interface specification.
      - admission, with thresholds of 8, 24, 40 and 100 under overload and
        OVERFLOW read over APB and checked at 0. The admission boundary is
        checked only against the bounds seen from outside (interface
-       specification, section 7.1). No region fills exactly in the bench
-       (peak occupancy 237 of 256).
+       specification, section 7.1). No region fills to 256 rows in the
+       bench; port 0 is held at its admission limit, where OCCUPANCY peaks
+       at 238 of 256 rows and the claimed rows never pass 256.
    * - R6
      - After core_rst_n rises, the pclk side sees the release 10 to 30 ns
        later, so an APB access in that time gets PSLVERR although the core

@@ -706,9 +706,9 @@ error, the sequence number wrap and resets. Its line-rate traffic rests on a
 timing calculation rather than a proof.
 
 The four counterexamples of this model are written in a packed case format
-(beats with their word counts, starts and ends, and the rival's requests),
-which the testbench's run cases does not replay yet. It replays the nine
-cases of the earlier beat-per-row model.
+(beats with their word counts, starts and ends, and the rival's requests).
+The testbench's run cases replays them, together with the nine cases of the
+earlier beat-per-row model (section 9.2).
 
 9.2 Testbench
 -------------
@@ -729,8 +729,11 @@ resets_core   Core reset in mid-traffic with settings that differ from the reset
               an access and a MAC word in the first cycle after release, CORE_READY,
               a second core reset with every setting changed, and a third with a word
               pending on two ports and two ports in mid-frame.
-resets_rx     rx_rst_n of each port in turn in mid-frame, with a MAC word at release, and
-              each port reset while stored behind a deep backlog with a word pending.
+resets_rx     rx_rst_n of each port in turn in mid-frame, with a MAC word at release,
+              each port reset while stored behind a deep backlog with a word pending, and
+              each port reset for exactly the minimum width of four rx cycles with a frame
+              open, a frame start at rx edge 1 after the fall and one at rx edge 2 after
+              the release. Any rx reset shorter than four rx and four core cycles fails.
 resets_apb    preset_n in mid-traffic, with words pending on two ports, and accesses
               during reset and in the first cycle after.
 short_frames  65, 72 and 79-byte frames back to back on one port and then on four, pauses
@@ -744,22 +747,49 @@ two_stored    Two and three stored ports at 64, 65, 72, 79, 80, 96, 97, 128, 129
               forces writes. Each rate must be 1000.
 admission     Frame rules, MAC errors, disabled ports, thresholds of 8, 24, 40, 100 and 300
               under overload, the overload filled to each port's limit in rows with odd
-              and even-word frames, OCCUPANCY reads and rx_fill.
+              and even-word frames, OCCUPANCY reads and rx_fill. Port 0 is then held at
+              its admission limit with fill thresholds of 229, 233 and 256, and the first
+              dropped frame is checked against region_free, rx_fill and OCCUPANCY. The
+              claimed rows of a port must never pass 256.
 apb           Register map, reset values, unused bits, PSLVERR, counters during traffic,
-              a stray end word after a frame counted exactly in DROPPED.
+              a stray end word after a frame counted exactly in DROPPED, and STATUS in
+              every pclk cycle across a configuration transfer.
 idle          All ports idle for 2 us with clocks running, for the idle power figure,
               then exact rx_fill levels for fill thresholds of 0 and 1.
 counters      32,772 repetitions on every port of a lone start, a runt that closes that
               frame and an end word outside a frame, which takes ADMITTED, DROPPED, RUNT
               and TRUNCATED past 32,768 and RECEIVED past 65,536 on every port, each read
               exactly.
-cases         The ordering model's counterexamples replayed on two stored ports. Checks
-              order and content and requires 1000 for each case.
+cases         The ordering model's counterexamples. The beat-per-row cases are replayed
+              on two stored ports, and the word-packed cases from empty regions and then
+              behind a backlog on every port. Checks order, content, loss and the
+              counters, and requires 1000 for each case.
 ============= ===============================================================================
 
 Every run in which two or more ports hold stored data prints
 stored_rate_permille, the lowest rate over its cases, over the cycles that
 the interface specification defines (section 6.4), and fails below 1000.
+
+A word-packed case cycle is one core cycle. Each frame of port 0 is launched
+at its first beat's cycle, or later where the case offers more than a MAC
+may send at line rate, and a frame's words are always consecutive. The
+rival's requests become two-word frames on ports 1 to 3 in turn, because
+one MAC brings at most one beat per 2.56 ns. Every replayed frame must be
+delivered whole. The rate of port 0 draining alone is reported as
+case_NAME_port0_alone_permille and is not judged, because no rate is
+required of a port drained alone (section 9.1).
+
+CFG_BUSY must read 1 in pclk cycles 1 to 4 after the write that makes a
+transfer pending. The request rises at a later edge, and the acknowledge
+crosses a two-flop synchronizer into pclk both when it rises and when it
+falls, so the transfer is in flight for at least four edges. Once CFG_BUSY
+reads 0 it must stay 0 until the next write.
+
+At the admission limit a frame is dropped only when region_free is below
+24 plus four beats in flight, an occupancy of 229 or more, and admitted only
+when region_free is 24 or more, an occupancy of 232 or less. rx_fill must
+therefore show level 1 or more within 20 ns of the first dropped frame's
+first word.
 
 The figures of the sign-off bench (signoff run signoff/ibuf.toml --only
 lock,design,bench) are listed below.
@@ -773,6 +803,8 @@ core_ready_after_release_ns resets_core  49          pclk edge 8 after release, 
 stored_rate_permille        every run    1000        1000, the locked goal reads the lowest
 drain_alone_rate_permille   two_stored   1000        1000, one port granted every cycle
 peak_occupancy              admission    237         region of 256 rows
+limit_occupancy             admission    238         region of 256 rows, admission at 232
+case_*_port0_alone_permille cases        968 to 1000 none, one port granted every cycle
 =========================== ============ =========== ====================================
 
 The simulation has no crossing delay, so bypass_latency_ps equals the bound
@@ -798,7 +830,9 @@ The following are not exercised or not checked exactly.
   (Hippocampus-IBUF interface specification, section 7.1), because the bench
   does not see the beats in flight, the pending word or the write queue.
   OCCUPANCY is checked to within about 8 rows at a full region for the same
-  reason.
+  reason. Held at its admission limit, port 0 admits frames with region_free
+  down to at most 26 and drops them with it up to at least 18, inside the
+  band of 24 to 28 that the bench can tell apart.
 * The wrap of the sequence number past 65,535, and the upper halves of the
   counters beyond RECEIVED's bit 16.
 * FIFO depths other than 10. The bench runs the default only, and the Gray
@@ -807,15 +841,41 @@ The following are not exercised or not checked exactly.
   the FIFO fills writes more than one word per core cycle, which the
   write-pointer crossing assertion forbids, so the overflow rule cannot be
   reached within the specification.
-* A region that fills exactly, and so a write into a full region and the
-  OVERFLOW count. A stored port is always read, so the peak occupancy in the
-  bench is 237 of 256 rows.
+* A region that fills to 256 rows, and so a write into a full region and the
+  OVERFLOW count. A stored port is granted at least one beat in four cycles,
+  so at least 0.19 rows a cycle are read while the last admitted frame brings
+  0.39, and a region held at its admission limit of 232 claimed rows peaks at
+  an OCCUPANCY of 238 rows (run admission).
 * Forced writes on ports 1 to 3. Only port 0 is taken through them; the four
   store units are one module.
 * The stored rate over the wider interval in which a port merely holds
   stored data. There the output idles whenever the stored ports bring less
   than a beat per cycle, whatever the design, so the figure is taken over the
   cycles of section 6.4 of the interface specification.
-* The four counterexamples of the word-packed model (section 9.1). They are
-  in tests/cases in the packed format, which the run cases does not replay,
-  so make bench reports them as cases left out and fails.
+* The exact cycles of the word-packed model cases. Three of them offer port
+  0 one word per core cycle, more than a MAC sends at line rate, so their
+  frames run up to 23 ns behind their cycles, and the rival's requests come
+  from three ports that keep their own line-rate spacing. Port 0 draining
+  alone still loses grants in three of the four (down to 968 beats per 1,000
+  cycles), as the model found.
+* Two mutants of sign-off's draw at the top, which no output or register of
+  the interface specification can tell from the design:
+
+  - The second stage of a partition's rx-domain receive reset synchronizer
+    without its reset (u_port1.u_rx_reset.stage2). The rx side then takes
+    the word sampled at rx edge 1 after the fall, which the interface
+    specification says is ignored. That word is written to the FIFO at rx
+    edge 2 and reaches the packer at the third core edge after the write, or
+    the fourth with a late first synchronizer stage. The release comes at
+    least 2.56 ns after that write, and the core side discards every word
+    from its first edge after the fall up to core edge 2 (3) after the
+    release, which is the fourth core edge after the write or later. The word
+    is therefore discarded without a count. The bench fails any rx reset shorter
+    than four rx and four core cycles, and run resets_rx checks at exactly
+    that width that a frame whose start is sampled at rx edge 1 is neither
+    delivered nor counted.
+  - region_full stuck at 0 in a store unit (u_store2). A row is written into
+    a full region only when the claimed rows pass 256, which the admission
+    rule prevents (interface specification, section 7.1), so no write meets a
+    full region and the mutant changes nothing. Run admission fails if the
+    claimed rows that the bench can prove of any port pass 256.

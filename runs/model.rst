@@ -189,6 +189,8 @@ words (1 or 2) followed by s when it holds the frame's start and e when it holds
 its end. A frame is therefore 2se, 2s then 1e, or 2s then 2e (64 bytes, 65 to
 96 bytes, 97 to 128 bytes). In a rival run, port 1 carries no beats and r marks
 the cycles in which the rival requests. The failure falls in the last cycle.
+The testbench's run cases replays all four cases (Hippocampus-IBUF
+specification, section 9.2).
 
 =================================  ===============================================
 Case                               Cause
