@@ -646,3 +646,103 @@ later; the top's own sign-off times the same paths through the partition's
 view and meets them. The gated flops' insertion exceeds the specification
 by 7.6 ps.
 
+
+2.15 Word-packed cases, mutant survivors and a region at its limit
+------------------------------------------------------------------
+
+``make bench`` failed after the word-packed model revision, because the four
+counterexamples of that model were in tests/cases in a packed format that
+run cases could not read, and its list check reported them as left out:
+
+::
+
+   tests/cases/store.list differs from tests/cases/store_*.txt:
+       2a3,6
+       > store_free_deep
+       > store_free_line_one_entry
+       > store_free_one_entry
+       > store_free_three_slots
+
+Run cases now reads the packed format. Port 0 sends the frames that the
+case's beats make up, each launched at its first beat's core cycle or as
+soon as line rate allows, and the rival's requests become two-word frames
+on ports 1 to 3 in turn. Each case is replayed once from empty regions and
+then repeated for about 1,500 cycles behind a backlog on every port, and
+every replayed frame must be delivered whole. Every case reads 1000 with two
+or more ports holding ready stored data. Port 0 draining alone loses grants
+in three of the four, as the model found, which the specification allows:
+
+::
+
+   case_store_free_deep: from empty regions, port 0 frames up to 22.9 ns after their cycle, 35 beats stored
+   FIGURE case_store_free_deep_rate_permille 1000
+   FIGURE case_store_free_deep_port0_alone_permille 968
+
+Sign-off's mutants check at the top (``signoff run signoff/ibuf.toml --only
+lock,design,bench,mutants``, build folder so_mut_top) had left three
+survivors:
+
+::
+
+   note: survivor 8 (all): rtl/ibuf_reset_sync.sv:14: u_port1.u_rx_reset.stage2 is never reset
+   note: survivor 98 (control): rtl/ibuf_apb.sv:130: 'config_request_q & config_acknowledge_seen' stuck at 1
+   note: survivor 102 (control): rtl/ibuf_store.sv:223: u_store2.region_full stuck at 0 in '!region_full'
+
+Survivor 98 drops the configuration request one pclk cycle after it rises,
+so CFG_BUSY reads 0 in the second cycle after the write and 1 again in the
+third. Run apb now reads STATUS in every pclk cycle across a transfer, in
+two passes of back-to-back reads one cycle apart. A transfer is in flight
+for at least four pclk edges, because the acknowledge crosses a two-flop
+synchronizer both ways, so CFG_BUSY must read 1 in cycles 1 to 4 after the
+write and must not return to 1 once it reads 0. The design reads 3 in
+cycles 1 to 5 and 1 from cycle 6 on.
+
+Survivor 8 takes the reset of the rx side one rx edge late, so the word
+sampled at rx edge 1 after the fall is captured. It reaches the packer at
+the third core edge after its FIFO write, and the core side discards every
+word up to core edge 2 after the release, which is the fourth core edge
+after that write or later at the minimum width of four rx cycles. No output,
+counter or register can differ. Run resets_rx now resets every port for
+exactly four rx cycles with a frame open, a two-word frame whose start is
+sampled at rx edge 1 and a frame whose start is sampled at rx edge 2 after
+the release, and the bench fails any rx reset shorter than four rx and four
+core cycles, the condition on which the argument rests.
+
+Survivor 102 lets a row be written into a full region. That needs more than
+256 claimed rows, which admission prevents, so no write meets a full region.
+Run admission now holds port 0 at its admission limit of 232 claimed rows,
+with odd and even-word frames and fill thresholds of 229, 233 and 256, and
+fails if the claimed rows that the bench can prove of any port pass 256. The
+region cannot fill to 256 rows by traffic, because its port is granted at
+least one beat in four cycles:
+
+::
+
+   admission limit: port 0 admits with region_free down to at most 26 and drops with it up to at least 18, threshold 24
+   admission limit: first drop port 0 frame 99 (NORMAL, 65 bytes, 3 words) at 11589.9 ns, region_free 10 to 19, rx_fill up to 2, OCCUPANCY 233 read 0.0 ns away
+   admission limit: port 0 claims at least 240 rows at its peak
+   admission limit: port 0 admits 61 and drops 13 frames, OCCUPANCY peaks at 238 of 256 rows
+
+The figures before and after are listed below (``signoff run ... --only
+lock,design,bench,mutants,coverage``, build folders so_mut_top,
+so_top_after and so_port_after). The coverage figures and the partition's
+mutants before are those of the release run.
+
+===============================  ==============  ==============
+figure                           before          after
+===============================  ==============  ==============
+make bench                       fails, 4 cases  passes
+word-packed cases replayed       0 of 4          4 of 4
+mutants, ibuf, all / control     29/30, 18/20    29/30, 19/20
+mutants, ibuf_port               29/30, 19/20    29/30, 19/20
+coverage, ibuf, lines / branches 99.1% / 98.6%   99.06% / 98.56%
+coverage, ibuf_port              100% / 100%     100% / 100%
+peak OCCUPANCY in the bench      237             238
+bench runs, CPU time together    29.2 s          32.5 s
+===============================  ==============  ==============
+
+Survivors 8 and 102 stay, each listed with its argument in the known limits
+of the Hippocampus-IBUF specification (section 9.3). The partition's two
+survivors are the FIFO's full-close path, as in record 2.5. The exact cycles
+of the three word-packed cases without a word credit are not replayed, because
+they offer port 0 more than a MAC sends at line rate.

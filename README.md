@@ -100,8 +100,8 @@ Closed in this release:
 
 Open:
 
-- The four counterexamples of the word-packed store model are in tests/cases in a packed format that the testbench's run cases does not replay, so `make bench` reports them as cases left out and fails. Sign-off's bench replays the nine earlier cases.
-- Three mutants survive sign-off's draw at the top: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width; a shortened configuration request, which changes only STATUS timing inside the handshake; region_full stuck at 0, which the admission rule makes unreachable. A region that fills exactly is not reached by the bench (peak 237 of 256 rows).
+- Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (run records, record 2.15).
+- No region fills to 256 rows in the bench. Port 0 is held at its admission limit of 232 claimed rows, where OCCUPANCY peaks at 238.
 - The top's SPEF and timing views of the hand-off come from the router's extraction, which reads about 6.9% more capacitance than sign-off's.
 - The partition is 7,096 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,982 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
 - The FIFO's full-close rule cannot be reached within the specification, so it is not exercised by the bench.
