@@ -837,3 +837,29 @@ of the Hippocampus-IBUF specification (section 9.3). The partition's two
 survivors are the FIFO's full-close path, as in record 2.5. The exact cycles
 of the three word-packed cases without a word credit are not replayed, because
 they offer port 0 more than a MAC sends at line rate.
+
+2.18 Activity names without a driven net
+----------------------------------------
+
+The idle-power run of release 1.0 annotated 119,076 nets from the idle
+run's activity and reported 8,648 names that match no driven net of the
+netlist. The script now resolves each of them (scripts/idle_power.tcl). On
+the release layout (T12, idle run of record 2.14) they are:
+
+==========================================  =======  ========================================
+kind                                        names    why the activity is not lost
+==========================================  =======  ========================================
+nets on the far side of a partition pin     4,164    the driver is annotated under the net's
+                                                     name on its own side of the pin
+ports inside the SRAM simulation models     4,484    the model's own view of the macro pins,
+                                                     whose nets outside are annotated
+constant nets                               0
+lost, toggling with no annotated driver     0
+==========================================  =======  ========================================
+
+The far-side names are the partition's input nets seen from inside
+(rx_data, scan_in, cfg_* and region_free) and the top's nets driven by a
+partition's outputs, named netNNNN at the top. A name that toggles and is
+neither counts as lost, and a run with a lost name gives no verdict. With
+one switching net of the idle run renamed by hand (u_store0._03069_, 971
+toggles), the script reported it as lost and the ratio had no verdict.
