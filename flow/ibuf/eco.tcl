@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Margins
-# The router's extraction reads about 7% more wire capacitance than
-# sign-off's, and times FF hold up to 4.3 ps better on the endpoints near
-# zero (run T8), so hold is repaired to 5 ps on it. Scheduled pins are
-# trimmed once they land more than 8 ps off target at either corner, since
-# sign-off's arrivals differ from these by up to 5 ps.
+# The extraction matches sign-off's wire capacitance layer by layer, but
+# sign-off keeps each straight wire segment as one resistor with its
+# capacitance at the far end, where this extraction spreads it along the
+# wire. On long clock segments sign-off reads up to 4.7 ps more delay to the
+# far sinks, and times FF hold up to 4.3 ps worse on the endpoints near zero
+# (T12), so hold is repaired to 5 ps here. Scheduled pins are trimmed once
+# they land more than 8 ps off target at either corner, since sign-off's
+# arrivals differ from these by up to 5 ps.
 set hold_margin   5.0
 set pin_aim       8.0
 set pin_tolerance 20.0
@@ -33,9 +36,12 @@ set rounds        4
 # ASAP7 has one set of extraction rules, so one extraction serves both
 # corners. The constraints are read again behind it, so that the port
 # budgets follow the extracted tree's mean arrival, as in sign-off.
+source flow/common/rcx_rules.tcl
+set rcx_rules [fitted_rules $results ibuf]
+
 proc extract_routes {} {
-  global platform results sdc
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global rcx_rules results sdc
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/15_eco.spef
   foreach name {SS FF} {
     read_spef -corner $name $results/15_eco.spef

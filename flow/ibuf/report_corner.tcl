@@ -22,7 +22,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # constraints follow, so that the port budgets count from the extracted
 # tree's mean arrival.
 if {$stage in {13_droute 14_fill 15_eco final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source flow/common/rcx_rules.tcl
+  extract_parasitics -ext_model_file [fitted_rules $results ibuf]
   write_spef $results/${stage}_$corner.spef
   read_spef $results/${stage}_$corner.spef
   read_sdc $sdc
