@@ -17,7 +17,8 @@ if {$corner eq "SS"} {
 
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/common/rcx_rules.tcl
+extract_parasitics -ext_model_file [fitted_rules $results ibuf]
 write_spef $handoff/ibuf_$corner.spef
 
 # The timer sees the extracted wires only once the SPEF is read back; without
