@@ -43,6 +43,7 @@ T10    ibuf        placement, words     +113        +240      0      n/a        
 T11    ibuf        route, ECO, words    +49         +116      0      +5.7 (FF)    0          0      14,147
 P10    ibuf_port   release, sign-off    +148        n/a       0      +11.5 (FF)   0          0      1,892
 T12    ibuf        release, sign-off    +70         n/a       0      +2.8 (FF)    0          0      14,143
+T13    ibuf        route, ECO, new tree +73         +105      0      +6.6 (FF)    0          0      n/a
 =====  ==========  ===================  ==========  ========  =====  ===========  =========  =====  =======
 
 Commands: P1 and P2 ``make synth-port`` with FIFO_DEPTH 8 and 10; P3
@@ -59,7 +60,11 @@ commit 27cd7c1 and T8 after the fixes of record 2.8. Hold from T7 on, and
 the setup figures of T3, T7 and T8, are sign-off's; the router's own
 extraction prices the long clock wires low and its hold figures at the top
 are not used. T8's global route ends 162 tracks over the capacity left after
-the 25% routing reserve, with no edge short of tracks.
+the 25% routing reserve, with no edge short of tracks; from there on the
+overflow column counts edges short of tracks (T12 ends 826 tracks over the
+reserve's capacity and T13 904). T13 is ``make final-top`` from T12's
+placement with the clock distribution of record 2.15, with the flow's own
+figures.
 
 2. Records
 ==========
