@@ -330,6 +330,47 @@ For flat timing of the whole block, read ibuf.v with ibuf_port.v and the
 partition's SPEF by instance path. For timing at the chip, the block's
 timing model is enough.
 
+The top's SPEF and timing models are extracted with rules scaled layer by
+layer to sign-off's extraction, so their wire capacitance is within 0.2% of
+sign-off's in total and within 0.1% on every layer. Timing through the
+timing models was compared with sign-off's own timing of the same layout,
+port by port and with sign-off's budgets. The layout is T12's after the
+routed ECO was run again on the fitted extraction, with the views and the
+sign-off timing run at commit a8b9ee2. The differences are listed below as
+the view's slack less sign-off's, so a positive figure means the view is
+optimistic. The reset inputs are left out, since their bounds are
+exceptions on inner pins that a timing model does not carry.
+
+==================== ====== ============================ ============== ==============
+Ports                Number Paths                        Setup, SS (ps) Hold, FF (ps)
+==================== ====== ============================ ============== ==============
+rx{n}_* inputs       1060   input to partition           -2.2 to +1.2   -0.4 to +1.3
+out_* outputs        540    register to output           -1.7 to +5.4   -1.6 to +1.3
+rx{n}_fill outputs   8      partition to output          +14.2 to +14.7 +8.0
+scan_in inputs       99     input to register            -1.4 to +39.8  -6.6 to +18.9
+scan_out outputs     99     register to output           -2.5 to +40.8  -8.5 to +13.8
+apb_* outputs        34     input to output through the  +15.5 to +46.4 -2.6 to +6.0
+                            read multiplexer
+==================== ====== ============================ ============== ==============
+
+The scan and APB ports sit on the west edge and reach their registers over
+long wires. Sign-off's extraction keeps each straight wire segment as one
+resistor with its capacitance at the far end, and so reads these wires
+slower than the views do.
+
+The clock tree path of each clock pin spans all of that clock's sinks, the
+SRAM clock pins included, so its minimum lies below the port registers. Its
+maximum is compared below with the latest clock arrival that sign-off gives
+at a register on a port path, at sign-off's slew on the clock pin.
+
+========= ===================== ===================== ==================
+Clock     Sign-off, latest port View, maximum clock   View less sign-off
+          register, SS / FF     tree path, SS / FF    SS / FF
+========= ===================== ===================== ==================
+core_clk  325.8 / 211.9 ps      310.5 / 209.7 ps      -15.3 / -2.2 ps
+pclk      180.9 / 127.0 ps      171.9 / 119.2 ps      -9.0 / -7.8 ps
+========= ===================== ===================== ==================
+
 10 Known limits
 ===============
 
