@@ -868,3 +868,50 @@ partition's outputs, named netNNNN at the top. A name that toggles and is
 neither counts as lost, and a run with a lost name gives no verdict. With
 one switching net of the idle run renamed by hand (u_store0._03069_, 971
 toggles), the script reported it as lost and the ratio had no verdict.
+
+2.19 Extraction fitted to sign-off's
+------------------------------------
+
+The router's extraction of the top read 7.0% more wire capacitance than
+sign-off's (13.8% at the partition), and timed near-zero hold paths at FF
+up to 4.9 ps better, so the routed ECO's 5 ps ended at +2.8 ps in sign-off
+(T12). Sign-off extracts with OpenRCX from the platform's rules. The router
+reads the same rules with an extractor of its own, which prices a wire
+with neighbours beside it and metal above or below it 4 to 7% higher (test
+layouts of one M4 wire; a lone wire agreed within 0.2%). Re-extracting each
+layer of T12 with its tables halved, in both extractors, gave each layer's
+share: M2 +21.2%, M3 +9.6%, M4 +7.2%, M5 +4.7%, M6 +8.7% and M7 +1.3% at
+the top. Resistance agreed on every layer.
+
+flow/common/rcx_rules.tcl writes a copy of the platform's rules into the
+build folder with each layer's coupling and fringe columns scaled, by
+factors of each level committed in the script, and every extraction of the
+flow at both levels reads it. On a layout not used for the fit the total
+capacitance is within 0.2% of sign-off's and every layer within 0.04%; the
+median error per net fell from 8.0% to 1.7%.
+
+The routed ECO and final stages were run again from T12's filled database
+with the fitted extraction (``make eco-top final-top``), then sign-off's
+slack check alone.
+
+======================================  ==============  ==============
+figure                                  T12, unfitted   rerun, fitted
+======================================  ==============  ==============
+top wire capacitance against sign-off   +7.0%           -0.2%
+hold cells added by the ECO             305             351
+FF hold, flow's own figure              +6.6 ps         +6.4 ps
+FF hold, sign-off                       +2.8 ps         +4.1 ps
+SS setup, sign-off                      +69.9 ps        +70.1 ps
+worst 10 FF hold ends, flow less        +3.5 / +4.9 ps  +3.0 / +4.3 ps
+sign-off, mean / max
+======================================  ==============  ==============
+
+Capacitance was only a small part of the hold gap. Sign-off keeps each
+straight segment as one resistor with its capacitance at the far end, while
+the router's extractor cuts wires into pieces of about 50 ohm, so behind
+long M6 and M7 clock segments sign-off reads up to 4.7 ps more wire delay.
+No rules file can fit that, and the ECO keeps its 5 ps margin for it. The
+timing of the ECO on OpenRCX's own parasitics was not tried. The partition
+flow was not run again in this study; its re-extracted P10 layout came to
+-0.2% of sign-off's capacitance. The agreement of the top's hand-off views
+with sign-off is given in the integration notes, section 9.
