@@ -25,6 +25,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # they land more than 8 ps off target at either corner, since sign-off's
 # arrivals differ from these by up to 5 ps.
 set hold_margin   5.0
+set setup_margin  10.0
 set pin_aim       8.0
 set pin_tolerance 20.0
 set rounds        4
@@ -48,10 +49,82 @@ proc extract_routes {} {
   }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  flat_input_budgets
+}
+
+# Inputs into the partitions at their flat budget
+# The top's timer puts a partition's input registers at its rx_clk pin, so
+# an rx input's budget counts from that pin's early arrival. Flat timing
+# finds the registers behind the partition's own tree and counts the budget
+# from their mean arrival, which is later by the partition's rx_clk
+# insertion. The hold delay that the view asks for on these inputs then
+# left a scan input of the farthest partition 2.8 ps short in flat timing
+# (release 1.1, first run). Each rx input's late budget is raised by that
+# insertion here, so that setup repair and the hold repair's own setup check
+# see what flat timing sees. The long routes from the west edge read up to
+# 40 ps faster here than on sign-off's parasitics (integration notes,
+# section 9), so the raise carries 50 ps more. Early budgets and the
+# sign-off constraints stay as they are.
+set corner SS
+set rx_insertion [expr {[partition_insertion rx_clk] + 50.0}]
+puts [format "eco: rx inputs into the partitions timed %.1f ps later" $rx_insertion]
+
+# Late budget of every rx input into a partition, as the constraints set it
+proc rx_input_budgets {} {
+  global results
+  set inputs {}
+  foreach port {0 1 2 3} {
+    foreach pin [[[ord::get_db_block] findInst u_port$port] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$pin isInputSignal]} {
+        lappend inputs {*}[lmap bterm [port_drivers $net] {$bterm getName}]
+      }
+    }
+  }
+  write_sdc $results/15_eco.budgets.sdc
+  set file [open $results/15_eco.budgets.sdc]
+  set budgets [dict create]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_input_delay (\S+) .*-clock \[get_clocks \{(rx_clk\d)\}\].* -max .*\[get_ports \{(.+)\}\]$} $line -> delay clock name]
+        && $name in $inputs} {
+      dict set budgets $name [list $clock $delay]
+    }
+  }
+  close $file
+  return $budgets
+}
+
+# Top ports whose nets reach the given net through buffers and inverters
+proc port_drivers {net} {
+  set found [$net getBTerms]
+  set driver [output_iterm_of_net $net]
+  if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    lappend found {*}[port_drivers [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $found
+}
+
+set rx_budgets [rx_input_budgets]
+puts "eco: [dict size $rx_budgets] rx inputs reach a partition"
+if {[dict size $rx_budgets] == 0} {
+  error "eco: no rx input into a partition found in the constraints"
+}
+
+proc flat_input_budgets {} {
+  global rx_budgets rx_insertion
+  dict for {name entry} $rx_budgets {
+    lassign $entry clock delay
+    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$delay + $rx_insertion}] [get_ports $name]
+  }
+}
+
+proc worst_setup {scene} {
+  set path [lindex [find_timing_paths -path_delay max -scene $scene -sort_by_slack -group_path_count 1] 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
 proc worst_hold {scene} {
-  set path [lindex [find_timing_paths -path_delay min -scene $scene -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay min -scene $scene -sort_by_slack -group_path_count 1] 0]
   return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
@@ -275,9 +348,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     }
   }
   set hold_short [expr {min([lindex [dict get $hold SS] 0], [lindex [dict get $hold FF] 0]) < $hold_margin - 1.0}]
-  puts [format "eco: round %d, hold SS %.1f ps (%s), FF %.1f ps (%s), %d scheduled pins to trim" $round \
-    {*}[dict get $hold SS] {*}[dict get $hold FF] [llength $off]]
-  if {$round > $rounds || (!$hold_short && ![llength $off])} {
+  set setup [worst_setup SS]
+  set setup_short [expr {[lindex $setup 0] < $setup_margin}]
+  puts [format "eco: round %d, setup SS %.1f ps (%s), hold SS %.1f ps (%s), FF %.1f ps (%s), %d scheduled pins to trim" \
+    $round {*}$setup {*}[dict get $hold SS] {*}[dict get $hold FF] [llength $off]]
+  if {$round > $rounds || (!$hold_short && !$setup_short && ![llength $off])} {
     break
   }
 
@@ -304,12 +379,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # mends only the ends that miss; the next round reads the constraints
   # again.
   set before [llength [$block getInsts]]
+  if {$setup_short} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
   if {$hold_short} {
     set_clock_uncertainty -hold [expr {10.0 + $hold_margin}] [all_clocks]
     repair_timing -hold -hold_margin -0.01 -max_buffer_percent 5
   }
   set added [expr {[llength [$block getInsts]] - $before}]
-  puts "eco: round $round, $trims pins trimmed, $added hold cells"
+  puts "eco: round $round, $trims pins trimmed, $added cells added"
 
   # Standing cells keep their sites, so that only new and resized cells move
   set held {}
