@@ -44,7 +44,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
+  if {$net ne "" && $net ne "NULL"} {
     dict set driver_of [get_full_name $net] $pin
   }
 }
@@ -116,8 +116,9 @@ foreach entry $unmatched_names {
   lassign $entry path toggles
   set net [get_nets -quiet $path]
   if {$net eq ""} {
-    set cell [get_cells -quiet [file dirname $path]]
-    if {$cell ne "" && [string match fakeram7_* [get_property $cell ref_name]]} {
+    set parent [file dirname $path]
+    set cell [expr {$parent eq "." ? "" : [get_cells -quiet $parent]}]
+    if {[llength $cell] == 1 && $cell ne "NULL" && [string match fakeram7_* [get_property $cell ref_name]]} {
       incr model_pins
     } elseif {$toggles == 0} {
       incr constants
