@@ -96,11 +96,11 @@ views carry a clock tree path per clock pin.
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         358 ps (T12)  237 ps (T12)  197 to 326 ps (T12)
-core_clk             partition flops   344 ps (T12)  219 ps (T12)
-core_clk             SRAM clock pins   259 ps (T12)  157 ps (T12)
-rx_clk0 to 3         partition flops   188 ps (T12)  113 ps (T12)  156 to 176 ps (T12)
-pclk                 APB flops         193 ps (T12)  135 ps (T12)  94 to 106 ps (T12)
+core_clk             top flops         331 ps (T14)  226 ps (T14)  197 to 326 ps (T12)
+core_clk             partition flops   313 ps (T14)  204 ps (T14)
+core_clk             SRAM clock pins   228 ps (T14)  144 ps (T14)
+rx_clk0 to 3         partition flops   190 ps (T14)  113 ps (T14)  156 to 176 ps (T12)
+pclk                 APB flops         160 ps (T14)  113 ps (T14)  94 to 106 ps (T12)
 ibuf_port core_clk   partition flops                               113 to 126 ps (P10)
 ibuf_port rx_clk     partition flops                               140 to 160 ps (P10)
 ==================== ================= ============= ============= =====================
@@ -108,10 +108,10 @@ ibuf_port rx_clk     partition flops                               140 to 160 ps
 The timing-view figures are the minimum and maximum clock tree paths at an
 input slew of 20 ps, from the views written again with the extracted wires
 (runs/runs.rst, record 2.14). The skew of core_clk over the top's and
-partitions' flops is 34 ps at SS, with the SRAMs moved by their offset, and
-that of the rx clocks 11 ps (T12). The top's flops behind root clock gates
-are reached 357.6 ps after the pin at SS, 7.6 ps over the specification's
-350 ps (section 10).
+partitions' flops is 39 ps at SS, with the SRAMs moved by their offset, and
+that of the rx clocks 12 ps (T14). Since release 1.1 a buffer beside the
+core_clk pin drives the top's tree and a trunk to each partition, and the
+top's flops are reached about 30 ps earlier than in release 1.0.
 
 3.2 Scheduled pins
 ------------------
@@ -272,13 +272,13 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
 The power behind the figures is set by the specification, 12 mW for each
 fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
 at the bench's workload run. Sign-off's power check gives 170.4 mW for the
-whole block on that run (T12). The static drops are listed below.
+whole block on that run (T14). The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.21%, 8.5 mV (T12)      1.40%, 9.8 mV (T12)
-ibuf_port  0.3%    0.080%, 0.56 mV (P10)    0.080%, 0.56 mV (P10)
+ibuf       1.7%    1.21%, 8.5 mV (T14)      1.41%, 9.8 mV (T14)
+ibuf_port  0.3%    0.074%, 0.52 mV (P11)    0.063%, 0.44 mV (P11)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -391,9 +391,6 @@ pclk      180.9 / 127.0 ps      171.9 / 119.2 ps      -9.0 / -7.8 ps
 
 The limits that integration must allow for are listed below.
 
-* core_clk reaches the top's flops behind root clock gates 357.6 ps after the
-  pin at SS, against 350 ps (T12). Every scheduled pin is within 20 ps of its
-  target at both corners.
 * The SRAMs have one typical timing view, which is used at every corner with
   10% derating each way, so the figures of paths through them are estimates.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells

@@ -127,7 +127,7 @@ Each target is the mean arrival of the ungated top flops less the group's
 offset of section 2. The tolerance of every scheduled arrival is 20 ps at
 both corners. The measured figures below come from flat timing of the routed
 top with the partitions' own netlists and the parasitics that sign-off
-extracts (``make clock-figures``), in the release run T12 of the
+extracts (``make clock-figures``), in the release run T14 of the
 Hippocampus-IBUF run records. A figure is the arrival less the target, the
 mean of early and late arrival, in ps. A partition's core_clk pin is given
 by the mean arrival at its flops, which is what its offset schedules. Every
@@ -141,72 +141,72 @@ scheduled pin is listed below.
      - Arrival less target, SS (ps)
      - Arrival less target, FF (ps)
    * - Top flops behind root clock gates, mean
-     - 1.7
-     - 0.9
+     - 4.8
+     - 2.4
    * - SRAM clock pins, mean
-     - 5.3
-     - -8.3
+     - 3.1
+     - -7.3
    * - Partition flops, mean
-     - 0.3
-     - -5.5
+     - 2.6
+     - -2.6
    * - u_port0 core_clk pin (mean of its flops)
-     - 6.8
-     - 0.6
+     - 2.4
+     - -1.3
    * - u_port1 core_clk pin (mean of its flops)
-     - 3.3
-     - -4.9
+     - 1.3
+     - -4.6
    * - u_port2 core_clk pin (mean of its flops)
-     - -8.0
-     - -11.4
-   * - u_port3 core_clk pin (mean of its flops)
-     - -1.0
-     - -6.5
-   * - u_store0.u_sram_ctrl.u_macro clock pin
-     - 8.8
-     - -6.4
-   * - u_store0.u_sram_high.u_macro clock pin
-     - 2.7
-     - -11.3
-   * - u_store0.u_sram_low.u_macro clock pin
-     - 7.3
-     - -8.9
-   * - u_store1.u_sram_ctrl.u_macro clock pin
-     - 4.7
-     - -11.0
-   * - u_store1.u_sram_high.u_macro clock pin
-     - 0.9
-     - -5.1
-   * - u_store1.u_sram_low.u_macro clock pin
-     - -0.6
-     - -4.8
-   * - u_store2.u_sram_ctrl.u_macro clock pin
-     - 8.0
-     - -8.1
-   * - u_store2.u_sram_high.u_macro clock pin
-     - 0.9
-     - -4.7
-   * - u_store2.u_sram_low.u_macro clock pin
-     - 11.6
-     - -7.8
-   * - u_store3.u_sram_ctrl.u_macro clock pin
-     - 10.5
-     - -9.9
-   * - u_store3.u_sram_high.u_macro clock pin
      - 3.6
-     - -13.9
-   * - u_store3.u_sram_low.u_macro clock pin
-     - 5.1
+     - -3.7
+   * - u_port3 core_clk pin (mean of its flops)
+     - 3.1
+     - -0.7
+   * - u_store0.u_sram_ctrl.u_macro clock pin
+     - 6.7
      - -8.2
+   * - u_store0.u_sram_high.u_macro clock pin
+     - 8.7
+     - -6.8
+   * - u_store0.u_sram_low.u_macro clock pin
+     - -0.2
+     - -8.6
+   * - u_store1.u_sram_ctrl.u_macro clock pin
+     - 2.9
+     - -13.9
+   * - u_store1.u_sram_high.u_macro clock pin
+     - 0.2
+     - -5.8
+   * - u_store1.u_sram_low.u_macro clock pin
+     - -3.1
+     - -7.9
+   * - u_store2.u_sram_ctrl.u_macro clock pin
+     - 8.1
+     - -6.7
+   * - u_store2.u_sram_high.u_macro clock pin
+     - -4.9
+     - -6.9
+   * - u_store2.u_sram_low.u_macro clock pin
+     - 0.0
+     - -3.4
+   * - u_store3.u_sram_ctrl.u_macro clock pin
+     - 6.7
+     - -7.4
+   * - u_store3.u_sram_high.u_macro clock pin
+     - 2.3
+     - -6.9
+   * - u_store3.u_sram_low.u_macro clock pin
+     - 10.2
+     - -5.0
 
 Every scheduled pin lands within 13.9 ps of its target at both corners. The
-insertion delay at the top's ungated flops is 348.3 ps at SS and 230.1 ps at
-FF, and at the flops behind root clock gates 357.6 ps and 236.7 ps, which
-misses the specification's 350 ps at SS by 7.6 ps. The partitions' flops are
-reached at 344.1 ps (limit 600 ps) and the SRAM pins at 259.1 ps. The rx
-clocks reach the partitions' flops 187.8 ps after their pins at SS. The
-core_clk skew over the top's and the partitions' flops, with the SRAMs moved
-by their offset, is 34.4 ps at SS and 33.1 ps at FF against 100 ps, and the
-rx clocks' skew is 11.2 ps against 80 ps.
+insertion delay at the top's ungated flops is 331.2 ps at SS and 225.6 ps at
+FF, and at the flops behind root clock gates 327.5 ps and 223.9 ps, against
+the specification's 350 ps. The partitions' flops are reached at 313.1 ps
+(limit 600 ps) and the SRAM pins at 228.2 ps. The rx clocks reach the
+partitions' flops 189.5 ps after their pins at SS. The core_clk skew over
+the top's and the partitions' flops, with the SRAMs moved by their offset,
+is 39.1 ps at SS and 36.7 ps at FF against 100 ps, and the rx clocks' skew
+is 11.7 ps against 80 ps.
 
 5 Open items
 ============
@@ -215,10 +215,11 @@ The routed ECO stage on extracted wires is part of the signed flow
 (Hippocampus-IBUF run records, section 2.13). In rounds of up to four it
 trims every scheduled pin that lands more than 8 ps off its target at
 either corner, by a buffer in front of the pin's own driver or a larger
-driver, and stops with an error on a pin more than 20 ps off. In run T12 it
-trimmed seven pins in the first round and one more in the second, and the
-flat figures above meet the tolerance on every pin.
+driver, and stops with an error on a pin more than 20 ps off. In run T14 it
+trimmed 13 pins in its first round and none in the second, and the flat
+figures above meet the tolerance on every pin.
 
 Release 1.0 reached the flops behind root clock gates 7.6 ps later than
 the specification allows at SS. The distribution of section 3.2 replaced
-its root delay (Hippocampus-IBUF run records, section 2.15).
+its root delay (Hippocampus-IBUF run records, section 2.15), and the top's
+flops are now reached at least 18.8 ps inside the limit.

@@ -4,6 +4,14 @@ ibuf,bench_alternating_grants,60
 ibuf,bench_bypass_latency_ps,10840
 ibuf,bench_case_store_burst_three_rate_permille,1000
 ibuf,bench_case_store_dense_readable_rate_permille,1000
+ibuf,bench_case_store_free_deep_port0_alone_permille,968
+ibuf,bench_case_store_free_deep_rate_permille,1000
+ibuf,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf,bench_case_store_free_line_one_entry_rate_permille,1000
+ibuf,bench_case_store_free_one_entry_port0_alone_permille,1000
+ibuf,bench_case_store_free_one_entry_rate_permille,1000
+ibuf,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf,bench_case_store_free_three_slots_rate_permille,1000
 ibuf,bench_case_store_line_credit_six_rate_permille,1000
 ibuf,bench_case_store_line_early_force_rate_permille,1000
 ibuf,bench_case_store_line_no_extra_rate_permille,1000
@@ -22,6 +30,7 @@ ibuf,bench_four_stored_short_rate_permille,1000
 ibuf,bench_idle_end_ns,2939
 ibuf,bench_idle_start_ns,939
 ibuf,bench_latency_phases_covered,25
+ibuf,bench_limit_occupancy,238
 ibuf,bench_output_rate_permille,1000
 ibuf,bench_output_rate_window_cycles,3023
 ibuf,bench_peak_backlog_port0,245
@@ -59,24 +68,32 @@ ibuf,bench_two_stored_97_rate_permille,1000
 ibuf,bench_two_stored_mix_rate_permille,1000
 ibuf,bench_two_stored_mix_short_rate_permille,1000
 ibuf,bench_workload_rate_permille,1000
-ibuf,cell_area_um2,14143.1
+ibuf,cell_area_um2,14153.9
 ibuf,core_area_um2,78315.4
 ibuf,die_area_um2,79515.8
 ibuf,excepted_endpoints,920
 ibuf,exceptions,12
-ibuf,hold_slack_ns,0.002769
+ibuf,hold_slack_ns,0.005457
 ibuf,max_delays_ns,3.5
 ibuf,period_ns,1
-ibuf,power_mw,170.431
-ibuf,setup_slack_ns,0.069931
-ibuf,synth_cells,54982
+ibuf,power_mw,170.436
+ibuf,setup_slack_ns,0.099481
+ibuf,synth_cells,54981
 ibuf,timed_endpoints,105466
-ibuf,wire_length_um,1.49097e+06
+ibuf,wire_length_um,1.51976e+06
 ibuf_port,bench_admission_overload_rate_permille,1000
 ibuf_port,bench_alternating_grants,60
 ibuf_port,bench_bypass_latency_ps,10840
 ibuf_port,bench_case_store_burst_three_rate_permille,1000
 ibuf_port,bench_case_store_dense_readable_rate_permille,1000
+ibuf_port,bench_case_store_free_deep_port0_alone_permille,968
+ibuf_port,bench_case_store_free_deep_rate_permille,1000
+ibuf_port,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf_port,bench_case_store_free_line_one_entry_rate_permille,1000
+ibuf_port,bench_case_store_free_one_entry_port0_alone_permille,1000
+ibuf_port,bench_case_store_free_one_entry_rate_permille,1000
+ibuf_port,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf_port,bench_case_store_free_three_slots_rate_permille,1000
 ibuf_port,bench_case_store_line_credit_six_rate_permille,1000
 ibuf_port,bench_case_store_line_early_force_rate_permille,1000
 ibuf_port,bench_case_store_line_no_extra_rate_permille,1000
@@ -95,6 +112,7 @@ ibuf_port,bench_four_stored_short_rate_permille,1000
 ibuf_port,bench_idle_end_ns,2939
 ibuf_port,bench_idle_start_ns,939
 ibuf_port,bench_latency_phases_covered,25
+ibuf_port,bench_limit_occupancy,238
 ibuf_port,bench_output_rate_permille,1000
 ibuf_port,bench_output_rate_window_cycles,3023
 ibuf_port,bench_peak_backlog_port0,245
@@ -132,16 +150,16 @@ ibuf_port,bench_two_stored_97_rate_permille,1000
 ibuf_port,bench_two_stored_mix_rate_permille,1000
 ibuf_port,bench_two_stored_mix_short_rate_permille,1000
 ibuf_port,bench_workload_rate_permille,1000
-ibuf_port,cell_area_um2,1891.51
+ibuf_port,cell_area_um2,1890.68
 ibuf_port,core_area_um2,2456.44
 ibuf_port,die_area_um2,2672.22
 ibuf_port,excepted_endpoints,2292
 ibuf_port,exceptions,12
-ibuf_port,hold_slack_ns,0.011541
+ibuf_port,hold_slack_ns,0.011927
 ibuf_port,max_delays_ns,1.5
 ibuf_port,period_ns,1
-ibuf_port,power_mw,1.76437
-ibuf_port,setup_slack_ns,0.147842
+ibuf_port,power_mw,1.73764
+ibuf_port,setup_slack_ns,0.108852
 ibuf_port,synth_cells,7096
 ibuf_port,timed_endpoints,16452
-ibuf_port,wire_length_um,46470.5
+ibuf_port,wire_length_um,46624.6

@@ -1,37 +1,37 @@
 # Hippocampus-IBUF
 
-Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 115,572 placed cells (four partitions of 9,418 and the top's own 77,900).
+Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 116,338 placed cells (four partitions of 9,417 and the top's own 78,670).
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: not signed off.** Release 1.0 is the release run, `make signoff` on a clean checkout at commit 974521c on 2026-12-21 (runs/runs.rst, record 2.14). It gave SIGNOFF PASS for both `ibuf_port` and `ibuf`, but two of the project's own measurements miss, and they stand in `signoff/pending`: flat timing on the 500 ps reset bound into the partitions (-41.9 ps at SS) and core_clk insertion at the top's flops behind root clock gates (357.6 ps at SS against 350 ps).
+**Status: not signed off.** Release 1.1 is the release run, `make signoff THREADS=8` on a clean checkout at commit 5ad7b33 on 2026-12-21 (runs/runs.rst, record 2.20, runs P11 and T14). It gave SIGNOFF PASS for both `ibuf_port` and `ibuf`, and every project script passed but one: flat timing misses setup by 2.8 ps at SS on one scan input into the farthest partition, which stands in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from the release run, `make signoff THREADS=8` on a clean checkout at commit 974521c on 2026-12-21 (runs/runs.rst, record 2.14, runs P10 and T12). The run ended with exit status 1, from the two own measurements that miss. The hand-off views were written afterwards from the same build by `make handoff` at commit 348282e, whose top timing views read the extracted wires back. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from the release run of release 1.1, `make signoff THREADS=8` on a clean checkout at commit 5ad7b33 on 2026-12-21 (runs/runs.rst, record 2.20, runs P11 and T14). It took 92 minutes and ended with make's error status (2), from flat timing; the idle-power script stopped on a fault of its own in that run and was run again on the same build after its fix. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | bench workload |
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | bench two_stored, short_frames, admission, cases, workload |
 | Bypass latency | 13,120 ps | 10,840 ps | bench latency, 25 rx phases |
-| Setup slack, partition / top | 0 | +147.8 ps / +69.9 ps | sign-off, P10, T12 |
-| Hold slack at FF, partition / top | 0 | +11.5 ps / +2.8 ps | sign-off, P10, T12 |
-| Flat setup and hold, both modes, SS and FF | 0 | hold met (+2.8 ps at FF, core_clk); setup met on every clock; the 500 ps reset bound into the partitions misses by 41.9 ps at SS, open | `make flat-timing` |
-| core_clk insertion, top flops / partition flops | 350 / 600 ps | 348.3 ps (ungated), 357.6 ps (gated), open / 344.1 ps at SS | `make clock-figures` |
-| rx clock insertion | 350 ps | 187.8 ps at SS | `make clock-figures` |
-| Skew, core_clk / rx clocks | 100 / 80 ps | 34.4 / 11.2 ps at SS | `make clock-figures` |
-| Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 11.6 ps (SS) and 13.9 ps (FF), partition pins within 8.0 and 11.4 ps | `make clock-figures` |
-| Hold buffers | under 10% of cell area | 3.54% partition, 5.14% top, 4.59% chip | `make shares` |
-| SLVT | at most 32% of cells | 0.21% partition, 5.56% top, 3.81% chip | `make shares` |
-| Idle standard-cell power | at most 15% of full load | 9.58% (3.81 of 39.83 mW, TT, bench idle 939 to 2,939 ns against workload 156 to 3,150 ns) | `make idle-power` |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.080% / 1.40% | sign-off, P10, T12 |
+| Setup slack, partition / top | 0 | +108.9 ps / +99.5 ps | sign-off, P11, T14 |
+| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.5 ps | sign-off, P11, T14 |
+| Flat setup and hold, both modes, SS and FF | 0 | hold met (+5.5 ps at FF); setup misses by 2.8 ps on u_port3's scan input chain head (rx_clk3, func, SS), open; reset bound met by 83.3 ps | `make flat-timing` |
+| core_clk insertion, top flops / partition flops | 350 / 600 ps | 331.2 ps (ungated), 327.5 ps (gated) / 313.1 ps at SS | `make clock-figures` |
+| rx clock insertion | 350 ps | 189.5 ps at SS | `make clock-figures` |
+| Skew, core_clk / rx clocks | 100 / 80 ps | 39.1 / 11.7 ps at SS | `make clock-figures` |
+| Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 10.2 ps (SS) and 13.9 ps (FF), partition pins within 3.6 and 4.6 ps | `make clock-figures` |
+| Hold buffers | under 10% of cell area | 3.60% partition, 5.22% top, 4.66% chip | `make shares` |
+| SLVT | at most 32% of cells | 0.24% partition, 4.91% top, 3.40% chip | `make shares` |
+| Idle standard-cell power | at most 15% of full load | not measured in this run: the script stopped on a fault of its own, since mended | `make idle-power` |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.074% / 1.41% | sign-off, P11, T14 |
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,672.2 / 79,515.8 um2 | sign-off goals |
-| Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,096 / 54,982 | sign-off size |
-| Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,418 / 77,900 / 115,572 | sign-off |
+| Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,096 / 54,981 | sign-off size |
+| Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,417 / 78,670 / 116,338 | sign-off |
 | Control outputs known after reset | no unknown value | none unknown, on the RTL, the synthesized and the routed netlists | `make xprop xprop-routed` |
-| Scan chains shift end to end | every chain, at most 500 flops | 99 chains shift end to end on the routed netlists, longest 478 flops (39,166 scan flops in the whole block) | `make scan-sim-routed` |
-| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 96.7% (90%) | sign-off |
+| Scan chains shift end to end | every chain, at most 500 flops | 99 chains shift end to end on the routed netlists, longest 478 flops | `make scan-sim-routed` |
+| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 96.7% (95%) | sign-off |
 | Coverage, lines and branches, partition / top | 90% | 100%, 100% / 99.1%, 98.6% | sign-off |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
@@ -42,7 +42,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels, the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (20 minutes on this machine).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels, the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (16 minutes on this machine).
 
 | Command | What it does |
 |---|---|
@@ -55,7 +55,7 @@ It runs sign-off's lock, design, bench, mutants and coverage checks on both leve
 | `make model` | the Murphi models of the store path (needs the Debian package rumur; not in CI) |
 | `make doc-images` | the layout pictures of the documents, from a routed build (needs ImageMagick) |
 
-Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain; its configurations are `signoff/ibuf.toml` and `signoff/ibuf_port.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`.
+Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain; its configurations are `signoff/ibuf.toml` and `signoff/ibuf_port.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it takes about 90 minutes.
 
 The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (runs/runs.rst, record 2.12).
 
@@ -92,18 +92,19 @@ The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Requirement 1's output rate at every frame length, by word-packed regions (two 32-byte words per row across frame ends, a read-ahead buffer and equal grant-to-read-register edges). Two and three stored ports read 1000 beats per 1,000 cycles at 64 to 1,518 bytes and mixed lengths (bench two_stored); the earlier store path read 977 at 65 bytes.
-- Hold at FF at the top, by layer values fitted to sign-off's extraction in the hold stage and a routed ECO on extracted wires (runs/runs.rst, record 2.13), and at the partition with 11.5 ps in hand, by reordering scan chains by clock leaf (record 2.11).
-- Every scheduled clock pin within 20 ps, trimmed on extracted wires in the routed ECO.
+- core_clk insertion at the top, by a distribution built from the data flow: a buffer beside the pin, trunks on M6 and M7, a trunk of its own to each partition pin and no root delay (runs/runs.rst, record 2.15). The top's flops are reached at 331.2 ps at SS, against 357.6 ps in release 1.0.
+- The reset bound, now counted from the pin at both levels and in flat timing and derived in the specification (section 4.2); the partition's reset pins carry the top's 300 ps share (record 2.16).
+- The four counterexamples of the word-packed store model, replayed by the testbench in run cases; `make bench` passes. A test for the shortened configuration request, and a region held at its admission limit (record 2.17).
+- The activity names that the idle-power run could not match, resolved into partition-pin aliases and SRAM model ports, with none lost (record 2.18).
+- The router's extraction fitted per layer to sign-off's, in the routed ECO, the final reports and the top's hand-off views; sign-off's hold at FF at the top is now +5.5 ps against the ECO's 5 ps (record 2.19).
 
 Open:
 
-- Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (run records, record 2.17).
+- Flat timing misses setup by 2.8 ps at SS on u_port3's first scan flop of chain 93, an rx_clk3 scan input routed from the west edge. The top's sign-off times the same path through the partition's view, which counts the input's budget from the partition's clock pin rather than from its flops behind their own tree, and meets it (signoff/pending; record 2.20).
+- Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (record 2.17).
 - No region fills to 256 rows in the bench. Port 0 is held at its admission limit of 232 claimed rows, where OCCUPANCY peaks at 238.
-- The top's SPEF and timing views of the hand-off come from the router's extraction, which reads about 6.9% more capacitance than sign-off's.
-- The partition is 7,096 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,982 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
+- The router's extraction lumps wire capacitance differently from sign-off's, so the top's timing views read the west-edge scan and APB ports up to 46 ps optimistic (integration notes, section 9).
+- The partition is 7,096 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,981 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
 - The FIFO's full-close rule cannot be reached within the specification, so it is not exercised by the bench.
-- Flat timing misses the 500 ps bound from core_rst_n to the partitions' reset synchronizers by 41.9 ps at SS (12 endpoints). The top's own sign-off times these paths through the partition's timing view and meets them.
-- core_clk reaches the top's flops behind root clock gates 357.6 ps after the pin at SS, against 350 ps; the ungated flops are at 348.3 ps. The word-packed store units deepened the tree.
