@@ -342,6 +342,12 @@ flat-timing-port:
 flat-timing-fault:
 	@$(call expect_fail,$(MEASURE_ENV) MODES=func CORNERS=SS MEASURE_EDIT=tests/cases/flat_timing_slow_net.tcl scripts/flat_timing.sh ibuf_port port_fault)
 
+# Top's hand-off timing views against flat timing of the same layout, per port
+.PHONY: view-agreement
+
+view-agreement:
+	$(MEASURE_ENV) scripts/view_agreement.sh $(HANDOFF)
+
 # Insertion delay, skew and scheduled arrivals at SS and FF
 SKEW_SCHEDULE ?= doc/skew_schedule.tsv
 

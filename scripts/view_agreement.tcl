@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# view_agreement.tcl
+# Per-port slack of the top's view or flat layout
+# -----------------------------------------------------------------------------
+
+# Run by scripts/view_agreement.sh, one session a side and corner
+set side    $::env(MEASURE_SIDE)
+set corner  $::env(MEASURE_CORNER)
+set out     $::env(MEASURE_OUT)
+set sdc     $::env(MEASURE_HANDOFF)/ibuf.func.sdc
+set delay   [expr {$corner eq "SS" ? "max" : "min"}]
+set ::env(CORNER) $corner
+
+# SDC commands, one a line
+proc sdc_commands {file_name} {
+  set file [open $file_name]
+  set text [string map [list "\\\n" ""] [read $file]]
+  close $file
+  return [split $text \n]
+}
+
+# Rising clock-tree delay of the view at 20 ps, linear between table points
+proc tree_path {text clock type} {
+  set start [string first "pin(\"$clock\")" $text]
+  set next  [string first "pin(" $text [expr {$start + 1}]]
+  set at    [string first "timing_type : $type;" $text $start]
+  if {$start < 0 || $at < 0 || ($next > 0 && $at > $next)
+      || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]
+      || [set table [string first "lu_table_template($template)" $text]] < 0
+      || ![regexp -start $table {index_1\("([^"]*)"\)} $text -> index]} {
+    error "view_agreement: no $type table on pin $clock"
+  }
+  set index  [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < 20} {incr i} {}
+  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * (20 - $x0) / ($x1 - $x0)}]
+}
+
+# -----------------------------------------------------------------------------
+# Cells, SRAMs and the design
+# -----------------------------------------------------------------------------
+
+source flow/common/liberty.tcl
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+if {$side eq "view"} {
+  set view $::env(MEASURE_HANDOFF)/ibuf_$corner.lib
+  read_liberty $view
+  set cell [get_lib_cells */ibuf]
+
+  # Wrapper, every pin on a top port of its own name
+  set names {}
+  set declarations {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    set range ""
+    regexp {(\[\d+:\d+\])$} [$port bus_name] -> range
+    lappend names [get_name $port]
+    lappend declarations "  [get_property $port direction] $range [get_name $port];"
+  }
+  $iterator finish
+  set file [open $out.wrapper.v w]
+  puts $file "module ibuf_wrapper ([join $names {, }]);\n[join $declarations \n]"
+  puts $file "  ibuf u_ibuf ([join [lmap name $names {string cat .$name ( $name )}] {, }]);\nendmodule"
+  close $file
+  read_verilog $out.wrapper.v
+  link_design ibuf_wrapper
+
+  set file [open $view]
+  set text [read $file]
+  close $file
+
+  # A budget against a register's clock pin is moved to the view's clock pin,
+  # and the view's tree delay stands in for the register's arrival. Under OCV
+  # an input's launch and an output's capture take opposite kinds of it.
+  # Exceptions on inner cells are dropped.
+  array set kind {set_input_delay,max max set_input_delay,min min set_output_delay,max min set_output_delay,min max}
+  array set sign {set_input_delay 1 set_output_delay -1}
+  set file [open $out.sdc w]
+  set clocks_file [open $out.clocks.tsv w]
+  foreach line [sdc_commands $sdc] {
+    if {[string match *get_cells* $line] || [string match current_design* $line]} {
+      continue
+    }
+    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $line -> clock port]} {
+      set tree(max,$clock) [tree_path $text $port max_clock_tree_path]
+      set tree(min,$clock) [tree_path $text $port min_clock_tree_path]
+      set clock_port($clock) $port
+      puts $clocks_file [join [list $clock [format %.1f $tree(max,$clock)]] \t]
+    }
+    if {[string match *-reference_pin* $line]} {
+      if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+              $line -> command value clock min_max ports]} {
+        error "view_agreement: unexpected reference pin in $line"
+      }
+      set value [expr {$value + $sign($command) * $tree($kind($command,$min_max),$clock)}]
+      set line "$command $value -clock \[get_clocks {$clock}\] -$min_max -add_delay\
+        -reference_pin \[get_pins {u_ibuf/$clock_port($clock)}\] $ports"
+    }
+    puts $file $line
+  }
+  close $file
+  close $clocks_file
+  read_sdc $out.sdc
+} else {
+  read_verilog $::env(MEASURE_PORT_NETLIST)
+  read_verilog $::env(MEASURE_TOP_NETLIST)
+  link_design ibuf
+  read_spef $::env(MEASURE_TOP_SPEF)
+  set partitions [get_cells -filter "ref_name == ibuf_port" *]
+  if {[llength $partitions] != 4} {
+    error "view_agreement: [llength $partitions] ibuf_port instances at the top, not 4"
+  }
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(MEASURE_PORT_SPEF)
+  }
+  read_sdc $sdc
+}
+
+# -----------------------------------------------------------------------------
+# Slack of every port
+# -----------------------------------------------------------------------------
+
+# Clock ports go to the clock table, held and reset inputs to the notes
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set held [lmap line [sdc_commands $sdc] {
+  if {![regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]} $line -> port]} continue
+  set port
+}]
+
+set port_file [open $out.ports.tsv w]
+array set timed {input {} output {}}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set slack [get_property $port slack_$delay]
+  if {$name in $clock_ports} {
+    continue
+  } elseif {$name in $held} {
+    set slack held
+  } elseif {[regexp {rst|reset} $name]} {
+    set slack reset
+  } elseif {$side eq "flat" && ([set net [get_nets -quiet $name]] eq "" || ![llength [get_pins -quiet -of_objects $net]])} {
+    set slack unloaded
+  } elseif {![string is double $slack] || abs($slack) > 1e20} {
+    set slack untimed
+  } else {
+    set slack [format %.1f $slack]
+    lappend timed([get_property $port direction]) $port
+  }
+  puts $port_file [join [list $name [get_property $port direction] $slack] \t]
+}
+close $port_file
+
+# -----------------------------------------------------------------------------
+# Clock arrival at the registers on port paths
+# -----------------------------------------------------------------------------
+
+# The view states its tree delay above. The flat layout gives the latest
+# arrival at a register that an input's path ends on or an output's path
+# starts from.
+if {$side eq "flat"} {
+  # Every property of the paths is read before a pin's arrival frees them
+  set registers [concat \
+    [lmap path [find_timing_paths -from $timed(input) -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      get_property $path endpoint_clock_pin
+    }] [lmap path [find_timing_paths -to $timed(output) -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      get_property $path startpoint
+    }]]
+  foreach register $registers {
+    if {$register ne "" && [string match */* [get_full_name $register]]} {
+      foreach clock [get_property $register clocks] {
+        lappend arrivals([get_name $clock]) [get_property $register arrival_max_rise]
+      }
+    }
+  }
+  set clocks_file [open $out.clocks.tsv w]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set latest [expr {[info exists arrivals($clock)] ? [format %.1f [tcl::mathfunc::max {*}$arrivals($clock)]] : "-"}]
+    puts $clocks_file [join [list $clock $latest] \t]
+  }
+  close $clocks_file
+}
+puts "view_agreement: $side $corner done"
