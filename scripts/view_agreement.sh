@@ -30,28 +30,32 @@ rm -rf "$work"
 mkdir -p "$work"
 echo "$tool: views in $handoff, flat netlists from the ${views_from[ibuf]} and the ${views_from[ibuf_port]}"
 
-# Setup at SS and hold at FF, one session each on one thread
+# Setup at SS and hold at FF, one session each on one thread. The flat
+# sessions come first, since the views take their budgets' clock arrivals.
 start=$(date +%s)
 runs=(view_SS view_FF flat_SS flat_FF)
-pids=()
-for run in "${runs[@]}"; do
-  corner=${run#*_}
-  MEASURE_SIDE=${run%_*} MEASURE_CORNER=$corner MEASURE_HANDOFF=$handoff MEASURE_OUT=$work/$run \
-    MEASURE_TOP_NETLIST=${netlist[ibuf]} MEASURE_TOP_SPEF=${spef[ibuf,$corner]} \
-    MEASURE_PORT_NETLIST=${netlist[ibuf_port]} MEASURE_PORT_SPEF=${spef[ibuf_port,$corner]} \
-    sta -no_splash -threads 1 -exit scripts/view_agreement.tcl > "$work/$run.log" 2>&1 &
-  pids+=($!)
-done
-broken=()
-for index in "${!runs[@]}"; do
-  run=${runs[$index]}
-  if ! wait "${pids[$index]}" || ! grep -q "^$tool: ${run/_/ } done" "$work/$run.log"; then
-    grep -m3 -E '^Error' "$work/$run.log" >&2 || true
-    broken+=("$run")
-  fi
+for side in flat view; do
+  pids=()
+  for corner in SS FF; do
+    run=${side}_$corner
+    MEASURE_SIDE=$side MEASURE_CORNER=$corner MEASURE_HANDOFF=$handoff MEASURE_OUT=$work/$run \
+      MEASURE_REFERENCE=$work/flat_$corner.reference.tsv \
+      MEASURE_TOP_NETLIST=${netlist[ibuf]} MEASURE_TOP_SPEF=${spef[ibuf,$corner]} \
+      MEASURE_PORT_NETLIST=${netlist[ibuf_port]} MEASURE_PORT_SPEF=${spef[ibuf_port,$corner]} \
+      sta -no_splash -threads 1 -exit scripts/view_agreement.tcl > "$work/$run.log" 2>&1 &
+    pids+=($!)
+  done
+  broken=()
+  for index in 0 1; do
+    run=${side}_$([ $index -eq 0 ] && echo SS || echo FF)
+    if ! wait "${pids[$index]}" || ! grep -q "^$tool: $side ${run#*_} done" "$work/$run.log"; then
+      grep -m3 -E '^Error' "$work/$run.log" >&2 || true
+      broken+=("$run")
+    fi
+  done
+  [ ${#broken[@]} -eq 0 ] || no_verdict "${broken[*]} gave no result, logs in $work"
 done
 echo "$tool: ${#runs[@]} sessions in $(( $(date +%s) - start )) s"
-[ ${#broken[@]} -eq 0 ] || no_verdict "${broken[*]} gave no result, logs in $work"
 
 # Per-port table. A port may go without a path only where the routed netlist
 # leaves it without a load.

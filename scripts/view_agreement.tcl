@@ -75,29 +75,40 @@ if {$side eq "view"} {
   close $file
 
   # A budget against a register's clock pin is moved to the view's clock pin,
-  # and the view's tree delay stands in for the register's arrival. Under OCV
+  # with the flat arrival at that register added, so that both sides launch
+  # and capture at the same times and only the model's arcs differ. Under OCV
   # an input's launch and an output's capture take opposite kinds of it.
-  # Exceptions on inner cells are dropped.
+  # Exceptions on inner cells are dropped, and so are the derates, since the
+  # model's arcs were written with them and would take them twice.
   array set kind {set_input_delay,max max set_input_delay,min min set_output_delay,max min set_output_delay,min max}
   array set sign {set_input_delay 1 set_output_delay -1}
+  set file [open $::env(MEASURE_REFERENCE)]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] pin early late
+    set arrival(min,$pin) $early
+    set arrival(max,$pin) $late
+  }
+  close $file
   set file [open $out.sdc w]
   set clocks_file [open $out.clocks.tsv w]
   foreach line [sdc_commands $sdc] {
-    if {[string match *get_cells* $line] || [string match current_design* $line]} {
+    if {[string match *get_cells* $line] || [string match current_design* $line]
+        || [string match set_timing_derate* $line]} {
       continue
     }
     if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $line -> clock port]} {
-      set tree(max,$clock) [tree_path $text $port max_clock_tree_path]
-      set tree(min,$clock) [tree_path $text $port min_clock_tree_path]
       set clock_port($clock) $port
-      puts $clocks_file [join [list $clock [format %.1f $tree(max,$clock)]] \t]
+      puts $clocks_file [join [list $clock [format %.1f [tree_path $text $port max_clock_tree_path]]] \t]
     }
     if {[string match *-reference_pin* $line]} {
-      if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-              $line -> command value clock min_max ports]} {
+      if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+              $line -> command value clock min_max pin ports]} {
         error "view_agreement: unexpected reference pin in $line"
       }
-      set value [expr {$value + $sign($command) * $tree($kind($command,$min_max),$clock)}]
+      if {![info exists arrival(max,$pin)]} {
+        error "view_agreement: no flat arrival at $pin"
+      }
+      set value [expr {$value + $sign($command) * $arrival($kind($command,$min_max),$pin)}]
       set line "$command $value -clock \[get_clocks {$clock}\] -$min_max -add_delay\
         -reference_pin \[get_pins {u_ibuf/$clock_port($clock)}\] $ports"
     }
@@ -119,6 +130,7 @@ if {$side eq "view"} {
     read_spef -path [get_full_name $partition] $::env(MEASURE_PORT_SPEF)
   }
   read_sdc $sdc
+
 }
 
 # -----------------------------------------------------------------------------
@@ -154,6 +166,20 @@ foreach port [get_ports *] {
   puts $port_file [join [list $name [get_property $port direction] $slack] \t]
 }
 close $port_file
+
+# Clock arrival at every reference pin, for the view's budgets
+if {$side eq "flat"} {
+  set file [open $out.reference.tsv w]
+  foreach line [sdc_commands $sdc] {
+    if {[regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin] && ![info exists seen($pin)]} {
+      set seen($pin) 1
+      set early [get_property [get_pins $pin] arrival_min_rise]
+      set late  [get_property [get_pins $pin] arrival_max_rise]
+      puts $file [join [list $pin [format %.2f $early] [format %.2f $late]] \t]
+    }
+  }
+  close $file
+}
 
 # -----------------------------------------------------------------------------
 # Clock arrival at the registers on port paths
