@@ -320,4 +320,16 @@ Hippocampus-IBUF interface specification.
        those of the earlier tree.
      - minor
      - Documents follow the release run of the new tree.
-     - runs/runs.rst, records 2.15 and 2.20.
+     - runs/runs.rst, records 2.15, 2.20 and 2.21.
+   * - V6
+     - The routed ECO timed the rx inputs into the partitions on the
+       budgets of the top's constraints, which count from the partitions'
+       clock pins. Flat timing counts them from the partitions' flops,
+       about 160 ps later, so a west-edge scan input into u_port3 met both
+       levels' sign-off and missed flat setup by 2.8 ps.
+     - minor
+     - The routed ECO raises the late budget of every rx input into a
+       partition by the partition's rx_clk insertion from its view and
+       50 ps for the router's extraction, and repairs setup on it before
+       hold. Sign-off's constraints are unchanged.
+     - make flat-timing (runs/runs.rst, records 2.20 and 2.21).

@@ -96,20 +96,20 @@ views carry a clock tree path per clock pin.
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         331 ps (T14)  226 ps (T14)  197 to 326 ps (T12)
-core_clk             partition flops   313 ps (T14)  204 ps (T14)
-core_clk             SRAM clock pins   228 ps (T14)  144 ps (T14)
-rx_clk0 to 3         partition flops   190 ps (T14)  113 ps (T14)  156 to 176 ps (T12)
-pclk                 APB flops         160 ps (T14)  113 ps (T14)  94 to 106 ps (T12)
-ibuf_port core_clk   partition flops                               113 to 126 ps (P10)
-ibuf_port rx_clk     partition flops                               140 to 160 ps (P10)
+core_clk             top flops         331 ps (T16)  226 ps (T16)  185 to 298 ps (T16)
+core_clk             partition flops   313 ps (T16)  204 ps (T16)
+core_clk             SRAM clock pins   228 ps (T16)  144 ps (T16)
+rx_clk0 to 3         partition flops   190 ps (T16)  113 ps (T16)  156 to 177 ps (T16)
+pclk                 APB flops         160 ps (T16)  113 ps (T16)  129 to 147 ps (T16)
+ibuf_port core_clk   partition flops                               108 to 122 ps (P13)
+ibuf_port rx_clk     partition flops                               139 to 160 ps (P13)
 ==================== ================= ============= ============= =====================
 
 The timing-view figures are the minimum and maximum clock tree paths at an
-input slew of 20 ps, from the views written again with the extracted wires
-(runs/runs.rst, record 2.14). The skew of core_clk over the top's and
+input slew of 20 ps, read from the hand-off views of the release build
+(``make handoff``). The skew of core_clk over the top's and
 partitions' flops is 39 ps at SS, with the SRAMs moved by their offset, and
-that of the rx clocks 12 ps (T14). Since release 1.1 a buffer beside the
+that of the rx clocks 12 ps (T16). Since release 1.1 a buffer beside the
 core_clk pin drives the top's tree and a trunk to each partition, and the
 top's flops are reached about 30 ps earlier than in release 1.0.
 
@@ -272,13 +272,13 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
 The power behind the figures is set by the specification, 12 mW for each
 fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
 at the bench's workload run. Sign-off's power check gives 170.4 mW for the
-whole block on that run (T14). The static drops are listed below.
+whole block on that run (T16). The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.21%, 8.5 mV (T14)      1.41%, 9.8 mV (T14)
-ibuf_port  0.3%    0.074%, 0.52 mV (P11)    0.063%, 0.44 mV (P11)
+ibuf       1.7%    1.21%, 8.5 mV (T16)      1.41%, 9.8 mV (T16)
+ibuf_port  0.3%    0.074%, 0.52 mV (P13)    0.063%, 0.44 mV (P13)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -347,43 +347,54 @@ The flat figure is the one that is signed off (make flat-timing).
 
 The top's SPEF and timing models are extracted with rules scaled layer by
 layer to sign-off's extraction, so their wire capacitance is within 0.2% of
-sign-off's in total and within 0.1% on every layer. Timing through the
-timing models was compared with sign-off's own timing of the same layout,
-port by port and with sign-off's budgets. The layout is T12's after the
-routed ECO was run again on the fitted extraction, with the views and the
-sign-off timing run at commit a8b9ee2. The differences are listed below as
-the view's slack less sign-off's, so a positive figure means the view is
-optimistic. The reset inputs are left out, since their bounds are
-exceptions on inner pins that a timing model does not carry.
+sign-off's in total and within 0.1% on every layer. The timing models are
+written with the block's derates loaded (5% on cells and wires, 10% on the
+SRAMs), and their arcs already hold them, so chip timing must not derate
+the models' arcs again.
+
+Timing through the models was compared with flat timing of the same layout,
+port by port (``make view-agreement`` on the release build T16). The flat
+side reads the routed netlists with sign-off's parasitics and the hand-off
+constraints. The view side reads the models in a wrapper with the same
+constraints, each budget moved to the model's clock pin with the flat clock
+arrival at its reference register added, and without the derates. The
+differences are listed below as the view's slack less the flat slack, so a
+positive figure means the view is optimistic. The reset inputs are left
+out, since their bounds are exceptions on inner pins that a timing model
+does not carry, and so are scan_en and test_mode, which the modes hold
+constant, and the 25 APB inputs that the logic leaves unloaded.
 
 ==================== ====== ============================ ============== ==============
 Ports                Number Paths                        Setup, SS (ps) Hold, FF (ps)
 ==================== ====== ============================ ============== ==============
-rx{n}_* inputs       1060   input to partition           -2.2 to +1.2   -0.4 to +1.3
-out_* outputs        540    register to output           -1.7 to +5.4   -1.6 to +1.3
-rx{n}_fill outputs   8      partition to output          +14.2 to +14.7 +8.0
-scan_in inputs       99     input to register            -1.4 to +39.8  -6.6 to +18.9
-scan_out outputs     99     register to output           -2.5 to +40.8  -8.5 to +13.8
-apb_* outputs        34     input to output through the  +15.5 to +46.4 -2.6 to +6.0
+rx{n}_* inputs       1060   input to partition           -1.7 to +1.5   -0.4 to +1.1
+out_* outputs        540    register to output           -11.6 to -2.4  -23.9 to -20.7
+rx{n}_fill outputs   8      partition to output          +14.3 to +16.1 +7.4 to +7.7
+scan_in inputs       99     input to register            -15.0 to +11.2 -4.2 to +9.3
+scan_out outputs     99     register to output           -13.2 to +38.6 -30.0 to +12.4
+apb_* ports          55     input to register, register  -12.4 to +20.5 -13.9 to +7.8
+                            to output, and through the
                             read multiplexer
 ==================== ====== ============================ ============== ==============
 
 The scan and APB ports sit on the west edge and reach their registers over
 long wires. Sign-off's extraction keeps each straight wire segment as one
 resistor with its capacitance at the far end, and so reads these wires
-slower than the views do.
+slower than the models do. With the derates applied a second time, the
+outputs read 27 to 34 ps pessimistic at SS.
 
 The clock tree path of each clock pin spans all of that clock's sinks, the
-SRAM clock pins included, so its minimum lies below the port registers. Its
-maximum is compared below with the latest clock arrival that sign-off gives
-at a register on a port path, at sign-off's slew on the clock pin.
+SRAM clock pins included. Its maximum is compared below with the latest
+flat clock arrival at a register on a port path, at a slew of 20 ps on the
+clock pin.
 
 ========= ===================== ===================== ==================
-Clock     Sign-off, latest port View, maximum clock   View less sign-off
+Clock     Flat, latest port     View, maximum clock   View less flat
           register, SS / FF     tree path, SS / FF    SS / FF
 ========= ===================== ===================== ==================
-core_clk  325.8 / 211.9 ps      310.5 / 209.7 ps      -15.3 / -2.2 ps
-pclk      180.9 / 127.0 ps      171.9 / 119.2 ps      -9.0 / -7.8 ps
+core_clk  320.5 / 217.5 ps      297.8 / 205.7 ps      -22.7 / -11.8 ps
+pclk      159.7 / 112.1 ps      147.3 / 104.8 ps      -12.4 / -7.3 ps
+rx clocks 186.1 / 110.9 ps      176.8 / 107.1 ps      -9.4 / -3.8 ps
 ========= ===================== ===================== ==================
 
 10 Known limits
@@ -400,9 +411,11 @@ The limits that integration must allow for are listed below.
   capacitance fitted to sign-off's layer by layer (section 9). The router
   still spreads each wire's capacitance along it where sign-off lumps it at
   the far end of a segment, so timing through the model of the scan and APB
-  ports on the west edge is up to 46 ps optimistic, and the latest clock
-  path 15 ps early at SS. Sign-off's parasitics are not part of the
-  hand-off.
+  ports on the west edge is up to 39 ps optimistic for setup and 12 ps for
+  hold, and the latest clock path is 23 ps early at SS. Sign-off's
+  parasitics are not part of the hand-off.
+* The timing models carry the block's derates in their arcs, and must not
+  be derated again.
 * Only the func and shift modes are constrained. No capture or at-speed test
   mode is given. The 99 scan chains hold at most 478 flops (T12), 51 chains
   of the top and 12 in each partition, whose longest holds 368 (P10).

@@ -127,7 +127,7 @@ Each target is the mean arrival of the ungated top flops less the group's
 offset of section 2. The tolerance of every scheduled arrival is 20 ps at
 both corners. The measured figures below come from flat timing of the routed
 top with the partitions' own netlists and the parasitics that sign-off
-extracts (``make clock-figures``), in the release run T14 of the
+extracts (``make clock-figures``), in the release run T16 of the
 Hippocampus-IBUF run records. A figure is the arrival less the target, the
 mean of early and late arrival, in ps. A partition's core_clk pin is given
 by the mean arrival at its flops, which is what its offset schedules. Every
@@ -215,7 +215,7 @@ The routed ECO stage on extracted wires is part of the signed flow
 (Hippocampus-IBUF run records, section 2.13). In rounds of up to four it
 trims every scheduled pin that lands more than 8 ps off its target at
 either corner, by a buffer in front of the pin's own driver or a larger
-driver, and stops with an error on a pin more than 20 ps off. In run T14 it
+driver, and stops with an error on a pin more than 20 ps off. In run T16 it
 trimmed 13 pins in its first round and none in the second, and the flat
 figures above meet the tolerance on every pin.
 

@@ -68,7 +68,7 @@ ibuf,bench_two_stored_97_rate_permille,1000
 ibuf,bench_two_stored_mix_rate_permille,1000
 ibuf,bench_two_stored_mix_short_rate_permille,1000
 ibuf,bench_workload_rate_permille,1000
-ibuf,cell_area_um2,14153.9
+ibuf,cell_area_um2,14154
 ibuf,core_area_um2,78315.4
 ibuf,die_area_um2,79515.8
 ibuf,excepted_endpoints,920

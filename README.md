@@ -4,28 +4,28 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: not signed off.** Release 1.1 is the release run, `make signoff THREADS=8` on a clean checkout at commit 5ad7b33 on 2026-12-21 (runs/runs.rst, record 2.20, runs P11 and T14). It gave SIGNOFF PASS for both `ibuf_port` and `ibuf`, and every project script passed but one: flat timing misses setup by 2.8 ps at SS on one scan input into the farthest partition, which stands in `signoff/pending`.
+**Status: signed off.** Release 1.1 is the release run, `make signoff THREADS=8` on a clean checkout at commit daa5ef8 on 2026-12-21 (runs/runs.rst, record 2.21, runs P13 and T16). It gave SIGNOFF PASS for both `ibuf_port` and `ibuf`, every project measurement passed, make ended with status 0, and `signoff/pending` is empty.
 
 ## Targets and results
 
-The figures below come from the release run of release 1.1, `make signoff THREADS=8` on a clean checkout at commit 5ad7b33 on 2026-12-21 (runs/runs.rst, record 2.20, runs P11 and T14). It took 92 minutes and ended with make's error status (2), from flat timing; the idle-power script stopped on a fault of its own in that run and was run again on the same build after its fix. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from the release run of release 1.1, `make signoff THREADS=8` on a clean checkout at commit daa5ef8 on 2026-12-21 (runs/runs.rst, record 2.21, runs P13 and T16). The hand-off views were written from the same build by `make handoff`, and `make check-views` loaded all 22 cleanly. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | bench workload |
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | bench two_stored, short_frames, admission, cases, workload |
 | Bypass latency | 13,120 ps | 10,840 ps | bench latency, 25 rx phases |
-| Setup slack, partition / top | 0 | +108.9 ps / +99.5 ps | sign-off, P11, T14 |
-| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.5 ps | sign-off, P11, T14 |
-| Flat setup and hold, both modes, SS and FF | 0 | hold met (+5.5 ps at FF); setup misses by 2.8 ps on u_port3's scan input chain head (rx_clk3, func, SS), open; reset bound met by 83.3 ps | `make flat-timing` |
+| Setup slack, partition / top | 0 | +108.9 ps / +99.5 ps | sign-off, P13, T16 |
+| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.5 ps | sign-off, P13, T16 |
+| Flat setup and hold, both modes, SS and FF | 0 | setup met on every clock (+22.9 ps on rx_clk3, +92.2 ps on core_clk at SS); hold +5.5 ps at FF; the 500 ps reset bound met by 83.3 ps at SS | `make flat-timing` |
 | core_clk insertion, top flops / partition flops | 350 / 600 ps | 331.2 ps (ungated), 327.5 ps (gated) / 313.1 ps at SS | `make clock-figures` |
 | rx clock insertion | 350 ps | 189.5 ps at SS | `make clock-figures` |
 | Skew, core_clk / rx clocks | 100 / 80 ps | 39.1 / 11.7 ps at SS | `make clock-figures` |
 | Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 10.2 ps (SS) and 13.9 ps (FF), partition pins within 3.6 and 4.6 ps | `make clock-figures` |
 | Hold buffers | under 10% of cell area | 3.60% partition, 5.22% top, 4.66% chip | `make shares` |
 | SLVT | at most 32% of cells | 0.24% partition, 4.91% top, 3.40% chip | `make shares` |
-| Idle standard-cell power | at most 15% of full load | not measured in this run: the script stopped on a fault of its own, since mended | `make idle-power` |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.074% / 1.41% | sign-off, P11, T14 |
+| Idle standard-cell power | at most 15% of full load | 9.66% (3.84 of 39.82 mW, TT, bench idle 939 to 2,939 ns against workload 156 to 3,150 ns; 8,648 unmatched activity names, none of them a net of the block) | `make idle-power` |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.074% / 1.41% | sign-off, P13, T16 |
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,672.2 / 79,515.8 um2 | sign-off goals |
 | Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,096 / 54,981 | sign-off size |
 | Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,417 / 78,670 / 116,338 | sign-off |
@@ -42,20 +42,21 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels, the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (16 minutes on this machine).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels, the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (about 15 minutes on this machine).
 
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from the sources to GDS, sign-off of the partition and then the top with their figures written to `runs/signoff.csv`, and the measurements below |
 | `make handoff`, `make check-views` | the hand-off views under `build/handoff` (listed below), and a check that loads each of them once |
 | `make flat-timing`, `make clock-figures` | flat timing across the hierarchy at SS and FF in both modes; insertion delay, skew and the arrival of every scheduled clock pin |
+| `make view-agreement` | the top's timing models against flat timing of the same layout, port by port, after `make handoff` |
 | `make shares`, `make idle-power` | hold-buffer and SLVT shares; the idle-power ratio from the bench's idle and workload runs on the routed netlists |
 | `make xprop`, `make scan-sim` | the four-state reset simulation and the scan shift simulation of every chain |
 | `make bench` | the testbench's runs in Verilator, outside sign-off |
 | `make model` | the Murphi models of the store path (needs the Debian package rumur; not in CI) |
 | `make doc-images` | the layout pictures of the documents, from a routed build (needs ImageMagick) |
 
-Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain; its configurations are `signoff/ibuf.toml` and `signoff/ibuf_port.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it takes about 90 minutes.
+`make signoff` ends with status 0 only when both levels pass sign-off and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain; its configurations are `signoff/ibuf.toml` and `signoff/ibuf_port.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it takes 90 to 120 minutes.
 
 The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (runs/runs.rst, record 2.12).
 
@@ -99,12 +100,12 @@ Closed in release 1.1:
 - The four counterexamples of the word-packed store model, replayed by the testbench in run cases; `make bench` passes. A test for the shortened configuration request, and a region held at its admission limit (record 2.17).
 - The activity names that the idle-power run could not match, resolved into partition-pin aliases and SRAM model ports, with none lost (record 2.18).
 - The router's extraction fitted per layer to sign-off's, in the routed ECO, the final reports and the top's hand-off views; sign-off's hold at FF at the top is now +5.5 ps against the ECO's 5 ps (record 2.19).
+- Flat setup on the rx inputs into the partitions: the routed ECO times them at the budget they have in flat timing, where it counts from the partitions' flops rather than from their clock pins, and the worst rx path, a scan input into u_port3, went from -2.8 to +22.9 ps at SS (records 2.20 and 2.21).
 
 Open:
 
-- Flat timing misses setup by 2.8 ps at SS on u_port3's first scan flop of chain 93, an rx_clk3 scan input routed from the west edge. The top's sign-off times the same path through the partition's view, which counts the input's budget from the partition's clock pin rather than from its flops behind their own tree, and meets it (signoff/pending; record 2.20).
 - Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (record 2.17).
 - No region fills to 256 rows in the bench. Port 0 is held at its admission limit of 232 claimed rows, where OCCUPANCY peaks at 238.
-- The router's extraction lumps wire capacitance differently from sign-off's, so the top's timing views read the west-edge scan and APB ports up to 46 ps optimistic (integration notes, section 9).
+- The router's extraction lumps wire capacitance differently from sign-off's, so the top's timing models read the west-edge scan and APB ports up to 39 ps optimistic for setup and 12 ps for hold against flat timing (`make view-agreement`, integration notes, section 9). The models carry the block's derates in their arcs and must not be derated again.
 - The partition is 7,096 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,981 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
 - The FIFO's full-close rule cannot be reached within the specification, so it is not exercised by the bench.
