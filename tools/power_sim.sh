@@ -31,10 +31,12 @@ for model in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/{asap7sc7p5t_*,empty}.
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$work/cells/$(basename "$model" .v)_$vt.v"
   done
 done
+# POWER_BENCH names the bench's folder, tb unless a patched copy is given
+bench=${POWER_BENCH:-tb}
 sources=("$work"/cells/*.v tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv
-         "$port_netlist" "$top_netlist" tb/ibuf_ref_model.sv tb/ibuf_tb.sv scripts/power_window.sv)
+         "$port_netlist" "$top_netlist" "$bench"/ibuf_ref_model.sv "$bench"/ibuf_tb.sv scripts/power_window.sv)
 simulate() {
-  poppy sim --threads "$threads" --seed 1 -nospecify --top ibuf_tb +incdir+tb "${sources[@]}" \
+  poppy sim --threads "$threads" --seed 1 -nospecify --top ibuf_tb +incdir+"$bench" "${sources[@]}" \
     "+test=$test" +period_ns=1 "$@"
 }
 

@@ -22,9 +22,10 @@ mkdir -p "$work"
 options=()
 case $view in
   rtl)
-    rtl=rtl
+    # XPROP_RTL names the RTL's folder, rtl unless a patched copy is given
+    rtl=${XPROP_RTL:-rtl}
     if [ -n "$patch_file" ]; then
-      cp -r rtl "$work/rtl"
+      cp -r "$rtl" "$work/rtl"
       patch -s -d "$work" -p1 < "$patch_file" || { echo "xprop: $patch_file does not apply" >&2; exit 2; }
       rtl=$work/rtl
     fi
