@@ -13,7 +13,11 @@ word-packed regions (Hippocampus-IBUF specification, section 2.2) was reviewed
 once more before its RTL was written (W1 to W4). The reset bound counted
 from the pins and the top's new core_clk distribution (section 4.2 and the
 skew schedule, section 3.2) were reviewed before the release that carries
-them (V1 to V5). The findings are listed below
+them (V1 to V5). Release 1.2's pause hysteresis on rx_fill, made as an ECO
+on the routed partition (interface specification, sections 7.2 and 7.3),
+was reviewed before the ECO was built (E1 to E4), and its specification
+text and RTL patch once more by a reviewer given only those and the
+requirements (E5 onward). The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
 as in the Hippocampus-IBUF specification, section 9.2, and model runs as in
@@ -333,3 +337,46 @@ Hippocampus-IBUF interface specification.
        50 ps for the router's extraction, and repairs setup on it before
        hold. Sign-off's constraints are unchanged.
      - make flat-timing (runs/runs.rst, records 2.20 and 2.21).
+   * - E1
+     - FILL1 = FILL2 = FILL3 = 1. A plain 24-row band cannot apply below
+       24 rows, and the empty-region rule drops the level at occupancy 0. A
+       port that only bypasses reads occupancy 0 and 1 in turn, since
+       region_free counts the beat in the top's beat register, so rx_fill
+       changed as often as before, six changes in 18 core cycles.
+     - moderate
+     - The band is min(T, 24) rows, and the bound on rx_fill changes is a
+       function of the lowest threshold (interface specification,
+       section 7.3).
+     - Bench cases at thresholds of 1 and 23 as well as above 24 (ECO
+       bench, section 9.2).
+   * - E2
+     - A patch that registers the fall count adds two flops, which must
+       hang on a core_clk leaf of the frozen tree, and breaks the frozen
+       clock tree's sinks.
+     - moderate
+     - No flop is added. The fall rule folds into the 2-bit target
+       register: the count reached if above the level, else the count held
+       if below the level, else the level.
+     - Sign-off of the ECO partition: frozen clock_tree and placement,
+       equiv and rtl against the patched RTL.
+   * - E3
+     - Occupancy held at FILL3 +/- 1 row gives about no changes with a
+       band of 24 rows and also with 2, so a goal with only a maximum
+       passes a band of the wrong width.
+     - moderate
+     - The reference sweep moves the occupancy between FILL3 and
+       FILL3 - 24 as fast as traffic allows, the switch point is checked,
+       and the goal has a minimum and a maximum.
+     - The sweep and its goal (5.0 to 7.5 changes in 1,000 core cycles),
+       and make eco-band-fault, which runs it on a band of 2 rows.
+   * - E4
+     - The ECO changes the partition's timing views (the new cone behind
+       cfg_fill_threshold*), and the views of the same release are
+       rewritten to be never optimistic. The top's FF hold of +5.5 ps was
+       closed against the old arcs, so a wholly frozen top could not take a
+       hold cell.
+     - moderate
+     - The top's sign-off is run on the patched partition's final views
+       before its frozen table is settled, and the top may take a
+       timing-only ECO step with its exceptions listed.
+     - Sign-off of the ECO top with its frozen figures (runs/runs.rst).

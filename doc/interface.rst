@@ -312,14 +312,127 @@ happening.
 7.2 Fill status
 ---------------
 
-The occupancy is 256 - region_free. The target level is the number of the
-thresholds FILL1, FILL2 and FILL3 that the occupancy reaches or exceeds,
-whatever their order. The fill level moves one step at a time toward the
-target, and each step is held for at least three core cycles, so every level
-reaches rx_fill. A step reaches rx_fill at most four rx cycles after it is
-taken in the core. rx_fill gives the level in binary, from 0 (emptiest) to 3
-(fullest), and 3 asks the MAC to pause. A threshold above 256 is not
-reached.
+The occupancy is 256 - region_free, in rows. Each threshold FILL1, FILL2 and
+FILL3 has a band of min(T, 24) rows below it, where T is the threshold's value
+and 24 rows (1,536 bytes) hold the largest frame. Two counts are formed every
+core cycle, whatever the order of the thresholds:
+
+* reached, the number of thresholds that the occupancy reaches or exceeds,
+* held, the number of thresholds that the occupancy reaches or lies fewer
+  than min(T, 24) rows below. An empty region (occupancy 0) lies at least
+  min(T, 24) rows below every threshold that it does not reach, so held then
+  equals reached.
+
+Each core cycle the target becomes reached when reached is above it, held
+when held is below it, and otherwise keeps its value. The target therefore
+rises to the count reached as soon as a threshold is reached, and falls below
+a threshold T only once the occupancy is at T - min(T, 24) or lower. The fill
+level moves one step at a time toward the target, and each step is held for
+at least three core cycles, so every level reaches rx_fill. A climb that has
+started completes while the occupancy stays inside the bands, even if it
+drops back below the threshold before the level gets there. A step reaches
+rx_fill at most four rx cycles after it is taken in the core. rx_fill gives
+the level in binary, from 0 (emptiest) to 3 (fullest), and 3 asks the MAC to
+pause. The band is fixed in the design and has no register.
+
+The cases below follow from the rule. FILL3 = 100 is used as an example.
+
+============================ ====================================================
+Case                         Behaviour
+============================ ====================================================
+Occupancy sweeps down from   The level leaves 3 when the occupancy reads 76
+FILL3 = 100                  (100 - 24) and stays 3 at 77. It returns to 3 when
+                             the occupancy reads 100 again.
+Thresholds out of order      Each threshold keeps its own band. The counts do not
+                             depend on which register holds which value.
+Equal thresholds             Each counts once in reached and in held. With all
+                             three equal, the level climbs from 0 to 3 in three
+                             steps of at least three cycles each once the
+                             occupancy reaches T, even if it reads T for one
+                             cycle only, and falls from 3 to 0 the same way once
+                             the occupancy is T - min(T, 24) or lower.
+Threshold 0                  Always reached, so the level never falls below 1
+                             while the threshold is 0.
+Threshold 1 to 24            The band is T rows, so the threshold is held while
+                             the region holds anything, and the level falls
+                             below it only when the occupancy reads 0.
+Threshold 25 to 256          Held down to an occupancy of T - 23. The level
+                             falls below it at T - 24.
+Threshold above 256          Never reached, so it never raises the level. A
+                             threshold of 257 to 279 is held at occupancies
+                             from T - 23 to 256. Every threshold of 256 or less
+                             is held there too, so this matters only after a
+                             threshold that raised the level is rewritten to
+                             above 256. A threshold of 280 or more is never held.
+Empty region                 held equals reached, so no level stays up with
+                             nothing stored.
+Port that only bypasses      The occupancy reads 1 while a beat is in the top's
+                             beat register and 0 between beats. A threshold of 1
+                             is reached at 1 and released at 0, so the level can
+                             change at every third core cycle, as without the
+                             band. Thresholds of 2 or more are never reached.
+Threshold rewritten          The new value is used from the core cycle in which
+                             the transfer is applied (section 9.4). A lower
+                             threshold that the occupancy reaches raises the
+                             target at once. A higher one lowers it only as far
+                             as the new bands allow.
+core_rst_n during a fall     The level and the target are lost. rx_fill
+                             reads 3 while the core side is in reset (section
+                             10.2), and after the release the level starts from
+                             0 and rises to the count reached of the empty
+                             region.
+rx_rst_n during a fall       The fill level is kept in the core and the fall
+                             goes on. rx_fill shows the level through the reset
+                             and after the release (section 10.2).
+============================ ====================================================
+
+7.3 Rate of fill changes
+------------------------
+
+Every change of rx_fill to or from 3 makes the MAC send a pause or a resume
+frame, so the band bounds the rate of those frames. The occupancy rises by
+at most one row a core cycle, since only a new beat in the top's beat
+register adds a row. It falls by at most two rows a core cycle, one row read
+from the region and one row saved when a one-word beat completes the pending
+word. A pair of level changes across one threshold needs a fall of
+m = min(T, 24) rows and a rise of m rows, so it takes at least 1.5 m core
+cycles, and each change is held for three. With TMIN the lowest threshold
+above 0, the largest number of rx_fill changes in 1,000 core cycles is
+
+   N(TMIN) = min(333, 1,333 / m) for the occupancy sweeping across one
+   threshold, and min(333, 4,000 / m) with all three thresholds equal,
+
+where m = min(TMIN, 24). At TMIN of 24 or more this is 55.6 changes for one
+threshold and 166.7 with three equal ones. The three-cycle hold sets the
+bound of 333 at TMIN of 4 or less for one threshold, and at 12 or less for
+three equal ones. Without the band every one-row move across a threshold
+could change the level, so only the hold bounded it.
+
+The testbench measures the rate in a reference sweep. Port 0 has FILL1 = 40,
+FILL2 = 80 and FILL3 = 160, and its MAC sends 256-byte frames at line rate,
+each with 20 bytes of preamble and gap (11.04 ns a frame), but starts no
+frame while rx_fill reads 3. Ports 1 to 3 send 1,518-byte frames at line rate
+with thresholds above 256. All four ports stay stored, so each gets a
+quarter of the output, 0.25 rows a core cycle. Port 0's four rows a frame
+arrive at 4 / 11.04 = 0.3623 rows a core cycle, so its occupancy rises at
+0.1123 rows a cycle while it sends and falls at 0.25 rows a cycle while it
+pauses. Between its turns the occupancy moves 24 + o rows, where o, the
+overshoot at both turns, is at least 0 and at most 12 rows. At the upper
+turn the level change comes up to four core cycles after the occupancy
+reaches FILL3 (the top's region_free register, the partition's input
+register, target and level), rx_fill follows within four rx cycles, a frame
+of four rows may still be sent, and the words inside the partition reach the
+occupancy up to 11 ns later. The lower turn has the same delays without the
+frame. One sweep period is (24 + o) x (1 / 0.1123 + 1 / 0.25) =
+(24 + o) x 12.90 core cycles and holds two changes of rx_fill, so the rate
+lies between
+
+   2,000 / (36 x 12.90) = 4.3 and 2,000 / (24 x 12.90) = 6.5
+
+changes in 1,000 core cycles. A band of 2 rows gives at least
+2,000 / (14 x 12.90) = 11.1, and a band of 48 rows at most 3.2. A band that
+is one row off can stay inside these limits, so the switch point is checked
+as well: the level leaves 3 at an occupancy of 136 (FILL3 - 24), never at 137.
 
 8 Counters
 ==========

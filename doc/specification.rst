@@ -122,7 +122,14 @@ and software can only add headroom. Each admitted frame takes the next 16-bit
 sequence number of its port.
 
 The fill status compares the region occupancy with three thresholds and
-sends the resulting level to the MAC as rx_fill for pause generation.
+sends the resulting level to the MAC as rx_fill for pause generation. From
+release 1.2 the level rises as soon as a threshold is reached but falls
+below it only once the occupancy is min(T, 24) rows under the threshold T,
+so that a port held at a threshold no longer makes its MAC send a stream of
+pause and resume frames (interface specification, sections 7.2 and 7.3).
+The rule folds into the fill status's existing 2-bit target register, so
+the change adds no flop and was made as an ECO on release 1.1's routed
+partition (section 10).
 
 2.2 Top
 -------
