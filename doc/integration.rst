@@ -307,12 +307,15 @@ only.
 
 The hand-off views are written by ``make handoff`` into build/handoff and
 listed below. The timing views and the SPEF are given for SS (0.63 V, 100 C),
-TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of RC rules, so
-the three SPEF files of a level hold the same extraction. ``make check-views``
-loads every view once and fails on a cell that does not resolve, a pin that
-differs between LEF, Liberty and netlist, an unannotated net with a load, a
-warning on the SDC, a GDS without its single top cell or with shapes outside
-the kit's layers, and a path of the build machine inside a view.
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each level's timing views are
+written from the parasitics of its own sign-off run, which are handed off as
+its SPEF, so the views time every wire as sign-off does. The kit has one set
+of RC rules, so the three SPEF files of a level hold the same extraction.
+``make check-views`` loads every view once and fails on a cell that does not
+resolve, a pin that differs between LEF, Liberty and netlist, an unannotated
+net with a load, a warning on the SDC, a GDS without its single top cell or
+with shapes outside the kit's layers, and a path of the build machine inside
+a view.
 
 ============================== ========== ========== ================================================
 File                           Level      Corner     Use
@@ -320,13 +323,13 @@ File                           Level      Corner     Use
 ibuf.lef                       ibuf       all        abstract for placing the block in the chip
 ibuf_SS.lib, _TT, _FF          ibuf       each       timing model of the block
 ibuf.v                         ibuf       all        routed netlist with fill, decap and tap cells
-ibuf_SS.spef, _TT, _FF         ibuf       each       parasitics of the top's own nets
+ibuf_SS.spef, _TT, _FF         ibuf       each       parasitics of the top's own nets, from sign-off
 ibuf.func.sdc, ibuf.shift.sdc  ibuf       all        constraints of each mode, budgets as numbers
 ibuf.gds                       ibuf       all        layout with the partitions and kit cells merged
 ibuf_port.lef                  ibuf_port  all        abstract of the partition in the top
 ibuf_port_SS.lib, _TT, _FF     ibuf_port  each       timing model of the partition
 ibuf_port.v                    ibuf_port  all        routed netlist with fill, decap and tap cells
-ibuf_port_SS.spef, _TT, _FF    ibuf_port  each       parasitics of the partition
+ibuf_port_SS.spef, _TT, _FF    ibuf_port  each       parasitics of the partition, from sign-off
 ibuf_port.func.sdc, .shift.sdc ibuf_port  all        constraints of each mode, budgets as numbers
 ibuf_port.gds                  ibuf_port  all        layout of the partition with kit cells merged
 ============================== ========== ========== ================================================
@@ -335,66 +338,144 @@ For flat timing of the whole block, read ibuf.v with ibuf_port.v and the
 partition's SPEF by instance path. For timing at the chip, the block's
 timing model is enough.
 
-The partition's timing view gives each reset pin a setup arc against the
-partition's clock pin. That arc contains the partition's own clock insertion
-up to its reset synchronizers, which the reset bound leaves out, so a check
-of the bound through the view reads it looser than flat timing by that
-insertion. On the layout of run T12 with the reset constraints of release
-1.1, the worst path from core_rst_n into u_port0 has 407.8 ps of slack
-through the view and 295.8 ps in flat timing at SS, a difference of 112 ps,
-and 426.2 ps against 359.1 ps at FF, a difference of 67 ps.
-The flat figure is the one that is signed off (make flat-timing).
+The partition's timing views in build/ibuf_port, which the top's synthesis,
+layout and sign-off read, are written from the flow's own extraction and are
+not part of the hand-off. ``make handoff-port`` writes the partition's
+hand-off views alone, and takes the database, sign-off run and output folder
+of another partition in PORT_HANDOFF_DB, PORT_SIGNOFF_RUN and HANDOFF.
 
-The top's SPEF and timing models are extracted with rules scaled layer by
-layer to sign-off's extraction, so their wire capacitance is within 0.2% of
-sign-off's in total and within 0.1% on every layer. The timing models are
-written with the block's derates loaded (5% on cells and wires, 10% on the
-SRAMs), and their arcs already hold them, so chip timing must not derate
-the models' arcs again.
+9.1 Derates
+-----------
 
-Timing through the models was compared with flat timing of the same layout,
-port by port (``make view-agreement`` on the release build T16). The flat
-side reads the routed netlists with sign-off's parasitics and the hand-off
-constraints. The view side reads the models in a wrapper with the same
-constraints, each budget moved to the model's clock pin with the flat clock
-arrival at its reference register added, and without the derates. The
-differences are listed below as the view's slack less the flat slack, so a
-positive figure means the view is optimistic. The reset inputs are left
-out, since their bounds are exceptions on inner pins that a timing model
-does not carry, and so are scan_en and test_mode, which the modes hold
-constant, and the 25 APB inputs that the logic leaves unloaded.
+The block is timed with derates of 5% on cell and wire delays and 10% on the
+SRAMs, early and late. The tool that writes the timing models puts them into
+the check arcs (setup, hold, pulse width) only, and leaves the clock to
+output arcs and the clock tree paths without them. The two levels' models
+therefore hold them differently.
+
+* In ibuf_SS.lib, _TT and _FF the delay tables of the clock to output and
+  combinational arcs and of the clock tree paths are scaled by 1.05 in the
+  late groups and by 0.95 in the early groups (those with an sdf_cond, and
+  the minimum clock tree path) as they are written. Every arc then carries
+  the derates, and chip timing must not derate the block's model again.
+  Paths through the SRAMs take 5% in these arcs, not their own 10%.
+* In ibuf_port_SS.lib, _TT and _FF the delay arcs and clock tree paths carry
+  no derates. The top's sign-off times the partitions so, with its own
+  derates on the partitions' delay arcs as on any cell, and a top that reads
+  these views must do the same (set_timing_derate -cell_delay and
+  -net_delay, never -cell_check).
+
+9.2 Margins
+-----------
+
+Where a port group still reads optimistic once the views are written as
+above, its worst difference to flat timing (section 9.3), rounded up to a
+whole ps, is added to the models as a margin. The margins below are given at
+every corner. An input's margin is added to its setup or hold arcs. An
+output's hold margin is taken off its early clock to output delays.
+
+============ ========================================== ====== ====== ==================================
+Level        Pins                                       Check  Margin Worst difference without it
+============ ========================================== ====== ====== ==================================
+ibuf         scan_in                                    hold   9 ps   +8.9 ps (scan_in[93])
+ibuf         apb_paddr, apb_pwdata, apb_psel,           hold   8 ps   +7.3 ps (apb_pwdata[3])
+             apb_penable, apb_pwrite
+ibuf_port    cnt_*                                      hold   8 ps   +7.8 ps (u_port0/cnt_received[31])
+ibuf_port    beat_*                                     hold   6 ps   +5.2 ps (u_port2/beat_data[461])
+ibuf_port    core_rst_n, rx_rst_n                       setup  111 ps +110.4 ps (u_port0/core_rst_n)
+============ ========================================== ====== ====== ==================================
+
+The scan and APB inputs of the top end on registers of the west edge and of
+u_port3 behind long wires, and the counter and beat outputs of the partition
+end on the top's registers. Their hold checks at FF
+read up to 9 ps fast against flat timing with the same parasitics. The cause
+lies in the arcs that the model writer derives for these paths and is not
+isolated here.
+
+The reset pins of the partition reach only its reset synchronizers, and
+their bound of 500 ps ignores clock latency (Hippocampus-IBUF
+specification, section 4.2). The partition's views give each reset pin a
+setup arc against the partition's clock pin, which leaves out the
+partition's own clock insertion up to its synchronizers. Without the margin,
+the bound read 108.8 to 110.4 ps looser through the views than in flat
+timing at SS.
+
+9.3 Agreement with flat timing
+------------------------------
+
+``make view-agreement`` compares both levels' timing views with flat timing
+of the same layout, port by port, at SS for setup and at FF for hold. The
+flat side reads the routed netlists of both levels with the parasitics of
+their sign-off runs, each partition's by instance path, and the hand-off
+constraints. For the top, the model is read in a wrapper with the same
+constraints, without the derates, and each budget counts from its clock's
+edge with the flat clock arrival at its reference register added (late for
+-max, early for -min, as the timer takes it). For the partition, the top's
+netlist is read with the partitions as their models, the top's sign-off
+parasitics and the hand-off constraints with their derates, as the top's
+sign-off times it, and the slack of every partition pin is compared with
+that of the same hierarchical pin in flat timing. The check fails when any
+view reads more than 5 ps optimistic, that is, when its slack less the flat
+slack exceeds 5 ps. The reset inputs of the top are left out, since their
+bounds are exceptions on inner pins that a timing model does not carry, and
+so are scan_en and test_mode at both levels, which the modes hold constant,
+and the 25 APB inputs that the logic leaves unloaded.
+
+The differences of the top's views are listed below as view slack less flat
+slack, so a positive figure means the view is optimistic. They are from the
+release build T16, with the views written by ``make handoff`` as described
+above.
 
 ==================== ====== ============================ ============== ==============
 Ports                Number Paths                        Setup, SS (ps) Hold, FF (ps)
 ==================== ====== ============================ ============== ==============
-rx{n}_* inputs       1060   input to partition           -1.7 to +1.5   -0.4 to +1.1
-out_* outputs        540    register to output           -11.6 to -2.4  -23.9 to -20.7
-rx{n}_fill outputs   8      partition to output          +14.3 to +16.1 +7.4 to +7.7
-scan_in inputs       99     input to register            -15.0 to +11.2 -4.2 to +9.3
-scan_out outputs     99     register to output           -13.2 to +38.6 -30.0 to +12.4
-apb_* ports          55     input to register, register  -12.4 to +20.5 -13.9 to +7.8
+rx{n}_* inputs       1060   input to partition           +0.4 to +0.6   -0.1 to 0.0
+out_* outputs        540    register to output           -0.5 to 0.0    +0.2 to +0.6
+rx{n}_fill outputs   8      partition to output          -0.7 to -0.6   +0.1 to +0.2
+scan_in inputs       99     input to register            -11.5 to +0.9  -9.2 to -0.1
+scan_out outputs     99     register to output           -3.5 to 0.0    -1.2 to +0.9
+apb_* ports          56     input to register, register  -20.0 to -0.1  -7.6 to +0.5
                             to output, and through the
                             read multiplexer
 ==================== ====== ============================ ============== ==============
 
-The scan and APB ports sit on the west edge and reach their registers over
-long wires. Sign-off's extraction keeps each straight wire segment as one
-resistor with its capacitance at the far end, and so reads these wires
-slower than the models do. With the derates applied a second time, the
-outputs read 27 to 34 ps pessimistic at SS.
+The differences of the partition's views in the top are listed below in the
+same way, over the pins of u_port0 to u_port3 (T16).
+
+==================== ====== ============================ ============== ==============
+Pins                 Number Paths                        Setup, SS (ps) Hold, FF (ps)
+==================== ====== ============================ ============== ==============
+rx_* inputs          1060   MAC input to register        +0.1 to +0.3   -0.2 to 0.0
+rx_fill outputs      8      register to MAC output       -0.4 to -0.3   0.0 to +0.1
+beat_* outputs       2152   register to top register     -14.9 to -0.1  -5.8 to -0.5
+cfg_* inputs         148    top register to register     -29.7 to +0.2  -35.5 to 0.0
+region_free inputs   36     top register to register     -29.7 to -0.2  -8.1 to 0.0
+cnt_* outputs        640    register to top register     -4.6 to -0.2   -15.0 to -6.0
+scan_in inputs       48     chain input to register      -3.0 to +0.2   -0.2 to +2.9
+scan_out outputs     48     register to chain output     -3.4 to -0.2   -1.2 to +1.0
+core_rst_n, rx_rst_n 8      reset pin to synchronizer    -2.2 to -0.6   no check
+==================== ====== ============================ ============== ==============
+
+The views of release 1.1, written from the flow's own extraction and
+without the scaling of section 9.1, read up to +52.1 ps optimistic for setup
+(scan_out) and +14.5 ps for hold at the top by this comparison, and up to
++8.7 ps for setup at the partition's scan pins and +110.1 ps at its reset
+pins. The top's figures came from the delay arcs without derates and from
+the flow's extraction, which reads the long west-edge wires faster than
+sign-off's.
 
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin.
+clock pin (T16).
 
 ========= ===================== ===================== ==================
 Clock     Flat, latest port     View, maximum clock   View less flat
           register, SS / FF     tree path, SS / FF    SS / FF
 ========= ===================== ===================== ==================
-core_clk  320.5 / 217.5 ps      297.8 / 205.7 ps      -22.7 / -11.8 ps
-pclk      159.7 / 112.1 ps      147.3 / 104.8 ps      -12.4 / -7.3 ps
-rx clocks 186.1 / 110.9 ps      176.8 / 107.1 ps      -9.4 / -3.8 ps
+core_clk  320.5 / 217.5 ps      320.5 / 221.6 ps      0.0 / +4.1 ps
+pclk      159.7 / 112.1 ps      156.6 / 112.6 ps      -3.1 / +0.5 ps
+rx clocks 186.1 / 110.9 ps      186.7 / 113.2 ps      +0.6 / +2.3 ps
 ========= ===================== ===================== ==================
 
 10 Known limits

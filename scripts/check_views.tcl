@@ -159,15 +159,16 @@ proc check_netlist {} {
       if {![regexp {^\s+(\S+)$} $line -> name]} {
         continue
       }
+      # A port's net carries the port's name; the timer finds nets of pins only
       set object [get_pins -quiet $name]
-      if {![llength $object]} {
-        set object [get_ports -quiet $name]
-      }
-      if {![llength $object]} {
+      if {[llength $object]} {
+        set net [get_nets -quiet -of_objects $object]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
         lappend loaded "$name (not found)"
         continue
       }
-      set net [get_nets -quiet -of_objects $object]
       set loads {}
       if {[llength $net]} {
         set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
 # view_agreement.tcl
-# Per-port slack of the top's view or flat layout
+# Port slack of either level's views or of the flat layout
 # -----------------------------------------------------------------------------
 
-# Run by scripts/view_agreement.sh, one session a side and corner
+# Run by scripts/view_agreement.sh, one session a side and corner. The side
+# is flat, view (the top's model) or port (the partition's models in the top).
 set side    $::env(MEASURE_SIDE)
 set corner  $::env(MEASURE_CORNER)
 set out     $::env(MEASURE_OUT)
@@ -51,18 +52,32 @@ if {$side eq "view"} {
   read_liberty $view
   set cell [get_lib_cells */ibuf]
 
-  # Wrapper, every pin on a top port of its own name
-  set names {}
-  set declarations {}
+  # Wrapper, every pin on a top port of its own name. The iterator may give
+  # a bus, its bits or both, so buses are rebuilt from the bits' names.
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
     set port [$iterator next]
-    set range ""
-    regexp {(\[\d+:\d+\])$} [$port bus_name] -> range
-    lappend names [get_name $port]
-    lappend declarations "  [get_property $port direction] $range [get_name $port];"
+    set name [get_name $port]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      lappend bits($bus) $bit
+      set direction($bus) [get_property $port direction]
+    } elseif {![info exists direction($name)]} {
+      set direction($name) [get_property $port direction]
+      if {[regexp {\[(\d+):(\d+)\]$} [$port bus_name] -> high low]} {
+        lappend bits($name) $high $low
+      }
+    }
   }
   $iterator finish
+  set names [lsort [array names direction]]
+  set declarations {}
+  foreach name $names {
+    set range ""
+    if {[info exists bits($name)]} {
+      set range "\[[tcl::mathfunc::max {*}$bits($name)]:[tcl::mathfunc::min {*}$bits($name)]\]"
+    }
+    lappend declarations "  $direction($name) $range $name;"
+  }
   set file [open $out.wrapper.v w]
   puts $file "module ibuf_wrapper ([join $names {, }]);\n[join $declarations \n]"
   puts $file "  ibuf u_ibuf ([join [lmap name $names {string cat .$name ( $name )}] {, }]);\nendmodule"
@@ -74,13 +89,14 @@ if {$side eq "view"} {
   set text [read $file]
   close $file
 
-  # A budget against a register's clock pin is moved to the view's clock pin,
-  # with the flat arrival at that register added, so that both sides launch
-  # and capture at the same times and only the model's arcs differ. Under OCV
-  # an input's launch and an output's capture take opposite kinds of it.
-  # Exceptions on inner cells are dropped, and so are the derates, since the
-  # model's arcs were written with them and would take them twice.
-  array set kind {set_input_delay,max max set_input_delay,min min set_output_delay,max min set_output_delay,min max}
+  # A budget against a register's clock pin counts from the clock's edge
+  # instead, with the flat arrival at that register added, so that both sides
+  # launch and capture at the same times and only the model's arcs differ.
+  # The timer takes the late arrival at a reference pin for -max, inputs and
+  # outputs alike, and the early one for -min. Moving the budget to the view's
+  # clock pin would count the clock port's own delay twice. Exceptions on
+  # inner cells are dropped, and so are the derates, since the model's arcs
+  # carry them.
   array set sign {set_input_delay 1 set_output_delay -1}
   set file [open $::env(MEASURE_REFERENCE)]
   foreach line [split [string trim [read $file]] \n] {
@@ -97,7 +113,6 @@ if {$side eq "view"} {
       continue
     }
     if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $line -> clock port]} {
-      set clock_port($clock) $port
       puts $clocks_file [join [list $clock [format %.1f [tree_path $text $port max_clock_tree_path]]] \t]
     }
     if {[string match *-reference_pin* $line]} {
@@ -108,15 +123,22 @@ if {$side eq "view"} {
       if {![info exists arrival(max,$pin)]} {
         error "view_agreement: no flat arrival at $pin"
       }
-      set value [expr {$value + $sign($command) * $arrival($kind($command,$min_max),$pin)}]
-      set line "$command $value -clock \[get_clocks {$clock}\] -$min_max -add_delay\
-        -reference_pin \[get_pins {u_ibuf/$clock_port($clock)}\] $ports"
+      set value [expr {$value + $sign($command) * $arrival($min_max,$pin)}]
+      set line "$command $value -clock \[get_clocks {$clock}\] -$min_max -add_delay $ports"
     }
     puts $file $line
   }
   close $file
   close $clocks_file
   read_sdc $out.sdc
+} elseif {$side eq "port"} {
+  # As the top's sign-off times it: the partitions by their models, the
+  # constraints with their derates
+  read_liberty $::env(MEASURE_PORT_VIEW)
+  read_verilog $::env(MEASURE_TOP_NETLIST)
+  link_design ibuf
+  read_spef $::env(MEASURE_TOP_SPEF)
+  read_sdc $sdc
 } else {
   read_verilog $::env(MEASURE_PORT_NETLIST)
   read_verilog $::env(MEASURE_TOP_NETLIST)
@@ -130,7 +152,6 @@ if {$side eq "view"} {
     read_spef -path [get_full_name $partition] $::env(MEASURE_PORT_SPEF)
   }
   read_sdc $sdc
-
 }
 
 # -----------------------------------------------------------------------------
@@ -146,7 +167,8 @@ set held [lmap line [sdc_commands $sdc] {
 
 set port_file [open $out.ports.tsv w]
 array set timed {input {} output {}}
-foreach port [get_ports *] {
+set ports [expr {$side eq "port" ? {} : [get_ports *]}]
+foreach port $ports {
   set name [get_full_name $port]
   set slack [get_property $port slack_$delay]
   if {$name in $clock_ports} {
@@ -166,6 +188,58 @@ foreach port [get_ports *] {
   puts $port_file [join [list $name [get_property $port direction] $slack] \t]
 }
 close $port_file
+
+# -----------------------------------------------------------------------------
+# Slack at every partition pin
+# -----------------------------------------------------------------------------
+
+# Worst slack through a partition pin. On the port side that is the model's
+# own pin. In the flat netlist the pin is hierarchical, so it is the worst of
+# the leaf loads beyond it: inside the partition for an input, at the top or
+# in another partition for an output.
+proc pin_slack {pin delay} {
+  if {![get_property $pin is_hierarchical]} {
+    return [get_property $pin slack_$delay]
+  }
+  if {[get_property $pin direction] eq "input"} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  set slacks {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lappend slacks [pin_slack $load $delay]
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+    lappend slacks [get_property $port slack_$delay]
+  }
+  set slacks [lmap slack $slacks {expr {[string is double -strict $slack] ? $slack : 1e30}}]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e30}]
+}
+
+# Clock pins are left out
+if {$side ne "view"} {
+  set pin_file [open $out.pins.tsv w]
+  foreach partition [get_cells -filter "ref_name == ibuf_port" *] {
+    foreach pin [get_pins -of_objects $partition] {
+      set name [get_full_name $pin]
+      set base [regsub {^[^/]*/} $name ""]
+      if {$base in {core_clk rx_clk}} {
+        continue
+      }
+      set slack [pin_slack $pin $delay]
+      if {$base in {scan_en test_mode}} {
+        set slack held
+      } elseif {![string is double $slack] || abs($slack) > 1e20} {
+        set slack untimed
+      } else {
+        set slack [format %.1f $slack]
+      }
+      puts $pin_file [join [list $name [get_property $pin direction] $slack] \t]
+    }
+  }
+  close $pin_file
+}
 
 # Clock arrival at every reference pin, for the view's budgets
 if {$side eq "flat"} {

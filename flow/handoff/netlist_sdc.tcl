@@ -3,13 +3,13 @@
 # Final netlist and one mode's written constraints
 # -----------------------------------------------------------------------------
 
-# HANDOFF_LEVEL names the level and IBUF_MODE the mode. One mode a session,
-# since a second read_sdc would add to the first. The written SDC holds the
-# port budgets as numbers, so it reads without the procedures it was made with.
+# HANDOFF_LEVEL names the level, IBUF_MODE the mode, VIEWS_DATABASE the
+# routed level and VIEWS_OUT the folder written. One mode a session, since a
+# second read_sdc would add to the first. The written SDC holds the port
+# budgets as numbers, so it reads without the procedures it was made with.
 set level   $::env(HANDOFF_LEVEL)
 set mode    $::env(IBUF_MODE)
-set results build/$level
-set handoff build/handoff
+set handoff $::env(VIEWS_OUT)
 
 if {$level eq "ibuf"} {
   source flow/ibuf/read.tcl
@@ -19,7 +19,7 @@ if {$level eq "ibuf"} {
   source flow/common/lef.tcl
   source flow/common/liberty.tcl
 }
-read_db $results/final.odb
+read_db $::env(VIEWS_DATABASE)
 
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc

@@ -3,31 +3,68 @@
 # Top LEF, parasitics and timing view of one corner
 # -----------------------------------------------------------------------------
 
-# One corner a session: with several loaded, every view takes the slow
-# clock-to-output. The SRAMs have one timing view for every corner.
+# VIEWS_DATABASE names the routed top, VIEWS_PARASITICS the parasitics folder
+# of its sign-off run and VIEWS_OUT the folder written. PORT_VIEWS gives the
+# partition's LEF and timing views. One corner a session: with several
+# loaded, every view takes the slow clock-to-output. The SRAMs have one
+# timing view for every corner.
 source flow/ibuf/read.tcl
 read_physical
 read_timing
-read_db $results/final.odb
-set handoff build/handoff
+read_db $::env(VIEWS_DATABASE)
+set parasitics $::env(VIEWS_PARASITICS)
+set out        $::env(VIEWS_OUT)
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/ibuf.lef
+  write_abstract_lef -bloat_occupied_layers $out/ibuf.lef
 }
 
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-source flow/common/rcx_rules.tcl
-extract_parasitics -ext_model_file [fitted_rules $results ibuf]
-write_spef $handoff/ibuf_$corner.spef
-
-# The timer sees the extracted wires only once the SPEF is read back; without
-# it the timing model would carry no wire delay at all.
-read_spef $handoff/ibuf_$corner.spef
+# Sign-off's own extraction, so that the arcs time the wires as sign-off does
+set spef $parasitics/$corner.spef
+read_spef $spef
+file copy -force $spef $out/ibuf_$corner.spef
 
 set ::clock_tree_built 1
 set ::env(IBUF_VIEW) 1
 read_sdc constraints/ibuf.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ibuf_$corner -cell_name ibuf $handoff/ibuf_$corner.lib
+set model $out/ibuf_$corner.lib
+write_timing_model -library_name ibuf_$corner -cell_name ibuf $model
+
+# -----------------------------------------------------------------------------
+# Derates and margins in the tables
+# -----------------------------------------------------------------------------
+
+source flow/handoff/tables.tcl
+
+# write_timing_model puts the derates into the check arcs only. Its delay
+# arcs and clock tree paths come out without them, and would read up to 5%
+# fast at the chip, which takes the model as it stands. Their tables are
+# scaled here by the constraints' derates, late in the plain groups and
+# early in the others.
+set file [open constraints/ibuf.sdc]
+set text [read $file]
+close $file
+regexp {set_timing_derate -late\s+-cell_delay\s+([\d.]+)} $text -> late
+regexp {set_timing_derate -early\s+-cell_delay\s+([\d.]+)} $text -> early
+
+proc derate {pin type is_early table value} {
+  global late early
+  if {$type ni {rising_edge falling_edge combinational max_clock_tree_path min_clock_tree_path}
+      || $table ni {cell_rise cell_fall}} {
+    return $value
+  }
+  format %.2f [expr {$value * ($is_early ? $early : $late)}]
+}
+edit_tables $model derate
+
+# Margins by port group, in ps. Each is the most that the group read
+# optimistic against flat timing once the views were written from sign-off's
+# parasitics (integration notes, section 9.2), rounded up, and is given at
+# every corner.
+set margins {
+  {scan_in*}                                                hold  9
+  {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite}  hold  8
+}
+edit_tables $model [list margin $margins]
