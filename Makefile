@@ -8,12 +8,18 @@ include tools/tools.mk
 BUILD    := build
 PORT_DIR := $(BUILD)/ibuf_port
 TOP_DIR  := $(BUILD)/ibuf
+
+# Release 1.2's ECO: its sources, the patched partition and the top around it
+ECO_DIR  := $(BUILD)/eco
+ECO_SRC  := $(ECO_DIR)/src
+ECO_PORT := $(ECO_DIR)/ibuf_port
+ECO_TOP  := $(ECO_DIR)/ibuf
 RTL      := $(wildcard rtl/*.sv)
 COMMON   := $(wildcard flow/common/*.tcl)
 
 export FLOW_HOME THREADS
 
-.PHONY: signoff-top measure handoff xprop-routed scan-sim-routed
+.PHONY: signoff-top signoff-1.1 measure handoff xprop-routed scan-sim-routed
 .PHONY: all synth synth-port synth-top floorplan floorplan-port place place-port \
         cts-port route-port final-port gds-port image-port signoff-port \
         timing-port abstract-port early early-port early-top bench model \
@@ -184,15 +190,26 @@ route: route-port
 final: final-port
 gds: gds-port
 
-# Every level from its sources to GDS, sign-off of each, then the project's
-# own measurements. The partition's views come first, since the top's
-# synthesis reads its timing view. The partition is then signed off beside
-# the top's flow and before the top's sign-off, whose levels check reads its
-# report. Every step
-# runs even when one before it fails, and the exit status tells whether all
-# passed. Each run writes its figures to
-# runs/signoff.csv, which is committed from the release run.
+# Release 1.2: release 1.1's levels from their sources to GDS, the ECO on
+# their databases, sign-off of both patched levels, then the project's own
+# measurements on the patched design. The partition's views come first,
+# since the top's synthesis reads its timing view. The patched partition is
+# signed off beside the top's flow, and its sign-off parasitics give the
+# views that the top's repair and sign-off read. Every step runs even when
+# one before it fails, and the exit status tells whether all passed. Each
+# sign-off run writes its figures to runs/signoff.csv, which is committed
+# from the release run.
 signoff:
+	status=0; \
+	$(MAKE) abstract-port || status=1; \
+	$(MAKE) -k -j2 signoff-port-eco $(TOP_DIR)/final.odb || status=1; \
+	$(MAKE) -k eco-top || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) -k measure-eco || status=1; \
+	exit $$status
+
+# Release 1.1 alone, as it was signed off
+signoff-1.1:
 	status=0; \
 	$(MAKE) abstract-port || status=1; \
 	$(MAKE) -k -j2 signoff-port $(TOP_DIR)/final.def $(TOP_DIR)/final.gds || status=1; \
@@ -221,23 +238,47 @@ doc-images: $(TOP_DIR)/reports/8_place.png $(TOP_DIR)/reports/final.png $(PORT_D
 # -----------------------------------------------------------------------------
 
 # GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of both
-# modes, for each level
-HANDOFF := $(BUILD)/handoff
+# modes, for each level. The timing views are written from the parasitics of
+# each level's sign-off run, which are handed off as its SPEF. The levels
+# handed off are release 1.2's patched ones; for release 1.1 give
+# HANDOFF_PORT=build/ibuf_port HANDOFF_TOP=build/ibuf and its sign-off runs
+# (build/so_port_full, build/so_top_full).
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_PORT     := $(ECO_PORT)
+HANDOFF_TOP      := $(ECO_TOP)
+PORT_HANDOFF_DB  := $(HANDOFF_PORT)/final.odb
+PORT_SIGNOFF_RUN := $(BUILD)/so_port_eco_full
+TOP_SIGNOFF_RUN  := $(BUILD)/so_top_eco_full
+signoff_spef      = $(foreach corner,SS TT FF,$(1)/parasitics/$(corner).spef)
 
-handoff: $(PORT_DIR)/final.gds $(TOP_DIR)/final.gds $(TOP_DIR)/final.odb \
-         $(PORT_DIR)/ibuf_port.lef $(PORT_DIR)/ibuf_port_SS.lib $(PORT_DIR)/ibuf_port_TT.lib $(PORT_DIR)/ibuf_port_FF.lib \
-         flow/handoff/netlist_sdc.tcl flow/handoff/top_views.tcl
+.PHONY: handoff-port
+
+# The partition's timing views and SPEF alone. For a partition of another
+# run, PORT_HANDOFF_DB, PORT_SIGNOFF_RUN and HANDOFF name its database, its
+# sign-off run and the folder written.
+handoff-port: $(PORT_HANDOFF_DB) $(call signoff_spef,$(PORT_SIGNOFF_RUN)) flow/handoff/port_views.tcl flow/handoff/tables.tcl
+	@mkdir -p $(HANDOFF)/logs
+	for corner in SS TT FF; do \
+	  CORNER=$$corner VIEWS_DATABASE=$(PORT_HANDOFF_DB) VIEWS_PARASITICS=$(PORT_SIGNOFF_RUN)/parasitics VIEWS_OUT=$(HANDOFF) \
+	    $(call pnr_stage,flow/handoff/port_views.tcl,$(HANDOFF)/logs/ibuf_port_$$corner.log) || exit 1; \
+	done
+
+# The top's views take the partition's from the hand-off folder
+handoff: handoff-port $(HANDOFF_PORT)/final.gds $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.odb $(PORT_DIR)/ibuf_port.lef \
+         $(call signoff_spef,$(TOP_SIGNOFF_RUN)) flow/handoff/netlist_sdc.tcl flow/handoff/top_views.tcl flow/handoff/tables.tcl
 	@mkdir -p $(HANDOFF)/logs
 	for level in ibuf_port ibuf; do for mode in func shift; do \
-	  HANDOFF_LEVEL=$$level IBUF_MODE=$$mode $(call pnr_stage,flow/handoff/netlist_sdc.tcl,$(HANDOFF)/logs/$$level.$$mode.log) || exit 1; \
+	  database=$(PORT_HANDOFF_DB); [ $$level = ibuf ] && database=$(HANDOFF_TOP)/final.odb; \
+	  HANDOFF_LEVEL=$$level IBUF_MODE=$$mode VIEWS_DATABASE=$$database VIEWS_OUT=$(HANDOFF) \
+	    $(call pnr_stage,flow/handoff/netlist_sdc.tcl,$(HANDOFF)/logs/$$level.$$mode.log) || exit 1; \
 	done; done
+	cp $(PORT_DIR)/ibuf_port.lef $(HANDOFF)/
 	for corner in SS TT FF; do \
-	  CORNER=$$corner $(call pnr_stage,flow/handoff/top_views.tcl,$(HANDOFF)/logs/ibuf_$$corner.log) || exit 1; \
+	  CORNER=$$corner VIEWS_DATABASE=$(HANDOFF_TOP)/final.odb VIEWS_PARASITICS=$(TOP_SIGNOFF_RUN)/parasitics VIEWS_OUT=$(HANDOFF) \
+	    PORT_VIEWS=$(HANDOFF) $(call pnr_stage,flow/handoff/top_views.tcl,$(HANDOFF)/logs/ibuf_$$corner.log) || exit 1; \
 	done
-	cp $(PORT_DIR)/final.gds $(HANDOFF)/ibuf_port.gds
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/ibuf.gds
-	cp $(PORT_DIR)/ibuf_port.lef $(PORT_DIR)/ibuf_port_SS.lib $(PORT_DIR)/ibuf_port_TT.lib $(PORT_DIR)/ibuf_port_FF.lib $(HANDOFF)/
-	cp $(PORT_DIR)/ibuf_port_SS.spef $(PORT_DIR)/ibuf_port_TT.spef $(PORT_DIR)/ibuf_port_FF.spef $(HANDOFF)/
+	cp $(HANDOFF_PORT)/final.gds $(HANDOFF)/ibuf_port.gds
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/ibuf.gds
 	ls $(HANDOFF)
 
 # Every view loaded once in the router and the layout viewer. The twin plants
@@ -297,12 +338,15 @@ xprop-netlist:
 
 # The same on the routed levels: sign-off's final netlists and the flow's
 # final databases
+ROUTED_PORT_DB ?= $(PORT_DIR)/final.odb
+ROUTED_TOP_DB  ?= $(TOP_DIR)/final.odb
+
 xprop-routed:
-	XPROP_TOP_NETLIST=$(BUILD)/so_top_full/layout/final.v XPROP_PORT_NETLIST=$(BUILD)/so_port_full/layout/final.v \
-	  tools/xprop.sh netlist
+	XPROP_TOP_NETLIST=$(or $(TOP_SIGNOFF),$(BUILD)/so_top_full)/layout/final.v \
+	  XPROP_PORT_NETLIST=$(or $(PORT_SIGNOFF),$(BUILD)/so_port_full)/layout/final.v tools/xprop.sh netlist
 
 scan-sim-routed:
-	SCAN_PORT_DB=$(PORT_DIR)/final.odb SCAN_TOP_DB=$(TOP_DIR)/final.odb tools/scan_sim.sh ibuf
+	SCAN_PORT_DB=$(ROUTED_PORT_DB) SCAN_TOP_DB=$(ROUTED_TOP_DB) tools/scan_sim.sh ibuf
 
 xprop-fault:
 	@$(call expect_fail,tools/xprop.sh rtl tests/cases/xprop_apb_enable.patch)
@@ -342,11 +386,19 @@ flat-timing-port:
 flat-timing-fault:
 	@$(call expect_fail,$(MEASURE_ENV) MODES=func CORNERS=SS MEASURE_EDIT=tests/cases/flat_timing_slow_net.tcl scripts/flat_timing.sh ibuf_port port_fault)
 
-# Top's hand-off timing views against flat timing of the same layout, per port
-.PHONY: view-agreement
+# Hand-off timing views of both levels against flat timing of the same
+# layout, per port. The twin zeroes the setup arcs of the partition's SS view.
+.PHONY: view-agreement view-agreement-fault
+
+VIEWS_LEVELS = PORT_DEF=$(HANDOFF_PORT)/final.def TOP_DEF=$(HANDOFF_TOP)/final.def \
+  PORT_SIGNOFF=$(PORT_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN)
 
 view-agreement:
-	$(MEASURE_ENV) scripts/view_agreement.sh $(HANDOFF)
+	$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement scripts/view_agreement.sh $(HANDOFF)
+
+view-agreement-fault:
+	@$(call expect_fail,$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement_fault \
+	  VIEWS_FAULT=tests/cases/views_setup_zeroed.sed VIEWS_FAULT_VIEW=ibuf_port_SS.lib scripts/view_agreement.sh $(HANDOFF))
 
 # Insertion delay, skew and scheduled arrivals at SS and FF
 SKEW_SCHEDULE ?= doc/skew_schedule.tsv
@@ -382,3 +434,125 @@ idle-power:
 
 idle-power-fault:
 	@$(call expect_fail,$(MEASURE_ENV) POWER_EDIT=tests/cases/idle_gates_open.tcl scripts/idle_power.sh power_fault)
+
+# -----------------------------------------------------------------------------
+# Release 1.2: pause hysteresis, as an ECO on release 1.1's databases
+# -----------------------------------------------------------------------------
+
+# Release 1.1's RTL and bench stay as they are. The ECO's sources are a copy
+# with the patches of eco/ applied, in file name order.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources bench-eco eco-band-fault
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* tb/models/* tests/cases/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+bench-eco: $(ECO_SRC)/patched
+	BENCH_BUILD=$(abspath $(ECO_DIR)/bench) $(ECO_SRC)/tb/run_bench.sh
+
+# The band narrowed to 2 rows must fail the fill sweep in run admission; a
+# bench that does not build or run has no verdict (exit 2)
+ECO_FAULT := $(ECO_DIR)/band_2
+
+eco-band-fault: $(ECO_SRC)/patched tests/cases/eco_band_2.patch
+	rm -rf $(ECO_FAULT) && cp -r $(ECO_SRC) $(ECO_FAULT)
+	patch -d $(ECO_FAULT) -p0 --no-backup-if-mismatch -s < tests/cases/eco_band_2.patch
+	@$(call expect_fail,bash -c 'status=0; BENCH_BUILD=$(abspath $(ECO_FAULT))/bench $(ECO_FAULT)/tb/run_bench.sh admission || status=$$?; \
+	  grep -h "fill sweep\|FIGURE fill_changes" $(ECO_FAULT)/bench/admission.log | head -4; \
+	  grep -q "^BENCH FAIL.*fill sweep" $(ECO_FAULT)/bench/admission.log || exit 2; exit $$status')
+
+# Patched partition: synthesis of the patched RTL, whose register cones are
+# built into release 1.1's routed database, then fill, timing and GDS
+ECO_FLOW := flow/eco
+ECO_REGISTERS := 'u_fill_status.target[0]' 'u_fill_status.target[1]'
+
+.PHONY: eco-port eco-port-views
+
+eco-port: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/reports/final_SS.timing.txt \
+          $(ECO_PORT)/reports/final_FF.timing.txt $(ECO_PORT)/reports/final_TT.timing.txt
+
+$(ECO_PORT)/synth.v: $(ECO_SRC)/patched tools/synth.tcl constraints/ibuf_port.sdc
+	@mkdir -p $(ECO_PORT)/logs
+	rm -rf $(ECO_SRC)/constraints && cp -r constraints $(ECO_SRC)/
+	cd $(ECO_SRC) && $(SYNTH) $(CURDIR)/tools/synth.tcl ibuf_port $(abspath $(ECO_PORT)) > $(abspath $(ECO_PORT))/logs/synth.log 2>&1
+
+$(ECO_PORT)/cone.tcl: $(ECO_PORT)/synth.v $(ECO_FLOW)/cone.py
+	python3 $(ECO_FLOW)/cone.py $< $@ $(ECO_REGISTERS)
+
+$(ECO_PORT)/1_patch.odb: $(PORT_DIR)/final.odb $(ECO_PORT)/cone.tcl $(ECO_FLOW)/port_patch.tcl $(PORT_MULTI) $(PORT_DEPS)
+	ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_patch.tcl,$(ECO_PORT)/logs/1_patch.log)
+
+$(ECO_PORT)/final.odb $(ECO_PORT)/final.def &: $(ECO_PORT)/1_patch.odb $(ECO_FLOW)/port_fill.tcl
+	ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_fill.tcl,$(ECO_PORT)/logs/2_fill.log)
+
+$(ECO_PORT)/reports/final_%.timing.txt: $(ECO_PORT)/final.odb $(PORT_FLOW)/final_report.tcl $(PORT_FLOW)/extract.tcl $(PORT_REPORTS) $(PORT_DEPS)
+	CORNER=$* PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/final_report.tcl,$(ECO_PORT)/logs/3_final_$*.log)
+
+$(ECO_PORT)/final.gds: $(ECO_PORT)/final.def $(PORT_FLOW)/gds.py
+	$(KLAYOUT) -b -rd def_file=$(ECO_PORT)/final.def -rd gds_file=$@ -r $(PORT_FLOW)/gds.py > $(ECO_PORT)/logs/4_gds.log 2>&1
+
+$(ECO_PORT)/reports/final.png: $(ECO_PORT)/final.def $(PORT_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen PORT_RESULTS=$(ECO_PORT) $(OPENROAD) -threads $(THREADS) -no_splash -exit $(PORT_FLOW)/image.tcl > $(ECO_PORT)/logs/5_image.log 2>&1
+
+# Abstract of the patched partition: its LEF must equal release 1.1's, whose
+# pins and blockages the top was built with
+$(ECO_PORT)/ibuf_port.lef: $(ECO_PORT)/final.odb $(PORT_FLOW)/abstract_lef.tcl $(PORT_DIR)/ibuf_port.lef
+	PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/abstract_lef.tcl,$(ECO_PORT)/logs/6_abstract_lef.log)
+	cmp $(PORT_DIR)/ibuf_port.lef $@ || { echo "the patched partition's LEF differs from release 1.1's" >&2; rm -f $@; exit 1; }
+
+# Timing views from the parasitics of the patched partition's sign-off run,
+# as the hand-off views are written
+ECO_PORT_SIGNOFF ?= $(BUILD)/so_port_eco_full
+
+$(ECO_PORT)/ibuf_port_%.lib: $(ECO_PORT)/final.odb $(ECO_PORT_SIGNOFF)/parasitics/%.spef flow/handoff/port_views.tcl flow/handoff/tables.tcl
+	CORNER=$* VIEWS_DATABASE=$(ECO_PORT)/final.odb VIEWS_PARASITICS=$(ECO_PORT_SIGNOFF)/parasitics VIEWS_OUT=$(ECO_PORT) \
+	  $(call pnr_stage,flow/handoff/port_views.tcl,$(ECO_PORT)/logs/6_views_$*.log)
+
+eco-port-views: $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
+
+# Top: release 1.1's routed top around the patched partition, with a
+# timing-only repair where the partition's new views need one
+ECO_PORT_VIEWS = $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
+
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def &: $(TOP_DIR)/final.odb $(ECO_PORT_VIEWS) $(ECO_FLOW)/top_repair.tcl $(TOP_DEPS) $(TOP_FLOW)/constraints.tcl constraints/ibuf.sdc
+	@mkdir -p $(ECO_TOP)/logs
+	ECO_RESULTS=$(ECO_TOP) PORT_VIEWS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/top_repair.tcl,$(ECO_TOP)/logs/1_repair.log)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(TOP_FLOW)/gds.py $(ECO_PORT)/final.gds
+	$(GDS_MERGE) -rd def_file=$(ECO_TOP)/final.def -rd out=$@ -rd port_gds=$(ECO_PORT)/final.gds \
+	  -r $(TOP_FLOW)/gds.py > $(ECO_TOP)/logs/2_gds.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Release 1.2 sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-port-eco signoff-top-eco measure-eco
+
+signoff-port-eco: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_SRC)/patched
+	signoff run signoff/ibuf_port_eco.toml --record --out $(BUILD)/so_port_eco_full
+
+signoff-top-eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_PORT_VIEWS) $(ECO_SRC)/patched
+	signoff run signoff/ibuf_eco.toml --record --out $(BUILD)/so_top_eco_full
+
+# The project's own measurements on the patched design, with the patched RTL
+# and bench, in a folder of their own
+measure-eco: $(ECO_SRC)/patched
+	MEASURE_DIR=$(ECO_DIR)/measure XPROP_RTL=$(ECO_SRC)/rtl POWER_BENCH=$(ECO_SRC)/tb \
+	  XPROP_PORT_NETLIST=$(ECO_PORT)/synth.v \
+	  $(MAKE) -k measure TOP_DEF=$(ECO_TOP)/final.def PORT_DEF=$(ECO_PORT)/final.def \
+	  TOP_SIGNOFF=$(BUILD)/so_top_eco_full PORT_SIGNOFF=$(BUILD)/so_port_eco_full \
+	  ROUTED_PORT_DB=$(ECO_PORT)/final.odb ROUTED_TOP_DB=$(ECO_TOP)/final.odb

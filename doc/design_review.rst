@@ -380,3 +380,52 @@ Hippocampus-IBUF interface specification.
        before its frozen table is settled, and the top may take a
        timing-only ECO step with its exceptions listed.
      - Sign-off of the ECO top with its frozen figures (runs/runs.rst).
+   * - E5
+     - The bench's fill check still required level 0 whenever the highest
+       occupancy of the last 40 ns was below FILL1. In the admission run
+       (FILL1 to FILL3 of 229, 233 and 256) the patched RTL correctly holds
+       level 2 down to occupancy 210, and the run failed three checks.
+     - moderate
+     - The bench's fill checks follow the bands: the level lies between
+       the count reached at the lowest occupancy and the count held at the
+       highest, and each change of rx_fill is one allowed step.
+     - admission and idle on the patched bench (make bench-eco).
+   * - E6
+     - The reference sweep took port 0's input at the bus rate, 0.3906 rows
+       a cycle. With 20 bytes of preamble and gap a 256-byte frame takes
+       11.04 ns, so the input is 0.3623 rows and the rise 0.1123 rows a
+       cycle. A correct design with an overshoot of 8 to 12 rows then reads
+       4.3 to 5.0 changes and failed the written minimum of 5.0.
+     - moderate
+     - The window is derived again: 4.3 to 6.5 changes in 1,000 core cycles
+       (interface specification, section 7.3).
+     - The sweep in admission and its goal.
+   * - E7
+     - FILL1 = FILL2 = FILL3 = 100, occupancy 99, then 100 for one to six
+       cycles, then 99. A target that compares with the level stops the
+       climb at level 1 or 2 and keeps it there inside the band, so the
+       pause that the occupancy called for never comes.
+     - moderate
+     - The target compares with itself: it becomes the count reached when
+       that is above it, the count held when that is below it, and keeps
+       its value otherwise. The climb completes, still with no new flop.
+     - idle on the patched bench, equal thresholds touched for one cycle.
+   * - E8
+     - Section 7.3 said that the three-cycle hold sets the bound at a
+       lowest threshold of 12 or less, which holds only for three equal
+       thresholds (one threshold of 12 allows 111 changes in 1,000 cycles),
+       and put the three core cycles of the fill status after the level
+       change instead of before it.
+     - minor
+     - Both sentences corrected.
+     - Reading of section 7.3.
+   * - E9
+     - A rewritten threshold took effect "in the core cycle after" the
+       transfer, where section 9.4 says in the cycle in which it is
+       applied. A threshold of 257 is held at occupancies 234 to 256, not
+       233 to 255. The RTL's test for an empty region never changed the
+       count held.
+     - minor
+     - Wording aligned with section 9.4, the range corrected, and the
+       redundant test left out of the RTL patch.
+     - Equivalence of the patched partition with the patched RTL.

@@ -33,6 +33,13 @@ step() {
 step signoff_port signoff run signoff/ibuf_port.toml --only lock,design,bench,mutants,coverage --out build/check/so_port
 step signoff_top  signoff run signoff/ibuf.toml --only lock,design,bench,mutants,coverage --out build/check/so_top
 
+# Release 1.2's patched sources: lock, design and bench of the patched
+# partition, whose bench is the whole design's, and the band narrowed to 2
+# rows caught by the fill sweep
+step eco_sources    make eco-sources
+step signoff_eco    signoff run signoff/ibuf_port_eco.toml --only lock,design,bench --out build/check/so_port_eco
+step eco_band_fault make eco-band-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
