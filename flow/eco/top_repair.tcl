@@ -19,10 +19,13 @@ source flow/ibuf/constraints.tcl
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set block [ord::get_db_block]
 
-# Margins of the top's routed ECO of release 1.1 (flow/ibuf/eco.tcl), whose
-# extraction reads hold up to 4.3 ps better than sign-off's
+# Margins
+# This extraction reads hold up to 4.3 ps better than sign-off's, so hold
+# keeps release 1.1's 5 ps (flow/ibuf/eco.tcl); 8 ps padded 1,542 ends that
+# met sign-off. Setup keeps 20 ps, twice release 1.1's, since the new paths
+# into the partitions cross the die.
 set hold_margin  5.0
-set setup_margin 10.0
+set setup_margin 20.0
 
 source flow/common/rcx_rules.tcl
 set rcx_rules [fitted_rules $results ibuf]
