@@ -197,12 +197,20 @@ Hippocampus-IBUF interface specification, section 10.3.
 
 rx{n}_fill gives the fill level of region n in binary on rx_clk{n}, from 0
 (emptiest) to 3 (fullest). The MAC must treat level 3 as a pause request. The
-level counts the thresholds PORTn_FILL1 to PORTn_FILL3 that the occupancy
-reaches, moves one step at a time, holds each step for at least three core
-cycles and shows it on rx{n}_fill at most four rx cycles after the step
-(Hippocampus-IBUF interface specification, section 7.2). rx{n}_fill reads 3
-while core_rst_n is low, and gives the fill level from rx edge 5 (6) after its
-release.
+level rises to the number of thresholds PORTn_FILL1 to PORTn_FILL3 that the
+occupancy reaches, and from release 1.2 falls below a threshold T only once
+the occupancy is min(T, 24) rows under it. It moves one step at a time,
+holds each step for at least three core cycles and shows it on rx{n}_fill at
+most four rx cycles after the step (Hippocampus-IBUF interface
+specification, sections 7.2 and 7.3). rx{n}_fill reads 3 while core_rst_n
+is low, and gives the fill level from rx edge 5 (6) after its release.
+
+With the band, a port held at FILL3 under sustained oversubscription makes
+its MAC send a pause and a resume frame about once every 350 core cycles in
+the reference sweep, where release 1.1 could change level 3 every three or
+four core cycles. A FILL3 of 24 rows or less is released only when the
+region is empty, so thresholds that low give little hysteresis at a port
+that bypasses.
 
 Pause is a request only. A frame that finds less room than its admission
 threshold is dropped whole and counted in DROPPED, and an admitted frame
@@ -488,15 +496,14 @@ The limits that integration must allow for are listed below.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells
   of ibuf.gds are empty, and the chip must supply their layout. Sign-off's DRC
   took them as their LEF pins.
-* The top's SPEF and timing model come from the router's extraction with
-  capacitance fitted to sign-off's layer by layer (section 9). The router
-  still spreads each wire's capacitance along it where sign-off lumps it at
-  the far end of a segment, so timing through the model of the scan and APB
-  ports on the west edge is up to 39 ps optimistic for setup and 12 ps for
-  hold, and the latest clock path is 23 ps early at SS. Sign-off's
-  parasitics are not part of the hand-off.
-* The timing models carry the block's derates in their arcs, and must not
-  be derated again.
+* The timing models are written from sign-off's parasitics, and measured
+  margins cover the port groups that still read optimistic (section 9.2).
+  The margins were measured on one layout and are checked again on every
+  build by ``make view-agreement``. The TT corner, setup at FF, hold at SS
+  and the shift mode were not compared with flat timing.
+* The top's models carry the block's derates in every arc and must not be
+  derated again. The partition's models carry them in their check arcs only
+  (section 9.1).
 * Only the func and shift modes are constrained. No capture or at-speed test
   mode is given. The 99 scan chains hold at most 478 flops (T12), 51 chains
   of the top and 12 in each partition, whose longest holds 368 (P10).

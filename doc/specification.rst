@@ -826,6 +826,29 @@ crosses a two-flop synchronizer into pclk both when it rises and when it
 falls, so the transfer is in flight for at least four edges. Once CFG_BUSY
 reads 0 it must stay 0 until the next write.
 
+Release 1.2's bench is the bench above with the patch eco/fill_hysteresis_bench.patch
+applied (section 10). Its fill checks follow the bands of the interface
+specification, section 7.2: over each 40 ns window the lowest and highest
+possible target are carried edge by edge from the bench's occupancy bounds,
+rx_fill must lie between them, each change of rx_fill is one step that the
+target allows, and with three equal thresholds rx_fill never rests at 1 or
+2. Two runs carry the new cases.
+
+============= ===============================================================================
+Run           Added checks
+============= ===============================================================================
+admission     The reference sweep of the interface specification, section 7.3, for
+              7 us: port 0 with thresholds 40, 80 and 160 and a MAC that pauses while
+              rx_fill reads 3, ports 1 to 3 at line rate. Prints fill_changes_per_1000
+              and fails outside 4.3 to 6.5 or when rx_fill leaves 3 with the occupancy
+              provably above 136 rows.
+idle          Four ports filled to about 80 rows and drained, with thresholds 1, 23 and
+              300, three equal at 40 and at 23, and 48, 300 and 12 out of order; then
+              three equal at 24 and at 25, and equal thresholds just above the first
+              round's peak, so that a brief touch must complete the climb to 3 or not
+              start it.
+============= ===============================================================================
+
 At the admission limit a frame is dropped only when region_free is below
 24 plus four beats in flight, an occupancy of 229 or more, and admitted only
 when region_free is 24 or more, an occupancy of 232 or less. rx_fill must
@@ -920,3 +943,67 @@ The following are not exercised or not checked exactly.
     rule prevents (interface specification, section 7.1), so no write meets a
     full region and the mutant changes nothing. Run admission fails if the
     claimed rows that the bench can prove of any port pass 256.
+
+10 Release 1.2
+==============
+
+10.1 The change
+---------------
+
+Release 1.2 adds hysteresis to the fill level on the way down (interface
+specification, sections 7.2 and 7.3). It is made as an ECO on release 1.1's
+routed databases, which ``make signoff-1.1`` still builds exactly, because
+release 1.1's RTL, bench and flow scripts are unchanged. The RTL and bench
+changes stand as patches in eco/, which make applies to a copy in
+build/eco/src. No port, register, clock or constraint changes.
+
+The fall rule folds into the fill status's 2-bit target register, which
+now keeps its value inside the bands, so the patch adds combinational logic
+before the two target flops and no flop. The clock tree and the scan chains
+therefore stay as they are.
+
+10.2 Partition
+--------------
+
+The patched RTL is synthesized with release 1.1's script and settings. The
+fan-in cones of the two target registers in that netlist, from the
+registers, the region_free input register and the cfg_fill_threshold inputs
+to the D pins, are copied into release 1.1's routed partition
+(flow/eco/cone.py writes them, flow/eco/port_patch.tcl builds them). Gates
+of the old cones left without a load are removed. Registers are matched by
+their RTL names, since synthesis gives the patched target flops another
+type suffix, and partition inputs are taken after their input buffers.
+
+The new cells start at the centre of the fill-status logic and the
+legalization puts them in the nearest free sites, with fill taken out and
+every start cell locked. Repair of setup, hold and slew is held to the new
+cells and the nets whose pins changed: every other cell and net is
+dont_touch, and no cell moves. The changed nets are routed again from
+incremental global routes, and fill is placed again.
+
+10.3 Top
+--------
+
+The partition's pins and abstract are unchanged, and make checks that the
+patched partition's LEF equals release 1.1's. The partition's timing views
+change, because the new cones lengthen the paths from the
+cfg_fill_threshold pins, and because release 1.2 writes every timing view
+from its level's sign-off parasitics with measured margins (integration
+notes, section 9). The top is therefore repaired on its routed database
+around the new views (flow/eco/top_repair.tcl): cells are added in free
+sites where setup or hold miss their margins, and every start cell, the
+pins, the outline and the clock tree stay.
+
+10.4 Sign-off
+-------------
+
+Each patched level has a sign-off configuration of its own
+(signoff/ibuf_port_eco.toml, signoff/ibuf_eco.toml) with the same locked
+limits and a frozen table whose start is release 1.1's routed layout. Both
+keep the pins, their order, the outline, the clock tree and the place of
+every start cell. The partition lists the removed gates of the old cones as
+its only exceptions. Its goals hold the reference sweep's rx_fill changes
+between 4.3 and 6.5 in 1,000 core cycles and the cells added, removed and
+moved and the nets rerouted to what the patch needs. Equivalence proves the
+patched partition equal to the patched RTL's synthesized netlist, and rtl
+to the patched RTL. The figures of the release run are in runs/runs.rst.

@@ -92,3 +92,21 @@ reason = "registers are whole 32-bit words, so the byte address bits are ignored
 start  = "build/ibuf/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the partitions' abstract and pins are unchanged, so the top keeps its pins, outline, clock tree and every cell in its place"
+
+# The repair, as built: 8 cells added on the configuration paths into
+# u_port3, nothing removed or moved, and the nets that they split
+[[goal]]
+figure = "cells_added"
+max    = 8
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 15

@@ -274,13 +274,32 @@ write_db $results/1_patch.odb
 # -----------------------------------------------------------------------------
 
 file mkdir $results/reports
+# Cells of the cones that stand at the end, then those that repair added in
+# their place or beside them
+set kept {}
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    continue
+  }
+  if {[string match eco_fill_* $name]} {
+    lappend kept "$name [[$inst getMaster] getName]"
+  } else {
+    lappend repaired "$name [[$inst getMaster] getName]"
+  }
+}
 set record [open $results/reports/1_patch.cells.txt w]
-puts $record "# removed: [llength $removed], added: [llength $added], rerouted nets: [llength $rerouted]"
+puts $record "# removed: [llength $removed], cone cells: [llength $added], of which [llength $kept] stand;\
+  added by repair: [llength $repaired]; rerouted nets: [llength $rerouted]"
 foreach line $removed {
   puts $record "removed $line"
 }
-foreach line $added {
+foreach line $kept {
   puts $record "added   $line"
+}
+foreach line $repaired {
+  puts $record "repair  $line"
 }
 foreach name $rerouted {
   puts $record "net     $name"
