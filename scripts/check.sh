@@ -29,16 +29,42 @@ step() {
   fi
 }
 
+# Runs one check in the background beside the checks that follow; its
+# verdict is counted by collect. A check whose verdict never came fails.
+background=()
+step_background() {
+  local name=$1
+  shift
+  rm -f "build/check/$name.verdict"
+  step "$name" "$@" > "build/check/$name.verdict" &
+  background+=("$name")
+}
+collect() {
+  wait
+  local name
+  for name in "${background[@]}"; do
+    if grep -q '^PASS' "build/check/$name.verdict" 2>/dev/null; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      grep -q . "build/check/$name.verdict" 2>/dev/null || echo "FAIL  $name: no verdict"
+    fi
+    cat "build/check/$name.verdict" 2>/dev/null || true
+  done
+}
+
 # Sign-off of the sources: lock, design, bench, mutants and coverage at each level
 step signoff_port signoff run signoff/ibuf_port.toml --only lock,design,bench,mutants,coverage --out build/check/so_port
 step signoff_top  signoff run signoff/ibuf.toml --only lock,design,bench,mutants,coverage --out build/check/so_top
 
 # Release 1.2's patched sources: lock, design and bench of the patched
 # partition, whose bench is the whole design's, and the band narrowed to 2
-# rows caught by the fill sweep
+# rows caught by the fill sweep. The band fault builds and runs a bench of
+# its own beside the checks that follow.
 step eco_sources    make eco-sources
+step_background eco_band_fault make eco-band-fault
 step signoff_eco    signoff run signoff/ibuf_port_eco.toml --only lock,design,bench --out build/check/so_port_eco
-step eco_band_fault make eco-band-fault
 
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
@@ -58,6 +84,9 @@ step equiv_fault    make equiv-port-fault
 step early_port     make early-port
 step synth_top      make synth-top
 step early_top      make early-top
+
+# Checks run in the background
+collect
 
 echo
 if [ $failed -gt 0 ]; then
