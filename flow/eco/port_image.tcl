@@ -43,7 +43,9 @@ foreach name $names {
 set area [list [expr {$x0 / $dbu - 3.0}] [expr {$y0 / $dbu - 3.0}] [expr {$x1 / $dbu + 3.0}] [expr {$y1 / $dbu + 3.0}]]
 puts "port_image: [llength $names] added cells within [format {%.2f %.2f %.2f %.2f} {*}$area] um"
 
-# Cells alone, so that the highlighted ones show
+# Cell outlines alone, without their layers, so that the highlighted ones
+# show. Highlighting needs the GUI, which runs offscreen.
+gui::set_display_controls "Layers/*" visible false
 save_image -area $area -width 1600 \
   -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Clock} false} \
@@ -51,3 +53,4 @@ save_image -area $area -width 1600 \
   -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   $results/reports/patch.png
+exit
