@@ -96,20 +96,22 @@ views carry a clock tree path per clock pin.
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         331 ps (T16)  226 ps (T16)  185 to 298 ps (T16)
-core_clk             partition flops   313 ps (T16)  204 ps (T16)
-core_clk             SRAM clock pins   228 ps (T16)  144 ps (T16)
-rx_clk0 to 3         partition flops   190 ps (T16)  113 ps (T16)  156 to 177 ps (T16)
-pclk                 APB flops         160 ps (T16)  113 ps (T16)  129 to 147 ps (T16)
-ibuf_port core_clk   partition flops                               108 to 122 ps (P13)
-ibuf_port rx_clk     partition flops                               139 to 160 ps (P13)
+core_clk             top flops         331 ps (T18)  226 ps (T18)  178 to 321 ps (T18)
+core_clk             partition flops   313 ps (T18)  204 ps (T18)
+core_clk             SRAM clock pins   228 ps (T18)  144 ps (T18)
+rx_clk0 to 3         partition flops   190 ps (T18)  114 ps (T18)  149 to 187 ps (T18)
+pclk                 APB flops         160 ps (T18)  113 ps (T18)  124 to 157 ps (T18)
+ibuf_port core_clk   partition flops                               109 to 123 ps (P15)
+ibuf_port rx_clk     partition flops                               140 to 161 ps (P15)
 ==================== ================= ============= ============= =====================
 
 The timing-view figures are the minimum and maximum clock tree paths at an
-input slew of 20 ps, read from the hand-off views of the release build
-(``make handoff``). The skew of core_clk over the top's and
-partitions' flops is 39 ps at SS, with the SRAMs moved by their offset, and
-that of the rx clocks 12 ps (T16). Since release 1.1 a buffer beside the
+input slew of 20 ps, read from the hand-off views of release 1.2's release
+build (``make handoff``, runs P15 and T18); the top's carry the derates
+(section 9.1). The skew of core_clk over the top's and partitions' flops is
+39 ps at SS, with the SRAMs moved by their offset, and that of the rx clocks
+12 ps (T18). Release 1.2's ECO left the clock trees as they were, and the flat
+figures equal release 1.1's (T16) to within 0.2 ps. Since release 1.1 a buffer beside the
 core_clk pin drives the top's tree and a trunk to each partition, and the
 top's flops are reached about 30 ps earlier than in release 1.0.
 
@@ -280,13 +282,14 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
 The power behind the figures is set by the specification, 12 mW for each
 fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
 at the bench's workload run. Sign-off's power check gives 170.4 mW for the
-whole block on that run (T16). The static drops are listed below.
+whole block on that run (T16), and 170.5 mW on release 1.2's (T18). The
+static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.21%, 8.5 mV (T16)      1.41%, 9.8 mV (T16)
-ibuf_port  0.3%    0.074%, 0.52 mV (P13)    0.063%, 0.44 mV (P13)
+ibuf       1.7%    1.21%, 8.5 mV (T18)      1.41%, 9.8 mV (T18)
+ibuf_port  0.3%    0.075%, 0.52 mV (P15)    0.065%, 0.46 mV (P15)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -430,15 +433,15 @@ so are scan_en and test_mode at both levels, which the modes hold constant,
 and the 25 APB inputs that the logic leaves unloaded.
 
 The differences of the top's views are listed below as view slack less flat
-slack, so a positive figure means the view is optimistic. They are from the
-release build T16, with the views written by ``make handoff`` as described
-above.
+slack, so a positive figure means the view is optimistic. They are from
+release 1.2's release build (runs P15 and T18), with the views written by
+``make handoff`` as described above.
 
 ==================== ====== ============================ ============== ==============
 Ports                Number Paths                        Setup, SS (ps) Hold, FF (ps)
 ==================== ====== ============================ ============== ==============
 rx{n}_* inputs       1060   input to partition           +0.4 to +0.6   -0.1 to 0.0
-out_* outputs        540    register to output           -0.5 to 0.0    +0.2 to +0.6
+out_* outputs        540    register to output           -0.5 to +0.1   +0.2 to +0.6
 rx{n}_fill outputs   8      partition to output          -0.7 to -0.6   +0.1 to +0.2
 scan_in inputs       99     input to register            -11.5 to +0.9  -9.2 to -0.1
 scan_out outputs     99     register to output           -3.5 to 0.0    -1.2 to +0.9
@@ -448,20 +451,20 @@ apb_* ports          56     input to register, register  -20.0 to -0.1  -7.6 to 
 ==================== ====== ============================ ============== ==============
 
 The differences of the partition's views in the top are listed below in the
-same way, over the pins of u_port0 to u_port3 (T16).
+same way, over the pins of u_port0 to u_port3 (T18).
 
 ==================== ====== ============================ ============== ==============
 Pins                 Number Paths                        Setup, SS (ps) Hold, FF (ps)
 ==================== ====== ============================ ============== ==============
 rx_* inputs          1060   MAC input to register        +0.1 to +0.3   -0.2 to 0.0
-rx_fill outputs      8      register to MAC output       -0.4 to -0.3   0.0 to +0.1
+rx_fill outputs      8      register to MAC output       -0.5 to -0.3   0.0 to 0.0
 beat_* outputs       2152   register to top register     -14.9 to -0.1  -5.8 to -0.5
-cfg_* inputs         148    top register to register     -29.7 to +0.2  -35.5 to 0.0
-region_free inputs   36     top register to register     -29.7 to -0.2  -8.1 to 0.0
-cnt_* outputs        640    register to top register     -4.6 to -0.2   -15.0 to -6.0
-scan_in inputs       48     chain input to register      -3.0 to +0.2   -0.2 to +2.9
+cfg_* inputs         148    top register to register     -29.7 to +0.2  -29.4 to 0.0
+region_free inputs   36     top register to register     -29.7 to -0.2  -8.2 to 0.0
+cnt_* outputs        640    register to top register     -4.5 to -0.2   -15.0 to -5.9
+scan_in inputs       48     chain input to register      -2.9 to +0.2   -0.2 to +2.9
 scan_out outputs     48     register to chain output     -3.4 to -0.2   -1.2 to +1.0
-core_rst_n, rx_rst_n 8      reset pin to synchronizer    -2.2 to -0.6   no check
+core_rst_n, rx_rst_n 8      reset pin to synchronizer    -1.4 to -0.1   no check
 ==================== ====== ============================ ============== ==============
 
 The views of release 1.1, written from the flow's own extraction and
@@ -475,7 +478,7 @@ sign-off's.
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin (T16).
+clock pin (T18).
 
 ========= ===================== ===================== ==================
 Clock     Flat, latest port     View, maximum clock   View less flat

@@ -127,8 +127,10 @@ Each target is the mean arrival of the ungated top flops less the group's
 offset of section 2. The tolerance of every scheduled arrival is 20 ps at
 both corners. The measured figures below come from flat timing of the routed
 top with the partitions' own netlists and the parasitics that sign-off
-extracts (``make clock-figures``), in the release run T16 of the
-Hippocampus-IBUF run records. A figure is the arrival less the target, the
+extracts (``make clock-figures``), in release 1.2's release run T18 of the
+Hippocampus-IBUF run records, whose ECO kept every clock tree. Release 1.1's
+run T16 read the same SRAM and top figures, and the partitions' up to
+0.3 ps earlier. A figure is the arrival less the target, the
 mean of early and late arrival, in ps. A partition's core_clk pin is given
 by the mean arrival at its flops, which is what its offset schedules. Every
 scheduled pin is listed below.
@@ -147,20 +149,20 @@ scheduled pin is listed below.
      - 3.1
      - -7.3
    * - Partition flops, mean
-     - 2.6
-     - -2.6
+     - 2.9
+     - -2.4
    * - u_port0 core_clk pin (mean of its flops)
-     - 2.4
-     - -1.3
+     - 2.6
+     - -1.2
    * - u_port1 core_clk pin (mean of its flops)
-     - 1.3
-     - -4.6
+     - 1.5
+     - -4.5
    * - u_port2 core_clk pin (mean of its flops)
-     - 3.6
-     - -3.7
+     - 3.9
+     - -3.5
    * - u_port3 core_clk pin (mean of its flops)
-     - 3.1
-     - -0.7
+     - 3.4
+     - -0.6
    * - u_store0.u_sram_ctrl.u_macro clock pin
      - 6.7
      - -8.2
@@ -201,7 +203,7 @@ scheduled pin is listed below.
 Every scheduled pin lands within 13.9 ps of its target at both corners. The
 insertion delay at the top's ungated flops is 331.2 ps at SS and 225.6 ps at
 FF, and at the flops behind root clock gates 327.5 ps and 223.9 ps, against
-the specification's 350 ps. The partitions' flops are reached at 313.1 ps
+the specification's 350 ps. The partitions' flops are reached at 313.3 ps
 (limit 600 ps) and the SRAM pins at 228.2 ps. The rx clocks reach the
 partitions' flops 189.5 ps after their pins at SS. The core_clk skew over
 the top's and the partitions' flops, with the SRAMs moved by their offset,

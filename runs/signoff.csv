@@ -81,6 +81,89 @@ ibuf,setup_slack_ns,0.099481
 ibuf,synth_cells,54981
 ibuf,timed_endpoints,105466
 ibuf,wire_length_um,1.51976e+06
+ibuf_eco,bench_admission_overload_rate_permille,1000
+ibuf_eco,bench_alternating_grants,60
+ibuf_eco,bench_bypass_latency_ps,10840
+ibuf_eco,bench_case_store_burst_three_rate_permille,1000
+ibuf_eco,bench_case_store_dense_readable_rate_permille,1000
+ibuf_eco,bench_case_store_free_deep_port0_alone_permille,968
+ibuf_eco,bench_case_store_free_deep_rate_permille,1000
+ibuf_eco,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf_eco,bench_case_store_free_line_one_entry_rate_permille,1000
+ibuf_eco,bench_case_store_free_one_entry_port0_alone_permille,1000
+ibuf_eco,bench_case_store_free_one_entry_rate_permille,1000
+ibuf_eco,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf_eco,bench_case_store_free_three_slots_rate_permille,1000
+ibuf_eco,bench_case_store_line_credit_six_rate_permille,1000
+ibuf_eco,bench_case_store_line_early_force_rate_permille,1000
+ibuf_eco,bench_case_store_line_no_extra_rate_permille,1000
+ibuf_eco,bench_case_store_line_one_extra_from_beat_rate_permille,1000
+ibuf_eco,bench_case_store_line_one_extra_rate_permille,1000
+ibuf_eco,bench_case_store_line_two_extra_early_force_rate_permille,1000
+ibuf_eco,bench_case_store_plan_stored_rate_permille,1000
+ibuf_eco,bench_core_ready_after_release_ns,49
+ibuf_eco,bench_cycles,6119
+ibuf_eco,bench_drain_alone_long_rate_permille,1000
+ibuf_eco,bench_drain_alone_rate_permille,1000
+ibuf_eco,bench_drain_alone_short_rate_permille,1000
+ibuf_eco,bench_fill_changes_per_1000,5.7
+ibuf_eco,bench_forced_writes_1518_cycles,911
+ibuf_eco,bench_forced_writes_65_cycles,967
+ibuf_eco,bench_four_stored_short_rate_permille,1000
+ibuf_eco,bench_idle_end_ns,2939
+ibuf_eco,bench_idle_start_ns,939
+ibuf_eco,bench_latency_phases_covered,25
+ibuf_eco,bench_limit_occupancy,238
+ibuf_eco,bench_output_rate_permille,1000
+ibuf_eco,bench_output_rate_window_cycles,3023
+ibuf_eco,bench_peak_backlog_port0,245
+ibuf_eco,bench_peak_backlog_port1,244
+ibuf_eco,bench_peak_backlog_port2,243
+ibuf_eco,bench_peak_backlog_port3,245
+ibuf_eco,bench_peak_occupancy,237
+ibuf_eco,bench_pending_pause_idle_cycles,3
+ibuf_eco,bench_stored_mid_frame,8
+ibuf_eco,bench_stored_rate_permille,1000
+ibuf_eco,bench_three_stored_128_rate_permille,1000
+ibuf_eco,bench_three_stored_129_rate_permille,1000
+ibuf_eco,bench_three_stored_1518_rate_permille,1000
+ibuf_eco,bench_three_stored_256_rate_permille,1000
+ibuf_eco,bench_three_stored_64_rate_permille,1000
+ibuf_eco,bench_three_stored_65_rate_permille,1000
+ibuf_eco,bench_three_stored_72_rate_permille,1000
+ibuf_eco,bench_three_stored_79_rate_permille,1000
+ibuf_eco,bench_three_stored_80_rate_permille,1000
+ibuf_eco,bench_three_stored_96_rate_permille,1000
+ibuf_eco,bench_three_stored_97_rate_permille,1000
+ibuf_eco,bench_three_stored_mix_rate_permille,1000
+ibuf_eco,bench_three_stored_mix_short_rate_permille,1000
+ibuf_eco,bench_two_stored_128_rate_permille,1000
+ibuf_eco,bench_two_stored_129_rate_permille,1000
+ibuf_eco,bench_two_stored_1518_rate_permille,1000
+ibuf_eco,bench_two_stored_256_rate_permille,1000
+ibuf_eco,bench_two_stored_64_rate_permille,1000
+ibuf_eco,bench_two_stored_65_rate_permille,1000
+ibuf_eco,bench_two_stored_72_rate_permille,1000
+ibuf_eco,bench_two_stored_79_rate_permille,1000
+ibuf_eco,bench_two_stored_80_rate_permille,1000
+ibuf_eco,bench_two_stored_96_rate_permille,1000
+ibuf_eco,bench_two_stored_97_rate_permille,1000
+ibuf_eco,bench_two_stored_mix_rate_permille,1000
+ibuf_eco,bench_two_stored_mix_short_rate_permille,1000
+ibuf_eco,bench_workload_rate_permille,1000
+ibuf_eco,cell_area_um2,14154.8
+ibuf_eco,core_area_um2,78315.4
+ibuf_eco,die_area_um2,79515.8
+ibuf_eco,excepted_endpoints,920
+ibuf_eco,exceptions,12
+ibuf_eco,hold_slack_ns,0.005189
+ibuf_eco,max_delays_ns,3.5
+ibuf_eco,period_ns,1
+ibuf_eco,power_mw,170.466
+ibuf_eco,setup_slack_ns,0.01599
+ibuf_eco,synth_cells,54981
+ibuf_eco,timed_endpoints,105466
+ibuf_eco,wire_length_um,1.51975e+06
 ibuf_port,bench_admission_overload_rate_permille,1000
 ibuf_port,bench_alternating_grants,60
 ibuf_port,bench_bypass_latency_ps,10840
@@ -163,3 +246,86 @@ ibuf_port,setup_slack_ns,0.108852
 ibuf_port,synth_cells,7096
 ibuf_port,timed_endpoints,16452
 ibuf_port,wire_length_um,46624.6
+ibuf_port_eco,bench_admission_overload_rate_permille,1000
+ibuf_port_eco,bench_alternating_grants,60
+ibuf_port_eco,bench_bypass_latency_ps,10840
+ibuf_port_eco,bench_case_store_burst_three_rate_permille,1000
+ibuf_port_eco,bench_case_store_dense_readable_rate_permille,1000
+ibuf_port_eco,bench_case_store_free_deep_port0_alone_permille,968
+ibuf_port_eco,bench_case_store_free_deep_rate_permille,1000
+ibuf_port_eco,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf_port_eco,bench_case_store_free_line_one_entry_rate_permille,1000
+ibuf_port_eco,bench_case_store_free_one_entry_port0_alone_permille,1000
+ibuf_port_eco,bench_case_store_free_one_entry_rate_permille,1000
+ibuf_port_eco,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf_port_eco,bench_case_store_free_three_slots_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_credit_six_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_early_force_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_no_extra_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_one_extra_from_beat_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_one_extra_rate_permille,1000
+ibuf_port_eco,bench_case_store_line_two_extra_early_force_rate_permille,1000
+ibuf_port_eco,bench_case_store_plan_stored_rate_permille,1000
+ibuf_port_eco,bench_core_ready_after_release_ns,49
+ibuf_port_eco,bench_cycles,6119
+ibuf_port_eco,bench_drain_alone_long_rate_permille,1000
+ibuf_port_eco,bench_drain_alone_rate_permille,1000
+ibuf_port_eco,bench_drain_alone_short_rate_permille,1000
+ibuf_port_eco,bench_fill_changes_per_1000,5.7
+ibuf_port_eco,bench_forced_writes_1518_cycles,911
+ibuf_port_eco,bench_forced_writes_65_cycles,967
+ibuf_port_eco,bench_four_stored_short_rate_permille,1000
+ibuf_port_eco,bench_idle_end_ns,2939
+ibuf_port_eco,bench_idle_start_ns,939
+ibuf_port_eco,bench_latency_phases_covered,25
+ibuf_port_eco,bench_limit_occupancy,238
+ibuf_port_eco,bench_output_rate_permille,1000
+ibuf_port_eco,bench_output_rate_window_cycles,3023
+ibuf_port_eco,bench_peak_backlog_port0,245
+ibuf_port_eco,bench_peak_backlog_port1,244
+ibuf_port_eco,bench_peak_backlog_port2,243
+ibuf_port_eco,bench_peak_backlog_port3,245
+ibuf_port_eco,bench_peak_occupancy,237
+ibuf_port_eco,bench_pending_pause_idle_cycles,3
+ibuf_port_eco,bench_stored_mid_frame,8
+ibuf_port_eco,bench_stored_rate_permille,1000
+ibuf_port_eco,bench_three_stored_128_rate_permille,1000
+ibuf_port_eco,bench_three_stored_129_rate_permille,1000
+ibuf_port_eco,bench_three_stored_1518_rate_permille,1000
+ibuf_port_eco,bench_three_stored_256_rate_permille,1000
+ibuf_port_eco,bench_three_stored_64_rate_permille,1000
+ibuf_port_eco,bench_three_stored_65_rate_permille,1000
+ibuf_port_eco,bench_three_stored_72_rate_permille,1000
+ibuf_port_eco,bench_three_stored_79_rate_permille,1000
+ibuf_port_eco,bench_three_stored_80_rate_permille,1000
+ibuf_port_eco,bench_three_stored_96_rate_permille,1000
+ibuf_port_eco,bench_three_stored_97_rate_permille,1000
+ibuf_port_eco,bench_three_stored_mix_rate_permille,1000
+ibuf_port_eco,bench_three_stored_mix_short_rate_permille,1000
+ibuf_port_eco,bench_two_stored_128_rate_permille,1000
+ibuf_port_eco,bench_two_stored_129_rate_permille,1000
+ibuf_port_eco,bench_two_stored_1518_rate_permille,1000
+ibuf_port_eco,bench_two_stored_256_rate_permille,1000
+ibuf_port_eco,bench_two_stored_64_rate_permille,1000
+ibuf_port_eco,bench_two_stored_65_rate_permille,1000
+ibuf_port_eco,bench_two_stored_72_rate_permille,1000
+ibuf_port_eco,bench_two_stored_79_rate_permille,1000
+ibuf_port_eco,bench_two_stored_80_rate_permille,1000
+ibuf_port_eco,bench_two_stored_96_rate_permille,1000
+ibuf_port_eco,bench_two_stored_97_rate_permille,1000
+ibuf_port_eco,bench_two_stored_mix_rate_permille,1000
+ibuf_port_eco,bench_two_stored_mix_short_rate_permille,1000
+ibuf_port_eco,bench_workload_rate_permille,1000
+ibuf_port_eco,cell_area_um2,1907.4
+ibuf_port_eco,core_area_um2,2456.44
+ibuf_port_eco,die_area_um2,2672.22
+ibuf_port_eco,excepted_endpoints,2292
+ibuf_port_eco,exceptions,12
+ibuf_port_eco,hold_slack_ns,0.011927
+ibuf_port_eco,max_delays_ns,1.5
+ibuf_port_eco,period_ns,1
+ibuf_port_eco,power_mw,1.74497
+ibuf_port_eco,setup_slack_ns,0.042011
+ibuf_port_eco,synth_cells,7181
+ibuf_port_eco,timed_endpoints,16452
+ibuf_port_eco,wire_length_um,48554.9

@@ -1,40 +1,60 @@
 # Hippocampus-IBUF
 
-Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 116,338 placed cells (four partitions of 9,417 and the top's own 78,670).
+Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 116,966 placed cells in release 1.2 (four partitions of 9,572 and the top's own 78,678).
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: signed off.** Release 1.1 is the release run, `make signoff THREADS=8` on a clean checkout at commit daa5ef8 on 2026-12-21 (runs/runs.rst, record 2.21, runs P13 and T16). It gave SIGNOFF PASS for both `ibuf_port` and `ibuf`, every project measurement passed, make ended with status 0, and `signoff/pending` is empty.
+**Status: release 1.2, signed off.** Release 1.2 adds hysteresis to the fill level that the block sends to each MAC for pause, so that a port held at its pause threshold no longer makes its MAC send a stream of pause and resume frames (interface specification, sections 7.2 and 7.3). The change was made as an ECO on release 1.1's routed databases: the patched RTL's logic was built into the routed partition, and the top took a timing repair of eight cells around the partition's new views. The release run, `make signoff THREADS=8` on a clean checkout at commit facc0ff on 2026-12-21 (runs/runs.rst, record 2.26, runs P15 and T18), rebuilt release 1.1 from the sources, applied the ECO and gave SIGNOFF PASS for the patched `ibuf_port` and the patched `ibuf`; every project measurement passed on the patched design, make ended with status 0, and `signoff/pending` is empty. Later commits change only the CI script, the recipe of the patch picture and the documents.
+
+![Patched area of the partition: the new cells of the fill status highlighted](doc/images/ibuf_port_patch.png)
 
 ## Targets and results
 
-The figures below come from the release run of release 1.1, `make signoff THREADS=8` on a clean checkout at commit daa5ef8 on 2026-12-21 (runs/runs.rst, record 2.21, runs P13 and T16). The hand-off views were written from the same build by `make handoff`, and `make check-views` loaded all 22 cleanly. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from the release run of release 1.2, `make signoff THREADS=8` on a clean checkout at commit facc0ff on 2026-12-21 (runs/runs.rst, record 2.26, runs P15 and T18). The hand-off views were written from the same build by `make handoff`; `make check-views` loaded all 22 cleanly, and `make view-agreement` found no view of either level more than 2.9 ps optimistic. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | bench workload |
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | bench two_stored, short_frames, admission, cases, workload |
 | Bypass latency | 13,120 ps | 10,840 ps | bench latency, 25 rx phases |
-| Setup slack, partition / top | 0 | +108.9 ps / +99.5 ps | sign-off, P13, T16 |
-| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.5 ps | sign-off, P13, T16 |
-| Flat setup and hold, both modes, SS and FF | 0 | setup met on every clock (+22.9 ps on rx_clk3, +92.2 ps on core_clk at SS); hold +5.5 ps at FF; the 500 ps reset bound met by 83.3 ps at SS | `make flat-timing` |
-| core_clk insertion, top flops / partition flops | 350 / 600 ps | 331.2 ps (ungated), 327.5 ps (gated) / 313.1 ps at SS | `make clock-figures` |
+| rx_fill changes per 1,000 core cycles in the reference sweep across FILL3 (release 1.2) | 4.3 to 6.5 (interface specification, section 7.3) | 5.7; a band of 2 rows reads 25.0 and fails | bench admission, sign-off goals; `make eco-band-fault` |
+| Setup slack, partition / top | 0 | +42.0 ps / +16.0 ps | sign-off, P15, T18 |
+| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.2 ps | sign-off, P15, T18 |
+| Flat setup and hold, both modes, SS and FF | 0 | setup met on every clock (+16.5 ps on rx_clk3, +25.8 ps on core_clk at SS); hold +5.5 ps at FF; the 500 ps reset bound met by 83.7 ps at SS | `make flat-timing` |
+| core_clk insertion, top flops / partition flops | 350 / 600 ps | 331.2 ps (ungated), 327.5 ps (gated) / 313.3 ps at SS | `make clock-figures` |
 | rx clock insertion | 350 ps | 189.5 ps at SS | `make clock-figures` |
 | Skew, core_clk / rx clocks | 100 / 80 ps | 39.1 / 11.7 ps at SS | `make clock-figures` |
-| Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 10.2 ps (SS) and 13.9 ps (FF), partition pins within 3.6 and 4.6 ps | `make clock-figures` |
-| Hold buffers | under 10% of cell area | 3.60% partition, 5.22% top, 4.66% chip | `make shares` |
-| SLVT | at most 32% of cells | 0.24% partition, 4.91% top, 3.40% chip | `make shares` |
-| Idle standard-cell power | at most 15% of full load | 9.66% (3.84 of 39.82 mW, TT, bench idle 939 to 2,939 ns against workload 156 to 3,150 ns; 8,648 unmatched activity names, none of them a net of the block) | `make idle-power` |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.074% / 1.41% | sign-off, P13, T16 |
+| Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 10.2 ps (SS) and 13.9 ps (FF), partition pins within 3.9 and 4.5 ps | `make clock-figures` |
+| Hand-off timing views, optimism against flat timing, both levels | at most 5 ps | top at most +0.9 ps (scan_in setup, scan_out hold), partition at most +2.9 ps (scan_in hold) | `make view-agreement` |
+| Hold buffers | under 10% of cell area | 3.57% partition, 5.22% top, 4.64% chip | `make shares` |
+| SLVT | at most 32% of cells | 1.93% partition, 4.91% top, 3.93% chip | `make shares` |
+| Idle standard-cell power | at most 15% of full load | 9.68% (3.86 of 39.86 mW, TT, bench idle 939 to 2,939 ns against workload 156 to 3,150 ns; 8,652 unmatched activity names, none of them a net of the block) | `make idle-power` |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.075% / 1.41% | sign-off, P15, T18 |
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,672.2 / 79,515.8 um2 | sign-off goals |
-| Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,096 / 54,981 | sign-off size |
-| Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,417 / 78,670 / 116,338 | sign-off |
-| Control outputs known after reset | no unknown value | none unknown, on the RTL, the synthesized and the routed netlists | `make xprop xprop-routed` |
+| Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,181 / 54,981 | sign-off size |
+| Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,572 / 78,678 / 116,966 | `make shares` |
+| Control outputs known after reset | no unknown value | none unknown, on the patched RTL, the synthesized and the routed netlists | `make xprop xprop-routed` |
 | Scan chains shift end to end | every chain, at most 500 flops | 99 chains shift end to end on the routed netlists, longest 478 flops | `make scan-sim-routed` |
 | Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 96.7% (95%) | sign-off |
 | Coverage, lines and branches, partition / top | 90% | 100%, 100% / 99.1%, 98.6% | sign-off |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
+
+### The ECO
+
+The patch was built by `make eco-port eco-top` on release 1.1's databases, which `make` rebuilds exactly from release 1.1's unchanged RTL and scripts (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.24 and 2.25). Sign-off compares each patched level with its release 1.1 layout in a frozen table that keeps the pins, their order, the outline, the clock tree and every start cell's place.
+
+| Figure | `ibuf_port`, goal | `ibuf_port`, P15 | `ibuf`, goal | `ibuf`, T18 |
+|---|---|---|---|---|
+| Pins, pin order, outline, clock tree, start cells' places | unchanged | unchanged | unchanged | unchanged |
+| Cells added | at most 208 | 208 (96 of the 138 cells of the new cones, which the repair rebuilt in part, and 112 added by the repair, 89 of them buffers) | at most 8 | 8 (repair buffers) |
+| Cells removed | at most 53 | 53 (51 gates of the old cones, 2 hold buffers; listed under the frozen table's exceptions) | 0 | 0 |
+| Cells moved | 0 | 0 | 0 | 0 |
+| Nets rerouted | at most 304 | 304 | at most 15 | 15 |
+| Setup at SS, release 1.1 to 1.2 | 0 | +108.9 to +42.0 ps | 0 | +99.5 to +16.0 ps |
+| Hold at FF, release 1.1 to 1.2 | 0 | +11.9 to +11.9 ps | 0 | +5.5 to +5.2 ps |
+
+The goals are the figures of the ECO's first full build (runs P14 and T17), which the release run met exactly. Equivalence proves the patched partition's routed netlist equal to the patched RTL, and the top's sign-off passes `levels` on the patched partition's report.
 
 ## Building and testing
 
@@ -42,27 +62,30 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels, the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (about 15 minutes on this machine).
+It runs sign-off's lock, design, bench, mutants and coverage checks on release 1.1's configurations of both levels with the unpatched bench, lock, design and bench on the patched partition's configuration (whose bench is the whole design's, so the patched top's is the same run), the band of the fill rule narrowed to 2 rows, which the patched bench must fail (`make eco-band-fault`), the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. The band fault builds and runs its own bench in the background beside the partition's placement. It ends with a count of passed and failed checks (20 minutes on this machine, with the release run beside it). Mutants and coverage of the patched RTL run in `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, sign-off of the partition and then the top with their figures written to `runs/signoff.csv`, and the measurements below |
-| `make handoff`, `make check-views` | the hand-off views under `build/handoff` (listed below), and a check that loads each of them once |
+| `make signoff` | release 1.2: release 1.1's levels from the sources to GDS, the ECO on their databases, sign-off of the patched partition and then the patched top with their figures written to `runs/signoff.csv`, and the measurements below on the patched design |
+| `make signoff-1.1` | release 1.1 alone, as it was signed off: both levels from the sources to GDS, their sign-off and the measurements |
+| `make eco-port`, `make eco-top` | the patched partition and the top's repair around it, from release 1.1's databases |
+| `make bench-eco`, `make eco-band-fault` | the patched bench on the patched RTL; the same bench on a band of 2 rows, which must fail |
+| `make handoff`, `make check-views` | the hand-off views of release 1.2 under `build/handoff` (listed below), and a check that loads each of them once |
+| `make view-agreement` | both levels' timing views against flat timing of the same layout, port by port and pin by pin, after `make handoff`; fails when a view is more than 5 ps optimistic |
 | `make flat-timing`, `make clock-figures` | flat timing across the hierarchy at SS and FF in both modes; insertion delay, skew and the arrival of every scheduled clock pin |
-| `make view-agreement` | the top's timing models against flat timing of the same layout, port by port, after `make handoff` |
 | `make shares`, `make idle-power` | hold-buffer and SLVT shares; the idle-power ratio from the bench's idle and workload runs on the routed netlists |
 | `make xprop`, `make scan-sim` | the four-state reset simulation and the scan shift simulation of every chain |
-| `make bench` | the testbench's runs in Verilator, outside sign-off |
+| `make bench` | release 1.1's testbench runs in Verilator, outside sign-off |
 | `make model` | the Murphi models of the store path (needs the Debian package rumur; not in CI) |
 | `make doc-images` | the layout pictures of the documents, from a routed build (needs ImageMagick) |
 
-`make signoff` ends with status 0 only when both levels pass sign-off and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain; its configurations are `signoff/ibuf.toml` and `signoff/ibuf_port.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it takes 90 to 120 minutes.
+The measurement targets take release 1.1's levels; `make measure-eco`, which `make signoff` runs, takes the patched ones. `make signoff` ends with status 0 only when both patched levels pass sign-off and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain. Its configurations are `signoff/ibuf_port_eco.toml` and `signoff/ibuf_eco.toml` for release 1.2 and `signoff/ibuf_port.toml` and `signoff/ibuf.toml` for release 1.1, which all include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it took 116 minutes.
 
-The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (runs/runs.rst, record 2.12).
+Release 1.1's RTL and bench are unchanged since commit 435a6fb (runs/runs.rst, record 2.12). Release 1.2's changes stand as patches in `eco/`, which make applies to a copy in `build/eco/src`.
 
 ## Hand-off views
 
-`make handoff` writes the views below to `build/handoff`; `make check-views` loads each once (22 views, every one clean on the release build). The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C.
+`make handoff` writes the views of release 1.2's patched levels below to `build/handoff`; `make check-views` loads each once. The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The timing views are written from each level's sign-off parasitics, which are handed off as its SPEF, with the measured margins of the integration notes, section 9.2.
 
 | File | Level | Corner | Use |
 |---|---|---|---|
@@ -70,13 +93,13 @@ The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (
 | `ibuf.lef` | ibuf | all | abstract for placing the block |
 | `ibuf_SS.lib`, `ibuf_TT.lib`, `ibuf_FF.lib` | ibuf | each | timing model of the block |
 | `ibuf.v` | ibuf | all | routed netlist with fill, decap and tap cells |
-| `ibuf_SS.spef`, `ibuf_TT.spef`, `ibuf_FF.spef` | ibuf | each | parasitics of the top's own nets |
+| `ibuf_SS.spef`, `ibuf_TT.spef`, `ibuf_FF.spef` | ibuf | each | parasitics of the top's own nets, from sign-off |
 | `ibuf.func.sdc`, `ibuf.shift.sdc` | ibuf | all | constraints of each mode |
 | `ibuf_port.gds` | ibuf_port | all | layout of the partition |
 | `ibuf_port.lef` | ibuf_port | all | abstract of the partition in the top |
 | `ibuf_port_SS.lib`, `ibuf_port_TT.lib`, `ibuf_port_FF.lib` | ibuf_port | each | timing model of the partition |
 | `ibuf_port.v` | ibuf_port | all | routed netlist of the partition |
-| `ibuf_port_SS.spef`, `ibuf_port_TT.spef`, `ibuf_port_FF.spef` | ibuf_port | each | parasitics of the partition |
+| `ibuf_port_SS.spef`, `ibuf_port_TT.spef`, `ibuf_port_FF.spef` | ibuf_port | each | parasitics of the partition, from sign-off |
 | `ibuf_port.func.sdc`, `ibuf_port.shift.sdc` | ibuf_port | all | constraints of each mode |
 
 ## Documents
@@ -93,19 +116,16 @@ The RTL is frozen at commit 435a6fb, after the revision to word-packed regions (
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- core_clk insertion at the top, by a distribution built from the data flow: a buffer beside the pin, trunks on M6 and M7, a trunk of its own to each partition pin and no root delay (runs/runs.rst, record 2.15). The top's flops are reached at 331.2 ps at SS, against 357.6 ps in release 1.0.
-- The reset bound, now counted from the pin at both levels and in flat timing and derived in the specification (section 4.2); the partition's reset pins carry the top's 300 ps share (record 2.16).
-- The four counterexamples of the word-packed store model, replayed by the testbench in run cases; `make bench` passes. A test for the shortened configuration request, and a region held at its admission limit (record 2.17).
-- The activity names that the idle-power run could not match, resolved into partition-pin aliases and SRAM model ports, with none lost (record 2.18).
-- The router's extraction fitted per layer to sign-off's, in the routed ECO, the final reports and the top's hand-off views; sign-off's hold at FF at the top is now +5.5 ps against the ECO's 5 ps (record 2.19).
-- Flat setup on the rx inputs into the partitions: the routed ECO times them at the budget they have in flat timing, where it counts from the partitions' flops rather than from their clock pins, and the worst rx path, a scan input into u_port3, went from -2.8 to +22.9 ps at SS (records 2.20 and 2.21).
+- Pause hysteresis on rx_fill, specified with its cases and the bound on rx_fill changes, reviewed twice (design review, E1 to E9), and built as an ECO on the routed partition with no flop added (records 2.24 and 2.25). The reference sweep reads 5.7 rx_fill changes in 1,000 core cycles against the derived 4.3 to 6.5, and a band of 2 rows reads 25.0 and fails.
+- Hand-off timing views that are never more than 5 ps optimistic at either level: written from each level's sign-off parasitics, the top's delay arcs carrying the derates, and measured margins on five pin groups (record 2.23, integration notes, section 9). The partition's views are compared with flat timing inside the top as well.
 
 Open:
 
 - Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (record 2.17).
 - No region fills to 256 rows in the bench. Port 0 is held at its admission limit of 232 claimed rows, where OCCUPANCY peaks at 238.
-- The router's extraction lumps wire capacitance differently from sign-off's, so the top's timing models read the west-edge scan and APB ports up to 39 ps optimistic for setup and 12 ps for hold against flat timing (`make view-agreement`, integration notes, section 9). The models carry the block's derates in their arcs and must not be derated again.
-- The partition is 7,096 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,981 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
+- The patched bench checks where rx_fill leaves 3 only to the width of its occupancy bounds, about 7 rows, so a band one row off passes it, and a threshold rewritten during a fall is not exercised. The bands of 24 and 25 rows differ only at an occupancy of 1, which the bench's bounds cannot resolve.
+- The views' margins cover hold residues of up to 9 ps whose cause in the model writer was not isolated; the TT corner, setup at FF, hold at SS and the shift mode were not compared with flat timing.
+- The partition is 7,181 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,981 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
 - The FIFO's full-close rule cannot be reached within the specification, so it is not exercised by the bench.
