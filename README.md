@@ -62,7 +62,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on release 1.1's configurations of both levels with the unpatched bench, lock, design and bench on the patched partition's configuration (whose bench is the whole design's, so the patched top's is the same run), the band of the fill rule narrowed to 2 rows, which the patched bench must fail (`make eco-band-fault`), the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. The band fault builds and runs its own bench in the background beside the partition's placement. It ends with a count of passed and failed checks (20 minutes on this machine, with the release run beside it). Mutants and coverage of the patched RTL run in `make signoff`.
+It runs sign-off's lock, design, bench, mutants and coverage checks on release 1.1's configurations of both levels with the unpatched bench, lock, design and bench on the patched partition's configuration (whose bench is the whole design's, so the patched top's is the same run), the band of the fill rule narrowed to 2 rows, which the patched bench must fail (`make eco-band-fault`), the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. The band fault builds and runs its own bench in the background beside the partition's placement. It ends with a count of passed and failed checks (16 minutes on this machine, 20 with the release run beside it). Mutants and coverage of the patched RTL run in `make signoff`.
 
 | Command | What it does |
 |---|---|
