@@ -58,13 +58,9 @@ collect() {
 step signoff_port signoff run signoff/ibuf_port.toml --only lock,design,bench,mutants,coverage --out build/check/so_port
 step signoff_top  signoff run signoff/ibuf.toml --only lock,design,bench,mutants,coverage --out build/check/so_top
 
-# Release 1.2's patched sources: lock, design and bench of the patched
-# partition, whose bench is the whole design's, and the band narrowed to 2
-# rows caught by the fill sweep. The band fault builds and runs a bench of
-# its own beside the checks that follow.
-step eco_sources    make eco-sources
-step_background eco_band_fault make eco-band-fault
-step signoff_eco    signoff run signoff/ibuf_port_eco.toml --only lock,design,bench --out build/check/so_port_eco
+# The fill rule's band narrowed to 2 rows, caught by the fill sweep. It
+# builds and runs a bench of its own beside the checks that follow.
+step_background band_fault make band-fault
 
 # Partition through placement, held to its gates and targets
 step place_port     make place-port

@@ -29,9 +29,10 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "ibuf_port"
-lef  = "build/ibuf_port/ibuf_port.lef"
-gds  = "build/ibuf_port/final.gds"
-lib  = { slow = "build/ibuf_port/ibuf_port_SS.lib", typical = "build/ibuf_port/ibuf_port_TT.lib", fast = "build/ibuf_port/ibuf_port_FF.lib" }
+lef    = "build/ibuf_port/ibuf_port.lef"
+gds    = "build/ibuf_port/final.gds"
+lib    = { slow = "build/ibuf_port/ibuf_port_SS.lib", typical = "build/ibuf_port/ibuf_port_TT.lib", fast = "build/ibuf_port/ibuf_port_FF.lib" }
+report = "build/so_port_full/report.json"
 
 # Crossings
 [[crossing]]

@@ -95,3 +95,10 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "scan_en alone switches the scan muxes and the clock gates' test enables, so no partition logic reads test_mode; the port stays so that the partition and the top share one scan port plan, and the shift mode's case analysis holds it"
+
+# rx_fill changes in the reference sweep, 1,000 core cycles (interface
+# specification, section 7.3)
+[[goal]]
+figure = "bench_fill_changes_per_1000"
+min    = 4.3
+max    = 6.5

@@ -1,149 +1,0 @@
-# Port partition of Hippocampus-IBUF with the pause-hysteresis ECO of release 1.2
-include = "signoff/ibuf_port.limits.toml"
-design  = "designs/ibuf_port_eco.json"
-
-[files]
-synth = "build/eco/ibuf_port/synth.v"
-def   = "build/eco/ibuf_port/final.def"
-gds   = "build/eco/ibuf_port/final.gds"
-
-# Modes: IBUF_MODE picks the clocks, budgets and case analysis in the SDC
-[[mode]]
-name = "func"
-sdc  = ["constraints/ibuf_port.sdc"]
-vars = { IBUF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ibuf_port.sdc"]
-vars = { IBUF_MODE = "shift" }
-
-# The top's SRAMs, which the bench builds around the partition
-[[macro]]
-name = "fakeram7_256x256"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-# Port budgets, from the top's
-# MAC receive: the top's 450 ps plus 50 ps for its port buffer strip
-[[timing.port]]
-name      = ["rx_data*", "rx_valid", "rx_start", "rx_end", "rx_bytes*", "rx_error", "rx_fill*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.50]
-output_ns = [0.0, 0.50]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 4.0
-
-# Core side: every input comes from a top register and every output goes to
-# one, in the store column above; 0.4 ns each side of the partition's edge
-[[timing.port]]
-name      = ["region_free*", "cfg_*", "beat_*", "cnt_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 4.0
-
-# Clocks, resets, scan in both modes, and every port in scan shift
-[[timing.port]]
-name       = ["*"]
-modes      = ["func", "shift"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-driver     = "BUFx4_ASAP7_75t_L"
-load_ff    = 4.0
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from   = ["rx_rst_n", "core_rst_n"]
-reason = "outside pins; each reaches only reset synchronizers (ibuf_reset_sync), one on rx_clk and one on core_clk"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_fifo.write_pointer*"]
-gated_by = ["u_core_reset.stage2*"]
-reason   = "FIFO write pointer, a Gray code of 2 x FIFO_DEPTH states from the middle of the reflected code, one bit a step with the wrap; its synchronizer clears with the core reset"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_fifo.read_pointer*"]
-gated_by = ["u_rx_core_reset.stage2*"]
-reason   = "FIFO read pointer, the same Gray code into rx_clk; its synchronizer clears with the core reset as seen on rx_clk"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_fill_status.level_code*"]
-gated_by = ["u_rx_core_reset.stage2*"]
-reason   = "fill level, a two-bit Gray code that holds each step for three core cycles; its synchronizer clears with the core reset as seen on rx_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_fifo.g_entry*"]
-reason = "FIFO words, written one entry a word under the write token and read through the read token once the synchronized write pointer shows them"
-
-# Scan flops and chains are added by the flow
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
-
-# Test mode
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "scan_en alone switches the scan muxes and the clock gates' test enables, so no partition logic reads test_mode; the port stays so that the partition and the top share one scan port plan, and the shift mode's case analysis holds it"
-
-# -----------------------------------------------------------------------------
-# Release 1.2: the pause-hysteresis ECO on release 1.1's routed partition
-# -----------------------------------------------------------------------------
-
-# The start is release 1.1's routed partition. Pins, their order, the outline,
-# the clock tree and the place of every start cell are kept.
-[frozen]
-start  = "build/ibuf_port/final.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "hold1497", "hold1898", "u_fill_status._088_", "u_fill_status._089_", "u_fill_status._090_",
-  "u_fill_status._091_", "u_fill_status._092_", "u_fill_status._093_", "u_fill_status._094_",
-  "u_fill_status._095_", "u_fill_status._096_", "u_fill_status._097_", "u_fill_status._098_",
-  "u_fill_status._099_", "u_fill_status._100_", "u_fill_status._101_", "u_fill_status._102_",
-  "u_fill_status._103_", "u_fill_status._104_", "u_fill_status._105_", "u_fill_status._106_",
-  "u_fill_status._107_", "u_fill_status._108_", "u_fill_status._109_", "u_fill_status._110_",
-  "u_fill_status._111_", "u_fill_status._112_", "u_fill_status._113_", "u_fill_status._114_",
-  "u_fill_status._115_", "u_fill_status._119_", "u_fill_status._120_", "u_fill_status._121_",
-  "u_fill_status._122_", "u_fill_status._123_", "u_fill_status._124_", "u_fill_status._125_",
-  "u_fill_status._126_", "u_fill_status._127_", "u_fill_status._144_", "u_fill_status._145_",
-  "u_fill_status._146_", "u_fill_status._147_", "u_fill_status._148_", "u_fill_status._149_",
-  "u_fill_status._150_", "u_fill_status._151_", "u_fill_status._152_", "u_fill_status._153_",
-  "u_fill_status._154_", "u_fill_status._155_", "u_fill_status._156_", "u_fill_status._157_",
-]
-reason = "the gates of the old target cones and two hold buffers on their inputs, left without a load when the patched cones took the target registers' D pins, and removed (build/eco/ibuf_port/reports/1_patch.cells.txt lists them)"
-
-# rx_fill changes in the reference sweep, 1,000 core cycles (interface
-# specification, section 7.3)
-[[goal]]
-figure = "bench_fill_changes_per_1000"
-min    = 4.3
-max    = 6.5
-
-# The patch, as built: 138 cells of the patched cones with what repair made
-# of them (208 in all), the 53 gates that they replace, no start cell moved,
-# and the nets whose pins changed (304)
-[[goal]]
-figure = "cells_added"
-max    = 208
-
-[[goal]]
-figure = "cells_removed"
-max    = 53
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 304
