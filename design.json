@@ -7,6 +7,7 @@
     "rtl/ibuf_arbiter.sv",
     "rtl/ibuf_clock_gate.sv",
     "rtl/ibuf_config.sv",
+    "rtl/ibuf_config_stage.sv",
     "rtl/ibuf_output.sv",
     "rtl/ibuf_port.sv",
     "rtl/ibuf_read_buffer.sv",

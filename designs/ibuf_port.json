@@ -45,6 +45,7 @@
       "rtl/ibuf_apb.sv",
       "rtl/ibuf_arbiter.sv",
       "rtl/ibuf_config.sv",
+      "rtl/ibuf_config_stage.sv",
       "rtl/ibuf_output.sv",
       "rtl/ibuf_read_buffer.sv",
       "rtl/ibuf_sram_beat.sv",

@@ -533,10 +533,29 @@ flight. Writes made during a transfer are carried by the next one, so the
 last value written is always applied, and values overwritten in the meantime
 may not be.
 
-Enables and admission thresholds take effect at the next frame's first word.
-A frame that is open when they change completes under the settings with which
-it was admitted. Fill thresholds take effect in the core cycle in which the
-transfer is applied.
+A transfer is applied at the core edge at which the core's copy takes the
+vector, called edge A below. The request passes a two-flop synchronizer, so
+edge A is the third core_clk edge after the request rises at the core's
+first synchronizer stage, or the fourth when that stage resolves late. The
+copy then passes one register stage beside each partition (edge A + 1),
+and the settings of one transfer take effect together, at the cycles below.
+
+============================ ===================================================
+Setting                      Takes effect
+============================ ===================================================
+Enable and admission         Every admission decision taken in the cycle after
+threshold, together          edge A + 3 or later uses both new values, and every
+                             decision taken before it uses both old values. No
+                             frame is judged by a new enable and an old
+                             threshold or the reverse.
+Fill thresholds              The fill target that is loaded at edge A + 2 is the
+                             first formed from the new thresholds (section 7.2).
+============================ ===================================================
+
+An admission decision is taken at a frame's first word, so enables and
+admission thresholds act from the next frame's first word. A frame that is
+open when they change completes under the settings with which it was
+admitted.
 
 After core_rst_n the core's copy holds the reset values of the register map
 with every port disabled. Every port therefore drops frames, counted in
@@ -612,8 +631,8 @@ core_rst_n   rx_clk{n}   A word is taken if it is sampled at edge 3 (4) or later
 core_rst_n   pclk        Core register reads are served from edge 3 (4). Earlier ones
                          complete with apb_pslverr. The configuration is applied in the core
                          before edge 6 (7), and CORE_READY reads 1 from edge 8 (9) at the
-                         latest. A frame whose first word is read before the configuration
-                         is applied is dropped and counted in DROPPED.
+                         latest. A frame whose admission is decided before the configuration
+                         takes effect (section 9.4) is dropped and counted in DROPPED.
 rx_rst_n{n}  rx_clk{n}   A word is taken if it is sampled at edge 3 (4) or later. Later words
                          of a frame whose start came earlier are counted once in DROPPED.
 rx_rst_n{n}  core_clk    The flush acts up to edge 2 (3), and FIFO words are handled

@@ -129,6 +129,12 @@ module ibuf
   logic [PORTS-1:0][FREE_BITS-1:0]  cfg_fill_threshold1;
   logic [PORTS-1:0][FREE_BITS-1:0]  cfg_fill_threshold2;
   logic [PORTS-1:0][FREE_BITS-1:0]  cfg_fill_threshold3;
+  logic                             config_load;
+  logic [PORTS-1:0]                 config_enable;
+  logic [PORTS-1:0][FREE_BITS-1:0]  config_admit_threshold;
+  logic [PORTS-1:0][FREE_BITS-1:0]  config_fill_threshold1;
+  logic [PORTS-1:0][FREE_BITS-1:0]  config_fill_threshold2;
+  logic [PORTS-1:0][FREE_BITS-1:0]  config_fill_threshold3;
   logic [PORTS-1:0][COUNT_BITS-1:0] cnt_received;
   logic [PORTS-1:0][COUNT_BITS-1:0] cnt_admitted;
   logic [PORTS-1:0][COUNT_BITS-1:0] cnt_dropped;
@@ -437,11 +443,12 @@ module ibuf
     .config_request      (config_request),
     .config_shadow       (config_shadow),
     .config_acknowledge  (config_acknowledge),
-    .cfg_enable          (cfg_enable),
-    .cfg_admit_threshold (cfg_admit_threshold),
-    .cfg_fill_threshold1 (cfg_fill_threshold1),
-    .cfg_fill_threshold2 (cfg_fill_threshold2),
-    .cfg_fill_threshold3 (cfg_fill_threshold3),
+    .config_load         (config_load),
+    .cfg_enable          (config_enable),
+    .cfg_admit_threshold (config_admit_threshold),
+    .cfg_fill_threshold1 (config_fill_threshold1),
+    .cfg_fill_threshold2 (config_fill_threshold2),
+    .cfg_fill_threshold3 (config_fill_threshold3),
     .count_request       (count_request),
     .count_address       (count_address),
     .count_acknowledge   (count_acknowledge),
@@ -453,6 +460,80 @@ module ibuf
     .cnt_truncated       (cnt_truncated),
     .cnt_overflow        (cnt_overflow),
     .occupancy           (occupancy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Configuration stages
+  // ---------------------------------------------------------------------------
+
+  // One register stage a port, placed by its partition's north edge, so that
+  // the wire across the die has a cycle of its own
+  ibuf_config_stage u_config_stage0 (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .load               (config_load),
+    .enable_in          (config_enable[0]),
+    .admit_threshold_in (config_admit_threshold[0]),
+    .fill_threshold1_in (config_fill_threshold1[0]),
+    .fill_threshold2_in (config_fill_threshold2[0]),
+    .fill_threshold3_in (config_fill_threshold3[0]),
+    .enable             (cfg_enable[0]),
+    .admit_threshold    (cfg_admit_threshold[0]),
+    .fill_threshold1    (cfg_fill_threshold1[0]),
+    .fill_threshold2    (cfg_fill_threshold2[0]),
+    .fill_threshold3    (cfg_fill_threshold3[0])
+  );
+
+  ibuf_config_stage u_config_stage1 (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .load               (config_load),
+    .enable_in          (config_enable[1]),
+    .admit_threshold_in (config_admit_threshold[1]),
+    .fill_threshold1_in (config_fill_threshold1[1]),
+    .fill_threshold2_in (config_fill_threshold2[1]),
+    .fill_threshold3_in (config_fill_threshold3[1]),
+    .enable             (cfg_enable[1]),
+    .admit_threshold    (cfg_admit_threshold[1]),
+    .fill_threshold1    (cfg_fill_threshold1[1]),
+    .fill_threshold2    (cfg_fill_threshold2[1]),
+    .fill_threshold3    (cfg_fill_threshold3[1])
+  );
+
+  ibuf_config_stage u_config_stage2 (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .load               (config_load),
+    .enable_in          (config_enable[2]),
+    .admit_threshold_in (config_admit_threshold[2]),
+    .fill_threshold1_in (config_fill_threshold1[2]),
+    .fill_threshold2_in (config_fill_threshold2[2]),
+    .fill_threshold3_in (config_fill_threshold3[2]),
+    .enable             (cfg_enable[2]),
+    .admit_threshold    (cfg_admit_threshold[2]),
+    .fill_threshold1    (cfg_fill_threshold1[2]),
+    .fill_threshold2    (cfg_fill_threshold2[2]),
+    .fill_threshold3    (cfg_fill_threshold3[2])
+  );
+
+  ibuf_config_stage u_config_stage3 (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .load               (config_load),
+    .enable_in          (config_enable[3]),
+    .admit_threshold_in (config_admit_threshold[3]),
+    .fill_threshold1_in (config_fill_threshold1[3]),
+    .fill_threshold2_in (config_fill_threshold2[3]),
+    .fill_threshold3_in (config_fill_threshold3[3]),
+    .enable             (cfg_enable[3]),
+    .admit_threshold    (cfg_admit_threshold[3]),
+    .fill_threshold1    (cfg_fill_threshold1[3]),
+    .fill_threshold2    (cfg_fill_threshold2[3]),
+    .fill_threshold3    (cfg_fill_threshold3[3])
   );
 
   // ---------------------------------------------------------------------------

@@ -15,6 +15,7 @@ module ibuf_config
   input  logic                                   config_request,
   input  logic [CONFIG_BITS-1:0]                 config_shadow,
   output logic                                   config_acknowledge,
+  output logic                                   config_load,
 
   // Configuration to the partitions
   output logic [PORTS-1:0]                       cfg_enable,
@@ -47,6 +48,7 @@ module ibuf_config
   logic                   config_apply;
   logic                   config_clk;
   logic                   config_acknowledge_q;
+  logic                   config_load_q;
   logic [CONFIG_BITS-1:0] config_q;
 
   ibuf_sync u_config_request_sync (
@@ -63,6 +65,15 @@ module ibuf_config
       config_acknowledge_q <= 1'b0;
     end else begin
       config_acknowledge_q <= config_request_seen;
+    end
+  end
+
+  // The stages beside the partitions load one cycle after the copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_load_q <= 1'b0;
+    end else begin
+      config_load_q <= config_apply;
     end
   end
 
@@ -84,6 +95,7 @@ module ibuf_config
   end
 
   assign config_acknowledge = config_acknowledge_q;
+  assign config_load        = config_load_q;
 
   assign {cfg_fill_threshold3, cfg_fill_threshold2, cfg_fill_threshold1, cfg_admit_threshold, cfg_enable} = config_q;
 

@@ -37,6 +37,7 @@ module port_admission
   logic [MARGIN_BITS-1:0]  reserve;
   logic [MARGIN_BITS-1:0]  margin;
   logic [MARGIN_BITS-1:0]  demand;
+  logic [1:0]              enable_delay;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -55,7 +56,6 @@ module port_admission
   end
 
   // Threshold floor of one longest frame
-  // Registered, because the threshold arrives late from the top
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       admit_floor <= FREE_BITS'(MAX_FRAME_BEATS);
@@ -80,9 +80,19 @@ module port_admission
     end
   end
 
+  // Enable, delayed to land with the threshold's floor and margin registers,
+  // so that one transfer is judged whole
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      enable_delay <= '0;
+    end else begin
+      enable_delay <= {enable_delay[0], cfg_enable};
+    end
+  end
+
   // The latest beat and the open frame's remaining beats
   assign demand   = MARGIN_BITS'(beats_left) + MARGIN_BITS'(beat_valid);
-  assign admit_ok = cfg_enable & ($signed(margin) >= $signed(demand));
+  assign admit_ok = enable_delay[1] & ($signed(margin) >= $signed(demand));
 
   // Sequence number
   // Resets to all ones so that the first admitted frame carries 0.
