@@ -72,7 +72,8 @@ set core_side [at_mean_arrival core_clk]
 
 set mac_inputs    [get_ports {rx_data[*] rx_valid rx_start rx_end rx_bytes[*] rx_error}]
 set fill_outputs  [get_ports {rx_fill[*]}]
-set core_inputs   [get_ports {region_free[*] cfg_*}]
+set core_inputs   [get_ports {region_free[*]}]
+set config_inputs [get_ports {cfg_*}]
 set core_outputs  [get_ports {beat_* cnt_*}]
 set test_inputs   [get_ports {test_mode scan_en}]
 set rx_scan_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -85,6 +86,7 @@ if {$mode eq "shift"} {
   set rx_budget   4000
   set fill_budget 4000
   set in_budget   4000
+  set cfg_budget  4000
   set out_budget  4000
   set core_scan   4000
   set rx_scan     4000
@@ -95,6 +97,8 @@ if {$mode eq "shift"} {
   # Core side, between top registers in the store column and the partition
   set in_budget   400
   set out_budget  400
+  # Configuration, from the top's stage just above the cfg_* pins
+  set cfg_budget  150
   # Scan, 40% of each chain's period
   set core_scan   400
   set rx_scan     512
@@ -109,6 +113,8 @@ set_output_delay {*}$rx_side   -min 0            $fill_outputs
 # Beats, region state, configuration and counters, core_clk
 set_input_delay  {*}$core_side -max $in_budget   $core_inputs
 set_input_delay  {*}$core_side -min 0            $core_inputs
+set_input_delay  {*}$core_side -max $cfg_budget  $config_inputs
+set_input_delay  {*}$core_side -min 0            $config_inputs
 set_output_delay {*}$core_side -max $out_budget  $core_outputs
 set_output_delay {*}$core_side -min 0            $core_outputs
 

@@ -276,6 +276,44 @@ admitted frame of 24 beats always finds its rows. The figure is held at 0 if
 the sum passes 256. Occupancy, the fill thresholds and the admission
 threshold use the same unit.
 
+2.2.6 Configuration
+^^^^^^^^^^^^^^^^^^^
+
+The core's copy of the configuration (u_config) sits in the north-west of
+the die beside the APB. Each port's part of it (enable, admission threshold
+and three fill thresholds, 37 bits) passes one register stage
+(u_config_stage{n}) placed just above the partition's cfg_* pins, so the
+wire across the die has a cycle of its own and the partition's inputs come
+from a register a few um away. The stage is clocked through a clock gate in
+the cycle after the copy changes and while the core is in reset, and resets
+with the core to the register map's values with the port disabled.
+
+Inside the partition the admission threshold passes two registers (the floor
+of one longest frame, then the margin) before the decision, and the enable is
+delayed by two registers to land with it, so that every admission decision
+uses one transfer's enable and threshold together. The cycles at which a
+transfer takes effect are given in the interface specification, section 9.4.
+
+The partition's cfg_* input budget follows from the short hop and is derived
+below at SS.
+
+========================== ======== ==========================================
+Item                       Delay    Basis
+========================== ======== ==========================================
+stage clock to output      50 ps    scan flop of the top into one buffer load
+buffer and wire            40 ps    up to 20 um on M2 to M4 into the pin
+placement margin           60 ps    region edge to the farthest cfg_* pin
+cfg_* input budget         150 ps   sum, against 400 ps for the other core
+                                    inputs, which come from the store column
+========================== ======== ==========================================
+
+Hold on the hop is short by nature, since the stage and the partition's first
+registers are clocked at the same time. The top's hold repair therefore
+keeps a reserve of 10 ps on every cfg_* pin at FF beyond the limit, which
+covers the largest measured margin of the partition's timing views (9 ps,
+integration notes, section 9.2), so that a later change to the partition's
+views does not turn this hop into a hold miss.
+
 2.3 Pipeline
 ------------
 
@@ -943,67 +981,3 @@ The following are not exercised or not checked exactly.
     rule prevents (interface specification, section 7.1), so no write meets a
     full region and the mutant changes nothing. Run admission fails if the
     claimed rows that the bench can prove of any port pass 256.
-
-10 Release 1.2
-==============
-
-10.1 The change
----------------
-
-Release 1.2 adds hysteresis to the fill level on the way down (interface
-specification, sections 7.2 and 7.3). It is made as an ECO on release 1.1's
-routed databases, which ``make signoff-1.1`` still builds exactly, because
-release 1.1's RTL, bench and flow scripts are unchanged. The RTL and bench
-changes stand as patches in eco/, which make applies to a copy in
-build/eco/src. No port, register, clock or constraint changes.
-
-The fall rule folds into the fill status's 2-bit target register, which
-now keeps its value inside the bands, so the patch adds combinational logic
-before the two target flops and no flop. The clock tree and the scan chains
-therefore stay as they are.
-
-10.2 Partition
---------------
-
-The patched RTL is synthesized with release 1.1's script and settings. The
-fan-in cones of the two target registers in that netlist, from the
-registers, the region_free input register and the cfg_fill_threshold inputs
-to the D pins, are copied into release 1.1's routed partition
-(flow/eco/cone.py writes them, flow/eco/port_patch.tcl builds them). Gates
-of the old cones left without a load are removed. Registers are matched by
-their RTL names, since synthesis gives the patched target flops another
-type suffix, and partition inputs are taken after their input buffers.
-
-The new cells start at the centre of the fill-status logic and the
-legalization puts them in the nearest free sites, with fill taken out and
-every start cell locked. Repair of setup, hold and slew is held to the new
-cells and the nets whose pins changed: every other cell and net is
-dont_touch, and no cell moves. The changed nets are routed again from
-incremental global routes, and fill is placed again.
-
-10.3 Top
---------
-
-The partition's pins and abstract are unchanged, and make checks that the
-patched partition's LEF equals release 1.1's. The partition's timing views
-change, because the new cones lengthen the paths from the
-cfg_fill_threshold pins, and because release 1.2 writes every timing view
-from its level's sign-off parasitics with measured margins (integration
-notes, section 9). The top is therefore repaired on its routed database
-around the new views (flow/eco/top_repair.tcl): cells are added in free
-sites where setup or hold miss their margins, and every start cell, the
-pins, the outline and the clock tree stay.
-
-10.4 Sign-off
--------------
-
-Each patched level has a sign-off configuration of its own
-(signoff/ibuf_port_eco.toml, signoff/ibuf_eco.toml) with the same locked
-limits and a frozen table whose start is release 1.1's routed layout. Both
-keep the pins, their order, the outline, the clock tree and the place of
-every start cell. The partition lists the removed gates of the old cones as
-its only exceptions. Its goals hold the reference sweep's rx_fill changes
-between 4.3 and 6.5 in 1,000 core cycles and the cells added, removed and
-moved and the nets rerouted to what the patch needs. Equivalence proves the
-patched partition equal to the patched RTL's synthesized netlist, and rtl
-to the patched RTL. The figures of the release run are in runs/runs.rst.

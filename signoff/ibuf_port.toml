@@ -35,10 +35,18 @@ output_ns = [0.0, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# Configuration: from the top's stage just above the cfg_* pins
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.15]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
 # Core side: every input comes from a top register and every output goes to
 # one, in the store column above; 0.4 ns each side of the partition's edge
 [[timing.port]]
-name      = ["region_free*", "cfg_*", "beat_*", "cnt_*"]
+name      = ["region_free*", "beat_*", "cnt_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.40]
 output_ns = [0.0, 0.40]

@@ -68,6 +68,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Configuration hop reserve
+# The configuration stages sit just above the partitions' cfg_* pins, so
+# their hold rests on a few ps of wire and on the partition's view. Each pin
+# is held 10 ps above the limit at FF, which covers the views' largest
+# margin, so that new views of a changed partition keep this hop met.
+set cfg_reserve 10.0
+for {set round 1} {$round <= 4} {incr round} {
+  set short {}
+  foreach pin [get_pins u_port*/cfg_*] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $cfg_reserve} {
+      lappend short $pin
+    }
+  }
+  puts "cfg reserve: round $round, [llength $short] pins below $cfg_reserve ps"
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    set label "[string map {/ _ [ _ ] _} [get_full_name $pin]]_reserve$round"
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name $label -net_name $label
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

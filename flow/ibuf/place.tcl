@@ -51,6 +51,28 @@ unit_region output {u_output.* u_output/* u_arbiter.* u_arbiter/*} \
 unit_region apb {u_apb.* u_apb/* u_apb_reset.* u_apb_reset/*} \
   [list [list $core_x0 $north_y0 [expr {$center_x - $output_half}] $north_y1]]
 
+# Each configuration stage sits in its port's band just above the
+# partition's cfg_* pins, so that its hop into the partition is short and
+# the wire across the die ends on its D pins.
+set stage_margin 4.0
+set stage_rows   12
+dict for {index partition} $partitions {
+  set pin_x {}
+  foreach mterm [[$partition getMaster] getMTerms] {
+    if {[string match cfg_* [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend pin_x [$box xMin] [$box xMax]
+    }
+  }
+  set origin_x [expr {[lindex [$partition getOrigin] 0] / double($dbu)}]
+  set stage_x0 [expr {$origin_x + [tcl::mathfunc::min {*}$pin_x] / double($dbu) - $stage_margin}]
+  set stage_x1 [expr {$origin_x + [tcl::mathfunc::max {*}$pin_x] / double($dbu) + $stage_margin}]
+  set stage_y0 [expr {[[$partition getBBox] yMax] / double($dbu)}]
+  set stage_y1 [expr {$stage_y0 + $stage_rows * $row_h}]
+  unit_region config_stage$index [list u_config_stage$index.* u_config_stage$index/*] \
+    [list [list $stage_x0 $stage_y0 $stage_x1 $stage_y1]]
+}
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
