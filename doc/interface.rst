@@ -371,8 +371,8 @@ Port that only bypasses      The occupancy reads 1 while a beat is in the top's
                              is reached at 1 and released at 0, so the level can
                              change at every third core cycle, as without the
                              band. Thresholds of 2 or more are never reached.
-Threshold rewritten          The new value is used from the core cycle in which
-                             the transfer is applied (section 9.4). A lower
+Threshold rewritten          The new value is used from the target loaded at
+                             edge A + 2 of the transfer (section 9.4). A lower
                              threshold that the occupancy reaches raises the
                              target at once. A higher one lowers it only as far
                              as the new bands allow.
@@ -385,6 +385,66 @@ rx_rst_n during a fall       The fill level is kept in the core and the fall
                              goes on. rx_fill shows the level through the reset
                              and after the release (section 10.2).
 ============================ ====================================================
+
+7.4 Disabled ports, release 2.1
+-------------------------------
+
+In release 2.1 a disabled port asks its MAC to pause, so that the MAC holds
+its frames instead of sending frames that the block drops. While
+PORT_ENABLE of a port is 0, reached and held (section 7.2) are both taken as
+3, so the target is 3, and the level climbs to 3 in single steps of at least
+three core cycles and stays there. The enable acts at the same cycle as the
+fill thresholds: the target loaded at edge A + 2 of the transfer (section
+9.4) is the first formed with the new enable. A core reset starts the
+target, the level and level_code at level 3 (Gray code 10, the code that
+rx_fill shows during the reset), and the core's copy of the configuration
+resets with every port disabled, so rx_fill reads 3 without a break from the
+core reset until the port is first enabled. It then falls by the rule of
+section 7.2. Admission is unchanged: a disabled port still drops and counts
+every frame that its MAC sends.
+
+The cases below follow from the rule. FILL3 = 100 is used as an example.
+
+============================= =====================================================
+Case                          Behaviour
+============================= =====================================================
+Disabled during a climb       The climb goes on to 3 without stopping at the old
+                              target.
+Disabled during a fall        The target becomes 3. The step in progress keeps
+                              its three cycles, and the level then climbs back to
+                              3 from where it stands.
+Enabled during a climb to 3   The target is formed from 3 by section 7.2: it
+                              falls to held when held is below 3 and otherwise
+                              stays 3. The level turns toward it once its
+                              current step has been held three cycles.
+Enabled during a fall         A fall that a disable turned around resumes toward
+                              held from the level reached.
+Enabled with an empty region  held is the count of thresholds that the empty
+                              region reaches (only thresholds of 0), so the
+                              level falls to it one step at a time.
+Enabled with a non-empty      The target falls only to held. With FILL3 = 100 and
+region                        an occupancy of 80, FILL3 is held, so rx_fill stays
+                              3 until the occupancy reads 76 or lower.
+Enabled and disabled again    Each transfer acts at its own edge A + 2. A level
+                              that has not moved yet stays 3.
+core_rst_n while disabled     rx_fill reads 3 during the reset as before, and the
+                              target and level start at 3 after the release, so
+                              rx_fill reads 3 without a break.
+core_rst_n while enabled      The same, since the copy of the configuration
+                              resets with the port disabled. rx_fill reads 3
+                              until the first transfer after the release enables
+                              the port, and then falls.
+rx_rst_n alone while disabled rx_fill reads 3 during the reset (section 10.2) and
+                              shows the level, 3, from the release on.
+preset_n alone                The core keeps its copy until the defaults are
+                              applied (section 10.3). They disable every port, so
+                              each target becomes 3 at that transfer's edge A + 2.
+First cycle after core_rst_n  The target, the level and level_code read 3, 3 and
+                              10, and rx_fill reads 3.
+First cycle after rx_rst_n    rx_fill reads 3, whatever the level, since the rx
+                              registers load the pause code in reset. It shows
+                              the level from rx edge 5 (6) on (section 10.3).
+============================= =====================================================
 
 7.3 Rate of fill changes
 ------------------------
