@@ -192,6 +192,29 @@ band-fault: tests/cases/band_2.patch
 	  awk -v figure=$$figure "BEGIN { exit !(figure > 6.5) }" && exit $$status; exit 0')
 
 # -----------------------------------------------------------------------------
+# Fill status unit bench
+# -----------------------------------------------------------------------------
+
+FILL_BENCH  := tb/unit/run_fill_status.sh
+FILL_FAULT  := $(BUILD)/unit_fill_fault
+FILL_FAULTS := fill-status-fault-23 fill-status-fault-25
+
+.PHONY: fill-status-bench fill-status-fault $(FILL_FAULTS)
+
+fill-status-bench:
+	$(FILL_BENCH)
+
+# The band moved to 23 and to 25 rows must fail the unit bench (exit 1). A
+# bench that does not build or prints no verdict exits 2, which is no catch.
+fill-status-fault: $(FILL_FAULTS)
+
+$(FILL_FAULTS): fill-status-fault-%: tests/cases/fill_band_%.patch
+	rm -rf $(FILL_FAULT)_$* && mkdir -p $(FILL_FAULT)_$*
+	cp -r rtl tb $(FILL_FAULT)_$*/
+	patch -d $(FILL_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill_band_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_FAULT)_$*)/bench $(FILL_FAULT)_$*/$(FILL_BENCH))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 

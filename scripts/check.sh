@@ -62,6 +62,11 @@ step signoff_top  signoff run signoff/ibuf.toml --only lock,design,bench,mutants
 # builds and runs a bench of its own beside the checks that follow.
 step_background band_fault make band-fault
 
+# The fill status's unit bench, exact on the band, and the bands of 23 and
+# 25 rows that it must fail
+step fill_bench     make fill-status-bench
+step fill_fault     make fill-status-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
