@@ -327,8 +327,10 @@ Each core cycle the target becomes reached when reached is above it, held
 when held is below it, and otherwise keeps its value. The target therefore
 rises to the count reached as soon as a threshold is reached, and falls below
 a threshold T only once the occupancy is at T - min(T, 24) or lower. The fill
-level moves one step at a time toward the target, and each step is held for
-at least three core cycles, so every level reaches rx_fill. A climb that has
+level moves one step at a time toward the target. A step is taken at the
+first edge at which the level differs from the target and the previous step
+is three core cycles old, so each step is held for exactly three core cycles
+when the target moves on at once, and every level reaches rx_fill. A climb that has
 started completes while the occupancy stays inside the bands, even if it
 drops back below the threshold before the level gets there. A step reaches
 rx_fill at most four rx cycles after it is taken in the core. rx_fill gives
