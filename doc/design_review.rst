@@ -17,7 +17,12 @@ them (V1 to V5). Release 1.2's pause hysteresis on rx_fill, made as an ECO
 on the routed partition (interface specification, sections 7.2 and 7.3),
 was reviewed before the ECO was built (E1 to E4), and its specification
 text and RTL patch once more by a reviewer given only those and the
-requirements (E5 onward). The findings are listed below
+requirements (E5 onward). Release 2.0's configuration stage and spare
+cells, with the plan of a first metal-only change on them, were reviewed
+before their work began (F1 to F4), and release 2.1's change, a disabled port
+that pauses its MAC, by a reviewer given only the requirements, its
+specification text and its RTL patch, before the ECO was built (G1 to G7).
+The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
 as in the Hippocampus-IBUF specification, section 9.2, and model runs as in
@@ -367,8 +372,11 @@ Hippocampus-IBUF interface specification.
      - The reference sweep moves the occupancy between FILL3 and
        FILL3 - 24 as fast as traffic allows, the switch point is checked,
        and the goal has a minimum and a maximum.
-     - The sweep and its goal (5.0 to 7.5 changes in 1,000 core cycles),
-       and make eco-band-fault, which runs it on a band of 2 rows.
+     - The sweep and its goal (4.3 to 6.5 changes in 1,000 core cycles,
+       as E6 derived it), make band-fault, which runs it on a band of 2
+       rows, and the fill status unit bench (make fill-status-bench and
+       make fill-status-fault), which finds the switch point exactly and
+       fails bands of 23 and 25 rows.
    * - E4
      - The ECO changes the partition's timing views (the new cone behind
        cfg_fill_threshold*), and the views of the same release are
@@ -429,3 +437,99 @@ Hippocampus-IBUF interface specification.
      - Wording aligned with section 9.4, the range corrected, and the
        redundant test left out of the RTL patch.
      - Equivalence of the patched partition with the patched RTL.
+   * - F1
+     - The configuration stage makes the cfg_* hop into the partition as
+       short as the beat_data hop that sets the top's worst FF hold
+       (+5.2 ps), and the partition's views read cfg_* hold up to 29.4 ps
+       away from flat timing. A metal-only change adds spare-gate loads
+       behind cfg_enable and rewrites the views, and a top held wholly
+       unchanged fails if the cfg group moves by more than about 5 ps.
+     - moderate
+     - The top's hold repair keeps a reserve of 10 ps on every cfg_* pin at
+       FF (section 2.2.6), which covers the views' largest margin. In
+       release 2.1 the top is signed off on the patched partition's views
+       before its state is settled, and may take a metal-only step from
+       its own spares.
+     - The top's hold stage (its log reports the worst cfg_* pin) and
+       sign-off of the top on release 2.1's partition views.
+   * - F2
+     - A 2.1 top configuration whose frozen start is release 2.0's top
+       database, which is also its final layout, compares the layout with
+       itself, and the check cannot run, so it fails.
+     - minor
+     - An unchanged top's 2.1 configuration names release 2.0's top files
+       and has no frozen table, with the reason written. A repaired top has
+       a real one.
+     - Sign-off of the 2.1 top configuration.
+   * - F3
+     - Port 1 disabled with ADMIT 24; one transfer sets PORT_ENABLE 1 and
+       ADMIT 300. The enable reached the admission decision two edges before
+       the threshold, so a first word decided in those two cycles saw the
+       new enable and the old floor of 24 and was admitted and numbered.
+     - minor
+     - The enable is delayed by two registers in the admission unit to land
+       with the threshold's floor and margin registers. The interface
+       specification (section 9.4) states one cycle for admission and one
+       for the fill thresholds.
+     - Testbench run config_transfer: enable and threshold in one transfer
+       with first words in every cycle around it.
+   * - F4
+     - The spare mix named a 2:1 mux, which the kit's 7.5-track libraries
+       lack, and the kit's DFFHQNx1 has only an inverted output.
+     - minor
+     - AO22 or AOI22 in place of the mux, each item of the mix checked
+       against the kit's cell list, the flop's inverted output noted
+       (section 5.4).
+     - The layout check's count of spares by master (make check-spares).
+   * - G1
+     - Release 2.1, interface specification section 7.4: the preset_n row
+       said that the defaults disable every port. CTRL resets to 0xF, so the
+       defaults enable every port, and a port that software had disabled
+       (and so paused) is let go.
+     - moderate
+     - The row corrected: the defaults enable every port and a disabled
+       port resumes. No design change, since a CTRL reset value of 0 is a
+       pclk-side change that would alter release 2.0's power-up behaviour.
+     - Release 2.1's bench, run resets_apb.
+   * - G2
+     - Release 2.1, section 7.4: the rows on rx_rst_n said that rx_fill
+       reads 3 in the first cycle after an rx reset. rx_fill and its
+       synchronizer are reset only from the core reset, so rx_fill shows the
+       level through an rx reset, as section 10.2 says.
+     - moderate
+     - The rows rewritten to section 10.2's behaviour. The RTL is kept,
+       since reading 3 would send a pause and resume pair on every rx reset.
+     - Release 2.1's bench, run resets_rx.
+   * - G3
+     - The change carried no bench or model patch. The unit bench, with
+       cfg_enable unconnected, failed all 59 tests, and the top bench failed
+       resets_core and resets_apb on disabled ports that now read 3.
+     - moderate
+     - Bench, reference model and unit bench patches in eco/ with the
+       cases of section 7.4, run on the patched RTL by the 2.1
+       configuration.
+     - Release 2.1's bench and unit bench (make bench-eco).
+   * - G4
+     - Section 7.2's row "core_rst_n during a fall" says that the level
+       starts from 0 after the release. In release 2.1 it starts from 3.
+     - minor
+     - Section 7.4 states that it replaces that row in release 2.1.
+     - Release 2.1's bench, run resets_core.
+   * - G5
+     - Section 7.4's example of an enable with a non-empty region (FILL3 =
+       100, occupancy 80, rx_fill stays 3) fails with the default FILL1 and
+       FILL2 of 64 and 128, since FILL2's band ends at 104.
+     - minor
+     - The example now sets FILL1 = 40 and FILL2 = 80.
+     - Reading of section 7.4.
+   * - G6
+     - Section 7.4 called Gray code 10 the code that rx_fill shows during a
+       reset. rx_fill is binary and reads 3.
+     - minor
+     - Wording corrected.
+     - Reading of section 7.4.
+   * - G7
+     - Section 7.4 stood before section 7.3.
+     - minor
+     - Moved after it.
+     - Reading of the document.

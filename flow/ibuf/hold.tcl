@@ -76,13 +76,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 set cfg_reserve 10.0
 for {set round 1} {$round <= 4} {incr round} {
   set short {}
+  set worst ""
   foreach pin [get_pins u_port*/cfg_*] {
     set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $cfg_reserve} {
+    if {![string is double -strict $slack]} {
+      error "cfg reserve: no hold slack on [get_full_name $pin]"
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < $cfg_reserve} {
       lappend short $pin
     }
   }
-  puts "cfg reserve: round $round, [llength $short] pins below $cfg_reserve ps"
+  puts [format "cfg reserve: round %d, worst %.1f ps, %d pins below %.1f ps" $round $worst [llength $short] $cfg_reserve]
   if {![llength $short]} {
     break
   }
