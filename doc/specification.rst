@@ -122,14 +122,11 @@ and software can only add headroom. Each admitted frame takes the next 16-bit
 sequence number of its port.
 
 The fill status compares the region occupancy with three thresholds and
-sends the resulting level to the MAC as rx_fill for pause generation. From
-release 1.2 the level rises as soon as a threshold is reached but falls
-below it only once the occupancy is min(T, 24) rows under the threshold T,
-so that a port held at a threshold no longer makes its MAC send a stream of
-pause and resume frames (interface specification, sections 7.2 and 7.3).
-The rule folds into the fill status's existing 2-bit target register, so
-the change adds no flop and was made as an ECO on release 1.1's routed
-partition (section 10).
+sends the resulting level to the MAC as rx_fill for pause generation. The
+level rises as soon as a threshold is reached but falls below it only once
+the occupancy is min(T, 24) rows under the threshold T, so that a port held
+at a threshold does not make its MAC send a stream of pause and resume
+frames (interface specification, sections 7.2 and 7.3).
 
 2.2 Top
 -------
@@ -864,13 +861,12 @@ crosses a two-flop synchronizer into pclk both when it rises and when it
 falls, so the transfer is in flight for at least four edges. Once CFG_BUSY
 reads 0 it must stay 0 until the next write.
 
-Release 1.2's bench is the bench above with the patch eco/fill_hysteresis_bench.patch
-applied (section 10). Its fill checks follow the bands of the interface
+The fill checks follow the bands of the interface
 specification, section 7.2: over each 40 ns window the lowest and highest
 possible target are carried edge by edge from the bench's occupancy bounds,
 rx_fill must lie between them, each change of rx_fill is one step that the
 target allows, and with three equal thresholds rx_fill never rests at 1 or
-2. Two runs carry the new cases.
+2. Two runs carry these cases.
 
 ============= ===============================================================================
 Run           Added checks
