@@ -63,8 +63,35 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spares go in once the port buffers and repair stand, so that the clusters
+# reach every cell that detailed placement legalizes. Control logic is the
+# arbiter, the configuration's core copy, APB registers and per-port stages,
+# and each store unit's pointers, counts and flags.
+source flow/common/spares.tcl
+set spare_reach     36.0
+set spare_allowance 2.0
+set spare_control {
+  arbiter {u_arbiter.*}
+  config  {u_config.*}
+  apb     {u_apb.*}
+}
+foreach index {0 1 2 3} {
+  lappend spare_control stage$index [list u_config_stage$index.*]
+  set store u_store$index
+  lappend spare_control store$index [list $store.*valid_q* $store.*stored_q* $store.*pointer_q* \
+    $store.queue_* $store.hold_one_word_q* $store.read_in_flight_q* $store.region_free_q* \
+    $store.write_drop_q* $store.u_read_buffer.he* $store.u_read_buffer.position_q* \
+    $store.u_read_buffer.tail_q* $store.u_read_buffer.bypass_q*]
+}
+insert_spares $spare_reach $spare_allowance $spare_control
+
 detailed_placement
 improve_placement
+clock_spares
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
@@ -82,6 +109,7 @@ check_power_grid -net VSS -dont_require_terminals -error_file $results/reports/8
 estimate_parasitics -placement
 set report_stage 8_place
 source flow/common/report.tcl
+report_spares $results/reports/8_place.spares.txt $spare_reach
 source flow/ibuf/paths.tcl
 
 save_stage 8_place
