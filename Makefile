@@ -358,6 +358,29 @@ scan-sim-top:
 scan-sim-fault: $(PORT_DIR)/6_place.odb
 	@$(call expect_fail,tools/scan_sim.sh ibuf_port tests/cases/scan_port_cut.tcl port_cut)
 
+# Spare cells of each level: mix, ties, clocks and reach, on the placed
+# levels unless SPARES_PORT_DEF or SPARES_TOP_DEF names a later DEF. The twin
+# deletes one cluster and takes one spare flop off its clock in a copy of a
+# level's DEF (SPARES_LEVEL, the partition unless told).
+SPARES_PORT_DEF ?= $(PORT_DIR)/6_place.def
+SPARES_TOP_DEF  ?= $(TOP_DIR)/8_place.def
+SPARES_LEVEL    ?= ibuf_port
+SPARES_CHECK     = $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-port check-spares-top check-spares-fault
+
+check-spares: check-spares-port check-spares-top
+
+check-spares-port:
+	LEVEL=ibuf_port DEF=$(SPARES_PORT_DEF) $(SPARES_CHECK)
+
+check-spares-top:
+	LEVEL=ibuf DEF=$(SPARES_TOP_DEF) PORT_LEF=$(PORT_DIR)/ibuf_port.lef $(SPARES_CHECK)
+
+check-spares-fault:
+	PORT_LEF=$(PORT_DIR)/ibuf_port.lef scripts/check_spares_fault.sh $(SPARES_LEVEL) \
+	  $(if $(filter ibuf,$(SPARES_LEVEL)),$(SPARES_TOP_DEF),$(SPARES_PORT_DEF))
+
 # -----------------------------------------------------------------------------
 # Own measurements of the targets that sign-off leaves out
 # -----------------------------------------------------------------------------
