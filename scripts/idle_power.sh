@@ -54,19 +54,23 @@ for test in idle workload; do
 done
 
 # Ratio, limit 15%. A run that lost the activity of a switching net has no
-# verdict.
+# verdict. Spare cells are listed apart; the limit is judged with them,
+# since the chip draws their power in both runs.
 verdict=0
 awk -F'\t' -v idle_window="$(cat "$work/idle.window")" -v load_window="$(cat "$work/workload.window")" '
   FNR == 1 { next }
   { run = (FILENAME ~ /idle.power.tsv$/) ? "idle" : "workload"
-    total[run] = $1; macro[run] = $2; cells[run] = $3; annotated[run] = $4; unmatched[run] = $5; lost[run] = $6 }
+    total[run] = $1; macro[run] = $2; cells[run] = $3; annotated[run] = $4; unmatched[run] = $5; lost[run] = $6
+    spares[run] = $8; spare_count[run] = $9 }
   END {
-    printf "  %-9s %-14s %11s %11s %11s %10s %9s %5s\n", "run", "window_ns", "total_mW", "macro_mW", "cells_mW", "annotated", "unmatched", "lost"
-    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d %5d\n", "idle", idle_window, 1e3 * total["idle"], 1e3 * macro["idle"], 1e3 * cells["idle"], annotated["idle"], unmatched["idle"], lost["idle"]
-    printf "  %-9s %-14s %11.3f %11.3f %11.3f %10d %9d %5d\n", "workload", load_window, 1e3 * total["workload"], 1e3 * macro["workload"], 1e3 * cells["workload"], annotated["workload"], unmatched["workload"], lost["workload"]
+    printf "  %-9s %-14s %11s %11s %11s %11s %10s %9s %5s\n", "run", "window_ns", "total_mW", "macro_mW", "cells_mW", "spares_mW", "annotated", "unmatched", "lost"
+    printf "  %-9s %-14s %11.3f %11.3f %11.3f %11.3f %10d %9d %5d\n", "idle", idle_window, 1e3 * total["idle"], 1e3 * macro["idle"], 1e3 * cells["idle"], 1e3 * spares["idle"], annotated["idle"], unmatched["idle"], lost["idle"]
+    printf "  %-9s %-14s %11.3f %11.3f %11.3f %11.3f %10d %9d %5d\n", "workload", load_window, 1e3 * total["workload"], 1e3 * macro["workload"], 1e3 * cells["workload"], 1e3 * spares["workload"], annotated["workload"], unmatched["workload"], lost["workload"]
     for (run in annotated) if (lost[run] != 0 || annotated[run] < 0.9 * (annotated[run] + unmatched[run])) exit 2
     ratio = 100 * cells["idle"] / cells["workload"]
-    printf "  idle over full-load standard-cell power: %.2f%% (limit 15%%)\n", ratio
+    printf "  spare cells: %d, %.3f mW idle, %.3f mW at full load, inside cells_mW\n", spare_count["idle"], 1e3 * spares["idle"], 1e3 * spares["workload"]
+    printf "  idle over full-load power of the function cells alone: %.2f%%\n", 100 * (cells["idle"] - spares["idle"]) / (cells["workload"] - spares["workload"])
+    printf "  idle over full-load standard-cell power, spares included: %.2f%% (limit 15%%)\n", ratio
     exit ratio > 15
   }' "$work/idle.power.tsv" "$work/workload.power.tsv" || verdict=$?
 

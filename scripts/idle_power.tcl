@@ -163,8 +163,20 @@ set groups [sta::design_power [lindex [sta::scenes] 0]]
 set total [lindex $groups 3]
 set macro [lindex $groups 19]
 set pad   [lindex $groups 23]
+# Spare cells of both levels, from the timer's power of each spare instance
+# with the run's activity. Their inputs are tied, so their clock pins and
+# leakage make up their power.
+set spare_power 0.0
+set spare_count 0
+foreach cell [get_cells -quiet -hierarchical spare_*] {
+  set spare_power [expr {$spare_power + [lindex [sta::instance_power $cell [lindex [sta::scenes] 0]] 3]}]
+  incr spare_count
+}
+puts "idle_power: $spare_count spare cells, [format %.3f [expr {1e6 * $spare_power}]] uW"
+
 set file [open $::env(POWER_OUT) w]
-puts $file [join {total_w macro_w standard_cell_w annotated unmatched lost duration_ps} \t]
-puts $file [join [list $total $macro [expr {$total - $macro - $pad}] $annotated $unmatched $lost $duration] \t]
+puts $file [join {total_w macro_w standard_cell_w annotated unmatched lost duration_ps spare_w spare_cells} \t]
+puts $file [join [list $total $macro [expr {$total - $macro - $pad}] $annotated $unmatched $lost $duration \
+  $spare_power $spare_count] \t]
 close $file
 puts "idle_power: done"

@@ -39,6 +39,7 @@ done
 
 # Limits: hold buffers under 10% of the cell area, SLVT at most 32% of the
 # cells. The whole chip counts the top's own cells and four partitions.
+# Spare cells are listed apart and count in neither share.
 files=()
 for one in "${levels[@]}"; do
   files+=("$work/$one.tsv")
@@ -50,6 +51,7 @@ awk -F'\t' '
     level = (FILENAME ~ /ibuf_port.tsv$/) ? "partition" : "top"
     cells[level] = $1; area[level] = $2; hold[level] = $3; hold_area[level] = $4
     slvt[level] = $5; other[level] = $6; other_area[level] = $7
+    spares[level] = $8; spare_area[level] = $9
   }
   END {
     if ("top" in cells) {
@@ -60,8 +62,10 @@ awk -F'\t' '
       slvt["chip"] = slvt["top"] + 4 * slvt["partition"]
       other["chip"] = other["top"] + 4 * other["partition"]
       other_area["chip"] = other_area["top"] + 4 * other_area["partition"]
+      spares["chip"] = spares["top"] + 4 * spares["partition"]
+      spare_area["chip"] = spare_area["top"] + 4 * spare_area["partition"]
     }
-    printf "  %-10s %8s %11s %7s %10s %7s %7s %6s %13s\n", "level", "cells", "area_um2", "hold", "hold_um2", "hold_%", "slvt", "slvt_%", "other_HB_um2"
+    printf "  %-10s %8s %11s %7s %10s %7s %7s %6s %13s %7s %10s %8s\n", "level", "cells", "area_um2", "hold", "hold_um2", "hold_%", "slvt", "slvt_%", "other_HB_um2", "spares", "spare_um2", "spare_%"
     split("partition top chip", order, " ")
     miss = 0
     for (i = 1; i <= 3; i++) {
@@ -72,7 +76,7 @@ awk -F'\t' '
       verdict = ""
       if (hold_share >= 10) { verdict = verdict "HOLD "; miss = 1 }
       if (slvt_share > 32) { verdict = verdict "SLVT"; miss = 1 }
-      printf "  %-10s %8d %11.1f %7d %10.1f %7.2f %7d %6.2f %13.1f %s\n", level, cells[level], area[level], hold[level], hold_area[level], hold_share, slvt[level], slvt_share, other_area[level], (verdict == "" ? "ok" : "MISS " verdict)
+      printf "  %-10s %8d %11.1f %7d %10.1f %7.2f %7d %6.2f %13.1f %7d %10.1f %8.2f %s\n", level, cells[level], area[level], hold[level], hold_area[level], hold_share, slvt[level], slvt_share, other_area[level], spares[level], spare_area[level], 100 * spare_area[level] / area[level], (verdict == "" ? "ok" : "MISS " verdict)
     }
     exit miss
   }' "${files[@]}" || verdict=$?

@@ -18,9 +18,10 @@ if {[info exists ::env(SHARES_EDIT)] && $::env(SHARES_EDIT) ne ""} {
 # Standard cells with a signal pin count; taps, fillers and decaps do not.
 # The hold repair names each buffer it adds hold followed by a number, and
 # only those count as hold buffers. Delay cells under other names are
-# counted apart, to show what the name rule leaves out.
+# counted apart, to show what the name rule leaves out. Spare cells
+# (spare_*) are counted apart too and stay out of both shares.
 set dbu [$block getDbUnitsPerMicron]
-array set total {cells 0 area 0.0 hold 0 hold_area 0.0 slvt 0 other_delay 0 other_delay_area 0.0}
+array set total {cells 0 area 0.0 hold 0 hold_area 0.0 slvt 0 other_delay 0 other_delay_area 0.0 spares 0 spare_area 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER" || [$master getType] eq "CORE_WELLTAP"} {
@@ -37,6 +38,11 @@ foreach inst [$block getInsts] {
   }
   set name [$master getName]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    incr total(spares)
+    set total(spare_area) [expr {$total(spare_area) + $area}]
+    continue
+  }
   incr total(cells)
   set total(area) [expr {$total(area) + $area}]
   if {[string match *_ASAP7_75t_SL $name]} {
@@ -52,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 
 set file [open $::env(SHARES_OUT) w]
-puts $file [join {cells cell_area_um2 hold_buffers hold_area_um2 slvt_cells other_delay_cells other_delay_area_um2} \t]
+puts $file [join {cells cell_area_um2 hold_buffers hold_area_um2 slvt_cells other_delay_cells other_delay_area_um2 \
+  spare_cells spare_area_um2} \t]
 puts $file [join [list $total(cells) [format %.2f $total(area)] $total(hold) [format %.2f $total(hold_area)] \
-  $total(slvt) $total(other_delay) [format %.2f $total(other_delay_area)]] \t]
+  $total(slvt) $total(other_delay) [format %.2f $total(other_delay_area)] $total(spares) [format %.2f $total(spare_area)]] \t]
 close $file

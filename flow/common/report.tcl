@@ -42,11 +42,14 @@ report_checks -path_delay min -group_path_count 2 -digits 1                     
 report_check_types -max_slew -max_capacitance -max_fanout -violators              > $prefix.electrical.txt
 report_design_area                                                                > $prefix.area.txt
 
-# Cells by threshold; SLVT may be at most 32% of the cells
-set counts {LVT 0 SLVT 0 other 0}
+# Cells by threshold; SLVT may be at most 32% of the cells. Spare cells are
+# counted apart.
+set counts {LVT 0 SLVT 0 other 0 spare 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_SL $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spare
+  } elseif {[string match *_ASAP7_75t_SL $master]} {
     dict incr counts SLVT
   } elseif {[string match *_ASAP7_75t_L $master]} {
     dict incr counts LVT
@@ -59,4 +62,5 @@ set threshold [open $prefix.vt.txt w]
 puts $threshold [format "%-6s %8d" LVT [dict get $counts LVT]]
 puts $threshold [format "%-6s %8d  %.1f%%" SLVT [dict get $counts SLVT] [expr {100.0 * [dict get $counts SLVT] / max(1, $cells)}]]
 puts $threshold [format "%-6s %8d" other [dict get $counts other]]
+puts $threshold [format "%-6s %8d" spare [dict get $counts spare]]
 close $threshold
