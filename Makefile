@@ -236,6 +236,7 @@ signoff:
 	$(MAKE) -k -j2 signoff-port $(TOP_DIR)/final.def $(TOP_DIR)/final.gds || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k measure || status=1; \
+	$(MAKE) check-spares SPARES_PORT_DEF=$(PORT_DIR)/final.def SPARES_TOP_DEF=$(TOP_DIR)/final.def || status=1; \
 	exit $$status
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds

@@ -76,6 +76,8 @@ step gates_fault    bash -c '! env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.d
 step layout_port    env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def \
                       openroad -no_init -no_splash -exit scripts/check_layout.tcl
 step layout_fault   scripts/check_layout_fault.sh build/ibuf_port/6_place.def
+step spares_port    make check-spares-port SPARES_PORT_DEF=build/ibuf_port/6_place.def
+step spares_fault   make check-spares-fault SPARES_LEVEL=ibuf_port SPARES_PORT_DEF=build/ibuf_port/6_place.def
 
 # The placed partition's netlist against its RTL
 step equiv_port     make equiv-port
