@@ -4,7 +4,7 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: release 1.2, signed off.** Release 1.2 adds hysteresis to the fill level that the block sends to each MAC for pause, so that a port held at its pause threshold no longer makes its MAC send a stream of pause and resume frames (interface specification, sections 7.2 and 7.3). The change was made as an ECO on release 1.1's routed databases: the patched RTL's logic was built into the routed partition, and the top took a timing repair of eight cells around the partition's new views. The release run, `make signoff THREADS=8` on a clean checkout at commit facc0ff on 2026-12-21 (runs/runs.rst, record 2.26, runs P15 and T18), rebuilt release 1.1 from the sources, applied the ECO and gave SIGNOFF PASS for the patched `ibuf_port` and the patched `ibuf`; every project measurement passed on the patched design, make ended with status 0, and `signoff/pending` is empty. Later commits change only the CI script, the recipe of the patch picture and the documents.
+**Status: release 1.2 is the signed-off release; release 2.0 is in progress on main.** Release 1.2 is built by `make signoff` at its own commit, 04de6fb, where its ECO stages, patches and configurations still stand (release run at facc0ff on 2026-12-21, runs/runs.rst record 2.26, runs P15 and T18: SIGNOFF PASS for the patched `ibuf_port` and `ibuf`, every project measurement passed; a clean-checkout `make signoff THREADS=8` at 04de6fb reproduced it). Release 2.0 on main takes release 1.2's fill rule into the RTL and bench, adds a configuration register stage beside each partition and carries spare cells at both levels, so that a later logic fix can change metal masks only. Until its release run passes, the figures below are release 1.2's.
 
 ![Patched area of the partition: the new cells of the fill status highlighted](doc/images/ibuf_port_patch.png)
 
