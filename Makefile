@@ -429,3 +429,101 @@ idle-power:
 
 idle-power-fault:
 	@$(call expect_fail,$(MEASURE_ENV) POWER_EDIT=tests/cases/idle_gates_open.tcl scripts/idle_power.sh power_fault)
+
+# -----------------------------------------------------------------------------
+# Release 2.1: disabled-port pause, a metal-only ECO on release 2.0's partition
+# -----------------------------------------------------------------------------
+
+# Release 2.0's sources stay as they are. The ECO's sources are a copy with
+# the patches of eco/ applied, in file name order.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PORT    := $(ECO_DIR)/ibuf_port
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources bench-eco
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* tb/models/* tests/cases/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+bench-eco: $(ECO_SRC)/patched
+	BENCH_BUILD=$(abspath $(ECO_DIR)/bench) $(ECO_SRC)/tb/run_bench.sh
+
+# The patched RTL's netlist, which the sign-off's equivalence takes as its
+# reference for the patched partition
+$(ECO_PORT)/synth.v: $(ECO_SRC)/patched tools/synth.tcl constraints/ibuf_port.sdc
+	@mkdir -p $(ECO_PORT)/logs
+	rm -rf $(ECO_SRC)/constraints && cp -r constraints $(ECO_SRC)/
+	cd $(ECO_SRC) && $(SYNTH) $(CURDIR)/tools/synth.tcl ibuf_port $(abspath $(ECO_PORT)) > $(abspath $(ECO_PORT))/logs/synth.log 2>&1
+
+# Patched partition: the patched RTL's new logic is mapped onto release 2.0's
+# spare cells, and its wires are routed on M1 to M3, or to M4 where M3 does
+# not route clean, with every other layer and net held. The patch is made
+# again for M4, since the top layer decides which wire it may trim.
+ECO_FLOW := flow/eco
+
+.PHONY: eco-port eco-port-views
+
+eco-port: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/reports/masks.txt \
+          $(foreach corner,SS FF,$(PORT_DIR)/reports/final_$(corner).timing.txt $(ECO_PORT)/reports/final_$(corner).timing.txt)
+
+$(ECO_PORT)/1_patch.def $(ECO_PORT)/2_route.def $(ECO_PORT)/2_route.nets &: $(PORT_DIR)/final.def \
+    $(ECO_FLOW)/port_patch.tcl $(ECO_FLOW)/port_route.tcl $(ECO_FLOW)/wires.tcl flow/common/lef.tcl
+	@mkdir -p $(ECO_PORT)/logs $(ECO_PORT)/reports
+	for top in M3 M4; do \
+	  ECO_TOP_LAYER=$$top ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_patch.tcl,$(ECO_PORT)/logs/1_patch_$$top.log) && \
+	  ECO_TOP_LAYER=$$top ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_route.tcl,$(ECO_PORT)/logs/2_route_$$top.log) && \
+	  exit 0; \
+	done; exit 1
+
+# The release DEF with the patch's nets spliced in, checked against the rules;
+# its cells, fill among them, stay exactly as they were
+$(ECO_PORT)/final.def $(ECO_PORT)/final.odb &: $(ECO_PORT)/2_route.def $(ECO_FLOW)/splice_def.py $(ECO_FLOW)/port_final.tcl
+	python3 $(ECO_FLOW)/splice_def.py $(PORT_DIR)/final.def $(ECO_PORT)/1_patch.def $(ECO_PORT)/2_route.def \
+	  $(ECO_PORT)/2_route.nets $(ECO_PORT)/3_splice.def $(ECO_PORT)/reports/3_splice.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(PORT_DIR)/final.def > $(ECO_PORT)/3_release_cells.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO_PORT)/3_splice.def | cmp $(ECO_PORT)/3_release_cells.txt -
+	ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_final.tcl,$(ECO_PORT)/logs/4_final.log)
+
+$(ECO_PORT)/reports/final_%.timing.txt: $(ECO_PORT)/final.odb $(PORT_FLOW)/final_report.tcl $(PORT_FLOW)/extract.tcl $(PORT_REPORTS) $(PORT_DEPS)
+	CORNER=$* PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/final_report.tcl,$(ECO_PORT)/logs/5_final_$*.log)
+
+$(ECO_PORT)/final.gds: $(ECO_PORT)/final.def $(PORT_FLOW)/gds.py
+	$(KLAYOUT) -b -rd def_file=$(ECO_PORT)/final.def -rd gds_file=$@ -r $(PORT_FLOW)/gds.py > $(ECO_PORT)/logs/6_gds.log 2>&1
+
+# Masks that the patch changes: the layers whose merged shapes differ from
+# release 2.0's GDS
+$(ECO_PORT)/reports/masks.txt: $(PORT_DIR)/final.gds $(ECO_PORT)/final.gds $(ECO_FLOW)/mask_diff.py
+	$(KLAYOUT) -b -rd before=$(PORT_DIR)/final.gds -rd after=$(ECO_PORT)/final.gds -rd report=$@ \
+	  -r $(ECO_FLOW)/mask_diff.py > $(ECO_PORT)/logs/7_masks.log 2>&1
+
+# Abstract of the patched partition: its LEF must equal release 2.0's, whose
+# pins and blockages the top was built with
+$(ECO_PORT)/ibuf_port.lef: $(ECO_PORT)/final.odb $(PORT_FLOW)/abstract_lef.tcl $(PORT_DIR)/ibuf_port.lef
+	PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/abstract_lef.tcl,$(ECO_PORT)/logs/8_abstract_lef.log)
+	cmp $(PORT_DIR)/ibuf_port.lef $@ || { echo "the patched partition's LEF differs from release 2.0's" >&2; rm -f $@; exit 1; }
+
+# Timing views from the parasitics of the patched partition's sign-off run,
+# as the hand-off views are written
+ECO_PORT_SIGNOFF ?= $(BUILD)/so_port_eco_full
+
+$(ECO_PORT)/ibuf_port_%.lib: $(ECO_PORT)/final.odb $(ECO_PORT_SIGNOFF)/parasitics/%.spef flow/handoff/port_views.tcl flow/handoff/tables.tcl
+	CORNER=$* VIEWS_DATABASE=$(ECO_PORT)/final.odb VIEWS_PARASITICS=$(ECO_PORT_SIGNOFF)/parasitics VIEWS_OUT=$(ECO_PORT) \
+	  $(call pnr_stage,flow/handoff/port_views.tcl,$(ECO_PORT)/logs/8_views_$*.log)
+
+eco-port-views: $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
+
+# Sign-off of the patched partition
+.PHONY: signoff-port-eco
+
+signoff-port-eco: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v $(ECO_SRC)/patched
+	signoff run signoff/ibuf_port_eco.toml --record --out $(BUILD)/so_port_eco_full
