@@ -239,10 +239,21 @@ set new_nets {}
 set cut_pins {}
 set new_pins {}
 set record {}
+set placed {}
 foreach gate $gates {
   lassign $gate name function inputs anchor
+
+  # A gate behind another new gate is sought halfway between that gate and
+  # the flops, so that the pair stays together
+  foreach input $inputs {
+    if {[dict exists $placed $input]} {
+      lassign [dict get $placed $input] x y
+      set anchor [list [expr {([lindex $anchor 0] + $x) / 2}] [expr {([lindex $anchor 1] + $y) / 2}]]
+    }
+  }
   lassign [take_spare $function $anchor] spare binding
   set place [centre $spare]
+  dict set placed $name $place
 
   # Inputs leave their tie cells
   foreach iterm [$spare getITerms] {
