@@ -499,7 +499,7 @@ ECO_FLOW := flow/eco
 eco-port: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/reports/masks.txt \
           $(foreach corner,SS FF,$(PORT_DIR)/reports/final_$(corner).timing.txt $(ECO_PORT)/reports/final_$(corner).timing.txt)
 
-$(ECO_PORT)/1_patch.def $(ECO_PORT)/2_route.def $(ECO_PORT)/2_route.nets &: $(PORT_DIR)/final.def \
+$(ECO_PORT)/1_patch.def $(ECO_PORT)/1_patch.trim $(ECO_PORT)/2_route.def $(ECO_PORT)/2_route.nets &: $(PORT_DIR)/final.def \
     $(ECO_FLOW)/port_patch.tcl $(ECO_FLOW)/port_route.tcl $(ECO_FLOW)/wires.tcl flow/common/lef.tcl
 	@mkdir -p $(ECO_PORT)/logs $(ECO_PORT)/reports
 	for top in M3 M4; do \
@@ -511,7 +511,7 @@ $(ECO_PORT)/1_patch.def $(ECO_PORT)/2_route.def $(ECO_PORT)/2_route.nets &: $(PO
 # The release DEF with the patch's nets spliced in, checked against the rules;
 # its cells, fill among them, stay exactly as they were
 $(ECO_PORT)/final.def $(ECO_PORT)/final.odb &: $(ECO_PORT)/2_route.def $(ECO_FLOW)/splice_def.py $(ECO_FLOW)/port_final.tcl
-	python3 $(ECO_FLOW)/splice_def.py $(PORT_DIR)/final.def $(ECO_PORT)/1_patch.def $(ECO_PORT)/2_route.def \
+	python3 $(ECO_FLOW)/splice_def.py $(PORT_DIR)/final.def $(ECO_PORT)/1_patch.def $(ECO_PORT)/1_patch.trim $(ECO_PORT)/2_route.def \
 	  $(ECO_PORT)/2_route.nets $(ECO_PORT)/3_splice.def $(ECO_PORT)/reports/3_splice.txt
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(PORT_DIR)/final.def > $(ECO_PORT)/3_release_cells.txt
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO_PORT)/3_splice.def | cmp $(ECO_PORT)/3_release_cells.txt -

@@ -597,7 +597,7 @@ proc pin_count {net} {
 
 set route_nets [lmap net [dict values $new_nets] {$net getName}]
 set trim_nets {}
-set trim_layers {}
+set trim_shapes {}
 dict for {name cut} $cut_pins {
   set net    [$block findNet $name]
   set before [llength [wire_shapes $net]]
@@ -615,10 +615,10 @@ dict for {name cut} $cut_pins {
   set removed {}
   foreach shape [wire_shapes $net] {
     if {$shape ni $kept} {
-      lappend removed {*}[lmap box [shape_boxes $shape] {lindex $box 0}]
+      lappend removed $shape
     }
   }
-  dict set trim_layers $name [lsort -unique $removed]
+  dict set trim_shapes $name $removed
   if {[llength $kept] < $before} {
     rewire $net $kept
   }
@@ -646,10 +646,24 @@ write_def $results/1_patch.def
 set nets_file [open $results/1_patch.nets.tcl w]
 puts $nets_file "set eco_route_nets {$route_nets}"
 puts $nets_file "set eco_trim_nets {$trim_nets}"
-puts $nets_file "set eco_trim_layers {$trim_layers}"
 puts $nets_file "set eco_extend_nets {$extend_nets}"
 puts $nets_file "set eco_new_pins {$new_pins}"
 close $nets_file
+
+# Shapes taken off each trimmed net, which flow/eco/splice_def.py removes
+# from the release DEF, with the layers' widths that it needs to read them
+set trim_file [open $results/1_patch.trim w]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $trim_file "width [$layer getName] [$layer getWidth]"
+  }
+}
+foreach name $trim_nets {
+  foreach shape [dict get $trim_shapes $name] {
+    puts $trim_file "$name $shape"
+  }
+}
+close $trim_file
 
 set report [open $results/reports/1_patch.txt w]
 puts $report [format "%-20s %-6s %-24s %-22s %7s %7s %6s" gate logic spare master x_um y_um from_um]

@@ -227,7 +227,7 @@ if {$violations > 0} {
 # Every new shape must lie on a free layer
 set record [open $results/2_route.nets w]
 foreach name $eco_trim_nets {
-  puts $record "trim $name [dict get $eco_trim_layers $name]"
+  puts $record "trim $name"
 }
 foreach name $routed {
   set layers {}

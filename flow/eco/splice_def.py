@@ -3,17 +3,22 @@
 # splice_def.py
 # New wires of the patch into the release DEF
 # -----------------------------------------------------------------------------
-"""Usage: splice_def.py RELEASE.def PATCH.def ROUTE.def ROUTE.nets OUT.def REPORT.txt
+"""Usage: splice_def.py RELEASE.def PATCH.def PATCH.trim ROUTE.def ROUTE.nets OUT.def REPORT.txt
 
 Every line of the release DEF is kept, but for the entries of the nets that
-the patch changed. A trimmed net's entry comes from the patch session's DEF,
-a routed net's from the scratch session's. A branch net's pins and wire are
-added to the entry of the net that it branches from, whose own wire stays."""
+the patch changed. A trimmed net takes its pins from the patch session's DEF
+and loses the routing statements whose shapes that session took off; the
+others stay as they were written. A routed net's entry comes from the
+scratch session's DEF. A branch net's pins and wire are added to the entry
+of the net that it branches from."""
 
 import re
 import sys
 
 ROUTING = re.compile(r'^\s*(\+ ROUTED|NEW) (\w+)(.*)$')
+POINT = r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)'
+STATEMENT = re.compile(rf'^\s*(?:TAPER\s+)?{POINT}\s*(?:{POINT}|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)'
+                       r'|(\w+))?\s*$')
 VIA = re.compile(r'\b(VIA\w+|\w+_VIA\w*)\s*;?\s*$')
 
 
@@ -59,16 +64,80 @@ def layers(routing):
     return found
 
 
+def layers_of(shape):
+    if shape[0] != 'via':
+        return {shape[0]}
+    cut = re.match(r'VIA(\d)\d$', shape[1])
+    return {f'M{cut.group(1)}', f'V{cut.group(1)}', f'M{int(cut.group(1)) + 1}'} if cut else {shape[1]}
+
+
 def join_entry(header, routing):
     lines = header + routing
     lines[-1] += ' ;'
     return [line + '\n' for line in lines]
 
 
+def read_trim(path):
+    """Layer widths and, per net, the shapes taken off, as tuples."""
+    widths = {}
+    shapes = {}
+    for line in open(path):
+        words = line.split()
+        if words[0] == 'width':
+            widths[words[1]] = int(words[2])
+        elif words[1] == 'via':
+            shapes.setdefault(words[0], set()).add(('via', words[2], int(words[3]), int(words[4])))
+        else:
+            shapes.setdefault(words[0], set()).add((words[1], *map(int, words[2:6])))
+    return widths, shapes
+
+
+def statement_shape(line, widths):
+    """The one shape that a routing statement of the release DEF draws."""
+    match = ROUTING.match(line)
+    layer = match.group(2)
+    parts = STATEMENT.match(match.group(3))
+    if not parts:
+        sys.exit(f'splice_def.py: cannot read routing statement: {line.strip()}')
+    x, y, x2, y2, dx0, dy0, dx1, dy1, via = parts.groups()
+    x, y = int(x), int(y)
+    if via:
+        return ('via', via, x, y)
+    if dx0 is not None:
+        return (layer, x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1))
+    x2 = x if x2 == '*' else int(x2)
+    y2 = y if y2 == '*' else int(y2)
+    half = widths[layer] // 2
+    return (layer, min(x, x2) - half, min(y, y2) - half, max(x, x2) + half, max(y, y2) + half)
+
+
+def trim_entry(lines, patched, removed, widths):
+    """The entry with the patched pins, without the statements that draw
+    removed shapes."""
+    header, routing = split_entry(lines)
+    header = split_entry(patched)[0]
+    if any('NONDEFAULTRULE' in line for line in header):
+        sys.exit('splice_def.py: a net with a non-default rule cannot be trimmed')
+    kept = []
+    found = set()
+    for line in routing:
+        shape = statement_shape(line, widths)
+        if shape in removed:
+            found.add(shape)
+        else:
+            kept.append(line)
+    if found != removed:
+        missing = sorted(removed - found)
+        sys.exit(f'splice_def.py: {len(missing)} shapes to take off have no statement, the first {missing[0]}')
+    if kept:
+        kept[0] = re.sub(r'^(\s*)NEW ', r'\1+ ROUTED ', kept[0])
+    return join_entry(header, kept)
+
+
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
-    release_path, patch_path, route_path, nets_path, out_path, report_path = sys.argv[1:]
+    release_path, patch_path, trim_path, route_path, nets_path, out_path, report_path = sys.argv[1:]
     release = open(release_path).readlines()
     patch = open(patch_path).readlines()
     route = open(route_path).readlines()
@@ -76,6 +145,7 @@ def main():
     release_nets, order = entries(release, start, end)
     patch_nets, _ = entries(patch, *nets_section(patch))
     route_nets, _ = entries(route, *nets_section(route))
+    widths, trims = read_trim(trim_path)
     base_layers = {name: layers(split_entry(lines)[1]) for name, lines in release_nets.items()}
 
     # Per net: what was done, its layers before and after, layers it changed
@@ -95,10 +165,9 @@ def main():
             continue
         kind, name = words[0], words[1]
         if kind == 'trim':
-            if name not in patch_nets:
-                sys.exit(f'splice_def.py: {name} is not in {patch_path}')
-            release_nets[name] = patch_nets[name]
-            note(name, 'trimmed', set(words[2:]))
+            removed = trims.get(name, set())
+            release_nets[name] = trim_entry(release_nets[name], patch_nets[name], removed, widths)
+            note(name, 'trimmed', set().union(*(layers_of(shape) for shape in removed)))
         elif kind == 'route':
             if name not in route_nets:
                 sys.exit(f'splice_def.py: {name} is not in {route_path}')
