@@ -529,11 +529,11 @@ $(ECO_PORT)/reports/masks.txt: $(PORT_DIR)/final.gds $(ECO_PORT)/final.gds $(ECO
 	$(KLAYOUT) -b -rd before=$(PORT_DIR)/final.gds -rd after=$(ECO_PORT)/final.gds -rd report=$@ \
 	  -r $(ECO_FLOW)/mask_diff.py > $(ECO_PORT)/logs/7_masks.log 2>&1
 
-# Abstract of the patched partition: its LEF must equal release 2.0's, whose
-# pins and blockages the top was built with
-$(ECO_PORT)/ibuf_port.lef: $(ECO_PORT)/final.odb $(PORT_FLOW)/abstract_lef.tcl $(PORT_DIR)/ibuf_port.lef
+# Abstract of the patched partition: its LEF must hold release 2.0's pins and
+# blockages, which the top was built with
+$(ECO_PORT)/ibuf_port.lef: $(ECO_PORT)/final.odb $(PORT_FLOW)/abstract_lef.tcl $(PORT_DIR)/ibuf_port.lef $(ECO_FLOW)/same_lef.py
 	PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/abstract_lef.tcl,$(ECO_PORT)/logs/8_abstract_lef.log)
-	cmp $(PORT_DIR)/ibuf_port.lef $@ || { echo "the patched partition's LEF differs from release 2.0's" >&2; rm -f $@; exit 1; }
+	python3 $(ECO_FLOW)/same_lef.py $(PORT_DIR)/ibuf_port.lef $@ || { rm -f $@; exit 1; }
 
 # Timing views from the parasitics of the patched partition's sign-off run,
 # as the hand-off views are written
