@@ -316,16 +316,16 @@ ibuf_port_eco,bench_two_stored_97_rate_permille,1000
 ibuf_port_eco,bench_two_stored_mix_rate_permille,1000
 ibuf_port_eco,bench_two_stored_mix_short_rate_permille,1000
 ibuf_port_eco,bench_workload_rate_permille,1000
-ibuf_port_eco,cell_area_um2,1907.4
-ibuf_port_eco,core_area_um2,2456.44
-ibuf_port_eco,die_area_um2,2672.22
+ibuf_port_eco,cell_area_um2,1928.18
+ibuf_port_eco,core_area_um2,2501.93
+ibuf_port_eco,die_area_um2,2718.3
 ibuf_port_eco,excepted_endpoints,2292
 ibuf_port_eco,exceptions,12
-ibuf_port_eco,hold_slack_ns,0.011927
+ibuf_port_eco,hold_slack_ns,0.006973
 ibuf_port_eco,max_delays_ns,1.5
 ibuf_port_eco,period_ns,1
-ibuf_port_eco,power_mw,1.74497
-ibuf_port_eco,setup_slack_ns,0.042011
-ibuf_port_eco,synth_cells,7181
-ibuf_port_eco,timed_endpoints,16452
-ibuf_port_eco,wire_length_um,48554.9
+ibuf_port_eco,power_mw,1.79785
+ibuf_port_eco,setup_slack_ns,0.174826
+ibuf_port_eco,synth_cells,7189
+ibuf_port_eco,timed_endpoints,16460
+ibuf_port_eco,wire_length_um,48289

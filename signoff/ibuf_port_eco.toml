@@ -123,7 +123,7 @@ max    = 6.5
 start  = "build/ibuf_port/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "metal-only ECO: the new logic takes spare cells placed in release 2.0, so no cell is added, removed, resized or moved, and the new wires lie on M1 to M3, which are the only layers that change"
+reason = "the new logic takes spare cells that release 2.0 placed, so no cell is added, removed, resized or moved, and its wires lie on M1 to M3, the only layers that change"
 
 [[goal]]
 figure = "cells_added"
@@ -141,6 +141,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The nets that the change needs (17): 9 new nets of the spare gates, the 2
+# target D nets routed anew, the 2 level D nets trimmed and branched, the 2
+# clusters' tie nets trimmed, and a branch on the enable and on the reset
 [[goal]]
 figure = "nets_rerouted"
 max    = 17
