@@ -590,6 +590,148 @@ Top       rx_clk   +230.9 ps     partition scan output to the top's scan output
 
 The figures are those of the builds of runs P9 and T11.
 
+5.4 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later small logic
+change can be made by changing metal masks only. Such a change adds,
+removes, moves and resizes no cell. It connects spare cells with new wires
+on the lowest metal layers, and the partition's M5 and M6 stay as they are.
+
+Every cluster holds the same generic mix of LVT cells, the threshold of the
+function's logic and flops, so that a change not yet known finds what it
+needs. The mix of one cluster is listed below.
+
+========== ===================== ===== ===================================================
+Function   Master                Count Note
+========== ===================== ===== ===================================================
+NAND2      NAND2x1_ASAP7_75t_L   2
+NOR2       NOR2x1_ASAP7_75t_L    2
+inverter   INVx1_ASAP7_75t_L     2
+AOI21      AOI21x1_ASAP7_75t_L   1
+OAI21      OAI21x1_ASAP7_75t_L   1
+AO22       AO22x1_ASAP7_75t_L    1     with an inverter it serves as a 2:1 mux, which the
+                                       kit does not have
+XOR2       XOR2x1_ASAP7_75t_L    1
+XNOR2      XNOR2x1_ASAP7_75t_L   1
+buffer     BUFx2_ASAP7_75t_L     1
+flip-flop  DFFHQNx1_ASAP7_75t_L  1     its only output is inverted (QN)
+tie high   TIEHIx1_ASAP7_75t_L   1     output open, for a change that needs a constant 1
+tie low    TIELOx1_ASAP7_75t_L   1     holds every input of its cluster
+cluster                          15    5.94 um of row, 1.604 um2
+========== ===================== ===== ===================================================
+
+Every input of a cluster, the flop's D included, is tied to the cluster's
+own TIELO, and every output but the TIELO's is left open. The gates, the tie cells
+and the tie nets are dont_touch, so that repair neither sizes nor buffers
+them. The flop is not dont_touch, because the clock tree builder stops on a
+dont_touch sink (ODB-0370). Its clock pin is connected to the clock of its
+area once it is legalized and before the clock tree is built, so that the
+tree builder takes it as a sink. The clock of its area is the clock port
+behind most of the eight function flops nearest to it: core_clk or rx_clk
+in the partition, core_clk or pclk in the top. The spares are added after
+the scan swap and the scan stitching, and DFFHQNx1 has no scan input, so no
+spare flop joins a scan chain and the scan reorder at the clock tree stage
+never sees one. The tree builder balances the spare flops with the function
+flops of their clock, so they land with them, and in the top they count
+among the ungated flops that are the reference of the skew schedule.
+
+Each spare instance is named spare_<cluster>_<function>_<copy> (for example
+spare_07_nand2_1), and each tie net spare_<cluster>_tielo. Every cell figure
+of the project finds the spares by this name and lists them apart from the
+function's cells, and the hold-buffer and SLVT shares leave them out.
+
+The clusters are placed in the placement stage of each level, after global
+placement, port buffering and repair and before detailed placement, which
+legalizes them in free sites with the rest. The rule finds the core area,
+the rows and the cells by query and holds no coordinate:
+
+1. The core area is cut into equal tiles, as few as keep every corner of a
+   tile within the pitch of its centre. The pitch is the distance bound less
+   an allowance of 2 um for legalization.
+2. Each tile that holds standard cells takes a cluster at its cell nearest
+   the tile centre, so that no cluster lands on a macro, a partition or a
+   blockage.
+3. Each control unit takes one more cluster at its cell nearest the unit's
+   centroid, so that clusters are denser beside control logic.
+4. A cell still further than the pitch from every cluster takes a cluster
+   at its own place.
+
+The control units of each level are listed below with the instance names
+that find them.
+
+========= ================== ============================================================
+Level     Unit               Instances
+========= ================== ============================================================
+Partition admission          u_admission.*
+Partition fill status        u_fill_status.*
+Partition counters           u_counters.*
+Partition packer control     the packer's frame state, beat control and counter event
+                             registers (u_packer.frame_*, outside, half, held_error,
+                             beats_left, beat_valid, beat_start, beat_end, beat_bytes,
+                             beat_error, beat_seq, count_*), without its data halves
+Top       arbiter            u_arbiter.*
+Top       configuration      u_config.* and u_apb.*, one cluster each
+Top       per-port stages    u_config_stage0.* to u_config_stage3.*, one cluster each
+Top       store control      each store unit's pointers, counts and flags (*valid_q,
+                             *stored_q, *pointer_q, queue_*, hold_one_word_q,
+                             read_in_flight_q, region_free_q, write_drop_q, and the read
+                             buffer's head, held, position, tail and bypass registers),
+                             one cluster a store unit
+========= ================== ============================================================
+
+Distance is measured from a standard cell's centre to the nearest cluster
+centre, the mean of its 15 cells' centres, as Manhattan distance, since a
+change is wired along the tracks. Every standard cell must lie within the
+bound of its level. The bounds and the cluster counts are derived below.
+
+======================== ======================= ========================= ==================================
+Item                     Partition               Top                       Derivation
+======================== ======================= ========================= ==================================
+distance bound           20 um                   36 um                     chosen for about 1% of the area
+pitch                    18 um                   34 um                     bound less 2 um
+core                     84.24 x 29.70 um        395.71 x 198.45 um        floorplans, sections 5.1 and 5.2
+tiles                    4 x 2, 21.06 x 14.85 um 14 x 5, 28.27 x 39.69 um  fewest with (w + h) / 2 within the
+                                                                           pitch
+centre to corner         17.96 um                33.98 um                  (w + h) / 2
+tile clusters            8                       69                        tiles holding cells
+control clusters         4                       11                        control units
+clusters for reach       1                       8                         cells beyond the pitch
+clusters                 13                      88
+======================== ======================= ========================= ==================================
+
+The spares' share of each level is listed below from the placed levels
+(make place-port, make place-top). A level's spare area must lie between
+0.5% and 1.5% of its function cells' area. The partition's outline and rows
+are unchanged, and its utilization after placement rises from 72.7% to
+73.6%.
+
+========= ======== ===== ========== ============== =========== ==================
+Level     Clusters Cells Spare area Function cells Share       Worst distance
+========= ======== ===== ========== ============== =========== ==================
+Partition 13       195   20.85 um2  1,808.6 um2    1.15%       17.97 um (20 um)
+Top       88       1,320 141.13 um2 13,283.4 um2   1.06%       35.42 um (36 um)
+========= ======== ===== ========== ============== =========== ==================
+
+On the routed levels the shares are 1.09% and 0.99%, and the worst
+distances 17.94 um and 33.79 um.
+
+The spare flops are clock sinks, so they draw power while the block idles.
+The flow writes the timer's power of the spare instances, with the clocks
+propagated and every data input held, to each level's reports: 14.7 uW at
+TT in the routed partition, 14.5 uW of it in its 13 flops. make idle-power
+takes the same figure for the spares of both levels under the bench's
+activity. They draw 0.165 mW at TT in both runs, 3.7% of the idle
+standard-cell power, and the idle ratio is 11.06% with them and 10.70% for
+the function cells alone.
+
+make check-spares reads each level's DEF and checks the clusters and their
+numbering, the mix by master, the share, the ties, the open outputs, the
+spare flops' clocks and scan inputs, and the distance bound. make
+check-spares-fault deletes the busiest cluster and takes one spare flop off
+its clock in a copy of the partition's DEF, and passes only when the check
+fails with exit 1 on the clusters, the distance and the flop's clock.
+
 6 Clock tree
 ============
 
