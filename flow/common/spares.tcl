@@ -115,11 +115,11 @@ proc nearest_cell {cells x y} {
 
 # The core is cut into equal tiles, as few as keep every corner of a tile
 # within pitch of its centre, where pitch is reach less the allowance for
-# legalization. Each tile that holds function
-# cells takes a cluster at its cell nearest the tile centre, and each control
-# unit, a name and a list of instance patterns, takes one more at its cell
-# nearest the unit's centroid. A cell still further than pitch from every
-# cluster gets a cluster of its own.
+# legalization. Each tile that holds function cells takes a cluster at its
+# cell nearest the tile centre, and each control unit, a name and a list of
+# instance patterns, takes one more at its cell nearest the unit's
+# centroid. A cell still further than pitch from every cluster gets a
+# cluster of its own.
 proc insert_spares {reach allowance control} {
   global spare_kinds
   set block [ord::get_db_block]
