@@ -574,3 +574,51 @@ eco-port-views: $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_POR
 
 signoff-port-eco: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v $(ECO_SRC)/patched
 	signoff run signoff/ibuf_port_eco.toml --record --out $(BUILD)/so_port_eco_full
+
+FILL_ECO        := $(BUILD)/unit_fill_eco
+FILL_ECO_CASES  := level_reset_0 held_not_forced release20_logic
+FILL_ECO_FAULTS := $(addprefix fill-status-fault-eco-,$(FILL_ECO_CASES))
+
+.PHONY: fill-status-bench-eco fill-status-fault-eco $(FILL_ECO_FAULTS)
+
+fill-status-bench-eco: $(ECO_SRC)/patched
+	UNIT_BUILD=$(abspath $(FILL_ECO))/bench $(ECO_SRC)/$(FILL_BENCH)
+
+# Each case is applied after the release 2.1 patches and must fail the unit
+# bench (exit 1). The case release20_logic is release 2.0's fill logic behind
+# the new cfg_enable input, since release 2.0's own module has no pin for the
+# bench to drive.
+fill-status-fault-eco: $(FILL_ECO_FAULTS)
+
+$(FILL_ECO_FAULTS): fill-status-fault-eco-%: tests/cases/fill21_%.patch $(ECO_SRC)/patched
+	rm -rf $(FILL_ECO)_$* && mkdir -p $(FILL_ECO)_$*
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(FILL_ECO)_$*/
+	patch -d $(FILL_ECO)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill21_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_ECO)_$*)/bench $(FILL_ECO)_$*/$(FILL_BENCH))
+
+# Top of release 2.1: release 2.0's routed top, unchanged, around the
+# patched partitions. Only its GDS is merged again, with the patched
+# partition's layout.
+ECO_TOP := $(ECO_DIR)/ibuf
+ECO_PORT_VIEWS = $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
+
+.PHONY: eco-top signoff-top-eco measure-eco
+
+eco-top: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/final.gds: $(TOP_DIR)/final.def $(TOP_FLOW)/gds.py $(ECO_PORT)/final.gds
+	@mkdir -p $(ECO_TOP)/logs
+	$(GDS_MERGE) -rd def_file=$(TOP_DIR)/final.def -rd out=$@ -rd port_gds=$(ECO_PORT)/final.gds \
+	  -r $(TOP_FLOW)/gds.py > $(ECO_TOP)/logs/1_gds.log 2>&1
+
+signoff-top-eco: $(TOP_DIR)/final.def $(ECO_TOP)/final.gds $(ECO_PORT_VIEWS) $(ECO_SRC)/patched
+	signoff run signoff/ibuf_eco.toml --record --out $(BUILD)/so_top_eco_full
+
+# The project's own measurements on the patched design, with the patched RTL
+# and bench, in a folder of their own
+measure-eco: $(ECO_SRC)/patched
+	MEASURE_DIR=$(ECO_DIR)/measure XPROP_RTL=$(ECO_SRC)/rtl POWER_BENCH=$(ECO_SRC)/tb \
+	  XPROP_PORT_NETLIST=$(ECO_PORT)/synth.v \
+	  $(MAKE) -k measure TOP_DEF=$(TOP_DIR)/final.def PORT_DEF=$(ECO_PORT)/final.def \
+	  TOP_SIGNOFF=$(BUILD)/so_top_eco_full PORT_SIGNOFF=$(BUILD)/so_port_eco_full \
+	  ROUTED_PORT_DB=$(ECO_PORT)/final.odb ROUTED_TOP_DB=$(TOP_DIR)/final.odb
