@@ -429,7 +429,8 @@ flat-timing-fault:
 	@$(call expect_fail,$(MEASURE_ENV) MODES=func CORNERS=SS MEASURE_EDIT=tests/cases/flat_timing_slow_net.tcl scripts/flat_timing.sh ibuf_port port_fault)
 
 # Hand-off timing views of both levels against flat timing of the same
-# layout, per port. The twin zeroes the setup arcs of the partition's SS view.
+# layout, per port, for setup and hold at every corner in both modes. The
+# twin zeroes the setup arcs of the partition's SS view and runs SS alone.
 .PHONY: view-agreement view-agreement-fault
 
 VIEWS_LEVELS = PORT_DEF=$(HANDOFF_PORT)/final.def TOP_DEF=$(HANDOFF_TOP)/final.def \
@@ -439,7 +440,7 @@ view-agreement:
 	$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement scripts/view_agreement.sh $(HANDOFF)
 
 view-agreement-fault:
-	@$(call expect_fail,$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement_fault \
+	@$(call expect_fail,$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement_fault VIEWS_CORNERS=SS \
 	  VIEWS_FAULT=tests/cases/views_setup_zeroed.sed VIEWS_FAULT_VIEW=ibuf_port_SS.lib scripts/view_agreement.sh $(HANDOFF))
 
 # Insertion delay, skew and scheduled arrivals at SS and FF

@@ -3,13 +3,14 @@
 # Port slack of either level's views or of the flat layout
 # -----------------------------------------------------------------------------
 
-# Run by scripts/view_agreement.sh, one session a side and corner. The side
-# is flat, view (the top's model) or port (the partition's models in the top).
+# Run by scripts/view_agreement.sh, one session a side, corner and mode. The
+# side is flat, view (the top's model) or port (the partition's models in the
+# top). Each session reads setup and hold slack alike.
 set side    $::env(MEASURE_SIDE)
 set corner  $::env(MEASURE_CORNER)
+set mode    $::env(MEASURE_MODE)
 set out     $::env(MEASURE_OUT)
-set sdc     $::env(MEASURE_HANDOFF)/ibuf.func.sdc
-set delay   [expr {$corner eq "SS" ? "max" : "min"}]
+set sdc     $::env(MEASURE_HANDOFF)/ibuf.$mode.sdc
 set ::env(CORNER) $corner
 
 # SDC commands, one a line
@@ -43,7 +44,22 @@ proc tree_path {text clock type} {
 # Cells, SRAMs and the design
 # -----------------------------------------------------------------------------
 
-source flow/common/liberty.tcl
+# The shift mode holds every clock gate open through its SE pin. The timer
+# then keeps only the gate's conditional arcs, which pass falling edges
+# alone, and the registers behind it lose their clock. That mode reads a
+# copy of the sequential cells whose gate arcs have no conditions.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set folder $platform/lib/NLDM
+    if {$group eq "SEQ" && $mode eq "shift"} {
+      set folder $::env(MEASURE_CELLS)
+    }
+    foreach file [glob $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
 read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
@@ -120,7 +136,8 @@ if {$side eq "view"} {
               $line -> command value clock min_max pin ports]} {
         error "view_agreement: unexpected reference pin in $line"
       }
-      if {![info exists arrival(max,$pin)]} {
+      if {![info exists arrival(max,$pin)] || ![string is double -strict $arrival($min_max,$pin)]
+          || abs($arrival($min_max,$pin)) > 1e20} {
         error "view_agreement: no flat arrival at $pin"
       }
       set value [expr {$value + $sign($command) * $arrival($min_max,$pin)}]
@@ -170,22 +187,29 @@ array set timed {input {} output {}}
 set ports [expr {$side eq "port" ? {} : [get_ports *]}]
 foreach port $ports {
   set name [get_full_name $port]
-  set slack [get_property $port slack_$delay]
   if {$name in $clock_ports} {
     continue
-  } elseif {$name in $held} {
-    set slack held
-  } elseif {[regexp {rst|reset} $name]} {
-    set slack reset
-  } elseif {$side eq "flat" && ([set net [get_nets -quiet $name]] eq "" || ![llength [get_pins -quiet -of_objects $net]])} {
-    set slack unloaded
-  } elseif {![string is double $slack] || abs($slack) > 1e20} {
-    set slack untimed
-  } else {
-    set slack [format %.1f $slack]
-    lappend timed([get_property $port direction]) $port
   }
-  puts $port_file [join [list $name [get_property $port direction] $slack] \t]
+  set slacks {}
+  foreach delay {max min} {
+    set slack [get_property $port slack_$delay]
+    if {$name in $held} {
+      set slack held
+    } elseif {[regexp {rst|reset} $name]} {
+      set slack reset
+    } elseif {$side eq "flat" && ([set net [get_nets -quiet $name]] eq "" || ![llength [get_pins -quiet -of_objects $net]])} {
+      set slack unloaded
+    } elseif {![string is double $slack] || abs($slack) > 1e20} {
+      set slack untimed
+    } else {
+      set slack [format %.1f $slack]
+      if {$delay eq "max"} {
+        lappend timed([get_property $port direction]) $port
+      }
+    }
+    lappend slacks $slack
+  }
+  puts $port_file [join [list $name [get_property $port direction] {*}$slacks] \t]
 }
 close $port_file
 
@@ -227,15 +251,19 @@ if {$side ne "view"} {
       if {$base in {core_clk rx_clk}} {
         continue
       }
-      set slack [pin_slack $pin $delay]
-      if {$base in {scan_en test_mode}} {
-        set slack held
-      } elseif {![string is double $slack] || abs($slack) > 1e20} {
-        set slack untimed
-      } else {
-        set slack [format %.1f $slack]
+      set slacks {}
+      foreach delay {max min} {
+        set slack [pin_slack $pin $delay]
+        if {$base in {scan_en test_mode}} {
+          set slack held
+        } elseif {![string is double $slack] || abs($slack) > 1e20} {
+          set slack untimed
+        } else {
+          set slack [format %.1f $slack]
+        }
+        lappend slacks $slack
       }
-      puts $pin_file [join [list $name [get_property $pin direction] $slack] \t]
+      puts $pin_file [join [list $name [get_property $pin direction] {*}$slacks] \t]
     }
   }
   close $pin_file
@@ -264,12 +292,17 @@ if {$side eq "flat"} {
 # starts from.
 if {$side eq "flat"} {
   # Every property of the paths is read before a pin's arrival frees them
-  set registers [concat \
-    [lmap path [find_timing_paths -from $timed(input) -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
-      get_property $path endpoint_clock_pin
-    }] [lmap path [find_timing_paths -to $timed(output) -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
-      get_property $path startpoint
-    }]]
+  set registers {}
+  if {[llength $timed(input)]} {
+    foreach path [find_timing_paths -from $timed(input) -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend registers [get_property $path endpoint_clock_pin]
+    }
+  }
+  if {[llength $timed(output)]} {
+    foreach path [find_timing_paths -to $timed(output) -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend registers [get_property $path startpoint]
+    }
+  }
   foreach register $registers {
     if {$register ne "" && [string match */* [get_full_name $register]]} {
       foreach clock [get_property $register clocks] {
@@ -284,4 +317,4 @@ if {$side eq "flat"} {
   }
   close $clocks_file
 }
-puts "view_agreement: $side $corner done"
+puts "view_agreement: $side $corner $mode done"
