@@ -430,7 +430,8 @@ flat-timing-fault:
 
 # Hand-off timing views of both levels against flat timing of the same
 # layout, per port, for setup and hold at every corner in both modes. The
-# twin zeroes the setup arcs of the partition's SS view and runs SS alone.
+# twins zero the setup arcs of the partition's SS view and drop the hold
+# arcs of its FF view, each run at that corner alone.
 .PHONY: view-agreement view-agreement-fault
 
 VIEWS_LEVELS = PORT_DEF=$(HANDOFF_PORT)/final.def TOP_DEF=$(HANDOFF_TOP)/final.def \
@@ -442,6 +443,8 @@ view-agreement:
 view-agreement-fault:
 	@$(call expect_fail,$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement_fault VIEWS_CORNERS=SS \
 	  VIEWS_FAULT=tests/cases/views_setup_zeroed.sed VIEWS_FAULT_VIEW=ibuf_port_SS.lib scripts/view_agreement.sh $(HANDOFF))
+	@$(call expect_fail,$(MEASURE_ENV) $(VIEWS_LEVELS) VIEWS_BUILD=$(BUILD) MEASURE_DIR=$(HANDOFF)/agreement_fault VIEWS_CORNERS=FF \
+	  VIEWS_MODES=func VIEWS_FAULT=tests/cases/views_hold_dropped.sed VIEWS_FAULT_VIEW=ibuf_port_FF.lib scripts/view_agreement.sh $(HANDOFF))
 
 # Insertion delay, skew and scheduled arrivals at SS and FF
 SKEW_SCHEDULE ?= doc/skew_schedule.tsv

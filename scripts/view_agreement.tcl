@@ -217,6 +217,17 @@ close $port_file
 # Slack at every partition pin
 # -----------------------------------------------------------------------------
 
+# The partition's pins are read without clock reconvergence pessimism
+# removal on both sides. Through the models the timer's pin slack took a
+# larger removal than the paths through the same pin (17 ps against 6 ps at
+# u_port3/cnt_runt[23], SS), and both sides share the top's clock tree up to
+# the partition's clock pin, so the removal is the same for every path that
+# crosses a partition pin. Path queries per pin would take half a second each.
+set sta_crpr_enabled 0
+if {[sta::crpr_enabled]} {
+  error "view_agreement: clock reconvergence pessimism removal still on"
+}
+
 # Worst slack through a partition pin. On the port side that is the model's
 # own pin. In the flat netlist the pin is hierarchical, so it is the worst of
 # the leaf loads beyond it: inside the partition for an input, at the top or
