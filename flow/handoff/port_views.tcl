@@ -27,15 +27,55 @@ set_propagated_clock [all_clocks]
 set model $out/ibuf_port_$corner.lib
 write_timing_model -library_name ibuf_port_$corner -cell_name ibuf_port $model
 
-# Margins by pin group, in ps. Each is the most that the group read
-# optimistic in the top against flat timing (integration notes, section 9.2),
-# rounded up, and is given at every corner. The reset pins' margin is the
-# partition's clock insertion up to its reset synchronizers, which their
-# setup arcs leave out while the top's reset bound ignores clock latency.
 source flow/handoff/tables.tcl
-set margins {
-  {core_rst_n rx_rst_n}  setup  111
-  {cnt_*}                hold   8
-  {beat_*}               hold   6
+
+# -----------------------------------------------------------------------------
+# Reset pins
+# -----------------------------------------------------------------------------
+
+# The model writer leaves out exceptions with -to, so the reset bound (a
+# set_max_delay -ignore_clock_latency to the synchronizers) comes out as an
+# ordinary setup arc against the clock pin, less the partition's own clock
+# insertion up to the synchronizers. The top's bound ignores clock latency,
+# so that insertion is added back to each reset pin's setup arcs: the latest
+# early arrival at a synchronizer of the arc's clock, taken again for every
+# clock transition of the table's rows.
+set synchronizers [dict create]
+foreach reset {core_rst_n rx_rst_n} {
+  foreach path [find_timing_paths -from [get_ports $reset] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    dict lappend synchronizers $reset,[get_name [get_property $path endpoint_clock]] [get_property $path endpoint_clock_pin]
+  }
 }
-edit_tables $model [list margin $margins]
+
+proc insertion {synchronizers indices place value} {
+  global arrivals
+  dict with place {}
+  if {$type ne "setup_rising" || $table ni {rise_constraint fall_constraint} || $pin ni {core_rst_n rx_rst_n}} {
+    return $value
+  }
+  if {![dict exists $synchronizers $pin,$related]} {
+    error "port_views: no synchronizer of $related behind $pin"
+  }
+  set transition [lindex [dict get $indices $template] $row]
+  set key $pin,$related,$transition
+  if {![info exists arrivals($key)]} {
+    set_input_transition $transition [get_ports $related]
+    set arrivals($key) [tcl::mathfunc::max {*}[lmap clock_pin [dict get $synchronizers $pin,$related] {
+      get_property $clock_pin arrival_min_rise
+    }]]
+  }
+  return [format %.2f [expr {$value + $arrivals($key)}]]
+}
+edit_tables $model [list insertion $synchronizers [table_indices $model]]
+
+# -----------------------------------------------------------------------------
+# Margins
+# -----------------------------------------------------------------------------
+
+# Margins by pin group and corner, in ps. Each is the most that the group
+# read optimistic in the top against flat timing at that corner (integration
+# notes, section 9.2), rounded up.
+set margins {
+  {beat_*}  hold  {SS 11 TT 8 FF 6}
+}
+edit_tables $model [list margin $margins $corner]

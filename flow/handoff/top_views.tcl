@@ -49,22 +49,21 @@ close $file
 regexp {set_timing_derate -late\s+-cell_delay\s+([\d.]+)} $text -> late
 regexp {set_timing_derate -early\s+-cell_delay\s+([\d.]+)} $text -> early
 
-proc derate {pin type is_early table value} {
+proc derate {place value} {
   global late early
-  if {$type ni {rising_edge falling_edge combinational max_clock_tree_path min_clock_tree_path}
-      || $table ni {cell_rise cell_fall}} {
+  if {[dict get $place type] ni {rising_edge falling_edge combinational max_clock_tree_path min_clock_tree_path}
+      || [dict get $place table] ni {cell_rise cell_fall}} {
     return $value
   }
-  format %.2f [expr {$value * ($is_early ? $early : $late)}]
+  format %.2f [expr {$value * ([dict get $place early] ? $early : $late)}]
 }
 edit_tables $model derate
 
-# Margins by port group, in ps. Each is the most that the group read
-# optimistic against flat timing once the views were written from sign-off's
-# parasitics (integration notes, section 9.2), rounded up, and is given at
-# every corner.
+# Margins by port group and corner, in ps. Each is the most that the group
+# read optimistic against flat timing at that corner (integration notes,
+# section 9.2), rounded up.
 set margins {
-  {scan_in*}                                                hold  9
-  {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite}  hold  8
+  {scan_in*}                                                hold  {SS 15 TT 13 FF 9}
+  {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite}  hold  {SS 13 TT 10 FF 8}
 }
-edit_tables $model [list margin $margins]
+edit_tables $model [list margin $margins $corner]
