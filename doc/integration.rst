@@ -379,100 +379,230 @@ therefore hold them differently.
 9.2 Margins
 -----------
 
-Where a port group still reads optimistic once the views are written as
-above, its worst difference to flat timing (section 9.3), rounded up to a
-whole ps, is added to the models as a margin. The margins below are given at
-every corner. An input's margin is added to its setup or hold arcs. An
-output's hold margin is taken off its early clock to output delays.
+Two kinds of residue are left once the views are written as above. The
+partition's reset pins lose clock insertion in their setup arcs, which the
+partition's view writer adds back. The port groups that cross long wires at
+the edge of either level read optimistic for hold, and the views carry a
+measured margin for them.
 
-============ ========================================== ====== ====== ==================================
-Level        Pins                                       Check  Margin Worst difference without it
-============ ========================================== ====== ====== ==================================
-ibuf         scan_in                                    hold   9 ps   +8.9 ps (scan_in[93])
-ibuf         apb_paddr, apb_pwdata, apb_psel,           hold   8 ps   +7.3 ps (apb_pwdata[3])
-             apb_penable, apb_pwrite
-ibuf_port    cnt_*                                      hold   8 ps   +7.8 ps (u_port0/cnt_received[31])
-ibuf_port    beat_*                                     hold   6 ps   +5.2 ps (u_port2/beat_data[461])
-ibuf_port    core_rst_n, rx_rst_n                       setup  111 ps +110.4 ps (u_port0/core_rst_n)
-============ ========================================== ====== ====== ==================================
+The reset pins of the partition reach only its reset synchronizers, under a
+bound of 500 ps that ignores clock latency (Hippocampus-IBUF specification,
+section 4.2). The model writer leaves out exceptions that name their end
+points, so it writes each reset pin an ordinary setup arc against the
+partition's clock pin, less the partition's own clock insertion up to the
+synchronizers. The partition's view writer therefore adds to every row of
+these arcs the latest early clock arrival at a synchronizer of the arc's
+clock, found in the writing session at that row's clock transition. The
+rows of each corrected arc then agree within 0.01 ps, as they should for a
+bound without clock latency. Without the correction the reset pins read
+109.6 to 110.9 ps optimistic at SS, 80.5 to 81.4 ps at TT and 64.9 to
+65.6 ps at FF, so release 1.2's margin of 111 ps at every corner fitted SS
+alone.
 
-The scan and APB inputs of the top end on registers of the west edge and of
-u_port3 behind long wires, and the counter and beat outputs of the partition
-end on the top's registers. Their hold checks at FF
-read up to 9 ps fast against flat timing with the same parasitics. The cause
-lies in the arcs that the model writer derives for these paths and is not
-isolated here.
+The margins are listed below. Each is the group's worst difference to flat
+timing at that corner without it (section 9.3), rounded up to a whole ps.
+An input's margin is added to its hold arcs, and an output's is taken off
+its early clock to output delays.
 
-The reset pins of the partition reach only its reset synchronizers, and
-their bound of 500 ps ignores clock latency (Hippocampus-IBUF
-specification, section 4.2). The partition's views give each reset pin a
-setup arc against the partition's clock pin, which leaves out the
-partition's own clock insertion up to its synchronizers. Without the margin,
-the bound read 108.8 to 110.4 ps looser through the views than in flat
-timing at SS.
+========= ========================== ===== ===== ===== ===== ==========================================
+Level     Pins                       Check SS    TT    FF    Worst difference without it, SS / TT / FF
+========= ========================== ===== ===== ===== ===== ==========================================
+ibuf      scan_in                    hold  15 ps 13 ps 9 ps  +14.8 / +12.6 / +8.9 ps (scan_in[93])
+ibuf      apb_paddr, apb_pwdata,     hold  13 ps 10 ps 8 ps  +12.1 / +9.3 / +7.3 ps (apb_pwdata[3])
+          apb_psel, apb_penable,
+          apb_pwrite
+ibuf_port beat_*                     hold  11 ps 8 ps  6 ps  +10.3 / +7.2 / +5.2 ps
+                                                             (u_port2/beat_data[461] at SS and FF,
+                                                             u_port0/beat_data[461] at TT)
+========= ========================== ===== ===== ===== ===== ==========================================
+
+A timing model gives each pin one lumped capacitance, and its arcs are
+characterized from an ideal ramp at an input or into a lumped load at an
+output. Where a pin hangs on a long resistive wire, flat timing sees a
+driver that is shielded from the far part of the wire and a faster edge
+at the far end, while the model sees neither. The data then arrive later
+through the view than in flat timing, which makes hold optimistic and setup
+pessimistic by about as much. The groups in the table read 11.5 to 20.0 ps
+pessimistic for setup at SS for that reason.
+
+* scan_in[93] (SS) runs from the west edge to u_port3 with 25.1 fF on the
+  port. Through the view, the hand-off driving cell (BUFx4_ASAP7_75t_L)
+  drives that as a lump in 30.4 ps, and the model adds 35.7 ps of wire from
+  an ideal source, so the first buffer sees its input at 66.1 ps with an
+  edge of 180 ps. In flat timing the same cell drives the distributed wire
+  and the first buffer sees its input at 56.7 ps with an edge of 152 ps.
+  The view is 9.4 ps late there and 3.2 ps later after that buffer, and
+  the other 2.3 ps come from u_port3's scan_in[6] pin in the same way. The
+  model's own hold arc agrees within 0.1 ps with a session of the top that
+  is driven by the same ramp, so the arcs are written correctly for what
+  they assume. apb_pwdata[3] shows the same with 22.5 fF on the port.
+* u_port2/beat_data[461] (SS) drives 2.3 fF of the top's wire. Through the
+  view, the early clock to output arc reaches the top's first inverter
+  5.3 ps after flat timing, with an edge of 62 ps against 48 ps, which
+  costs 4.2 ps more in that inverter.
+
+The difference depends on the driver and on the wire beyond the pin, so it
+is not written into the arcs. The top's margins hold for the hand-off
+driving cell, and a stronger driver at the chip leaves less of the
+difference. Buffering these pins at the edge would remove it.
+
+The margin of 8 ps on the partition's cnt_* outputs in release 1.2 is
+dropped, because its figure came from the comparison and not from the
+model. Through the partition's models the timer's pin slack took 17.0 ps of
+clock reconvergence pessimism removal where the path through the same pin
+takes 6.2 ps (u_port3/cnt_runt[23], SS), and that excess read the counters
+up to 11.9 ps optimistic for hold. With the removal left out on both sides,
+cnt_* reads at most +4.5 ps (section 9.3).
+
+The groups below read optimistic by less than the 5 ps limit and have no
+margin. Their causes were looked for in the same way, path by path.
+
+========================== ================ ======= ============================================
+Pins                       Check            Worst   Cause
+========================== ================ ======= ============================================
+ibuf scan_out              setup, TT and FF +4.6 ps inherited from u_port1/scan_out[7] through
+                                                    the top's model
+ibuf_port scan_out         setup, TT and FF +4.5 ps lumped load at u_port1/scan_out[7] (29.8 fF
+                                                    of wire), whose edge at the top's output
+                                                    buffer is 189 ps through the view and 231 ps
+                                                    flat
+ibuf_port cnt_*            hold, SS         +4.5 ps a late arrival as at beat_*
+                                                    (u_port3/cnt_runt[18], setup -4.5 ps at the
+                                                    same pin), not traced further
+ibuf_port scan_in          hold, FF         +2.9 ps lumped pin, seen at u_port3/scan_in[6] (SS,
+                                                    +2.3 ps), where the top's buffer drives the
+                                                    pin's 12.9 fF in 50.7 ps through the model
+                                                    and 46.1 ps flat
+ibuf_port scan_out         hold, SS         +1.8 ps not isolated, and inherited by the top's
+                                                    scan_out[76] (+1.7 ps)
+ibuf out_*, rx{n}_*,       setup or hold    +0.9 ps not isolated
+rx{n}_fill, scan_in;
+ibuf_port rx_*, rx_fill,
+cfg_*, region_free
+========================== ================ ======= ============================================
+
+For the margined groups the other pieces of the path were compared as well,
+and they agree: the clock arrival at the model's clock pin, the library
+setup and hold of the first and last registers, and the derates, which the
+models' arcs carry as section 9.1 gives.
 
 9.3 Agreement with flat timing
 ------------------------------
 
 ``make view-agreement`` compares both levels' timing views with flat timing
-of the same layout, port by port, at SS for setup and at FF for hold. The
-flat side reads the routed netlists of both levels with the parasitics of
-their sign-off runs, each partition's by instance path, and the hand-off
-constraints. For the top, the model is read in a wrapper with the same
+of the same layout, port by port, for setup and hold at SS, TT and FF in
+the func and shift modes. Each corner and mode is a timer session of its
+own for each side, and the sessions run side by side. The flat side reads
+the routed netlists of both levels with the parasitics of their sign-off
+runs, each partition's by instance path, and the hand-off constraints of
+the mode. For the top, the model is read in a wrapper with the same
 constraints, without the derates, and each budget counts from its clock's
 edge with the flat clock arrival at its reference register added (late for
 -max, early for -min, as the timer takes it). For the partition, the top's
 netlist is read with the partitions as their models, the top's sign-off
 parasitics and the hand-off constraints with their derates, as the top's
 sign-off times it, and the slack of every partition pin is compared with
-that of the same hierarchical pin in flat timing. The check fails when any
-view reads more than 5 ps optimistic, that is, when its slack less the flat
-slack exceeds 5 ps. The reset inputs of the top are left out, since their
-bounds are exceptions on inner pins that a timing model does not carry, and
-so are scan_en and test_mode at both levels, which the modes hold constant,
-and the 25 APB inputs that the logic leaves unloaded.
+that of the same hierarchical pin in flat timing.
+
+Two settings of the timer differ from a plain session.
+
+* The partition's pins are compared without clock reconvergence pessimism
+  removal on either side. Every path through a partition pin shares the
+  top's clock tree up to the partition's clock pin, so the removal is the
+  same in flat timing and through the models, but the timer's pin slack at
+  the models' outputs took more of it than the paths do (section 9.2).
+* In the shift mode the scan enable holds every clock gate open, and the
+  timer then keeps only the gate's conditional clock arcs, which pass
+  falling edges alone. The shift sessions therefore read a run-time copy of
+  the kit's sequential cells whose clock gate arcs have no conditions, and
+  the gated registers keep their clock. The functional sessions read the
+  kit's cells as they are.
+
+The check fails when any view reads more than 5 ps optimistic, that is,
+when its slack less the flat slack exceeds 5 ps, and when flat timing
+checks a port that the views leave unchecked. The reset inputs of the top
+are left out, since their bounds are exceptions on inner pins that a
+timing model does not carry, and so are scan_en and test_mode at both
+levels, which the modes hold constant, and the 25 APB inputs that the
+logic leaves unloaded. ``make view-agreement-fault`` runs the check twice
+on planted faults, the setup tables of the partition's SS view set to
+zero and the hold arcs of its FF view left out, and passes when both are
+caught.
 
 The differences of the top's views are listed below as view slack less flat
 slack, so a positive figure means the view is optimistic. They are from
-release 1.2's release build (runs P15 and T18), with the views written by
-``make handoff`` as described above.
+release 1.2's release build (runs P15 and T18), with the views written as
+described above. The shift mode gave the same figure
+for every group, corner and check as the func mode, so one table serves
+both. The setup differences come first.
 
-==================== ====== ============================ ============== ==============
-Ports                Number Paths                        Setup, SS (ps) Hold, FF (ps)
-==================== ====== ============================ ============== ==============
-rx{n}_* inputs       1060   input to partition           +0.4 to +0.6   -0.1 to 0.0
-out_* outputs        540    register to output           -0.5 to +0.1   +0.2 to +0.6
-rx{n}_fill outputs   8      partition to output          -0.7 to -0.6   +0.1 to +0.2
-scan_in inputs       99     input to register            -11.5 to +0.9  -9.2 to -0.1
-scan_out outputs     99     register to output           -3.5 to 0.0    -1.2 to +0.9
-apb_* ports          56     input to register, register  -20.0 to -0.1  -7.6 to +0.5
+==================== ====== ============================ =============== =============== ===============
+Ports                Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
+==================== ====== ============================ =============== =============== ===============
+rx{n}_* inputs       1060   input to partition           +0.4 to +0.6    +0.3 to +0.4    +0.2 to +0.3
+out_* outputs        540    register to output           -0.5 to +0.1    -0.7 to -0.2    -0.6 to -0.1
+rx{n}_fill outputs   8      partition to output          -0.7 to -0.6    -0.6 to -0.4    -0.5 to -0.4
+scan_in inputs       99     input to register            -11.5 to +0.9   -11.7 to +0.8   -9.6 to +0.7
+scan_out outputs     99     register to output           -3.5 to 0.0     -1.8 to +4.5    -1.3 to +4.6
+apb_* ports          56     input to register, register  -20.0 to -0.1   -15.5 to 0.0    -12.2 to -0.1
                             to output, and through the
                             read multiplexer
-==================== ====== ============================ ============== ==============
+==================== ====== ============================ =============== =============== ===============
 
-The differences of the partition's views in the top are listed below in the
-same way, over the pins of u_port0 to u_port3 (T18).
+The hold differences of the top's views, with the margins of section 9.2,
+are listed below.
 
-==================== ====== ============================ ============== ==============
-Pins                 Number Paths                        Setup, SS (ps) Hold, FF (ps)
-==================== ====== ============================ ============== ==============
-rx_* inputs          1060   MAC input to register        +0.1 to +0.3   -0.2 to 0.0
-rx_fill outputs      8      register to MAC output       -0.5 to -0.3   0.0 to 0.0
-beat_* outputs       2152   register to top register     -14.9 to -0.1  -5.8 to -0.5
-cfg_* inputs         148    top register to register     -29.7 to +0.2  -29.4 to 0.0
-region_free inputs   36     top register to register     -29.7 to -0.2  -8.2 to 0.0
-cnt_* outputs        640    register to top register     -4.5 to -0.2   -15.0 to -5.9
-scan_in inputs       48     chain input to register      -2.9 to +0.2   -0.2 to +2.9
-scan_out outputs     48     register to chain output     -3.4 to -0.2   -1.2 to +1.0
-core_rst_n, rx_rst_n 8      reset pin to synchronizer    -1.4 to -0.1   no check
-==================== ====== ============================ ============== ==============
+==================== ====== =============== =============== ===============
+Ports                Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
+==================== ====== =============== =============== ===============
+rx{n}_* inputs       1060   -0.3 to -0.1    -0.2 to 0.0     -0.1 to 0.0
+out_* outputs        540    +0.3 to +0.8    +0.3 to +0.8    +0.2 to +0.6
+rx{n}_fill outputs   8      +0.4 to +0.5    +0.2 to +0.3    +0.1 to +0.2
+scan_in inputs       99     -15.1 to -0.2   -13.0 to -0.4   -9.2 to -0.1
+scan_out outputs     99     -2.8 to +1.7    -1.0 to +1.6    -1.2 to +0.9
+apb_* ports          56     -14.6 to +0.5   -10.3 to +0.5   -7.6 to +0.5
+==================== ====== =============== =============== ===============
+
+The setup differences of the partition's views in the top are listed below
+in the same way, over the pins of u_port0 to u_port3 (T18).
+
+==================== ====== ============================ =============== =============== ===============
+Pins                 Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
+==================== ====== ============================ =============== =============== ===============
+rx_* inputs          1060   MAC input to register        +0.1 to +0.3    +0.1 to +0.2    0.0 to +0.2
+rx_fill outputs      8      register to MAC output       -0.5 to -0.3    -0.4 to -0.2    -0.3 to -0.2
+beat_* outputs       2152   register to top register     -14.9 to -0.1   -9.6 to -0.1    -6.2 to 0.0
+cfg_* inputs         148    top register to register     -14.2 to +0.2   -10.2 to +0.1   -8.5 to +0.1
+region_free inputs   36     top register to register     -0.3 to +0.1    -0.2 to +0.1    -0.2 to 0.0
+cnt_* outputs        640    register to top register     -4.5 to -0.3    -3.3 to -0.2    -2.5 to -0.1
+scan_in inputs       48     chain input to register      -2.9 to +0.2    -3.2 to +0.2    -3.4 to +0.1
+scan_out outputs     48     register to chain output     -3.4 to -0.2    -1.7 to +4.3    -1.1 to +4.5
+core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to 0.0     -0.1 to 0.0
+==================== ====== ============================ =============== =============== ===============
+
+The hold differences of the partition's views in the top, with the margin
+of section 9.2 on beat_*, are listed below. The reset pins have no hold
+check on either side.
+
+==================== ====== =============== =============== ===============
+Pins                 Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
+==================== ====== =============== =============== ===============
+rx_* inputs          1060   -0.3 to -0.2    -0.3 to -0.1    -0.2 to 0.0
+rx_fill outputs      8      +0.1 to +0.1    +0.1 to +0.1    0.0 to 0.0
+beat_* outputs       2152   -10.6 to -0.1   -7.8 to -0.4    -5.8 to -0.5
+cfg_* inputs         148    -11.3 to 0.0    -9.0 to +0.1    -6.6 to +0.1
+region_free inputs   36     -0.2 to -0.1    -0.1 to 0.0     -0.1 to 0.0
+cnt_* outputs        640    -0.2 to +4.5    -0.2 to +2.8    -0.1 to +1.7
+scan_in inputs       48     -0.3 to +2.6    -0.2 to +2.8    -0.2 to +2.9
+scan_out outputs     48     -2.6 to +1.8    -1.0 to +1.4    -1.2 to +1.0
+==================== ====== =============== =============== ===============
 
 The views of release 1.1, written from the flow's own extraction and
 without the scaling of section 9.1, read up to +52.1 ps optimistic for setup
-(scan_out) and +14.5 ps for hold at the top by this comparison, and up to
-+8.7 ps for setup at the partition's scan pins and +110.1 ps at its reset
-pins. The top's figures came from the delay arcs without derates and from
-the flow's extraction, which reads the long west-edge wires faster than
+(scan_out) and +14.5 ps for hold at the top by this comparison at SS and FF,
+and up to +8.7 ps for setup at the partition's scan pins and +110.1 ps at its
+reset pins. The top's figures came from the delay arcs without derates and
+from the flow's extraction, which reads the long west-edge wires faster than
 sign-off's.
 
 The clock tree path of each clock pin spans all of that clock's sinks, the
@@ -480,14 +610,17 @@ SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
 clock pin (T18).
 
-========= ===================== ===================== ==================
-Clock     Flat, latest port     View, maximum clock   View less flat
-          register, SS / FF     tree path, SS / FF    SS / FF
-========= ===================== ===================== ==================
-core_clk  320.5 / 217.5 ps      320.5 / 221.6 ps      0.0 / +4.1 ps
-pclk      159.7 / 112.1 ps      156.6 / 112.6 ps      -3.1 / +0.5 ps
-rx clocks 186.1 / 110.9 ps      186.7 / 113.2 ps      +0.6 / +2.3 ps
-========= ===================== ===================== ==================
+========= ======================== ======================== =====================
+Clock     Flat, latest port        View, maximum clock      View less flat
+          register, SS / TT / FF   tree path, SS / TT / FF  SS / TT / FF
+========= ======================== ======================== =====================
+core_clk  320.5 / 252.4 / 217.5 ps 320.5 / 256.3 / 221.6 ps 0.0 / +3.9 / +4.1 ps
+pclk      159.7 / 128.8 / 112.1 ps 156.6 / 127.7 / 112.6 ps -3.1 / -1.1 / +0.5 ps
+rx clocks 186.1 / 137.5 / 110.9 ps 186.7 / 139.7 / 113.2 ps +0.6 / +2.2 / +2.3 ps
+========= ======================== ======================== =====================
+
+The comparison takes 18 timer sessions of up to 1.7 GB each, twelve at a
+time and then six, and took 6 minutes on the release build.
 
 10 Known limits
 ===============
@@ -499,11 +632,14 @@ The limits that integration must allow for are listed below.
 * The kit has no SRAM layout. The fakeram7_256x256 and fakeram7_256x32 cells
   of ibuf.gds are empty, and the chip must supply their layout. Sign-off's DRC
   took them as their LEF pins.
-* The timing models are written from sign-off's parasitics, and measured
-  margins cover the port groups that still read optimistic (section 9.2).
-  The margins were measured on one layout and are checked again on every
-  build by ``make view-agreement``. The TT corner, setup at FF, hold at SS
-  and the shift mode were not compared with flat timing.
+* The timing models are written from sign-off's parasitics. Margins per
+  corner cover the hold of the top's scan and APB inputs and of the
+  partition's beat outputs, whose long edge wires a model holds as one
+  capacitance, and the top's margins assume the hand-off driving cell
+  (section 9.2). They were measured on release 1.2's release build (runs
+  P15 and T18) and are checked again on every build by
+  ``make view-agreement``, for setup and hold at SS, TT and FF in both
+  modes.
 * The top's models carry the block's derates in every arc and must not be
   derated again. The partition's models carry them in their check arcs only
   (section 9.1).
