@@ -175,6 +175,22 @@ bench:
 model:
 	$(MAKE) -C model
 
+# One build and a run folder a period. Every period runs even after a failure,
+# and the target fails if any run failed.
+BENCH_PERIODS     := 0.8 0.9 1.0
+BENCH_PERIODS_DIR := $(BUILD)/bench_periods
+
+.PHONY: bench-periods
+
+bench-periods:
+	@status=0; \
+	for period in $(BENCH_PERIODS); do \
+	  echo "bench at a core period of $$period ns"; \
+	  BENCH_BUILD=$(BENCH_PERIODS_DIR) BENCH_RUN=$(BENCH_PERIODS_DIR)/$$period BENCH_PERIOD_NS=$$period \
+	    $(BENCH_RUNNER) || status=1; \
+	done; \
+	exit $$status
+
 # The fill rule's band narrowed to 2 rows must fail run admission with the
 # fill sweep's figure above its maximum of 6.5. A bench that does not build
 # or prints no figure has no verdict (exit 2).

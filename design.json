@@ -113,7 +113,8 @@
       "+test=apb",
       "+test=idle",
       "+test=cases",
-      "+test=counters"
+      "+test=counters",
+      "+test=config_transfer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,8 @@
       "+test=apb",
       "+test=idle",
       "+test=cases",
-      "+test=counters"
+      "+test=counters",
+      "+test=config_transfer"
     ],
     "instance": "dut.u_port0"
   },

@@ -250,10 +250,11 @@ its number on out_seq. Runts and dropped frames take no number.
 Bypass latency is measured from the rx_clk edge at which the MAC launches a
 frame's first word (the word is sampled at the next rx_clk edge) to the
 core_clk edge at which out_valid rises with the beat that holds that word. It
-applies to frames whose port holds no stored data. The limit is
-4 x 1.28 + 8 x 1.0 = 13.12 ns. The design's worst case is below 11.84 ns
-(Hippocampus-IBUF specification, section 2.4). The testbench reports the
-maximum as bypass_latency_ps.
+applies to frames whose port holds no stored data. The limit is four
+rx_clk and eight core_clk periods, 4 x 1.28 + 8 T ns with a core period of
+T ns, which is 13.12 ns at 1.0 ns. The design's worst case is below
+3 x 1.28 + 8 T ns, 11.84 ns at 1.0 ns (Hippocampus-IBUF specification,
+section 2.4). The testbench reports the maximum as bypass_latency_ps.
 
 6.4 Throughput
 --------------
@@ -388,66 +389,6 @@ rx_rst_n during a fall       The fill level is kept in the core and the fall
                              and after the release (section 10.2).
 ============================ ====================================================
 
-7.4 Disabled ports, release 2.1
--------------------------------
-
-In release 2.1 a disabled port asks its MAC to pause, so that the MAC holds
-its frames instead of sending frames that the block drops. While
-PORT_ENABLE of a port is 0, reached and held (section 7.2) are both taken as
-3, so the target is 3, and the level climbs to 3 in single steps of at least
-three core cycles and stays there. The enable acts at the same cycle as the
-fill thresholds: the target loaded at edge A + 2 of the transfer (section
-9.4) is the first formed with the new enable. A core reset starts the
-target, the level and level_code at level 3 (Gray code 10, the code that
-rx_fill shows during the reset), and the core's copy of the configuration
-resets with every port disabled, so rx_fill reads 3 without a break from the
-core reset until the port is first enabled. It then falls by the rule of
-section 7.2. Admission is unchanged: a disabled port still drops and counts
-every frame that its MAC sends.
-
-The cases below follow from the rule. FILL3 = 100 is used as an example.
-
-============================= =====================================================
-Case                          Behaviour
-============================= =====================================================
-Disabled during a climb       The climb goes on to 3 without stopping at the old
-                              target.
-Disabled during a fall        The target becomes 3. The step in progress keeps
-                              its three cycles, and the level then climbs back to
-                              3 from where it stands.
-Enabled during a climb to 3   The target is formed from 3 by section 7.2: it
-                              falls to held when held is below 3 and otherwise
-                              stays 3. The level turns toward it once its
-                              current step has been held three cycles.
-Enabled during a fall         A fall that a disable turned around resumes toward
-                              held from the level reached.
-Enabled with an empty region  held is the count of thresholds that the empty
-                              region reaches (only thresholds of 0), so the
-                              level falls to it one step at a time.
-Enabled with a non-empty      The target falls only to held. With FILL3 = 100 and
-region                        an occupancy of 80, FILL3 is held, so rx_fill stays
-                              3 until the occupancy reads 76 or lower.
-Enabled and disabled again    Each transfer acts at its own edge A + 2. A level
-                              that has not moved yet stays 3.
-core_rst_n while disabled     rx_fill reads 3 during the reset as before, and the
-                              target and level start at 3 after the release, so
-                              rx_fill reads 3 without a break.
-core_rst_n while enabled      The same, since the copy of the configuration
-                              resets with the port disabled. rx_fill reads 3
-                              until the first transfer after the release enables
-                              the port, and then falls.
-rx_rst_n alone while disabled rx_fill reads 3 during the reset (section 10.2) and
-                              shows the level, 3, from the release on.
-preset_n alone                The core keeps its copy until the defaults are
-                              applied (section 10.3). They disable every port, so
-                              each target becomes 3 at that transfer's edge A + 2.
-First cycle after core_rst_n  The target, the level and level_code read 3, 3 and
-                              10, and rx_fill reads 3.
-First cycle after rx_rst_n    rx_fill reads 3, whatever the level, since the rx
-                              registers load the pause code in reset. It shows
-                              the level from rx edge 5 (6) on (section 10.3).
-============================= =====================================================
-
 7.3 Rate of fill changes
 ------------------------
 
@@ -475,26 +416,121 @@ FILL2 = 80 and FILL3 = 160, and its MAC sends 256-byte frames at line rate,
 each with 20 bytes of preamble and gap (11.04 ns a frame), but starts no
 frame while rx_fill reads 3. Ports 1 to 3 send 1,518-byte frames at line rate
 with thresholds above 256. All four ports stay stored, so each gets a
-quarter of the output, 0.25 rows a core cycle. Port 0's four rows a frame
-arrive at 4 / 11.04 = 0.3623 rows a core cycle, so its occupancy rises at
-0.1123 rows a cycle while it sends and falls at 0.25 rows a cycle while it
-pauses. Between its turns the occupancy moves 24 + o rows, where o, the
-overshoot at both turns, is at least 0 and at most 12 rows. At the upper
-turn the level change comes up to four core cycles after the occupancy
-reaches FILL3 (the top's region_free register, the partition's input
-register, target and level), rx_fill follows within four rx cycles, a frame
-of four rows may still be sent, and the words inside the partition reach the
-occupancy up to 11 ns later. The lower turn has the same delays without the
-frame. One sweep period is (24 + o) x (1 / 0.1123 + 1 / 0.25) =
-(24 + o) x 12.90 core cycles and holds two changes of rx_fill, so the rate
-lies between
+quarter of the output, 0.25 rows a core cycle. With a core period of T ns,
+port 0's four rows a frame arrive at 4T / 11.04 rows a core cycle, so its
+occupancy rises at
 
-   2,000 / (36 x 12.90) = 4.3 and 2,000 / (24 x 12.90) = 6.5
+   r = 4T / 11.04 - 0.25
 
-changes in 1,000 core cycles. A band of 2 rows gives at least
-2,000 / (14 x 12.90) = 11.1, and a band of 48 rows at most 3.2. A band that
-is one row off can stay inside these limits, so the switch point is checked
-as well: the level leaves 3 at an occupancy of 136 (FILL3 - 24), never at 137.
+rows a cycle while it sends and falls at 0.25 rows a cycle while it pauses.
+
+Between its turns the occupancy moves 24 + o rows, where o is the overshoot
+at both turns. At the upper turn the level change comes up to four core
+cycles after the occupancy reaches FILL3 (the top's region_free register,
+the partition's input register, target and level), rx_fill follows within
+four rx cycles, a frame of four rows may still be sent, and the words inside
+the partition reach the occupancy up to 11 ns later. The lower turn has the
+same delays without the frame. The delays last at most
+D = 4 + (4 x 1.28 + 11) / T core cycles, in which the occupancy rises by
+r D at the upper turn and falls by 0.25 D at the lower one, so
+
+   o <= 4 + (r + 0.25) D = 9.84 + 1.45 T
+
+which is 11.3 rows at T = 1.0 and less at shorter periods. The overshoot is
+therefore taken as 0 to 12 rows. One sweep period is (24 + o) k core cycles,
+where
+
+   k = 1 / r + 1 / 0.25
+
+and holds two changes of rx_fill, so the rate lies between
+
+   2,000 / (36 k) and 2,000 / (24 k)
+
+changes in 1,000 core cycles. The testbench rounds these limits outward to
+one decimal, the precision of its figure. The windows at three core periods
+are listed below. The window at 1.0 ns is the sign-off goal.
+
+====== ====== ===== ===========
+T (ns) r      k     Window
+====== ====== ===== ===========
+1.0    0.1123 12.90 4.3 to 6.5
+0.9    0.0761 17.14 3.2 to 4.9
+0.8    0.0399 29.09 1.9 to 2.9
+====== ====== ===== ===========
+
+A band of 2 rows gives at least 2,000 / (14 k), and a band of 48 rows at most
+2,000 / (48 k), which are 11.1 and 3.2 at 1.0 ns, so both lie outside the
+window at every period in the table. A band that is one row off can stay
+inside these limits, so the switch point is checked as well: the level
+leaves 3 at an occupancy of 136 (FILL3 - 24), never at 137. The sweep lasts
+for the first climb to FILL3, FILL3 / r cycles, and about twelve of the
+longest periods, which is 7 us at 1.0 ns.
+
+7.4 Disabled ports, release 2.1
+-------------------------------
+
+In release 2.1 a disabled port asks its MAC to pause, so that the MAC holds
+its frames instead of sending frames that the block drops. While
+PORT_ENABLE of a port is 0, reached and held (section 7.2) are both taken as
+3, so the target is 3, and the level climbs to 3 in single steps of three
+core cycles and stays there. The enable acts at the same cycle as the fill
+thresholds: the target loaded at edge A + 2 of the transfer (section 9.4) is
+the first formed with the new enable. A core reset starts the target, the
+level and level_code at level 3 (Gray code 10, which rx_fill shows as binary
+3), and the core's copy of the configuration resets with every port
+disabled, so rx_fill reads 3 without a break from the core reset until the
+first transfer after the release enables the port. It then falls by the
+rule of section 7.2. In release 2.1 this replaces the row "core_rst_n during
+a fall" of section 7.2, whose level started from 0. Admission is unchanged:
+a disabled port still drops and counts every frame that its MAC sends.
+
+A transfer that changes PORT_ENABLE can add up to three changes of rx_fill
+beyond the bound of section 7.3, and one pause or resume frame.
+
+The cases below follow from the rule. FILL1 = 40, FILL2 = 80 and FILL3 = 100
+are used as an example.
+
+============================= =====================================================
+Case                          Behaviour
+============================= =====================================================
+Disabled during a climb       The climb goes on to 3 without stopping at the old
+                              target.
+Disabled during a fall        The target becomes 3 at edge A + 2. A step down
+                              that is due at edge A + 2 is still taken, since it
+                              is formed from the old target, and the level then
+                              climbs back to 3 from where it stands, each step
+                              held three cycles.
+Enabled with an empty region  held is the count of thresholds that the empty
+                              region reaches (only thresholds of 0), so the level
+                              falls to it one step at a time.
+Enabled with a non-empty      The target falls only to held. With an occupancy of
+region                        80, every threshold is held, so rx_fill stays 3
+                              until the occupancy reads 76 or lower.
+Enabled during a climb to 3,  These cannot occur. A disable's climb ends by edge
+or during a fall              A + 9, a port falls only while enabled, and a
+                              transfer is in flight for at least four pclk
+                              cycles (40 core cycles, see CFG_BUSY in section
+                              9.2), so the next transfer comes later. An enable
+                              therefore always finds the level at 3.
+core_rst_n while disabled     rx_fill reads 3 during the reset (section 10.2), and
+                              the target and level start at 3 after the release,
+                              so rx_fill reads 3 without a break.
+core_rst_n while enabled      The same, since the core's copy of the configuration
+                              resets with the port disabled. rx_fill reads 3
+                              until the first transfer after the release
+                              (section 10.3) enables the port, and then falls.
+rx_rst_n alone                rx_rst_n does not reach the fill status or rx_fill,
+                              which keep showing the level during the reset and
+                              after it (section 10.2). A disabled port shows 3.
+preset_n alone                The core keeps its copy until the defaults are
+                              applied (section 10.3). They enable every port
+                              with thresholds 64, 128 and 192, so a port that
+                              was disabled resumes, its target formed from those
+                              thresholds at that transfer's edge A + 2.
+First cycle after core_rst_n  The target, the level and level_code read 3, 3 and
+                              10, and rx_fill reads 3.
+First cycle after rx_rst_n    rx_fill shows the level, as before the reset.
+============================= =====================================================
 
 8 Counters
 ==========

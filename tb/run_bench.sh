@@ -7,11 +7,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+logs=${BENCH_RUN:-$build}
+period=${BENCH_PERIOD_NS:-1}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency resets_core resets_rx resets_apb short_frames two_stored admission apb idle cases counters)
+  tests=(workload latency resets_core resets_rx resets_apb short_frames two_stored admission apb idle cases counters
+         config_transfer)
 fi
-mkdir -p "$build"
+mkdir -p "$build" "$logs"
 
 # Package first, then the rest of the RTL
 rtl=(rtl/ibuf_pkg.sv)
@@ -37,11 +40,11 @@ fi
 
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  "$build/obj/ibuf_tb" +verilator+seed+1 "+test=$test" +period_ns=1 > "$build/$test.log" 2>&1 || true
+  "$build/obj/ibuf_tb" +verilator+seed+1 "+test=$test" "+period_ns=$period" > "$logs/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1 || true)
-  printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
-  grep '^FIGURE' "$build/$test.log" | sed 's/^/    /' || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$logs/$test.log" | tail -1 || true)
+  printf '%-15s %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
+  grep '^FIGURE' "$logs/$test.log" | sed 's/^/    /' || true
   [ "$verdict" = "BENCH PASS" ] || status=1
 done
 exit $status
