@@ -240,19 +240,23 @@ route: route-port
 final: final-port
 gds: gds-port
 
-# Both levels from their sources to GDS, their sign-off, then the project's
-# own measurements. The partition's views come first, since the top's
-# synthesis reads its timing view; the partition is signed off beside the
-# top's flow. Every step runs even when one before it fails, and the exit
+# Release 2.0's levels from their sources to GDS and their sign-off, then
+# release 2.1's metal-only change on the routed partition and the sign-off
+# of both patched levels, with the project's own measurements on each
+# release. The partition's views come first, since the top's synthesis reads
+# its timing view. Sign-off runs go two at a time where one does not need
+# the other. Every step runs even when one before it fails, and the exit
 # status tells whether all passed. Each sign-off run writes its figures to
 # runs/signoff.csv, which is committed from the release run.
 signoff:
 	status=0; \
 	$(MAKE) abstract-port || status=1; \
 	$(MAKE) -k -j2 signoff-port $(TOP_DIR)/final.def $(TOP_DIR)/final.gds || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k measure || status=1; \
+	$(MAKE) -k -j2 signoff-top signoff-port-eco || status=1; \
+	$(MAKE) -k eco-port eco-port-views eco-top || status=1; \
+	$(MAKE) -k -j2 signoff-top-eco measure || status=1; \
 	$(MAKE) check-spares SPARES_PORT_DEF=$(PORT_DIR)/final.def SPARES_TOP_DEF=$(TOP_DIR)/final.def || status=1; \
+	$(MAKE) -k measure-eco || status=1; \
 	exit $$status
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
@@ -279,11 +283,16 @@ doc-images: $(TOP_DIR)/reports/8_place.png $(TOP_DIR)/reports/final.png $(PORT_D
 # modes, for each level. The timing views are written from the parasitics of
 # each level's sign-off run, which are handed off as its SPEF.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_PORT     := $(PORT_DIR)
-HANDOFF_TOP      := $(TOP_DIR)
-PORT_HANDOFF_DB  := $(HANDOFF_PORT)/final.odb
-PORT_SIGNOFF_RUN := $(BUILD)/so_port_full
-TOP_SIGNOFF_RUN  := $(BUILD)/so_top_full
+# The levels handed off are release 2.1's: the patched partition and release
+# 2.0's top, whose GDS is merged again with it. For release 2.0 give
+# HANDOFF_PORT=build/ibuf_port HANDOFF_TOP_GDS=build/ibuf/final.gds and its
+# sign-off runs (build/so_port_full, build/so_top_full).
+HANDOFF_PORT     ?= $(BUILD)/eco/ibuf_port
+HANDOFF_TOP      ?= $(TOP_DIR)
+HANDOFF_TOP_GDS  ?= $(BUILD)/eco/ibuf/final.gds
+PORT_HANDOFF_DB  ?= $(HANDOFF_PORT)/final.odb
+PORT_SIGNOFF_RUN ?= $(BUILD)/so_port_eco_full
+TOP_SIGNOFF_RUN  ?= $(BUILD)/so_top_eco_full
 signoff_spef      = $(foreach corner,SS TT FF,$(1)/parasitics/$(corner).spef)
 
 .PHONY: handoff-port
@@ -299,7 +308,7 @@ handoff-port: $(PORT_HANDOFF_DB) $(call signoff_spef,$(PORT_SIGNOFF_RUN)) flow/h
 	done
 
 # The top's views take the partition's from the hand-off folder
-handoff: handoff-port $(HANDOFF_PORT)/final.gds $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.odb $(PORT_DIR)/ibuf_port.lef \
+handoff: handoff-port $(HANDOFF_PORT)/final.gds $(HANDOFF_TOP_GDS) $(HANDOFF_TOP)/final.odb $(PORT_DIR)/ibuf_port.lef \
          $(call signoff_spef,$(TOP_SIGNOFF_RUN)) flow/handoff/netlist_sdc.tcl flow/handoff/top_views.tcl flow/handoff/tables.tcl
 	@mkdir -p $(HANDOFF)/logs
 	for level in ibuf_port ibuf; do for mode in func shift; do \
@@ -313,7 +322,7 @@ handoff: handoff-port $(HANDOFF_PORT)/final.gds $(HANDOFF_TOP)/final.gds $(HANDO
 	    PORT_VIEWS=$(HANDOFF) $(call pnr_stage,flow/handoff/top_views.tcl,$(HANDOFF)/logs/ibuf_$$corner.log) || exit 1; \
 	done
 	cp $(HANDOFF_PORT)/final.gds $(HANDOFF)/ibuf_port.gds
-	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/ibuf.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/ibuf.gds
 	ls $(HANDOFF)
 
 # Every view loaded once in the router and the layout viewer. The twin plants

@@ -55,7 +55,7 @@
       "build/eco/src/tb/ibuf_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src/tb"
     ],
     "data": [
       "build/eco/src/tests/cases"
@@ -73,7 +73,8 @@
       "+test=apb",
       "+test=idle",
       "+test=cases",
-      "+test=counters"
+      "+test=counters",
+      "+test=config_transfer"
     ],
     "instance": "dut.u_port0"
   },
