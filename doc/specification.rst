@@ -1119,3 +1119,69 @@ The following are not exercised or not checked exactly.
     rule prevents (interface specification, section 7.1), so no write meets a
     full region and the mutant changes nothing. Run admission fails if the
     claimed rows that the bench can prove of any port pass 256.
+
+10 Release 2.1
+==============
+
+10.1 The change
+---------------
+
+Release 2.1 makes a disabled port pause its MAC (interface specification,
+section 7.4). While cfg_enable is 0 the fill status takes the counts reached
+and held as 3, and a core reset starts the target, the level and level_code
+at level 3. The change is made on release 2.0's routed partition from spare
+cells alone, so that only metal masks change. The RTL and bench changes
+stand as patches in eco/, which make applies to a copy in build/eco/src.
+
+The target and level registers have synchronous resets, so the new reset
+values and the enable are logic before their D pins, and no flop is added,
+removed or retyped. With F = NAND2(core_reset_n, cfg_enable), each target
+bit takes INV(NOR2(D, F)) and each level bit NAND2(INV(D), core_reset_n),
+where D is the bit's release 2.0 input. level[1] and level_code[1] share one
+D net and so one new gate. level_code[0] is unchanged.
+
+10.2 Partition
+--------------
+
+The change takes nine spare gates of the two clusters nearest the target and
+level registers (flow/eco/port_patch.tcl). A gate that feeds another new gate
+is sought halfway between that gate's spare and its registers, so that each
+pair stays in one cluster. The spares' tie connections are cut, and the nets
+that lost pins are trimmed from the cut pins outward.
+
+The new wires are routed in a scratch session from the release DEF in which
+every other net is made special with its shapes as special wires, so that
+the router can neither move nor reroute it (flow/eco/port_route.tcl). A net
+that gains pins keeps its wire and takes a branch to a point on its own wire.
+The wires are routed on M1 to M3, or to M4 where M3 does not route clean, and
+flow/eco/splice_def.py writes them into the release DEF, whose cells, fill
+included, and other nets stay exactly as they were. Make checks that every
+component line is the release's, the routed result is checked against the
+rules, and flow/eco/mask_diff.py lists the GDS layers that differ from
+release 2.0's.
+
+10.3 Top
+--------
+
+The patched partition's abstract equals release 2.0's pin for pin, which
+make checks. The top is signed off on the patched partition's timing views
+and GDS before its own state is settled. Where it holds, release 2.1's top is
+release 2.0's routed top itself, with its GDS merged again with the patched
+partition. Where the new views need a repair, the top takes a metal-only
+step of its own from its spares, with its own frozen table.
+
+10.4 Sign-off
+-------------
+
+The patched partition has a sign-off configuration of its own
+(signoff/ibuf_port_eco.toml) with the same locked limits and a frozen table
+whose start is release 2.0's routed partition. It keeps the pins, their
+order, the outline, the clock tree and the base layers (every cell, fill
+included, with its master and place), and holds every layer that the change
+does not need (V0, V3 to V9, M4 to M9). Its goals allow no cell added,
+removed, moved or resized, and the nets rerouted that the change needs.
+Equivalence proves the patched partition equal to the patched RTL's
+synthesized netlist, and rtl to the patched RTL. The top's configuration
+(signoff/ibuf_eco.toml) names release 2.0's top files and has no frozen
+table, since a frozen table on an unchanged top would compare its layout
+with itself. Both configurations run the patched bench.
