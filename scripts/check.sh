@@ -67,6 +67,14 @@ step_background band_fault make band-fault
 step fill_bench     make fill-status-bench
 step fill_fault     make fill-status-fault
 
+# Release 2.1's patched sources: lock, design and bench of the patched
+# partition, whose bench is the whole design's, beside the checks that
+# follow, and the patched unit bench with its planted faults
+step eco_sources    make eco-sources
+step_background signoff_eco signoff run signoff/ibuf_port_eco.toml --only lock,design,bench --out build/check/so_port_eco
+step fill_bench_eco make fill-status-bench-eco
+step fill_fault_eco make fill-status-fault-eco
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
