@@ -200,17 +200,27 @@ Hippocampus-IBUF interface specification, section 10.3.
 rx{n}_fill gives the fill level of region n in binary on rx_clk{n}, from 0
 (emptiest) to 3 (fullest). The MAC must treat level 3 as a pause request. The
 level rises to the number of thresholds PORTn_FILL1 to PORTn_FILL3 that the
-occupancy reaches, and from release 1.2 falls below a threshold T only once
-the occupancy is min(T, 24) rows under it. It moves one step at a time,
-holds each step for at least three core cycles and shows it on rx{n}_fill at
-most four rx cycles after the step (Hippocampus-IBUF interface
-specification, sections 7.2 and 7.3). rx{n}_fill reads 3 while core_rst_n
-is low, and gives the fill level from rx edge 5 (6) after its release.
+occupancy reaches, and falls below a threshold T only once the occupancy is
+min(T, 24) rows under it. It moves one step at a time, holds each step for
+three core cycles and shows it on rx{n}_fill at most four rx cycles after
+the step (Hippocampus-IBUF interface specification, sections 7.2 and 7.3).
+rx{n}_fill reads 3 while core_rst_n is low, and in release 2.0 gives the fill
+level from rx edge 5 (6) after its release.
+
+In release 2.1 a disabled port asks its MAC to pause: rx{n}_fill climbs to 3
+while PORT_ENABLE of port n is 0 and stays there, and it reads 3 without a
+break from a core reset until the first configuration transfer after the
+release enables the port (interface specification, section 7.4). The pclk
+side sends the whole configuration again when the core leaves reset, and the
+APB defaults enable every port, so after a core reset a MAC of an enabled
+port is held only until that transfer takes effect (interface
+specification, section 10.3). A MAC that ignores pause is unaffected, since a
+disabled port drops and counts every frame, as in release 2.0.
 
 With the band, a port held at FILL3 under sustained oversubscription makes
 its MAC send a pause and a resume frame about once every 350 core cycles in
-the reference sweep, where release 1.1 could change level 3 every three or
-four core cycles. A FILL3 of 24 rows or less is released only when the
+the reference sweep, where a fill level without the band could change level
+3 every three or four core cycles. A FILL3 of 24 rows or less is released only when the
 region is empty, so thresholds that low give little hysteresis at a port
 that bypasses.
 
