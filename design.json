@@ -113,8 +113,7 @@
       "+test=apb",
       "+test=idle",
       "+test=cases",
-      "+test=counters",
-      "+test=config_transfer"
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

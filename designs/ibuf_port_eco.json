@@ -73,8 +73,7 @@
       "+test=apb",
       "+test=idle",
       "+test=cases",
-      "+test=counters",
-      "+test=config_transfer"
+      "+test=counters"
     ],
     "instance": "dut.u_port0"
   },

@@ -11,8 +11,7 @@ logs=${BENCH_RUN:-$build}
 period=${BENCH_PERIOD_NS:-1}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency resets_core resets_rx resets_apb short_frames two_stored admission apb idle cases counters
-         config_transfer)
+  tests=(workload latency resets_core resets_rx resets_apb short_frames two_stored admission apb idle cases counters)
 fi
 mkdir -p "$build" "$logs"
 
