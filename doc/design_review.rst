@@ -471,8 +471,9 @@ Hippocampus-IBUF interface specification.
        with the threshold's floor and margin registers. The interface
        specification (section 9.4) states one cycle for admission and one
        for the fill thresholds.
-     - Testbench run config_transfer: enable and threshold in one transfer
-       with first words in every cycle around it.
+     - Testbench run apb, its transfer case: enable and threshold in one
+       transfer with first words in every cycle around it; no frame may be
+       judged by a mixed pair, and the frames must make one cut.
    * - F4
      - The spare mix named a 2:1 mux, which the kit's 7.5-track libraries
        lack, and the kit's DFFHQNx1 has only an inverted output.

@@ -971,7 +971,12 @@ admission     Frame rules, MAC errors, disabled ports, thresholds of 8, 24, 40, 
               claimed rows of a port must never pass 256.
 apb           Register map, reset values, unused bits, PSLVERR, counters during traffic,
               a stray end word after a frame counted exactly in DROPPED, and STATUS in
-              every pclk cycle across a configuration transfer.
+              every pclk cycle across a configuration transfer. After a core reset,
+              every ordered pair of enable 0 or 1 and ADMIT 24 or 300 written in one
+              transfer while two-word frames arrive at line rate, shifted a core cycle
+              a round: no frame may be judged by a mixed pair, the frames must make one
+              cut, and the cut must follow the last write by one latency within six
+              core cycles.
 idle          All ports idle for 2 us with clocks running, for the idle power figure,
               then exact rx_fill levels for fill thresholds of 0 and 1.
 counters      32,772 repetitions on every port of a lone start, a runt that closes that
