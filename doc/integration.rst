@@ -20,6 +20,13 @@ the north edge, and the management fabric and scan on the west edge. The
 construction is given in the Hippocampus-IBUF specification and the rules
 seen at the ports in the Hippocampus-IBUF interface specification.
 
+Both levels carry clusters of spare cells, tied off, so that a small logic
+change can be made in metal masks alone (Hippocampus-IBUF specification,
+section 5.4). Release 2.1 is such a change: only M2, M3, V1 and V2 of the
+partition differ from release 2.0, and the top's own layout is unchanged.
+The spare flops are clock sinks and draw power while the block idles
+(section 7).
+
 Each region stores two 32-byte words per row across frame ends
 (Hippocampus-IBUF specification, section 2.2). region_free, the region
 occupancy and the admission and fill thresholds count rows of 64 bytes.

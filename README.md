@@ -40,9 +40,9 @@ The figures below come from the release run of release 1.2, `make signoff THREAD
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
 
-### The ECO
+### Release 1.2's ECO
 
-The patch was built by `make eco-port eco-top` on release 1.1's databases, which `make` rebuilds exactly from release 1.1's unchanged RTL and scripts (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.24 and 2.25). Sign-off compares each patched level with its release 1.1 layout in a frozen table that keeps the pins, their order, the outline, the clock tree and every start cell's place.
+Release 1.2's patch was built at commit 04de6fb by `make eco-port eco-top` on release 1.1's databases (runs/runs.rst, records 2.24 and 2.25). Sign-off compares each patched level with its release 1.1 layout in a frozen table that keeps the pins, their order, the outline, the clock tree and every start cell's place.
 
 | Figure | `ibuf_port`, goal | `ibuf_port`, P15 | `ibuf`, goal | `ibuf`, T18 |
 |---|---|---|---|---|
@@ -62,30 +62,32 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on release 1.1's configurations of both levels with the unpatched bench, lock, design and bench on the patched partition's configuration (whose bench is the whole design's, so the patched top's is the same run), the band of the fill rule narrowed to 2 rows, which the patched bench must fail (`make eco-band-fault`), the partition's flow through placement with its constraint, placement and supply gates, the layout check against the floorplan and scan targets, equivalence of the placed partition netlist with its RTL, early sign-off of both levels, and the planted faults that each of the project's own checks must catch. The band fault builds and runs its own bench in the background beside the partition's placement. It ends with a count of passed and failed checks (16 minutes on this machine, 20 with the release run beside it). Mutants and coverage of the patched RTL run in `make signoff`.
+It runs sign-off's lock, design, bench, mutants and coverage checks on release 2.0's configurations of both levels, and lock, design and bench on release 2.1's patched partition (whose bench is the whole design's) in the background; the fill status unit bench with the bands of 23 and 25 rows that it must fail, on release 2.0's and on release 2.1's patched sources; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (22 minutes on a clean clone with an empty HOME on this machine, with a release run beside it).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 1.2: release 1.1's levels from the sources to GDS, the ECO on their databases, sign-off of the patched partition and then the patched top with their figures written to `runs/signoff.csv`, and the measurements below on the patched design |
-| `make signoff-1.1` | release 1.1 alone, as it was signed off: both levels from the sources to GDS, their sign-off and the measurements |
-| `make eco-port`, `make eco-top` | the patched partition and the top's repair around it, from release 1.1's databases |
-| `make bench-eco`, `make eco-band-fault` | the patched bench on the patched RTL; the same bench on a band of 2 rows, which must fail |
-| `make handoff`, `make check-views` | the hand-off views of release 1.2 under `build/handoff` (listed below), and a check that loads each of them once |
-| `make view-agreement` | both levels' timing views against flat timing of the same layout, port by port and pin by pin, after `make handoff`; fails when a view is more than 5 ps optimistic |
+| `make signoff` | release 2.0's levels from the sources to GDS and their sign-off, then release 2.1's metal-only change on the routed partition and the sign-off of the patched partition and the top around it, with each sign-off's figures written to `runs/signoff.csv`, the measurements below on both releases and the spare check of both routed levels |
+| `make eco-port`, `make eco-top` | release 2.1's patched partition from release 2.0's routed partition, with its mask report, and the top's GDS merged again with it |
+| `make bench`, `make bench-eco` | the testbench in Verilator on release 2.0's RTL, and the patched bench on release 2.1's patched RTL |
+| `make bench-periods` | the whole testbench at core periods of 0.8, 0.9 and 1.0 ns (sign-off runs it at 1.0 ns) |
+| `make fill-status-bench`, `make fill-status-fault` | the fill status unit bench, and the bands of 23 and 25 rows that it must fail; `-eco` twins run them on release 2.1's sources |
+| `make band-fault` | the top bench on a band of 2 rows, which must fail |
+| `make check-spares`, `make check-spares-fault` | the spare clusters of both levels against their mix, ties, clocks and distance bound; the twin deletes a cluster and must fail |
+| `make handoff`, `make check-views` | the hand-off views of release 2.1 under `build/handoff` (listed below), and a check that loads each of them once |
+| `make view-agreement` | both levels' timing views against flat timing of the same layout at SS, TT and FF, for setup and hold, in both modes; fails when a view is more than 5 ps optimistic |
 | `make flat-timing`, `make clock-figures` | flat timing across the hierarchy at SS and FF in both modes; insertion delay, skew and the arrival of every scheduled clock pin |
-| `make shares`, `make idle-power` | hold-buffer and SLVT shares; the idle-power ratio from the bench's idle and workload runs on the routed netlists |
+| `make shares`, `make idle-power` | hold-buffer, SLVT and spare shares; the idle-power ratio from the bench's idle and workload runs on the routed netlists |
 | `make xprop`, `make scan-sim` | the four-state reset simulation and the scan shift simulation of every chain |
-| `make bench` | release 1.1's testbench runs in Verilator, outside sign-off |
 | `make model` | the Murphi models of the store path (needs the Debian package rumur; not in CI) |
 | `make doc-images` | the layout pictures of the documents, from a routed build (needs ImageMagick) |
 
-The measurement targets take release 1.1's levels; `make measure-eco`, which `make signoff` runs, takes the patched ones. `make signoff` ends with status 0 only when both patched levels pass sign-off and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain. Its configurations are `signoff/ibuf_port_eco.toml` and `signoff/ibuf_eco.toml` for release 1.2 and `signoff/ibuf_port.toml` and `signoff/ibuf.toml` for release 1.1, which all include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The release run used `make signoff THREADS=8`; on this machine it took 116 minutes.
+The measurement targets take release 2.0's levels; `make measure-eco`, which `make signoff` runs, takes release 2.1's. `make signoff` ends with status 0 only when all four sign-off runs pass and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain. Its configurations are `signoff/ibuf_port.toml` and `signoff/ibuf.toml` for release 2.0 and `signoff/ibuf_port_eco.toml` and `signoff/ibuf_eco.toml` for release 2.1, which all include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst).
 
-Release 1.1's RTL and bench are unchanged since commit 435a6fb (runs/runs.rst, record 2.12). Release 1.2's changes stand as patches in `eco/`, which make applies to a copy in `build/eco/src`.
+Release 2.1's RTL, bench and unit bench changes stand as patches in `eco/`, which make applies to a copy in `build/eco/src`. Release 1.2, the last release built as an all-layer ECO on release 1.1, is built by `make signoff` at its own commit, 04de6fb.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.2's patched levels below to `build/handoff`; `make check-views` loads each once. The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The timing views are written from each level's sign-off parasitics, which are handed off as its SPEF, with the measured margins of the integration notes, section 9.2.
+`make handoff` writes the views of release 2.1's levels below to `build/handoff` (release 2.0's with the overrides that the Makefile names); `make check-views` loads each once. The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The timing views are written from each level's sign-off parasitics, which are handed off as its SPEF, with the measured margins of the integration notes, section 9.2.
 
 | File | Level | Corner | Use |
 |---|---|---|---|
