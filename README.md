@@ -62,7 +62,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on release 2.0's configurations of both levels, and lock, design and bench on release 2.1's patched partition (whose bench is the whole design's) in the background; the fill status unit bench with the bands of 23 and 25 rows that it must fail, on release 2.0's and on release 2.1's patched sources; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (22 minutes on a clean clone with an empty HOME on this machine, with a release run beside it).
+It runs sign-off's lock, design, bench, mutants and coverage checks on release 2.0's configurations of both levels, and lock, design and bench on release 2.1's patched partition (whose bench is the whole design's) in the background; the fill status unit bench with the bands of 23 and 25 rows that it must fail, on release 2.0's and on release 2.1's patched sources; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (28 minutes for 21 checks on a clean clone at 249a7e9 with an empty HOME, with the release run beside it).
 
 | Command | What it does |
 |---|---|
