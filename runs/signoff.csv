@@ -19,13 +19,19 @@ ibuf,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf,bench_case_store_line_one_extra_rate_permille,1000
 ibuf,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf,bench_case_store_plan_stored_rate_permille,1000
+ibuf,bench_config_transfer_cut_max_cycles,36
+ibuf,bench_config_transfer_cut_min_cycles,34
+ibuf,bench_config_transfer_frames,3456
+ibuf,bench_config_transfer_window_cycles,11
+ibuf,bench_config_transfers,144
 ibuf,bench_core_ready_after_release_ns,49
 ibuf,bench_cycles,6119
 ibuf,bench_drain_alone_long_rate_permille,1000
 ibuf,bench_drain_alone_rate_permille,1000
 ibuf,bench_drain_alone_short_rate_permille,1000
-ibuf,bench_forced_writes_1518_cycles,911
-ibuf,bench_forced_writes_65_cycles,967
+ibuf,bench_fill_changes_per_1000,5.7
+ibuf,bench_forced_writes_1518_cycles,912
+ibuf,bench_forced_writes_65_cycles,962
 ibuf,bench_four_stored_short_rate_permille,1000
 ibuf,bench_idle_end_ns,2939
 ibuf,bench_idle_start_ns,939
@@ -68,19 +74,19 @@ ibuf,bench_two_stored_97_rate_permille,1000
 ibuf,bench_two_stored_mix_rate_permille,1000
 ibuf,bench_two_stored_mix_short_rate_permille,1000
 ibuf,bench_workload_rate_permille,1000
-ibuf,cell_area_um2,14154
-ibuf,core_area_um2,78315.4
-ibuf,die_area_um2,79515.8
+ibuf,cell_area_um2,14323.8
+ibuf,core_area_um2,78529
+ibuf,die_area_um2,79730.4
 ibuf,excepted_endpoints,920
 ibuf,exceptions,12
-ibuf,hold_slack_ns,0.005457
+ibuf,hold_slack_ns,0.004987
 ibuf,max_delays_ns,3.5
 ibuf,period_ns,1
-ibuf,power_mw,170.436
-ibuf,setup_slack_ns,0.099481
-ibuf,synth_cells,54981
-ibuf,timed_endpoints,105466
-ibuf,wire_length_um,1.51976e+06
+ibuf,power_mw,171.674
+ibuf,setup_slack_ns,0.101446
+ibuf,synth_cells,55302
+ibuf,timed_endpoints,106070
+ibuf,wire_length_um,1.54626e+06
 ibuf_eco,bench_admission_overload_rate_permille,1000
 ibuf_eco,bench_alternating_grants,60
 ibuf_eco,bench_bypass_latency_ps,10840
@@ -184,13 +190,19 @@ ibuf_port,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf_port,bench_case_store_line_one_extra_rate_permille,1000
 ibuf_port,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf_port,bench_case_store_plan_stored_rate_permille,1000
+ibuf_port,bench_config_transfer_cut_max_cycles,36
+ibuf_port,bench_config_transfer_cut_min_cycles,34
+ibuf_port,bench_config_transfer_frames,3456
+ibuf_port,bench_config_transfer_window_cycles,11
+ibuf_port,bench_config_transfers,144
 ibuf_port,bench_core_ready_after_release_ns,49
 ibuf_port,bench_cycles,6119
 ibuf_port,bench_drain_alone_long_rate_permille,1000
 ibuf_port,bench_drain_alone_rate_permille,1000
 ibuf_port,bench_drain_alone_short_rate_permille,1000
-ibuf_port,bench_forced_writes_1518_cycles,911
-ibuf_port,bench_forced_writes_65_cycles,967
+ibuf_port,bench_fill_changes_per_1000,5.7
+ibuf_port,bench_forced_writes_1518_cycles,912
+ibuf_port,bench_forced_writes_65_cycles,962
 ibuf_port,bench_four_stored_short_rate_permille,1000
 ibuf_port,bench_idle_end_ns,2939
 ibuf_port,bench_idle_start_ns,939
@@ -233,19 +245,19 @@ ibuf_port,bench_two_stored_97_rate_permille,1000
 ibuf_port,bench_two_stored_mix_rate_permille,1000
 ibuf_port,bench_two_stored_mix_short_rate_permille,1000
 ibuf_port,bench_workload_rate_permille,1000
-ibuf_port,cell_area_um2,1890.68
-ibuf_port,core_area_um2,2456.44
-ibuf_port,die_area_um2,2672.22
+ibuf_port,cell_area_um2,1928.18
+ibuf_port,core_area_um2,2501.93
+ibuf_port,die_area_um2,2718.3
 ibuf_port,excepted_endpoints,2292
 ibuf_port,exceptions,12
-ibuf_port,hold_slack_ns,0.011927
+ibuf_port,hold_slack_ns,0.011898
 ibuf_port,max_delays_ns,1.5
 ibuf_port,period_ns,1
-ibuf_port,power_mw,1.73764
-ibuf_port,setup_slack_ns,0.108852
-ibuf_port,synth_cells,7096
-ibuf_port,timed_endpoints,16452
-ibuf_port,wire_length_um,46624.6
+ibuf_port,power_mw,1.79778
+ibuf_port,setup_slack_ns,0.189319
+ibuf_port,synth_cells,7185
+ibuf_port,timed_endpoints,16460
+ibuf_port,wire_length_um,48233.7
 ibuf_port_eco,bench_admission_overload_rate_permille,1000
 ibuf_port_eco,bench_alternating_grants,60
 ibuf_port_eco,bench_bypass_latency_ps,10840
@@ -266,14 +278,19 @@ ibuf_port_eco,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf_port_eco,bench_case_store_line_one_extra_rate_permille,1000
 ibuf_port_eco,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf_port_eco,bench_case_store_plan_stored_rate_permille,1000
+ibuf_port_eco,bench_config_transfer_cut_max_cycles,36
+ibuf_port_eco,bench_config_transfer_cut_min_cycles,34
+ibuf_port_eco,bench_config_transfer_frames,3456
+ibuf_port_eco,bench_config_transfer_window_cycles,11
+ibuf_port_eco,bench_config_transfers,144
 ibuf_port_eco,bench_core_ready_after_release_ns,49
 ibuf_port_eco,bench_cycles,6119
 ibuf_port_eco,bench_drain_alone_long_rate_permille,1000
 ibuf_port_eco,bench_drain_alone_rate_permille,1000
 ibuf_port_eco,bench_drain_alone_short_rate_permille,1000
 ibuf_port_eco,bench_fill_changes_per_1000,5.7
-ibuf_port_eco,bench_forced_writes_1518_cycles,911
-ibuf_port_eco,bench_forced_writes_65_cycles,967
+ibuf_port_eco,bench_forced_writes_1518_cycles,912
+ibuf_port_eco,bench_forced_writes_65_cycles,962
 ibuf_port_eco,bench_four_stored_short_rate_permille,1000
 ibuf_port_eco,bench_idle_end_ns,2939
 ibuf_port_eco,bench_idle_start_ns,939

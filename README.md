@@ -1,60 +1,47 @@
 # Hippocampus-IBUF
 
-Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 116,966 placed cells in release 1.2 (four partitions of 9,572 and the top's own 78,678).
+Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 118,581 placed cells in release 2.0 (four partitions of 9,834 and the top's own 79,245), 2,175 of them spare cells for metal-only changes.
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: release 1.2 is the signed-off release; release 2.0 is in progress on main.** Release 1.2 is built by `make signoff` at its own commit, 04de6fb, where its ECO stages, patches and configurations still stand (release run at facc0ff on 2026-12-21, runs/runs.rst record 2.26, runs P15 and T18: SIGNOFF PASS for the patched `ibuf_port` and `ibuf`, every project measurement passed; a clean-checkout `make signoff THREADS=8` at 04de6fb reproduced it). Release 2.0 on main takes release 1.2's fill rule into the RTL and bench, adds a configuration register stage beside each partition and carries spare cells at both levels, so that a later logic fix can change metal masks only. Until its release run passes, the figures below are release 1.2's.
-
-![Patched area of the partition: the new cells of the fill status highlighted](doc/images/ibuf_port_patch.png)
+**Status: release 2.0 is signed off; release 2.1 is built and its partition is signed off, while its top's sign-off was still running when this was written.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The release run, `make signoff THREADS=8` on a clean checkout at commit 0d4cc23 on 2026-12-22 (runs/runs.rst, record 2.30), built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P17) and `ibuf` (29 passed, run T20), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P18). Later commits change only documents. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
 
 ## Targets and results
 
-The figures below come from the release run of release 1.2, `make signoff THREADS=8` on a clean checkout at commit facc0ff on 2026-12-21 (runs/runs.rst, record 2.26, runs P15 and T18). The hand-off views were written from the same build by `make handoff`; `make check-views` loaded all 22 cleanly, and `make view-agreement` found no view of either level more than 2.9 ps optimistic. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from the release run at commit 0d4cc23 (runs P17 and T20 for release 2.0, P18 for release 2.1's partition). Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | bench workload |
-| Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | bench two_stored, short_frames, admission, cases, workload |
-| Bypass latency | 13,120 ps | 10,840 ps | bench latency, 25 rx phases |
-| rx_fill changes per 1,000 core cycles in the reference sweep across FILL3 (release 1.2) | 4.3 to 6.5 (interface specification, section 7.3) | 5.7; a band of 2 rows reads 25.0 and fails | bench admission, sign-off goals; `make eco-band-fault` |
-| Setup slack, partition / top | 0 | +42.0 ps / +16.0 ps | sign-off, P15, T18 |
-| Hold slack at FF, partition / top | 0 | +11.9 ps / +5.2 ps | sign-off, P15, T18 |
-| Flat setup and hold, both modes, SS and FF | 0 | setup met on every clock (+16.5 ps on rx_clk3, +25.8 ps on core_clk at SS); hold +5.5 ps at FF; the 500 ps reset bound met by 83.7 ps at SS | `make flat-timing` |
-| core_clk insertion, top flops / partition flops | 350 / 600 ps | 331.2 ps (ungated), 327.5 ps (gated) / 313.3 ps at SS | `make clock-figures` |
-| rx clock insertion | 350 ps | 189.5 ps at SS | `make clock-figures` |
-| Skew, core_clk / rx clocks | 100 / 80 ps | 39.1 / 11.7 ps at SS | `make clock-figures` |
-| Scheduled arrivals, every SRAM and partition clock pin | within 20 ps at SS and FF | every pin met: SRAM pins within 10.2 ps (SS) and 13.9 ps (FF), partition pins within 3.9 and 4.5 ps | `make clock-figures` |
-| Hand-off timing views, optimism against flat timing, both levels | at most 5 ps | top at most +0.9 ps (scan_in setup, scan_out hold), partition at most +2.9 ps (scan_in hold) | `make view-agreement` |
-| Hold buffers | under 10% of cell area | 3.57% partition, 5.22% top, 4.64% chip | `make shares` |
-| SLVT | at most 32% of cells | 1.93% partition, 4.91% top, 3.93% chip | `make shares` |
-| Idle standard-cell power | at most 15% of full load | 9.68% (3.86 of 39.86 mW, TT, bench idle 939 to 2,939 ns against workload 156 to 3,150 ns; 8,652 unmatched activity names, none of them a net of the block) | `make idle-power` |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.075% / 1.41% | sign-off, P15, T18 |
-| Outline, partition / top | 2,720 / 84,000 um2 | 2,672.2 / 79,515.8 um2 | sign-off goals |
-| Cells, synthesized, partition / top | 21,300 / 84,000 (1.5 times the plan) | 7,181 / 54,981 | sign-off size |
-| Placed cells, partition / top / whole | about 20,000 / 16,000 / 96,000 (estimates) | 9,572 / 78,678 / 116,966 | `make shares` |
-| Control outputs known after reset | no unknown value | none unknown, on the patched RTL, the synthesized and the routed netlists | `make xprop xprop-routed` |
-| Scan chains shift end to end | every chain, at most 500 flops | 99 chains shift end to end on the routed netlists, longest 478 flops | `make scan-sim-routed` |
-| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 96.7% (95%) | sign-off |
-| Coverage, lines and branches, partition / top | 90% | 100%, 100% / 99.1%, 98.6% | sign-off |
+| Target | Limit | Release 2.0 | Release 2.1 | Source |
+|---|---|---|---|---|
+| Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | 1000 | bench workload |
+| Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | 1000 in every case | bench two_stored, short_frames, admission, cases |
+| Bypass latency | 13,120 ps | 10,840 ps | 10,840 ps | bench latency, 25 rx phases |
+| rx_fill changes per 1,000 core cycles, reference sweep | 4.3 to 6.5 (interface specification, section 7.3) | 5.7 | 5.7 | bench admission; unit bench exact on the band |
+| Setup slack, partition / top | 0 | +189.3 / +101.4 ps | +174.8 ps / top sign-off still running | sign-off |
+| Hold slack at FF, partition / top | 0 | +11.9 / +5.0 ps | +7.0 ps / top sign-off still running | sign-off |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.087% / 1.39% | 0.087% / top sign-off still running | sign-off |
+| Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | unchanged | sign-off goals |
+| Cells, synthesized, partition / top | 21,300 / 84,000 | 7,185 / 55,302 | 7,189 / unchanged | sign-off size |
+| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 93.3% (95%) | 96.7% (95%) / top sign-off still running | sign-off |
+| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.30 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | not run yet: `make measure-eco` follows the top's sign-off | `make measure`, `make measure-eco` |
+| Spare cells, partition / top | about 1% of cell area, every cell within the bound | 13 clusters, 1.09%, within 17.89 of 20 um / 93 clusters, 1.05%, within 34.03 of 36 um | 9 spare gates used | `make check-spares` |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
 
-### Release 1.2's ECO
+### Release 2.1, the metal-only change
 
-Release 1.2's patch was built at commit 04de6fb by `make eco-port eco-top` on release 1.1's databases (runs/runs.rst, records 2.24 and 2.25). Sign-off compares each patched level with its release 1.1 layout in a frozen table that keeps the pins, their order, the outline, the clock tree and every start cell's place.
+The change takes nine spare gates of clusters 05 and 09 beside the fill status and routes 17 nets on M1 to M3 (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.29 and 2.30). Sign-off compares the patched partition with release 2.0's routed partition in a frozen table.
 
-| Figure | `ibuf_port`, goal | `ibuf_port`, P15 | `ibuf`, goal | `ibuf`, T18 |
-|---|---|---|---|---|
-| Pins, pin order, outline, clock tree, start cells' places | unchanged | unchanged | unchanged | unchanged |
-| Cells added | at most 208 | 208 (96 of the 138 cells of the new cones, which the repair rebuilt in part, and 112 added by the repair, 89 of them buffers) | at most 8 | 8 (repair buffers) |
-| Cells removed | at most 53 | 53 (51 gates of the old cones, 2 hold buffers; listed under the frozen table's exceptions) | 0 | 0 |
-| Cells moved | 0 | 0 | 0 | 0 |
-| Nets rerouted | at most 304 | 304 | at most 15 | 15 |
-| Setup at SS, release 1.1 to 1.2 | 0 | +108.9 to +42.0 ps | 0 | +99.5 to +16.0 ps |
-| Hold at FF, release 1.1 to 1.2 | 0 | +11.9 to +11.9 ps | 0 | +5.5 to +5.2 ps |
+| Figure | Goal | P18 |
+|---|---|---|
+| Pins, pin order, outline, clock tree, base layers (every cell with its master and place, fill included) | unchanged | unchanged |
+| Held layers V0, V3 to V9, M4 to M9 | unchanged | unchanged |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | at most 17 | 17 (9 new, 8 with pins cut or a new branch) |
+| Masks that change | metal only | M2, M3, V1 and V2 (0.62, 0.46, 0.011 and 0.029 um2 differ); every other layer, M1 and M4 to M6 included, is identical |
+| Setup at SS, release 2.0 to 2.1 | 0 | +189.3 to +174.8 ps (cfg_fill_threshold2 into target[1]) |
+| Hold at FF, release 2.0 to 2.1 | 0 | +11.9 to +7.0 ps (cfg_enable into target[1]) |
 
-The goals are the figures of the ECO's first full build (runs P14 and T17), which the release run met exactly. Equivalence proves the patched partition's routed netlist equal to the patched RTL, and the top's sign-off passes `levels` on the patched partition's report.
+Equivalence proves the patched partition's routed netlist equal to the patched RTL's synthesized netlist, and rtl to the patched RTL. The top of release 2.1 is release 2.0's routed top, unchanged, with its GDS merged again with the patched partition; its configuration has no frozen table, since such a table would compare the layout with itself.
 
 ## Building and testing
 
