@@ -105,16 +105,12 @@ Release 2.1's RTL, bench and unit bench changes stand as patches in `eco/`, whic
 
 ## Closed and open
 
-Closed in release 1.2:
-
-- Pause hysteresis on rx_fill, specified with its cases and the bound on rx_fill changes, reviewed twice (design review, E1 to E9), and built as an ECO on the routed partition with no flop added (records 2.24 and 2.25). The reference sweep reads 5.7 rx_fill changes in 1,000 core cycles against the derived 4.3 to 6.5, and a band of 2 rows reads 25.0 and fails.
-- Hand-off timing views that are never more than 5 ps optimistic at either level: written from each level's sign-off parasitics, the top's delay arcs carrying the derates, and measured margins on five pin groups (record 2.23, integration notes, section 9). The partition's views are compared with flat timing inside the top as well.
+Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a configuration stage beside each partition, so that the configuration no longer sets the worst path at either level (record 2.27); spare cells at both levels with their check (record 2.28); the bench at core periods of 0.8 to 1.0 ns (`make bench-periods`); the fill status unit bench, exact on the band and failing bands of 23 and 25 rows; the views compared with flat timing at SS, TT and FF, setup and hold, in both modes, with the cause of each margin (integration notes, section 9); release 2.1's change from spare cells alone, reviewed before it was built (design review, G1 to G7).
 
 Open:
 
-- Two mutants survive sign-off's draw at the top, and neither can change an output or register: a lost reset on one rx reset synchronizer stage, whose extra word is always flushed within the minimum rx reset width, and region_full stuck at 0, which the admission rule makes unreachable. The bench checks the condition that each rests on (record 2.17).
-- No region fills to 256 rows in the bench. Port 0 is held at its admission limit of 232 claimed rows, where OCCUPANCY peaks at 238.
-- The patched bench checks where rx_fill leaves 3 only to the width of its occupancy bounds, about 7 rows, so a band one row off passes it, and a threshold rewritten during a fall is not exercised. The bands of 24 and 25 rows differ only at an occupancy of 1, which the bench's bounds cannot resolve.
-- The views' margins cover hold residues of up to 9 ps whose cause in the model writer was not isolated; the TT corner, setup at FF, hold at SS and the shift mode were not compared with flat timing.
-- The partition is 7,181 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000; the top's own logic is 54,981 against the plan's 41,900 to 46,100. Nothing was added to reach a size.
-- The FIFO's full-close rule cannot be reached within the specification, so it is not exercised by the bench.
+- The release run's sign-off of release 2.1's top (`signoff/ibuf_eco.toml`), `make measure-eco` and release 2.1's hand-off views had not finished when this was written, so release 2.1 is not yet signed off.
+- The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
+- Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
+- Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
+- The partition is 7,185 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
