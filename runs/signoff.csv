@@ -107,14 +107,19 @@ ibuf_eco,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf_eco,bench_case_store_line_one_extra_rate_permille,1000
 ibuf_eco,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf_eco,bench_case_store_plan_stored_rate_permille,1000
+ibuf_eco,bench_config_transfer_cut_max_cycles,36
+ibuf_eco,bench_config_transfer_cut_min_cycles,34
+ibuf_eco,bench_config_transfer_frames,3456
+ibuf_eco,bench_config_transfer_window_cycles,11
+ibuf_eco,bench_config_transfers,144
 ibuf_eco,bench_core_ready_after_release_ns,49
 ibuf_eco,bench_cycles,6119
 ibuf_eco,bench_drain_alone_long_rate_permille,1000
 ibuf_eco,bench_drain_alone_rate_permille,1000
 ibuf_eco,bench_drain_alone_short_rate_permille,1000
 ibuf_eco,bench_fill_changes_per_1000,5.7
-ibuf_eco,bench_forced_writes_1518_cycles,911
-ibuf_eco,bench_forced_writes_65_cycles,967
+ibuf_eco,bench_forced_writes_1518_cycles,912
+ibuf_eco,bench_forced_writes_65_cycles,962
 ibuf_eco,bench_four_stored_short_rate_permille,1000
 ibuf_eco,bench_idle_end_ns,2939
 ibuf_eco,bench_idle_start_ns,939
@@ -157,19 +162,19 @@ ibuf_eco,bench_two_stored_97_rate_permille,1000
 ibuf_eco,bench_two_stored_mix_rate_permille,1000
 ibuf_eco,bench_two_stored_mix_short_rate_permille,1000
 ibuf_eco,bench_workload_rate_permille,1000
-ibuf_eco,cell_area_um2,14154.8
-ibuf_eco,core_area_um2,78315.4
-ibuf_eco,die_area_um2,79515.8
+ibuf_eco,cell_area_um2,14323.8
+ibuf_eco,core_area_um2,78529
+ibuf_eco,die_area_um2,79730.4
 ibuf_eco,excepted_endpoints,920
 ibuf_eco,exceptions,12
-ibuf_eco,hold_slack_ns,0.005189
+ibuf_eco,hold_slack_ns,0.004987
 ibuf_eco,max_delays_ns,3.5
 ibuf_eco,period_ns,1
-ibuf_eco,power_mw,170.466
-ibuf_eco,setup_slack_ns,0.01599
-ibuf_eco,synth_cells,54981
-ibuf_eco,timed_endpoints,105466
-ibuf_eco,wire_length_um,1.51975e+06
+ibuf_eco,power_mw,171.674
+ibuf_eco,setup_slack_ns,0.090421
+ibuf_eco,synth_cells,55302
+ibuf_eco,timed_endpoints,106070
+ibuf_eco,wire_length_um,1.54626e+06
 ibuf_port,bench_admission_overload_rate_permille,1000
 ibuf_port,bench_alternating_grants,60
 ibuf_port,bench_bypass_latency_ps,10840

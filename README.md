@@ -4,7 +4,7 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: release 2.0 is signed off; release 2.1 is built and its partition is signed off, while its top's sign-off was still running when this was written.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The release run, `make signoff THREADS=8` on a clean checkout at commit 0d4cc23 on 2026-12-22 (runs/runs.rst, record 2.30), built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P17) and `ibuf` (29 passed, run T20), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P18). Later commits change only documents. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
+**Status: release 2.0 is signed off; release 2.1's partition and top pass sign-off, with part of its measurements still running at the stop.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The release run, `make signoff THREADS=8` on a clean checkout at commit 0d4cc23 on 2026-12-22 (runs/runs.rst, record 2.30), built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P17) and `ibuf` (29 passed, run T20), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P18) and for `ibuf_eco`, release 2.0's top around it (29 passed, `levels` on the patched partition included, run T21). Later commits change only documents. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
 
 ## Targets and results
 
@@ -16,13 +16,13 @@ The figures below come from the release run at commit 0d4cc23 (runs P17 and T20 
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | 1000 in every case | bench two_stored, short_frames, admission, cases |
 | Bypass latency | 13,120 ps | 10,840 ps | 10,840 ps | bench latency, 25 rx phases |
 | rx_fill changes per 1,000 core cycles, reference sweep | 4.3 to 6.5 (interface specification, section 7.3) | 5.7 | 5.7 | bench admission; unit bench exact on the band |
-| Setup slack, partition / top | 0 | +189.3 / +101.4 ps | +174.8 ps / top sign-off still running | sign-off |
-| Hold slack at FF, partition / top | 0 | +11.9 / +5.0 ps | +7.0 ps / top sign-off still running | sign-off |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.087% / 1.39% | 0.087% / top sign-off still running | sign-off |
+| Setup slack, partition / top | 0 | +189.3 / +101.4 ps | +174.8 / +90.4 ps | sign-off |
+| Hold slack at FF, partition / top | 0 | +11.9 / +5.0 ps | +7.0 / +5.0 ps | sign-off |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.087% / 1.39% | 0.087% / 1.39% | sign-off |
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | unchanged | sign-off goals |
 | Cells, synthesized, partition / top | 21,300 / 84,000 | 7,185 / 55,302 | 7,189 / unchanged | sign-off size |
-| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 93.3% (95%) | 96.7% (95%) / top sign-off still running | sign-off |
-| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.30 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | not run yet: `make measure-eco` follows the top's sign-off | `make measure`, `make measure-eco` |
+| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 93.3% (95%) | 96.7% (95%) / 93.3% (95%) | sign-off |
+| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.30 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | flat timing, clock figures and shares pass; idle power, xprop and scan shift were still running at the stop | `make measure`, `make measure-eco` |
 | Spare cells, partition / top | about 1% of cell area, every cell within the bound | 13 clusters, 1.09%, within 17.89 of 20 um / 93 clusters, 1.05%, within 34.03 of 36 um | 9 spare gates used | `make check-spares` |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
@@ -109,7 +109,7 @@ Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a 
 
 Open:
 
-- The release run's sign-off of release 2.1's top (`signoff/ibuf_eco.toml`), `make measure-eco` and release 2.1's hand-off views had not finished when this was written, so release 2.1 is not yet signed off.
+- In the release run, release 2.1's idle power, four-state and scan shift measurements, its hand-off views, view check and view agreement had not finished at the stop, so release 2.1's release is not complete; its top needed no repair (SIGNOFF PASS on the patched views and GDS, +90.4 ps setup, +5.0 ps hold at FF).
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
 - Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
 - Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
