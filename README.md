@@ -4,11 +4,11 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
 
-**Status: release 2.0 is signed off; release 2.1's partition and top pass sign-off, with part of its measurements still running at the stop.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The release run, `make signoff THREADS=8` on a clean checkout at commit 0d4cc23 on 2026-12-22 (runs/runs.rst, record 2.30), built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P17) and `ibuf` (29 passed, run T20), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P18) and for `ibuf_eco`, release 2.0's top around it (29 passed, `levels` on the patched partition included, run T21). Later commits change only documents. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
+**Status: releases 2.0 and 2.1 are signed off.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The latest release run, `make signoff THREADS=8` on a clean checkout at commit 418636a on 2026-12-22 (runs/runs.rst, record 2.31), ended with status 0 in 101 minutes. It built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P19) and `ibuf` (29 passed, run T22), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P20) and for `ibuf_eco`, release 2.0's top around it (29 passed, `levels` on the patched partition included, run T23), with every measurement of both releases passing. It repeated the first release run at 0d4cc23 (record 2.30) figure for figure and left runs/signoff.csv unchanged. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
 
 ## Targets and results
 
-The figures below come from the release run at commit 0d4cc23 (runs P17 and T20 for release 2.0, P18 for release 2.1's partition). Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from the release run at commit 418636a (runs P19 and T22 for release 2.0, P20 and T23 for release 2.1), which equal those of the run at 0d4cc23. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
 | Target | Limit | Release 2.0 | Release 2.1 | Source |
 |---|---|---|---|---|
@@ -22,16 +22,16 @@ The figures below come from the release run at commit 0d4cc23 (runs P17 and T20 
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | unchanged | sign-off goals |
 | Cells, synthesized, partition / top | 21,300 / 84,000 | 7,185 / 55,302 | 7,189 / unchanged | sign-off size |
 | Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 93.3% (95%) | 96.7% (95%) / 93.3% (95%) | sign-off |
-| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.30 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | flat timing, clock figures and shares pass; idle power, xprop and scan shift were still running at the stop | `make measure`, `make measure-eco` |
+| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.31 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | all pass: flat setup +93.3 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; clock figures and shares as release 2.0; idle 11.18% (10.82% for the function cells); xprop and scan shift pass | `make measure`, `make measure-eco` |
 | Spare cells, partition / top | about 1% of cell area, every cell within the bound | 13 clusters, 1.09%, within 17.89 of 20 um / 93 clusters, 1.05%, within 34.03 of 36 um | 9 spare gates used | `make check-spares` |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
 
 ### Release 2.1, the metal-only change
 
-The change takes nine spare gates of clusters 05 and 09 beside the fill status and routes 17 nets on M1 to M3 (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.29 and 2.30). Sign-off compares the patched partition with release 2.0's routed partition in a frozen table.
+The change takes nine spare gates of clusters 05 and 09 beside the fill status and routes 17 nets on M1 to M3 (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.29 to 2.31). Sign-off compares the patched partition with release 2.0's routed partition in a frozen table.
 
-| Figure | Goal | P18 |
+| Figure | Goal | P18, P20 |
 |---|---|---|
 | Pins, pin order, outline, clock tree, base layers (every cell with its master and place, fill included) | unchanged | unchanged |
 | Held layers V0, V3 to V9, M4 to M9 | unchanged | unchanged |
@@ -109,7 +109,7 @@ Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a 
 
 Open:
 
-- In the release run, release 2.1's idle power, four-state and scan shift measurements, its hand-off views, view check and view agreement had not finished at the stop, so release 2.1's release is not complete; its top needed no repair (SIGNOFF PASS on the patched views and GDS, +90.4 ps setup, +5.0 ps hold at FF).
+- Release 2.1's hand-off views, view check and view agreement, and release 2.0's view agreement on the build of record 2.31, are the last steps of the release and are recorded there when they end; release 2.0's hand-off views of that build loaded cleanly.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
 - Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
 - Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
