@@ -103,24 +103,25 @@ views carry a clock tree path per clock pin.
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         331 ps (T18)  226 ps (T18)  178 to 321 ps (T18)
-core_clk             partition flops   313 ps (T18)  204 ps (T18)
-core_clk             SRAM clock pins   228 ps (T18)  144 ps (T18)
-rx_clk0 to 3         partition flops   190 ps (T18)  114 ps (T18)  149 to 187 ps (T18)
-pclk                 APB flops         160 ps (T18)  113 ps (T18)  124 to 157 ps (T18)
+core_clk             top flops         311 ps (T23)  213 ps (T23)  178 to 321 ps (T18)
+core_clk             partition flops   298 ps (T23)  194 ps (T23)
+core_clk             SRAM clock pins   221 ps (T23)  141 ps (T23)
+rx_clk0 to 3         partition flops   181 ps (T23)  107 ps (T23)  149 to 187 ps (T18)
+pclk                 APB flops         168 ps (T23)  114 ps (T23)  124 to 157 ps (T18)
 ibuf_port core_clk   partition flops                               109 to 123 ps (P15)
 ibuf_port rx_clk     partition flops                               140 to 161 ps (P15)
 ==================== ================= ============= ============= =====================
 
-The timing-view figures are the minimum and maximum clock tree paths at an
-input slew of 20 ps, read from the hand-off views of release 1.2's release
-build (``make handoff``, runs P15 and T18); the top's carry the derates
-(section 9.1). The skew of core_clk over the top's and partitions' flops is
-39 ps at SS, with the SRAMs moved by their offset, and that of the rx clocks
-12 ps (T18). Release 1.2's ECO left the clock trees as they were, and the flat
-figures equal release 1.1's (T16) to within 0.2 ps. Since release 1.1 a buffer beside the
-core_clk pin drives the top's tree and a trunk to each partition, and the
-top's flops are reached about 30 ps earlier than in release 1.0.
+The flat figures are from release 2.1's build in the release run of
+record 2.31 (T23), which equal release 2.0's (T22) to 0.1 ps, since the
+change touched no clock net. The timing-view figures are the minimum and
+maximum clock tree paths at an input slew of 20 ps, read from the hand-off
+views of release 1.2's release build (runs P15 and T18), and were not read
+again from release 2.x's views; the top's carry the derates (section 9.1).
+The skew of core_clk over the top's and partitions' flops is 39 ps at SS,
+with the SRAMs moved by their offset, and that of the rx clocks 12 ps (T23).
+Since release 1.1 a buffer beside the core_clk pin drives the top's tree and
+a trunk to each partition, and the top's flops are reached about 30 ps earlier than in release 1.0.
 
 3.2 Scheduled pins
 ------------------
@@ -299,14 +300,14 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
 The power behind the figures is set by the specification, 12 mW for each
 fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
 at the bench's workload run. Sign-off's power check gives 170.4 mW for the
-whole block on that run (T16), and 170.5 mW on release 1.2's (T18). The
+whole block on that run (T16), 170.5 mW on release 1.2's (T18), and 171.7 mW on release 2.1's (T23). The
 static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.21%, 8.5 mV (T18)      1.41%, 9.8 mV (T18)
-ibuf_port  0.3%    0.075%, 0.52 mV (P15)    0.065%, 0.46 mV (P15)
+ibuf       1.7%    1.20%, 8.4 mV (T23)      1.39%, 9.7 mV (T23)
+ibuf_port  0.3%    0.073%, 0.51 mV (P20)    0.087%, 0.61 mV (P20)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -548,20 +549,21 @@ caught.
 
 The differences of the top's views are listed below as view slack less flat
 slack, so a positive figure means the view is optimistic. They are from
-release 1.2's release build (runs P15 and T18), with the views written as
-described above. The shift mode gave the same figure
+release 2.1's hand-off views in the release run of record 2.31 (runs P20
+and T23), with the views written as described above. Release 2.0's views of
+the same run differ from them by at most 1.4 ps in any group. The shift mode gave the same figure
 for every group, corner and check as the func mode, so one table serves
 both. The setup differences come first.
 
 ==================== ====== ============================ =============== =============== ===============
 Ports                Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx{n}_* inputs       1060   input to partition           +0.4 to +0.6    +0.3 to +0.4    +0.2 to +0.3
-out_* outputs        540    register to output           -0.5 to +0.1    -0.7 to -0.2    -0.6 to -0.1
-rx{n}_fill outputs   8      partition to output          -0.7 to -0.6    -0.6 to -0.4    -0.5 to -0.4
-scan_in inputs       99     input to register            -11.5 to +0.9   -11.7 to +0.8   -9.6 to +0.7
-scan_out outputs     99     register to output           -3.5 to 0.0     -1.8 to +4.5    -1.3 to +4.6
-apb_* ports          56     input to register, register  -20.0 to -0.1   -15.5 to 0.0    -12.2 to -0.1
+rx{n}_* inputs       1060   input to partition           +0.3 to +0.5    +0.2 to +0.4    +0.1 to +0.3
+out_* outputs        540    register to output           -0.6 to -0.1    -0.6 to -0.2    -0.6 to -0.2
+rx{n}_fill outputs   8      partition to output          -0.6 to -0.4    -0.4 to -0.3    -0.4 to -0.3
+scan_in inputs       99     input to register            -7.6 to +2.4    -7.2 to +2.2    -6.3 to +2.3
+scan_out outputs     99     register to output           -4.0 to +0.1    -3.6 to +1.6    -2.3 to +2.3
+apb_* ports          56     input to register, register  -11.5 to -0.1   -9.5 to 0.0     -7.6 to 0.0
                             to output, and through the
                             read multiplexer
 ==================== ====== ============================ =============== =============== ===============
@@ -572,28 +574,28 @@ are listed below.
 ==================== ====== =============== =============== ===============
 Ports                Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx{n}_* inputs       1060   -0.3 to -0.1    -0.2 to 0.0     -0.1 to 0.0
-out_* outputs        540    +0.3 to +0.8    +0.3 to +0.8    +0.2 to +0.6
-rx{n}_fill outputs   8      +0.4 to +0.5    +0.2 to +0.3    +0.1 to +0.2
-scan_in inputs       99     -15.1 to -0.2   -13.0 to -0.4   -9.2 to -0.1
-scan_out outputs     99     -2.8 to +1.7    -1.0 to +1.6    -1.2 to +0.9
-apb_* ports          56     -14.6 to +0.5   -10.3 to +0.5   -7.6 to +0.5
+rx{n}_* inputs       1060   -0.1 to +0.1    -0.1 to +0.1    -0.1 to +0.1
+out_* outputs        540    +0.3 to +0.9    +0.3 to +0.8    +0.2 to +0.6
+rx{n}_fill outputs   8      +0.3 to +0.4    +0.2 to +0.2    +0.1 to +0.2
+scan_in inputs       99     -15.6 to -6.0   -14.2 to -4.5   -10.5 to -2.9
+scan_out outputs     99     -0.9 to +3.2    -0.3 to +2.2    -0.6 to +2.2
+apb_* ports          56     -14.4 to +2.2   -12.1 to +2.2   -9.7 to +2.3
 ==================== ====== =============== =============== ===============
 
 The setup differences of the partition's views in the top are listed below
-in the same way, over the pins of u_port0 to u_port3 (T18).
+in the same way, over the pins of u_port0 to u_port3 (T23).
 
 ==================== ====== ============================ =============== =============== ===============
 Pins                 Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx_* inputs          1060   MAC input to register        +0.1 to +0.3    +0.1 to +0.2    0.0 to +0.2
-rx_fill outputs      8      register to MAC output       -0.5 to -0.3    -0.4 to -0.2    -0.3 to -0.2
-beat_* outputs       2152   register to top register     -14.9 to -0.1   -9.6 to -0.1    -6.2 to 0.0
-cfg_* inputs         148    top register to register     -14.2 to +0.2   -10.2 to +0.1   -8.5 to +0.1
-region_free inputs   36     top register to register     -0.3 to +0.1    -0.2 to +0.1    -0.2 to 0.0
-cnt_* outputs        640    register to top register     -4.5 to -0.3    -3.3 to -0.2    -2.5 to -0.1
-scan_in inputs       48     chain input to register      -2.9 to +0.2    -3.2 to +0.2    -3.4 to +0.1
-scan_out outputs     48     register to chain output     -3.4 to -0.2    -1.7 to +4.3    -1.1 to +4.5
+rx_* inputs          1060   MAC input to register        +0.1 to +0.2    0.0 to +0.1     0.0 to +0.1
+rx_fill outputs      8      register to MAC output       -0.4 to -0.1    -0.2 to -0.1    -0.2 to -0.1
+beat_* outputs       2152   register to top register     -14.8 to 0.0    -9.7 to 0.0     -6.3 to 0.0
+cfg_* inputs         148    top register to register     -12.3 to +0.1   -8.9 to +0.1    -8.5 to +0.1
+region_free inputs   36     top register to register     -0.6 to +0.1    -0.2 to +0.1    -0.2 to +0.1
+cnt_* outputs        640    register to top register     -3.3 to -0.1    -2.4 to 0.0     -1.6 to +0.1
+scan_in inputs       48     chain input to register      -3.0 to +0.2    -3.6 to +0.1    -3.2 to +0.1
+scan_out outputs     48     register to chain output     -3.8 to -0.2    -3.2 to +2.2    -0.7 to +2.6
 core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to 0.0     -0.1 to 0.0
 ==================== ====== ============================ =============== =============== ===============
 
@@ -604,14 +606,14 @@ check on either side.
 ==================== ====== =============== =============== ===============
 Pins                 Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx_* inputs          1060   -0.3 to -0.2    -0.3 to -0.1    -0.2 to 0.0
-rx_fill outputs      8      +0.1 to +0.1    +0.1 to +0.1    0.0 to 0.0
-beat_* outputs       2152   -10.6 to -0.1   -7.8 to -0.4    -5.8 to -0.5
-cfg_* inputs         148    -11.3 to 0.0    -9.0 to +0.1    -6.6 to +0.1
-region_free inputs   36     -0.2 to -0.1    -0.1 to 0.0     -0.1 to 0.0
-cnt_* outputs        640    -0.2 to +4.5    -0.2 to +2.8    -0.1 to +1.7
-scan_in inputs       48     -0.3 to +2.6    -0.2 to +2.8    -0.2 to +2.9
-scan_out outputs     48     -2.6 to +1.8    -1.0 to +1.4    -1.2 to +1.0
+rx_* inputs          1060   -0.2 to -0.1    -0.2 to 0.0     -0.1 to 0.0
+rx_fill outputs      8      -0.1 to 0.0     0.0 to 0.0      -0.1 to 0.0
+beat_* outputs       2152   -10.7 to -0.1   -7.8 to -0.1    -5.8 to -0.2
+cfg_* inputs         148    -30.6 to 0.0    -23.0 to 0.0    -19.0 to 0.0
+region_free inputs   36     -0.1 to 0.0     -0.1 to 0.0     -0.1 to +0.1
+cnt_* outputs        640    -0.4 to +3.2    -0.3 to +1.9    -0.2 to +1.5
+scan_in inputs       48     -0.2 to +3.1    -0.1 to +3.1    -0.1 to +2.8
+scan_out outputs     48     -1.1 to +2.5    -0.4 to +1.4    -1.0 to +1.2
 ==================== ====== =============== =============== ===============
 
 The views of release 1.1, written from the flow's own extraction and
@@ -625,19 +627,19 @@ sign-off's.
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin (T18).
+clock pin (T23).
 
 ========= ======================== ======================== =====================
 Clock     Flat, latest port        View, maximum clock      View less flat
           register, SS / TT / FF   tree path, SS / TT / FF  SS / TT / FF
 ========= ======================== ======================== =====================
-core_clk  320.5 / 252.4 / 217.5 ps 320.5 / 256.3 / 221.6 ps 0.0 / +3.9 / +4.1 ps
-pclk      159.7 / 128.8 / 112.1 ps 156.6 / 127.7 / 112.6 ps -3.1 / -1.1 / +0.5 ps
-rx clocks 186.1 / 137.5 / 110.9 ps 186.7 / 139.7 / 113.2 ps +0.6 / +2.2 / +2.3 ps
+core_clk  304.2 / 238.8 / 204.8 ps 307.9 / 246.6 / 214.6 ps +3.7 / +7.8 / +9.8 ps
+pclk      166.7 / 131.9 / 113.4 ps 149.1 / 121.9 / 106.9 ps -17.6 / -10.0 / -6.5 ps
+rx clocks 180.3 / 132.7 / 106.5 ps 177.4 / 131.7 / 106.5 ps -2.9 / -1.0 / 0.0 ps
 ========= ======================== ======================== =====================
 
 The comparison takes 18 timer sessions of up to 1.7 GB each, twelve at a
-time and then six, and took 6 minutes on the release build.
+time and then six, and took 2 minutes on the build of record 2.31.
 
 10 Known limits
 ===============
@@ -654,7 +656,8 @@ The limits that integration must allow for are listed below.
   partition's beat outputs, whose long edge wires a model holds as one
   capacitance, and the top's margins assume the hand-off driving cell
   (section 9.2). They were measured on release 1.2's release build (runs
-  P15 and T18) and are checked again on every build by
+  P15 and T18), compared again on the build of record 2.31 (runs P20 and
+  T23, no view more than 3.2 ps optimistic), and are checked on every build by
   ``make view-agreement``, for setup and hold at SS, TT and FF in both
   modes.
 * The top's models carry the block's derates in every arc and must not be

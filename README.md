@@ -105,11 +105,10 @@ Release 2.1's RTL, bench and unit bench changes stand as patches in `eco/`, whic
 
 ## Closed and open
 
-Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a configuration stage beside each partition, so that the configuration no longer sets the worst path at either level (record 2.27); spare cells at both levels with their check (record 2.28); the bench at core periods of 0.8 to 1.0 ns (`make bench-periods`); the fill status unit bench, exact on the band and failing bands of 23 and 25 rows; the views compared with flat timing at SS, TT and FF, setup and hold, in both modes, with the cause of each margin (integration notes, section 9); release 2.1's change from spare cells alone, reviewed before it was built (design review, G1 to G7).
+Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a configuration stage beside each partition, so that the configuration no longer sets the worst path at either level (record 2.27); spare cells at both levels with their check (record 2.28); the bench at core periods of 0.8 to 1.0 ns (`make bench-periods`); the fill status unit bench, exact on the band and failing bands of 23 and 25 rows; the views compared with flat timing at SS, TT and FF, setup and hold, in both modes, with the cause of each margin (integration notes, section 9); release 2.1's change from spare cells alone, reviewed before it was built (design review, G1 to G7); the hand-off views of both releases, which load cleanly and read at most 3.2 ps optimistic against flat timing (record 2.31).
 
 Open:
 
-- Release 2.1's hand-off views, view check and view agreement, and release 2.0's view agreement on the build of record 2.31, are the last steps of the release and are recorded there when they end; release 2.0's hand-off views of that build loaded cleanly.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
 - Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
 - Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
