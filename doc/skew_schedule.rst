@@ -133,7 +133,10 @@ run T16 read the same SRAM and top figures, and the partitions' up to
 0.3 ps earlier. A figure is the arrival less the target, the
 mean of early and late arrival, in ps. A partition's core_clk pin is given
 by the mean arrival at its flops, which is what its offset schedules. Every
-scheduled pin is listed below.
+scheduled pin is listed below. In the release run of releases 2.0 and 2.1
+(runs T22 and T23, which read alike) every scheduled pin was again within
+12.5 ps of its target at SS and FF. The table keeps run T18's figures and
+was not written again from those runs.
 
 .. list-table::
    :header-rows: 1

@@ -731,25 +731,22 @@ tiles                    4 x 2, 21.06 x 14.85 um 14 x 5, 28.27 x 39.69 um  fewes
 centre to corner         17.96 um                33.98 um                  (w + h) / 2
 tile clusters            8                       69                        tiles holding cells
 control clusters         4                       11                        control units
-clusters for reach       1                       8                         cells beyond the pitch
-clusters                 13                      88
+clusters for reach       1                       13                        cells beyond the pitch
+clusters                 13                      93
 ======================== ======================= ========================= ==================================
 
-The spares' share of each level is listed below from the placed levels
-(make place-port, make place-top). A level's spare area must lie between
-0.5% and 1.5% of its function cells' area. The partition's outline and rows
-are unchanged, and its utilization after placement rises from 72.7% to
-73.6%.
+The spares' share of each level is listed below from the routed levels of
+release 2.0 (make check-spares in the release run). A level's spare area
+must lie between 0.5% and 1.5% of its function cells' area. The partition's
+outline and rows are unchanged, and its utilization after placement rises
+from 72.7% to 73.6%.
 
 ========= ======== ===== ========== ============== =========== ==================
 Level     Clusters Cells Spare area Function cells Share       Worst distance
 ========= ======== ===== ========== ============== =========== ==================
-Partition 13       195   20.85 um2  1,808.6 um2    1.15%       17.97 um (20 um)
-Top       88       1,320 141.13 um2 13,283.4 um2   1.06%       35.42 um (36 um)
+Partition 13       195   20.85 um2  1,907.3 um2    1.09%       17.89 um (20 um)
+Top       93       1,395 149.15 um2 14,174.6 um2   1.05%       34.03 um (36 um)
 ========= ======== ===== ========== ============== =========== ==================
-
-On the routed levels the shares are 1.09% and 0.99%, and the worst
-distances 17.94 um and 33.79 um.
 
 The spare flops are clock sinks, so they draw power while the block idles.
 The flow writes the timer's power of the spare instances, with the clocks
