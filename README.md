@@ -109,6 +109,7 @@ Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a 
 
 Open:
 
+- The layout pictures of the documents show the levels of release 2.0 but do not mark the spare clusters; their places are given as coordinates by `make check-spares` and in the specification's spare tables.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
 - Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
 - Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
