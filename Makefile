@@ -213,21 +213,25 @@ band-fault: tests/cases/band_2.patch
 
 FILL_BENCH  := tb/unit/run_fill_status.sh
 FILL_FAULT  := $(BUILD)/unit_fill_fault
-FILL_FAULTS := fill-status-fault-23 fill-status-fault-25
+FILL_CASES  := 23 25 level_reset_0 held_not_forced release20_logic
+FILL_FAULTS := $(addprefix fill-status-fault-,$(FILL_CASES))
 
 .PHONY: fill-status-bench fill-status-fault $(FILL_FAULTS)
 
 fill-status-bench:
 	$(FILL_BENCH)
 
-# The band moved to 23 and to 25 rows must fail the unit bench (exit 1). A
-# bench that does not build or prints no verdict exits 2, which is no catch.
+# The band moved to 23 and to 25 rows, the level reset to 0 or the band held
+# but not forced for a disabled port, and the fill logic without the
+# disabled-port pause (release 2.0's logic behind the cfg_enable pin), must
+# each fail the unit bench (exit 1). A bench that does not build or prints no
+# verdict exits 2, which is no catch.
 fill-status-fault: $(FILL_FAULTS)
 
-$(FILL_FAULTS): fill-status-fault-%: tests/cases/fill_band_%.patch
+$(FILL_FAULTS): fill-status-fault-%: tests/cases/fill_%.patch
 	rm -rf $(FILL_FAULT)_$* && mkdir -p $(FILL_FAULT)_$*
 	cp -r rtl tb $(FILL_FAULT)_$*/
-	patch -d $(FILL_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill_band_$*.patch
+	patch -d $(FILL_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill_$*.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_FAULT)_$*)/bench $(FILL_FAULT)_$*/$(FILL_BENCH))
 
 # -----------------------------------------------------------------------------
@@ -240,23 +244,18 @@ route: route-port
 final: final-port
 gds: gds-port
 
-# Release 2.0's levels from their sources to GDS and their sign-off, then
-# release 2.1's metal-only change on the routed partition and the sign-off
-# of both patched levels, with the project's own measurements on each
-# release. The partition's views come first, since the top's synthesis reads
-# its timing view. Sign-off runs go two at a time where one does not need
-# the other. Every step runs even when one before it fails, and the exit
-# status tells whether all passed. Each sign-off run writes its figures to
+# Both levels from their sources to GDS and their sign-off, with the
+# project's own measurements and the spare check of both routed levels. The
+# partition's views come first, since the top's synthesis reads its timing
+# view. Every step runs even when one before it fails, and the exit status
+# tells whether all passed. Each sign-off run writes its figures to
 # runs/signoff.csv, which is committed from the release run.
 signoff:
 	status=0; \
 	$(MAKE) abstract-port || status=1; \
 	$(MAKE) -k -j2 signoff-port $(TOP_DIR)/final.def $(TOP_DIR)/final.gds || status=1; \
-	$(MAKE) -k -j2 signoff-top signoff-port-eco || status=1; \
-	$(MAKE) -k eco-port eco-port-views eco-top || status=1; \
-	$(MAKE) -k -j2 signoff-top-eco measure || status=1; \
+	$(MAKE) -k -j2 signoff-top measure || status=1; \
 	$(MAKE) check-spares SPARES_PORT_DEF=$(PORT_DIR)/final.def SPARES_TOP_DEF=$(TOP_DIR)/final.def || status=1; \
-	$(MAKE) -k measure-eco || status=1; \
 	exit $$status
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
@@ -283,16 +282,12 @@ doc-images: $(TOP_DIR)/reports/8_place.png $(TOP_DIR)/reports/final.png $(PORT_D
 # modes, for each level. The timing views are written from the parasitics of
 # each level's sign-off run, which are handed off as its SPEF.
 HANDOFF          := $(BUILD)/handoff
-# The levels handed off are release 2.1's: the patched partition and release
-# 2.0's top, whose GDS is merged again with it. For release 2.0 give
-# HANDOFF_PORT=build/ibuf_port HANDOFF_TOP_GDS=build/ibuf/final.gds and its
-# sign-off runs (build/so_port_full, build/so_top_full).
-HANDOFF_PORT     ?= $(BUILD)/eco/ibuf_port
+HANDOFF_PORT     ?= $(PORT_DIR)
 HANDOFF_TOP      ?= $(TOP_DIR)
-HANDOFF_TOP_GDS  ?= $(BUILD)/eco/ibuf/final.gds
+HANDOFF_TOP_GDS  ?= $(TOP_DIR)/final.gds
 PORT_HANDOFF_DB  ?= $(HANDOFF_PORT)/final.odb
-PORT_SIGNOFF_RUN ?= $(BUILD)/so_port_eco_full
-TOP_SIGNOFF_RUN  ?= $(BUILD)/so_top_eco_full
+PORT_SIGNOFF_RUN ?= $(BUILD)/so_port_full
+TOP_SIGNOFF_RUN  ?= $(BUILD)/so_top_full
 signoff_spef      = $(foreach corner,SS TT FF,$(1)/parasitics/$(corner).spef)
 
 .PHONY: handoff-port
@@ -505,149 +500,3 @@ idle-power:
 
 idle-power-fault:
 	@$(call expect_fail,$(MEASURE_ENV) POWER_EDIT=tests/cases/idle_gates_open.tcl scripts/idle_power.sh power_fault)
-
-# -----------------------------------------------------------------------------
-# Release 2.1: disabled-port pause, a metal-only ECO on release 2.0's partition
-# -----------------------------------------------------------------------------
-
-# Release 2.0's sources stay as they are. The ECO's sources are a copy with
-# the patches of eco/ applied, in file name order.
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PORT    := $(ECO_DIR)/ibuf_port
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources bench-eco
-
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(RTL) $(wildcard tb/* tb/models/* tests/cases/*) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p0 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
-	touch $@
-
-bench-eco: $(ECO_SRC)/patched
-	BENCH_BUILD=$(abspath $(ECO_DIR)/bench) $(ECO_SRC)/tb/run_bench.sh
-
-# The patched RTL's netlist, which the sign-off's equivalence takes as its
-# reference for the patched partition
-$(ECO_PORT)/synth.v: $(ECO_SRC)/patched tools/synth.tcl constraints/ibuf_port.sdc
-	@mkdir -p $(ECO_PORT)/logs
-	rm -rf $(ECO_SRC)/constraints && cp -r constraints $(ECO_SRC)/
-	cd $(ECO_SRC) && $(SYNTH) $(CURDIR)/tools/synth.tcl ibuf_port $(abspath $(ECO_PORT)) > $(abspath $(ECO_PORT))/logs/synth.log 2>&1
-
-# Patched partition: the patched RTL's new logic is mapped onto release 2.0's
-# spare cells, and its wires are routed on M1 to M3, or to M4 where M3 does
-# not route clean, with every other layer and net held. The patch is made
-# again for M4, since the top layer decides which wire it may trim.
-ECO_FLOW := flow/eco
-
-.PHONY: eco-port eco-port-views
-
-eco-port: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/reports/masks.txt \
-          $(foreach corner,SS FF,$(PORT_DIR)/reports/final_$(corner).timing.txt $(ECO_PORT)/reports/final_$(corner).timing.txt)
-
-$(ECO_PORT)/1_patch.def $(ECO_PORT)/1_patch.trim $(ECO_PORT)/2_route.def $(ECO_PORT)/2_route.nets &: $(PORT_DIR)/final.def \
-    $(ECO_FLOW)/port_patch.tcl $(ECO_FLOW)/port_route.tcl $(ECO_FLOW)/wires.tcl flow/common/lef.tcl
-	@mkdir -p $(ECO_PORT)/logs $(ECO_PORT)/reports
-	for top in M3 M4; do \
-	  ECO_TOP_LAYER=$$top ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_patch.tcl,$(ECO_PORT)/logs/1_patch_$$top.log) && \
-	  ECO_TOP_LAYER=$$top ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_route.tcl,$(ECO_PORT)/logs/2_route_$$top.log) && \
-	  exit 0; \
-	done; exit 1
-
-# The release DEF with the patch's nets spliced in, checked against the rules;
-# its cells, fill among them, stay exactly as they were
-$(ECO_PORT)/final.def $(ECO_PORT)/final.odb &: $(ECO_PORT)/2_route.def $(ECO_FLOW)/splice_def.py $(ECO_FLOW)/port_final.tcl
-	python3 $(ECO_FLOW)/splice_def.py $(PORT_DIR)/final.def $(ECO_PORT)/1_patch.def $(ECO_PORT)/1_patch.trim $(ECO_PORT)/2_route.def \
-	  $(ECO_PORT)/2_route.nets $(ECO_PORT)/3_splice.def $(ECO_PORT)/reports/3_splice.txt
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(PORT_DIR)/final.def > $(ECO_PORT)/3_release_cells.txt
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO_PORT)/3_splice.def | cmp $(ECO_PORT)/3_release_cells.txt -
-	ECO_RESULTS=$(ECO_PORT) $(call pnr_stage,$(ECO_FLOW)/port_final.tcl,$(ECO_PORT)/logs/4_final.log)
-
-$(ECO_PORT)/reports/final_%.timing.txt: $(ECO_PORT)/final.odb $(PORT_FLOW)/final_report.tcl $(PORT_FLOW)/extract.tcl $(PORT_REPORTS) $(PORT_DEPS)
-	CORNER=$* PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/final_report.tcl,$(ECO_PORT)/logs/5_final_$*.log)
-
-$(ECO_PORT)/final.gds: $(ECO_PORT)/final.def $(PORT_FLOW)/gds.py
-	$(KLAYOUT) -b -rd def_file=$(ECO_PORT)/final.def -rd gds_file=$@ -r $(PORT_FLOW)/gds.py > $(ECO_PORT)/logs/6_gds.log 2>&1
-
-# Masks that the patch changes: the layers whose merged shapes differ from
-# release 2.0's GDS
-$(ECO_PORT)/reports/masks.txt: $(PORT_DIR)/final.gds $(ECO_PORT)/final.gds $(ECO_FLOW)/mask_diff.py
-	$(KLAYOUT) -b -rd before=$(PORT_DIR)/final.gds -rd after=$(ECO_PORT)/final.gds -rd report=$@ \
-	  -r $(ECO_FLOW)/mask_diff.py > $(ECO_PORT)/logs/7_masks.log 2>&1
-
-# Abstract of the patched partition: its LEF must hold release 2.0's pins and
-# blockages, which the top was built with
-$(ECO_PORT)/ibuf_port.lef: $(ECO_PORT)/final.odb $(PORT_FLOW)/abstract_lef.tcl $(PORT_DIR)/ibuf_port.lef $(ECO_FLOW)/same_lef.py
-	PORT_RESULTS=$(ECO_PORT) $(call pnr_stage,$(PORT_FLOW)/abstract_lef.tcl,$(ECO_PORT)/logs/8_abstract_lef.log)
-	python3 $(ECO_FLOW)/same_lef.py $(PORT_DIR)/ibuf_port.lef $@ || { rm -f $@; exit 1; }
-
-# Timing views from the parasitics of the patched partition's sign-off run,
-# as the hand-off views are written
-ECO_PORT_SIGNOFF ?= $(BUILD)/so_port_eco_full
-
-$(ECO_PORT)/ibuf_port_%.lib: $(ECO_PORT)/final.odb $(ECO_PORT_SIGNOFF)/parasitics/%.spef flow/handoff/port_views.tcl flow/handoff/tables.tcl
-	CORNER=$* VIEWS_DATABASE=$(ECO_PORT)/final.odb VIEWS_PARASITICS=$(ECO_PORT_SIGNOFF)/parasitics VIEWS_OUT=$(ECO_PORT) \
-	  $(call pnr_stage,flow/handoff/port_views.tcl,$(ECO_PORT)/logs/8_views_$*.log)
-
-eco-port-views: $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
-
-# Sign-off of the patched partition
-.PHONY: signoff-port-eco
-
-signoff-port-eco: $(ECO_PORT)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v $(ECO_SRC)/patched
-	signoff run signoff/ibuf_port_eco.toml --record --out $(BUILD)/so_port_eco_full
-
-FILL_ECO        := $(BUILD)/unit_fill_eco
-FILL_ECO_CASES  := level_reset_0 held_not_forced release20_logic
-FILL_ECO_FAULTS := $(addprefix fill-status-fault-eco-,$(FILL_ECO_CASES))
-
-.PHONY: fill-status-bench-eco fill-status-fault-eco $(FILL_ECO_FAULTS)
-
-fill-status-bench-eco: $(ECO_SRC)/patched
-	UNIT_BUILD=$(abspath $(FILL_ECO))/bench $(ECO_SRC)/$(FILL_BENCH)
-
-# Each case is applied after the release 2.1 patches and must fail the unit
-# bench (exit 1). The case release20_logic is release 2.0's fill logic behind
-# the new cfg_enable input, since release 2.0's own module has no pin for the
-# bench to drive.
-fill-status-fault-eco: $(FILL_ECO_FAULTS)
-
-$(FILL_ECO_FAULTS): fill-status-fault-eco-%: tests/cases/fill21_%.patch $(ECO_SRC)/patched
-	rm -rf $(FILL_ECO)_$* && mkdir -p $(FILL_ECO)_$*
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(FILL_ECO)_$*/
-	patch -d $(FILL_ECO)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill21_$*.patch
-	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_ECO)_$*)/bench $(FILL_ECO)_$*/$(FILL_BENCH))
-
-# Top of release 2.1: release 2.0's routed top, unchanged, around the
-# patched partitions. Only its GDS is merged again, with the patched
-# partition's layout.
-ECO_TOP := $(ECO_DIR)/ibuf
-ECO_PORT_VIEWS = $(ECO_PORT)/ibuf_port.lef $(ECO_PORT)/ibuf_port_SS.lib $(ECO_PORT)/ibuf_port_TT.lib $(ECO_PORT)/ibuf_port_FF.lib
-
-.PHONY: eco-top signoff-top-eco measure-eco
-
-eco-top: $(ECO_TOP)/final.gds
-
-$(ECO_TOP)/final.gds: $(TOP_DIR)/final.def $(TOP_FLOW)/gds.py $(ECO_PORT)/final.gds
-	@mkdir -p $(ECO_TOP)/logs
-	$(GDS_MERGE) -rd def_file=$(TOP_DIR)/final.def -rd out=$@ -rd port_gds=$(ECO_PORT)/final.gds \
-	  -r $(TOP_FLOW)/gds.py > $(ECO_TOP)/logs/1_gds.log 2>&1
-
-signoff-top-eco: $(TOP_DIR)/final.def $(ECO_TOP)/final.gds $(ECO_PORT_VIEWS) $(ECO_SRC)/patched
-	signoff run signoff/ibuf_eco.toml --record --out $(BUILD)/so_top_eco_full
-
-# The project's own measurements on the patched design, with the patched RTL
-# and bench, in a folder of their own
-measure-eco: $(ECO_SRC)/patched
-	MEASURE_DIR=$(ECO_DIR)/measure XPROP_RTL=$(ECO_SRC)/rtl POWER_BENCH=$(ECO_SRC)/tb \
-	  XPROP_PORT_NETLIST=$(ECO_PORT)/synth.v \
-	  $(MAKE) -k measure TOP_DEF=$(TOP_DIR)/final.def PORT_DEF=$(ECO_PORT)/final.def \
-	  TOP_SIGNOFF=$(BUILD)/so_top_eco_full PORT_SIGNOFF=$(BUILD)/so_port_eco_full \
-	  ROUTED_PORT_DB=$(ECO_PORT)/final.odb ROUTED_TOP_DB=$(TOP_DIR)/final.odb

@@ -254,6 +254,7 @@ module ibuf_port
     .core_clk            (core_clk),
     .core_reset_n        (core_reset_n),
     .region_free         (region_free_in),
+    .cfg_enable          (cfg_enable),
     .cfg_fill_threshold1 (cfg_fill_threshold1),
     .cfg_fill_threshold2 (cfg_fill_threshold2),
     .cfg_fill_threshold3 (cfg_fill_threshold3),

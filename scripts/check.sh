@@ -62,18 +62,10 @@ step signoff_top  signoff run signoff/ibuf.toml --only lock,design,bench,mutants
 # builds and runs a bench of its own beside the checks that follow.
 step_background band_fault make band-fault
 
-# The fill status's unit bench, exact on the band, and the bands of 23 and
-# 25 rows that it must fail
+# The fill status's unit bench, exact on the band, and the planted faults
+# that it must fail
 step fill_bench     make fill-status-bench
 step fill_fault     make fill-status-fault
-
-# Release 2.1's patched sources: lock, design and bench of the patched
-# partition, whose bench is the whole design's, beside the checks that
-# follow, and the patched unit bench with its planted faults
-step eco_sources    make eco-sources
-step_background signoff_eco signoff run signoff/ibuf_port_eco.toml --only lock,design,bench --out build/check/so_port_eco
-step fill_bench_eco make fill-status-bench-eco
-step fill_fault_eco make fill-status-fault-eco
 
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
