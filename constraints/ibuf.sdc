@@ -15,12 +15,17 @@ set ports {0 1 2 3}
 # Clocks
 # -----------------------------------------------------------------------------
 
+# The core clock's func period, 0.8 ns in the 1.25 GHz grade. The scan
+# budget and the crossing bounds below are derived from it (specification,
+# section 4.1).
+set func_core_period 800
+
 if {$mode eq "shift"} {
   set core_period 10000
   set rx_period   10000
   set apb_period  10000
 } else {
-  set core_period 1000
+  set core_period $func_core_period
   set rx_period   1280
   set apb_period  10000
 }
@@ -98,7 +103,7 @@ if {$mode eq "shift"} {
   set out_budget 550
   set apb_budget 4000
   # Scan, 40% of each chain's period
-  set core_scan  400
+  set core_scan  [expr {0.4 * $func_core_period}]
   set apb_scan   4000
   set rx_scan    512
 }
@@ -168,9 +173,9 @@ foreach port $ports {
 set resets [get_ports {core_rst_n preset_n rx_rst_n*}]
 
 # Every reset is asynchronous and reaches only reset synchronizers, here and
-# in the port partitions. The bound of 500 ps from the pin to every
-# synchronizer is derived in the specification (section 4.2).
-set_max_delay 500 -ignore_clock_latency -from $resets
+# in the port partitions. The bound of half a core period, 400 ps, from the
+# pin to every synchronizer is derived in the specification (section 4.2).
+set_max_delay [expr {$func_core_period / 2}] -ignore_clock_latency -from $resets
 # The synchronizers take the release at any phase, so hold has no meaning here
 set_false_path -hold -from $resets
 
@@ -187,24 +192,24 @@ set snapshot          [get_cells -hierarchical -filter {full_name =~ u_config*sn
 
 # Configuration and counter requests, one bit each into a synchronizer, held
 # to one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $request_syncs
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks pclk] -to $request_syncs
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to $request_syncs
 
 # Acknowledges back into pclk, one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_syncs
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_syncs
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_syncs
 
 # Configuration vector and counter address, held by the pclk side while its
 # request is high and taken by the core two core edges after the request's
 # first stage, so two core periods bound them
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [concat $config_copy $snapshot]
+set_max_delay [expr {2 * $func_core_period}] -ignore_clock_latency -from [get_clocks pclk] -to [concat $config_copy $snapshot]
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [concat $config_copy $snapshot]
 
 # Counter snapshot, held until the next request and read on pclk two pclk
 # edges after the acknowledge, bounded like the configuration
-set_max_delay 2000 -ignore_clock_latency -from $snapshot -to [get_clocks pclk]
+set_max_delay [expr {2 * $func_core_period}] -ignore_clock_latency -from $snapshot -to [get_clocks pclk]
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from $snapshot -to [get_clocks pclk]

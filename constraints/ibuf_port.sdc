@@ -13,11 +13,15 @@ if {[info exists ::env(IBUF_MODE)]} {
 # Clocks
 # -----------------------------------------------------------------------------
 
+# The core clock's func period, 0.8 ns in the 1.25 GHz grade. The crossing
+# bounds below are derived from it (specification, section 4.1).
+set func_core_period 800
+
 if {$mode eq "shift"} {
   set core_period 10000
   set rx_period   10000
 } else {
-  set core_period 1000
+  set core_period $func_core_period
   set rx_period   1280
 }
 
@@ -94,13 +98,15 @@ if {$mode eq "shift"} {
   # MAC bus, the top's 450 ps plus 50 ps for the top's port buffer strip
   set rx_budget   500
   set fill_budget 500
-  # Core side, between top registers in the store column and the partition
-  set in_budget   400
+  # Core side, between top registers in the store column and the partition,
+  # split from the top's hop so that both sides and the hop fit the period
+  # less its setup uncertainty (specification, section 2.2)
+  set in_budget   300
   set out_budget  400
   # Configuration, from the top's stage just above the cfg_* pins
   set cfg_budget  150
   # Scan, 40% of each chain's period
-  set core_scan   400
+  set core_scan   [expr {0.4 * $func_core_period}]
   set rx_scan     512
 }
 
@@ -136,18 +142,18 @@ set_output_delay {*}$core_side -min 0            $core_scan_out
 
 # A reset's bound counts from the top's pin, so the input delay takes the
 # clock's edge at the port, not a reference pin in the tree. The top's wire
-# up to the partition's pin has 300 ps of the 500 ps bound, and the
-# partition's own wire the other 200 ps.
-set_input_delay -clock core_clk 300 [get_ports core_rst_n]
-set_input_delay -clock rx_clk   300 [get_ports rx_rst_n]
+# up to the partition's pin has 250 ps of the 400 ps bound, and the
+# partition's own wire the other 150 ps.
+set_input_delay -clock core_clk 250 [get_ports core_rst_n]
+set_input_delay -clock rx_clk   250 [get_ports rx_rst_n]
 
 set resets [get_ports {core_rst_n rx_rst_n}]
 set reset_syncs [get_cells -hierarchical -filter {full_name =~ u_*reset*stage*} *]
 
 # Both resets are asynchronous and reach only the reset synchronizers of both
-# domains. The bound is the top's 500 ps (specification, section 4.2), less
+# domains. The bound is the top's 400 ps (specification, section 4.2), less
 # the top's share given as input delay above.
-set_max_delay 500 -ignore_clock_latency -from $resets -to $reset_syncs
+set_max_delay 400 -ignore_clock_latency -from $resets -to $reset_syncs
 # The synchronizers take the release at any phase, so hold has no meaning here
 set_false_path -hold -from $resets -to $reset_syncs
 
@@ -165,23 +171,24 @@ set fifo_entries        [get_cells -hierarchical -filter {full_name =~ u_fifo*g_
 # Write pointer, Gray coded, rx_clk into core_clk. Held under half a core
 # period so that only one step is ever in flight and wire delay does not eat
 # the bypass latency margin.
-set_max_delay 500 -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_syncs
+set_max_delay [expr {$func_core_period / 2}] -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_syncs
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks rx_clk] -to $write_pointer_syncs
 
 # Read pointer, Gray coded, core_clk into rx_clk, under half a core period
-set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_syncs
+set_max_delay [expr {$func_core_period / 2}] -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_syncs
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_syncs
 
-# Fill level, Gray coded and held three core cycles, core_clk into rx_clk
-set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $fill_syncs
+# Fill level, Gray coded and held three core cycles, core_clk into rx_clk,
+# under half a core period
+set_max_delay [expr {$func_core_period / 2}] -ignore_clock_latency -from [get_clocks core_clk] -to $fill_syncs
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to $fill_syncs
 
 # FIFO words, read through the entry mux. An entry is read at least two core
 # cycles after its pointer step is sampled, so one core period leaves a cycle
 # in hand.
-set_max_delay 1000 -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
+set_max_delay $func_core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
 # Hold is meaningless across unrelated clocks
 set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]

@@ -27,8 +27,8 @@ set rows_mw 40.0
 set taps {}
 foreach inst [$block getInsts] {
   switch -glob [[$inst getMaster] getName] {
-    fakeram7_256x256 { set_pdnsim_inst_power -inst [$inst getName] -power 12e-3 }
-    fakeram7_256x32  { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
+    fakeram7_256x256 { set_pdnsim_inst_power -inst [$inst getName] -power 15e-3 }
+    fakeram7_256x32  { set_pdnsim_inst_power -inst [$inst getName] -power 3.75e-3 }
     ibuf_port        { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$port_mw * 1e-3}] }
     TAPCELL*         { lappend taps [$inst getName] }
   }
