@@ -10,6 +10,7 @@ PORT_DIR := $(BUILD)/ibuf_port
 TOP_DIR  := $(BUILD)/ibuf
 
 RTL      := $(wildcard rtl/*.sv)
+PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ibuf_port.json"))["files"]))')
 COMMON   := $(wildcard flow/common/*.tcl)
 
 export FLOW_HOME THREADS
@@ -30,7 +31,7 @@ synth: synth-port synth-top
 synth-port: $(PORT_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
-$(PORT_DIR)/synth.v: $(RTL) tools/synth.tcl constraints/ibuf_port.sdc
+$(PORT_DIR)/synth.v: $(PORT_RTL) tools/synth.tcl constraints/ibuf_port.sdc
 	@mkdir -p $(PORT_DIR)/logs
 	$(SYNTH_RUN) ibuf_port $(PORT_DIR) > $(PORT_DIR)/logs/synth.log 2>&1
 
@@ -149,6 +150,22 @@ endif
 
 floorplan: floorplan-port floorplan-top
 place: place-port place-top
+
+# Worst slack and failing endpoints of each core_clk path class at SS, on
+# the placed levels, or on any stage's database given as CLASS_PORT_DB and
+# CLASS_TOP_DB
+CLASS_PORT_DB ?= $(PORT_DIR)/6_place.odb
+CLASS_TOP_DB  ?= $(TOP_DIR)/8_place.odb
+
+.PHONY: path-classes
+
+path-classes:
+	@mkdir -p $(BUILD)/classes
+	CLASS_LEVEL=ibuf_port CLASS_DB=$(CLASS_PORT_DB) CLASS_OUT=$(BUILD)/classes/ibuf_port.txt \
+	  $(PNR_RUN) -log $(BUILD)/classes/ibuf_port.log scripts/path_classes.tcl > /dev/null
+	CLASS_LEVEL=ibuf CLASS_DB=$(CLASS_TOP_DB) CLASS_OUT=$(BUILD)/classes/ibuf.txt \
+	  $(PNR_RUN) -log $(BUILD)/classes/ibuf.log scripts/path_classes.tcl > /dev/null
+	cat $(BUILD)/classes/ibuf_port.txt $(BUILD)/classes/ibuf.txt
 
 # -----------------------------------------------------------------------------
 # Early sign-off, each run in its own folder
