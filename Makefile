@@ -228,28 +228,62 @@ band-fault: tests/cases/band_2.patch
 # Fill status unit bench
 # -----------------------------------------------------------------------------
 
-FILL_BENCH  := tb/unit/run_fill_status.sh
-FILL_FAULT  := $(BUILD)/unit_fill_fault
-FILL_CASES  := 23 25 level_reset_0 held_not_forced release20_logic
-FILL_FAULTS := $(addprefix fill-status-fault-,$(FILL_CASES))
+FILL_BENCH   := tb/unit/run_fill_status.sh
+FILL_PERIODS := design 1.0
+FILL_FAULT   := $(BUILD)/unit_fill_fault
+FILL_CASES   := 23 25 level_reset_0 held_not_forced release20_logic
+FILL_FAULTS  := $(addprefix fill-status-fault-,$(FILL_CASES))
 
 .PHONY: fill-status-bench fill-status-fault $(FILL_FAULTS)
 
+# One build and a run a period: the design's core period ("design", core_clk's
+# period_ns in design.json) and 1.0 ns, each with its own log in
+# build/unit_fill
 fill-status-bench:
-	$(FILL_BENCH)
+	$(FILL_BENCH) $(FILL_PERIODS)
 
 # The band moved to 23 and to 25 rows, the level reset to 0 or the band held
 # but not forced for a disabled port, and the fill logic without the
 # disabled-port pause (release 2.0's logic behind the cfg_enable pin), must
-# each fail the unit bench (exit 1). A bench that does not build or prints no
-# verdict exits 2, which is no catch.
+# each fail the unit bench at every period of FILL_PERIODS (exit 1). A fault
+# that fails at one period only (exit 3) is a miss, and a bench that does
+# not build or a run that prints no verdict (exit 2) is no catch.
 fill-status-fault: $(FILL_FAULTS)
 
 $(FILL_FAULTS): fill-status-fault-%: tests/cases/fill_%.patch
 	rm -rf $(FILL_FAULT)_$* && mkdir -p $(FILL_FAULT)_$*
-	cp -r rtl tb $(FILL_FAULT)_$*/
+	cp -r rtl tb design.json $(FILL_FAULT)_$*/
 	patch -d $(FILL_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/fill_$*.patch
-	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_FAULT)_$*)/bench $(FILL_FAULT)_$*/$(FILL_BENCH))
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(FILL_FAULT)_$*)/bench $(FILL_FAULT)_$*/$(FILL_BENCH) $(FILL_PERIODS))
+
+# -----------------------------------------------------------------------------
+# Closing beat bench
+# -----------------------------------------------------------------------------
+
+CLOSE_BENCH  := tb/unit/run_close.sh
+CLOSE_FAULT  := $(BUILD)/unit_close_fault
+CLOSE_CASES  := one_word
+CLOSE_FAULTS := $(addprefix close-fault-,$(CLOSE_CASES))
+
+.PHONY: close-bench close-fault $(CLOSE_FAULTS)
+
+# The closing beat of a frame that rx_rst_n1 cuts after its first word, on a
+# stored port with a word in P (design review H2), on the whole design with
+# the RTL's assertions, at the design's core period (core_clk's period_ns in
+# design.json), log in build/unit_close
+close-bench:
+	$(CLOSE_BENCH)
+
+# A closing beat of one word, W alone with start and end, must fail the bench
+# (exit 1). A bench that does not build or prints no verdict (exit 2) is no
+# catch.
+close-fault: $(CLOSE_FAULTS)
+
+$(CLOSE_FAULTS): close-fault-%: tests/cases/close_%.patch
+	rm -rf $(CLOSE_FAULT)_$* && mkdir -p $(CLOSE_FAULT)_$*
+	cp -r rtl tb design.json $(CLOSE_FAULT)_$*/
+	patch -d $(CLOSE_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/close_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(CLOSE_FAULT)_$*)/bench $(CLOSE_FAULT)_$*/$(CLOSE_BENCH))
 
 # -----------------------------------------------------------------------------
 # Later stages

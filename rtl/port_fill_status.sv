@@ -67,8 +67,9 @@ module port_fill_status
   end
 
   // Step one level at a time, each held three cycles
-  // Single steps keep the Gray code to one changing bit per crossing, and the
-  // hold lets rx_clk sample every level at least twice.
+  // Single steps keep the Gray code to one changing bit per crossing. The
+  // hold, 2.4 ns at 0.8 ns, is longer than one rx period, so rx_clk samples
+  // every level at least once.
   always_comb begin
     if (hold != '0) begin
       level_next = level;

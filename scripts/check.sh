@@ -67,6 +67,11 @@ step_background band_fault make band-fault
 step fill_bench     make fill-status-bench
 step fill_fault     make fill-status-fault
 
+# The closing beat of a frame cut by an rx reset on a stored port with a
+# word pending, on the whole design, and its planted fault
+step close_bench    make close-bench
+step close_fault    make close-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \

@@ -8,19 +8,92 @@ module fill_status_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
-  localparam realtime CORE_PERIOD_NS = 1.0;
-  localparam realtime RX_PERIOD_NS   = 1.28;
+  // The core period comes from the plusarg +period_ns, which the run script
+  // takes from core_clk's period_ns in design.json (or from its command
+  // line). The bench holds no period of its own, and a run without the
+  // plusarg ends with no verdict.
+  localparam realtime RX_PERIOD_NS = 1.28;
+  localparam longint  RX_HALF_PS   = 640;
 
-  // Both periods lie on a 40 ps grid. This phase keeps every rx edge at least
-  // 10 ps from every core edge, so that no sample races a change.
+  // Core edges fall on multiples of half the core period, rx edges on this
+  // phase plus multiples of half the rx period. On a grid of g ps, the
+  // greatest common divisor of both half periods, every rx edge lies
+  // 270 mod g ps from a core edge: 10 ps at 1.0 ns (g = 20 ps), 30 ps at
+  // 0.8 ns (g = 80 ps). check_phase works it out for the period of the run
+  // and refuses one that brings an rx edge within 10 ps of a core edge, so
+  // that no sample races a change.
   localparam realtime RX_PHASE_NS    = 0.27;
+  localparam longint  RX_PHASE_PS    = 270;
+  localparam longint  EDGE_MARGIN_PS = 10;
+
+  // Core periods that the bench judges
+  localparam longint PERIOD_MIN_PS = 600;
+  localparam longint PERIOD_MAX_PS = 1200;
+
+  realtime core_period_ns = 0.0;
+  longint  core_period_ps = 0;
+  longint  edge_margin_ps = 0;
 
   logic   core_clk   = 1'b0;
   logic   rx_clk     = 1'b0;
   longint core_edges = 0;
   longint rx_edges   = 0;
 
-  initial forever #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // Nearest approach of an rx edge to a core edge, over one common period
+  function automatic longint phase_margin_ps(longint period_ps);
+    longint half   = period_ps / 2;
+    longint edges  = half / gcd(half, RX_HALF_PS);
+    longint margin = half;
+    for (longint k = 1; k <= edges; k++) begin
+      longint offset = (RX_PHASE_PS + k * RX_HALF_PS) % half;
+      if (offset < margin) margin = offset;
+      if (half - offset < margin) margin = half - offset;
+    end
+    return margin;
+  endfunction
+
+  // A half period that is not a whole picosecond would be rounded by the
+  // time precision, and the clock would drift from the edges that the
+  // reference counts
+  function automatic void read_period();
+    real period_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("ERROR no core period: run the bench with +period_ns=<ns> (tb/unit/run_fill_status.sh)");
+      $fatal(1);
+    end
+    period_ps      = core_period_ns * 1000.0;
+    core_period_ps = longint'(period_ps);
+    if (period_ps - core_period_ps > 0.001 || core_period_ps - period_ps > 0.001 || core_period_ps % 2 != 0) begin
+      $display("ERROR core period %0.4f ns: its half period is not a whole picosecond", core_period_ns);
+      $fatal(1);
+    end
+    if (core_period_ps < PERIOD_MIN_PS || core_period_ps > PERIOD_MAX_PS) begin
+      $display("ERROR core period %0.4f ns: outside %0.1f to %0.1f ns", core_period_ns, PERIOD_MIN_PS / 1000.0,
+               PERIOD_MAX_PS / 1000.0);
+      $fatal(1);
+    end
+    edge_margin_ps = phase_margin_ps(core_period_ps);
+    if (edge_margin_ps < EDGE_MARGIN_PS) begin
+      $display("ERROR core period %0.4f ns: an rx edge comes within %0d ps of a core edge", core_period_ns,
+               edge_margin_ps);
+      $fatal(1);
+    end
+    core_period_ns = core_period_ps / 1000.0;
+  endfunction
+
+  initial begin
+    read_period();
+    forever #(core_period_ns / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #(RX_PHASE_NS);
@@ -231,6 +304,13 @@ module fill_status_tb;
     end
   endfunction
 
+  // rx edges in any stretch of HOLD_CYCLES core cycles, none of them on its
+  // ends (check_phase)
+  function automatic longint shortest_allowed();
+    longint edges = HOLD_CYCLES * core_period_ps / (2 * RX_HALF_PS);
+    return (edges > 1) ? edges : 1;
+  endfunction
+
   // Sampled at the falling rx edge, half a cycle after rx_fill can change
   function automatic void check_rx_fill();
     int  seen;
@@ -281,11 +361,13 @@ module fill_status_tb;
         steps.pop_front();
       end
 
-      // A level held three core cycles spans more than two rx cycles
+      // A level held three core cycles spans at least shortest_allowed rx
+      // edges: 2 at 1.0 ns (3 ns against 1.28 ns), 1 at 0.8 ns (2.4 ns)
       if (shown_edge >= 0) begin
         if (rx_edges - shown_edge < shortest_show) shortest_show = rx_edges - shown_edge;
-        if (rx_edges - shown_edge < 2) begin
-          fail($sformatf("rx_fill showed %0d for one rx cycle only", shown));
+        if (rx_edges - shown_edge < shortest_allowed()) begin
+          fail($sformatf("rx_fill showed %0d for %0d rx cycles, a level held %0d core cycles spans at least %0d",
+                         shown, rx_edges - shown_edge, HOLD_CYCLES, shortest_allowed()));
         end
       end
       shown      = seen;
@@ -640,6 +722,13 @@ module fill_status_tb;
     endtask
 
     // Every order of the same values gives the same rx_fill, cycle for cycle
+    // Core cycles after which both clocks are back in the same phase: 32 at
+    // 1.0 ns, 8 at 0.8 ns
+    static function automatic longint phase_cycles();
+      longint rx_ps = 2 * RX_HALF_PS;
+      return rx_ps / gcd(core_period_ps, rx_ps);
+    endfunction
+
     static task automatic case_out_of_order();
       threshold_set_t values [$];
       int             orders [6][3];
@@ -654,8 +743,8 @@ module fill_status_tb;
         for (int order = 0; order < 6; order++) begin
           restart(values[index][orders[order][0]], values[index][orders[order][1]], values[index][orders[order][2]]);
 
-          // The rx phase repeats every 32 core cycles
-          while (core_edges % 32 != 0) @(negedge core_clk);
+          // The rx phase repeats every phase_cycles() core cycles
+          while (core_edges % phase_cycles() != 0) @(negedge core_clk);
           seed_random(32'd100 + index);
           trace.delete();
           trace_on = 1'b1;
@@ -1390,6 +1479,9 @@ module fill_status_tb;
     if (matched_steps < 2000) fail($sformatf("only %0d steps matched on rx_fill", matched_steps));
     if (latency_worst > RX_LATENCY) fail($sformatf("worst latency %0.2f rx cycles", latency_worst));
 
+    $display("FIGURE core_period_ps %0d", core_period_ps);
+    $display("FIGURE rx_core_edge_margin_ps %0d", edge_margin_ps);
+    $display("FIGURE rx_shortest_level_allowed %0d", shortest_allowed());
     $display("FIGURE tests %0d", tests_run);
     $display("FIGURE tests_failed %0d", failed_tests);
     $display("FIGURE steps_checked %0d", matched_steps);
