@@ -209,20 +209,21 @@ bench-periods:
 	exit $$status
 
 # The fill rule's band narrowed to 2 rows must fail run admission with the
-# fill sweep's figure above its maximum of 6.5. A bench that does not build
-# or prints no figure has no verdict (exit 2).
+# fill sweep's figure above the 0.8 ns window's maximum of 2.9 (interface
+# specification, section 7.3). A bench that does not build or prints no
+# figure has no verdict (exit 2).
 BAND_FAULT := $(BUILD)/band_2
 
 .PHONY: band-fault
 
 band-fault: tests/cases/band_2.patch
 	rm -rf $(BAND_FAULT) && mkdir -p $(BAND_FAULT)/tests
-	cp -r rtl tb $(BAND_FAULT)/ && cp -r tests/cases $(BAND_FAULT)/tests/
+	cp -r rtl tb design.json $(BAND_FAULT)/ && cp -r tests/cases $(BAND_FAULT)/tests/
 	patch -d $(BAND_FAULT) -p0 --no-backup-if-mismatch -s < tests/cases/band_2.patch
 	@$(call expect_fail,bash -c 'status=0; BENCH_BUILD=$(abspath $(BAND_FAULT))/bench $(BAND_FAULT)/tb/run_bench.sh admission || status=$$?; \
 	  figure=$$(sed -n "s/^FIGURE fill_changes_per_1000 //p" $(BAND_FAULT)/bench/admission.log); \
 	  [ -n "$$figure" ] || exit 2; echo "band of 2 rows: fill_changes_per_1000 $$figure"; \
-	  awk -v figure=$$figure "BEGIN { exit !(figure > 6.5) }" && exit $$status; exit 0')
+	  awk -v figure=$$figure "BEGIN { exit !(figure > 2.9) }" && exit $$status; exit 0')
 
 # -----------------------------------------------------------------------------
 # Fill status unit bench

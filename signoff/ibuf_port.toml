@@ -44,11 +44,19 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 # Core side: every input comes from a top register and every output goes to
-# one, in the store column above; 0.4 ns each side of the partition's edge
+# one, in the store column above. region_free takes 0.3 ns and the outputs
+# 0.4 ns, split from the top's hop so that both sides and the hop fit the
+# 0.8 ns period less its uncertainty (specification, section 2.2.7).
 [[timing.port]]
-name      = ["region_free*", "beat_*", "cnt_*"]
+name      = ["region_free*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.40]
+input_ns  = [0.0, 0.30]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["beat_*", "cnt_*"]
+modes     = ["func"]
 output_ns = [0.0, 0.40]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
@@ -104,9 +112,9 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "scan_en alone switches the scan muxes and the clock gates' test enables, so no partition logic reads test_mode; the port stays so that the partition and the top share one scan port plan, and the shift mode's case analysis holds it"
 
-# rx_fill changes in the reference sweep, 1,000 core cycles (interface
-# specification, section 7.3)
+# rx_fill changes in the reference sweep, 1,000 core cycles, the window at
+# the 0.8 ns core period (interface specification, section 7.3)
 [[goal]]
 figure = "bench_fill_changes_per_1000"
-min    = 4.3
-max    = 6.5
+min    = 1.9
+max    = 2.9
