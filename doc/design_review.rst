@@ -22,6 +22,8 @@ cells, with the plan of a first metal-only change on them, were reviewed
 before their work began (F1 to F4), and release 2.1's change, a disabled port
 that pauses its MAC, by a reviewer given only the requirements, its
 specification text and its RTL patch, before the ECO was built (G1 to G7).
+The 1.25 GHz grade, release 3.0, was reviewed on its baseline at placement
+at 0.8 ns (runs P21 and T24) and on the RTL (H1 to H4).
 The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
@@ -534,3 +536,50 @@ Hippocampus-IBUF interface specification.
      - minor
      - Moved after it.
      - Reading of the document.
+   * - H1
+     - At 0.8 ns the partition's region_free input budget of 400 ps leaves
+       the partition 800 - 24 - 400 = 376 ps. Its path from region_free into
+       the admission margin took 1,000 - 30 - 400 - 161.2 = 408.8 ps at
+       placement at 1.0 ns, so it would miss by 32.8 ps.
+     - moderate
+     - Every partition port budget is split again from the top's hop, so
+       that both sides and the hop fit 776 ps: region_free 300 ps, beat_*
+       and cnt_* 400 ps, cfg_* 150 ps (sections 2.2.6 and 2.2.7). At
+       placement the partition reads +68.3 ps on region_free and the top's
+       hop +270.9 ps.
+     - The baseline's path-class table at placement (runs P21 and T24), the
+       partition's sign-off on the new budgets, and flat timing across the
+       boundary in the release run.
+   * - H2
+     - Port 1 is stored, and its pending word holds frame N-1's last word.
+       Frame N is admitted at its first word W, and rx_rst_n1 falls before
+       the second word. If the closing beat held W alone, W would be a
+       stored single word with start and end, the empty-half code, and
+       frame N would vanish. If the frame were dropped as a runt, frame N+1
+       would take N's number.
+     - minor, not a fault
+     - None to the design. The RTL was read: the closing beat of a frame
+       that has sent no beat carries two words with end and error, so W is
+       stored with start and a second word with end and error. The
+       specification states the rule (section 2.2.1).
+     - make close-bench, a unit bench of its own that drives the case on a
+       stored port with a full pending word. It fails on a planted closing
+       beat of one word (make close-fault).
+   * - H3
+     - The idle limit of 15% of full load admits more idle power at
+       1.25 GHz than the package allows. Release 2.0 reads 4.615 of
+       41.268 mW (11.2%), and the package's idle budget of 6.19 mW is 15% of
+       that full load. At 1.25 GHz a ratio of 15% would accept up to about
+       7.7 mW.
+     - moderate
+     - The grade is held to the ratio and to 6.19 mW (section 7).
+     - make idle-power in the release run, which reports both, and its
+       planted fault on the budget, which must fail.
+   * - H4
+     - The top's limits gave a stale basis for their cell setting: cells =
+       56000 was said to be twice 28,000 cells, while release 2.0
+       synthesizes 55,302 cells of the top's own logic.
+     - minor
+     - The limits' comment gives both figures and the bar that sign-off
+       applies, 1.5 times the setting, 84,000 synthesized cells (section 8).
+     - Sign-off's size check on release 3.0.

@@ -20,12 +20,15 @@ the north edge, and the management fabric and scan on the west edge. The
 construction is given in the Hippocampus-IBUF specification and the rules
 seen at the ports in the Hippocampus-IBUF interface specification.
 
+The block is the 1.25 GHz grade, release 3.0, with core_clk at 0.8 ns. It
+is release 2.1's design cycle for cycle, and its rx clocks, pclk, scan
+shift, pins and outline goals are those of release 2.1, the 1.0 GHz grade
+(Hippocampus-IBUF specification, section 4.1).
+
 Both levels carry clusters of spare cells, tied off, so that a small logic
 change can be made in metal masks alone (Hippocampus-IBUF specification,
-section 5.4). Release 2.1 is such a change: only M2, M3, V1 and V2 of the
-partition differ from release 2.0, and the top's own layout is unchanged.
-The spare flops are clock sinks and draw power while the block idles
-(section 7).
+section 5.4). The spare flops are clock sinks and draw power while the block
+idles (section 7).
 
 Each region stores two 32-byte words per row across frame ends
 (Hippocampus-IBUF specification, section 2.2). region_free, the region
@@ -90,7 +93,7 @@ section 4.1).
 ============= ============ ============= ==================================================
 Clock pin     func period  shift period  Sinks
 ============= ============ ============= ==================================================
-core_clk      1.00 ns      10 ns         top flops, 12 SRAMs, core_clk of every partition
+core_clk      0.80 ns      10 ns         top flops, 12 SRAMs, core_clk of every partition
 rx_clk0 to 3  1.28 ns      10 ns         rx_clk of partition n, through one buffer
 pclk          10 ns        10 ns         APB registers of the top
 ============= ============ ============= ==================================================
@@ -98,7 +101,10 @@ pclk          10 ns        10 ns         APB registers of the top
 The insertion delay from each clock pin is listed below. The flat figures
 come from timing the routed top with the partitions' netlists and sign-off's
 parasitics (``make clock-figures``) and are the ones to plan with. The timing
-views carry a clock tree path per clock pin.
+views carry a clock tree path per clock pin. The table holds release 2.x
+figures of the 1.0 GHz grade, the flat ones from release 2.1 in the release
+run of record 2.31 (T23) and the view ones from release 1.2 (P15, T18), and
+will be read again from release 3.0's release run.
 
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
@@ -112,12 +118,10 @@ ibuf_port core_clk   partition flops                               109 to 123 ps
 ibuf_port rx_clk     partition flops                               140 to 161 ps (P15)
 ==================== ================= ============= ============= =====================
 
-The flat figures are from release 2.1's build in the release run of
-record 2.31 (T23), which equal release 2.0's (T22) to 0.1 ps, since the
-change touched no clock net. The timing-view figures are the minimum and
-maximum clock tree paths at an input slew of 20 ps, read from the hand-off
-views of release 1.2's release build (runs P15 and T18), and were not read
-again from release 2.x's views; the top's carry the derates (section 9.1).
+The flat figures of release 2.1 equal release 2.0's (T22) to 0.1 ps. The
+timing-view figures are the minimum and maximum clock tree paths at an
+input slew of 20 ps, and were not read again from release 2.x's views. The
+top's carry the derates (section 9.1).
 The skew of core_clk over the top's and partitions' flops is 39 ps at SS,
 with the SRAMs moved by their offset, and that of the rx clocks 12 ps (T23).
 Since release 1.1 a buffer beside the core_clk pin drives the top's tree and
@@ -127,29 +131,33 @@ a trunk to each partition, and the top's flops are reached about 30 ps earlier t
 ------------------
 
 Inside the top, two groups of core_clk sinks are clocked early on purpose
-(Hippocampus-IBUF skew schedule, section 2). The SRAM clock pins lead the
-top's flops by 80 ps at SS and 50 ps at FF, which gives the write buses into
-the SRAMs their hold margin. Each partition's core_clk pin leads them by the
-partition's own insertion delay, 120 ps at SS and 72 ps at FF (P10), so that the
-partition's flops land with the top's flops and the paths across the
-partition boundary see no skew. The tolerance of every scheduled arrival is
-20 ps. The partition offset is read from the partition's timing view, so a
-partition rebuilt with a different insertion delay needs the top's clock
-tree built again with the new view. The partitions' trunks start at the pin
-buffer, the earliest point of the tree, so the top can lead a partition by
-at most about 138 ps at SS. A partition whose own insertion exceeds that
-needs a later top tree or a new offset in the skew schedule.
+(Hippocampus-IBUF skew schedule, section 2). The figures of this section are
+those of the 1.0 GHz grade, the partition's insertion delay from release
+1.0's release build (P10), and will be read again from release 3.0's release
+run. The SRAM clock pins lead the top's flops by 80 ps at SS and 50 ps at
+FF, which gives the write buses into the SRAMs their hold margin. Each
+partition's core_clk pin leads them by the partition's own insertion delay,
+120 ps at SS and 72 ps at FF (P10), so that the partition's flops land with
+the top's flops and the paths across the partition boundary see no skew. The
+tolerance of every scheduled arrival is 20 ps. The partition offset is read
+from the partition's timing view, so a partition rebuilt with a different
+insertion delay needs the top's clock tree built again with the new view.
+The partitions' trunks start at the pin buffer, the earliest point of the
+tree, so the top can lead a partition by at most about 138 ps at SS. A
+partition whose own insertion exceeds that needs a later top tree or a new
+offset in the skew schedule.
 
 3.3 Port budgets
 ----------------
 
-The budgets of the func mode are listed below. Each is the part of the clock
-period left to the chip, as an input or output delay with a minimum of 0. A
-budget counts from the clock edge as it reaches the block's own registers,
-at the register whose arrival lies nearest the clock's mean, and the hand-off
-SDC names that register with ``-reference_pin``. The top holds no register on
-the rx clocks, so the MAC budgets count from the rx_clk{n} edge at the pin.
-In shift mode every port has 4 ns.
+The budgets of the func mode are listed below for the core period of 0.8 ns.
+Each is the part of the clock period left to the chip, as an input or output
+delay with a minimum of 0. A budget counts from the clock edge as it reaches
+the block's own registers, at the register whose arrival lies nearest the
+clock's mean, and the hand-off SDC names that register with
+``-reference_pin``. The top holds no register on the rx clocks, so the MAC
+budgets count from the rx_clk{n} edge at the pin. In shift mode every port
+has 4 ns.
 
 ================================= =========== ========= ========= ===============================
 Ports                             Clock       Input     Output    Counted from
@@ -159,18 +167,17 @@ _bytes, _error
 rx{n}_fill                        rx_clk{n}             450 ps    rx_clk{n} pin
 out_*                             core_clk              550 ps    mean arrival at the top's flops
 apb_*                             pclk        4 ns      4 ns      mean arrival at the APB flops
-test_mode, scan_en                core_clk    400 ps              mean arrival at the top's flops
-scan_in, scan_out of core chains  core_clk    400 ps    400 ps    mean arrival at the top's flops
+test_mode, scan_en                core_clk    320 ps              mean arrival at the top's flops
+scan_in, scan_out of core chains  core_clk    320 ps    320 ps    mean arrival at the top's flops
 scan_in, scan_out of rx chains    rx_clk{n}   512 ps    512 ps    rx_clk{n} pin
 scan_in[50], scan_out[50]         pclk        4 ns      4 ns      mean arrival at the APB flops
 ================================= =========== ========= ========= ===============================
 
-The chip's driver of every input is modelled as a BUFx4_ASAP7_75t_L, and
-every output drives 4 fF, out_* 10 fF. The resets are bounded to 500 ps from
-their pins to every reset synchronizer, counted from the clock's edge at the
-pin without clock latency, and carry no hold check (Hippocampus-IBUF
-specification, section 4.2). Every clock crossing
-lies inside the block and is constrained there (Hippocampus-IBUF
+The core scan ports have 40% of the period. The output delay of 550 ps on
+out_* leaves 800 - 550 - 24 = 226 ps inside the block, counted from the mean
+arrival at the output registers. The chip's driver of every input is modelled as a
+BUFx4_ASAP7_75t_L, and every output drives 4 fF, out_* 10 fF. Every clock
+crossing lies inside the block and is constrained there (Hippocampus-IBUF
 specification, section 4.1).
 
 4 Resets
@@ -191,16 +198,23 @@ rx_rst_n{n}  4 rx_clk{n} cycles and 4 core_clk cycles         MAC side of port n
 preset_n     4 pclk cycles                                    APB registers
 ============ ================================================ ==============================
 
+At the core period of 0.8 ns, 16 core_clk cycles last 12.8 ns. Inside the
+block every reset reaches its synchronizers within 400 ps of its pin, half
+a core period, counted from the clock's edge at the pin without clock
+latency. The top's wire up to a partition's reset pins has 250 ps of that
+and the partition's own wire 150 ps. The resets carry no hold check
+(Hippocampus-IBUF specification, section 4.2).
+
 The resets may be released in any order. A MAC word sampled before rx_clk{n}
 edge 3 (4) after the release of core_rst_n or rx_rst_n{n} is ignored. The
 configuration reaches the core only after both core_rst_n and preset_n are
-released, and until it has been applied every port drops its frames and counts
-them in DROPPED.
-STATUS.CORE_READY reads 1 once the core is out of reset and a configuration
-transfer has completed, at the latest from pclk edge 8 (9) after the later of
-the two releases, so software waits for it before it sends traffic that must
-not be dropped. The windows after each release are given in the
-Hippocampus-IBUF interface specification, section 10.3.
+released, and until it has been applied every port drops its frames and
+counts them in DROPPED. STATUS.CORE_READY reads 1 once the core is out of
+reset and a configuration transfer has completed, at the latest from pclk
+edge 8 (9) after the later of the two releases, so software waits for it
+before it sends traffic that must not be dropped. The windows after each
+release are given in the Hippocampus-IBUF interface specification, section
+10.3.
 
 5 Fill status and pause
 =======================
@@ -212,25 +226,23 @@ occupancy reaches, and falls below a threshold T only once the occupancy is
 min(T, 24) rows under it. It moves one step at a time, holds each step for
 three core cycles and shows it on rx{n}_fill at most four rx cycles after
 the step (Hippocampus-IBUF interface specification, sections 7.2 and 7.3).
-rx{n}_fill reads 3 while core_rst_n is low, and in release 2.0 gives the fill
-level from rx edge 5 (6) after its release.
-
-In release 2.1 a disabled port asks its MAC to pause: rx{n}_fill climbs to 3
-while PORT_ENABLE of port n is 0 and stays there, and it reads 3 without a
-break from a core reset until the first configuration transfer after the
-release enables the port (interface specification, section 7.4). The pclk
-side sends the whole configuration again when the core leaves reset, and the
-APB defaults enable every port, so after a core reset a MAC of an enabled
-port is held only until that transfer takes effect (interface
-specification, section 10.3). A MAC that ignores pause is unaffected, since a
-disabled port drops and counts every frame, as in release 2.0.
+A disabled port asks its MAC to pause: rx{n}_fill climbs to 3 while
+PORT_ENABLE of port n is 0 and stays there. rx{n}_fill reads 3 while
+core_rst_n is low and, without a break, after its release until the first
+configuration transfer enables the port (interface specification, section
+7.4). The pclk side sends the whole configuration again when the core
+leaves reset, and the APB defaults enable every port, so after a core reset
+a MAC of an enabled port is held only until that transfer takes effect
+(interface specification, section 10.3). A MAC that ignores pause is
+unaffected, since a disabled port drops and counts every frame.
 
 With the band, a port held at FILL3 under sustained oversubscription makes
 its MAC send a pause and a resume frame about once every 350 core cycles in
-the reference sweep, where a fill level without the band could change level
-3 every three or four core cycles. A FILL3 of 24 rows or less is released only when the
-region is empty, so thresholds that low give little hysteresis at a port
-that bypasses.
+the reference sweep at 1.0 ns (release 2.1), and less often at 0.8 ns. A
+fill level without the band could change level 3 every three or four core
+cycles. A FILL3 of 24 rows or less is released only when the region is
+empty, so thresholds that low give little hysteresis at a port that
+bypasses.
 
 Pause is a request only. A frame that finds less room than its admission
 threshold is dropped whole and counted in DROPPED, and an admitted frame
@@ -297,11 +309,15 @@ VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.
                                                                              175.17
 ====== ===================================================================== ======================
 
-The power behind the figures is set by the specification, 12 mW for each
-fakeram7_256x256 and 3 mW for each fakeram7_256x32, with the standard cells
-at the bench's workload run. Sign-off's power check gives 170.4 mW for the
-whole block on that run (T16), 170.5 mW on release 1.2's (T18), and 171.7 mW on release 2.1's (T23). The
-static drops are listed below.
+The power behind the figures is set by the specification, 15 mW for each
+fakeram7_256x256 and 3.75 mW for each fakeram7_256x32 at 1.25 GHz, one
+access a core cycle, with the standard cells at the bench's workload run.
+The power and drops below are release 2.x figures of the 1.0 GHz grade, at
+12 and 3 mW per macro, from release 2.1 in the release run of record 2.31
+(P20, T23) and from earlier releases where named, and will be read again
+from release 3.0's release run. Sign-off's power check gives 170.4 mW for
+the whole block on the workload run (T16), 170.5 mW on release 1.2's (T18),
+and 171.7 mW on release 2.1's (T23). The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
@@ -404,7 +420,7 @@ the edge of either level read optimistic for hold, and the views carry a
 measured margin for them.
 
 The reset pins of the partition reach only its reset synchronizers, under a
-bound of 500 ps that ignores clock latency (Hippocampus-IBUF specification,
+bound of 400 ps that ignores clock latency (Hippocampus-IBUF specification,
 section 4.2). The model writer leaves out exceptions that name their end
 points, so it writes each reset pin an ordinary setup arc against the
 partition's clock pin, less the partition's own clock insertion up to the
@@ -417,10 +433,13 @@ bound without clock latency. Without the correction the reset pins read
 65.6 ps at FF, so release 1.2's margin of 111 ps at every corner fitted SS
 alone.
 
-The margins are listed below. Each is the group's worst difference to flat
-timing at that corner without it (section 9.3), rounded up to a whole ps.
-An input's margin is added to its hold arcs, and an output's is taken off
-its early clock to output delays.
+The margins are listed below. They were measured on release 1.2's release
+build of the 1.0 GHz grade (runs P15 and T18), kept through release 2.1's
+views (record 2.31), and will be measured again on release 3.0's release
+run. Each is the group's worst difference to flat timing at that corner
+without it (section 9.3), rounded up to a whole ps. An input's margin is
+added to its hold arcs, and an output's is taken off its early clock to
+output delays.
 
 ========= ========================== ===== ===== ===== ===== ==========================================
 Level     Pins                       Check SS    TT    FF    Worst difference without it, SS / TT / FF
@@ -473,7 +492,9 @@ up to 11.9 ps optimistic for hold. With the removal left out on both sides,
 cnt_* reads at most +4.5 ps (section 9.3).
 
 The groups below read optimistic by less than the 5 ps limit and have no
-margin. Their causes were looked for in the same way, path by path.
+margin. Their figures are from release 1.2's release build (runs P15 and
+T18), at 1.0 ns, and their causes were looked for in the same way, path by
+path.
 
 ========================== ================ ======= ============================================
 Pins                       Check            Worst   Cause
@@ -549,11 +570,12 @@ caught.
 
 The differences of the top's views are listed below as view slack less flat
 slack, so a positive figure means the view is optimistic. They are from
-release 2.1's hand-off views in the release run of record 2.31 (runs P20
-and T23), with the views written as described above. Release 2.0's views of
-the same run differ from them by at most 1.4 ps in any group. The shift mode gave the same figure
-for every group, corner and check as the func mode, so one table serves
-both. The setup differences come first.
+release 2.1's hand-off views of the 1.0 GHz grade in the release run of
+record 2.31 (runs P20 and T23), with the views written as described above,
+and will be read again from release 3.0's release run. Release 2.0's views
+of the same run differ from them by at most 1.4 ps in any group. The shift
+mode gave the same figure for every group, corner and check as the func
+mode, so one table serves both. The setup differences come first.
 
 ==================== ====== ============================ =============== =============== ===============
 Ports                Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
@@ -568,8 +590,8 @@ apb_* ports          56     input to register, register  -11.5 to -0.1   -9.5 to
                             read multiplexer
 ==================== ====== ============================ =============== =============== ===============
 
-The hold differences of the top's views, with the margins of section 9.2,
-are listed below.
+The hold differences of the top's views in the same run (T23), with the
+margins of section 9.2, are listed below.
 
 ==================== ====== =============== =============== ===============
 Ports                Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
@@ -583,7 +605,8 @@ apb_* ports          56     -14.4 to +2.2   -12.1 to +2.2   -9.7 to +2.3
 ==================== ====== =============== =============== ===============
 
 The setup differences of the partition's views in the top are listed below
-in the same way, over the pins of u_port0 to u_port3 (T23).
+in the same way, over the pins of u_port0 to u_port3, from release 2.1 in
+the same run (P20, T23).
 
 ==================== ====== ============================ =============== =============== ===============
 Pins                 Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
@@ -599,9 +622,9 @@ scan_out outputs     48     register to chain output     -3.8 to -0.2    -3.2 to
 core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to 0.0     -0.1 to 0.0
 ==================== ====== ============================ =============== =============== ===============
 
-The hold differences of the partition's views in the top, with the margin
-of section 9.2 on beat_*, are listed below. The reset pins have no hold
-check on either side.
+The hold differences of the partition's views in the top in the same run
+(P20, T23), with the margin of section 9.2 on beat_*, are listed below. The
+reset pins have no hold check on either side.
 
 ==================== ====== =============== =============== ===============
 Pins                 Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
@@ -627,7 +650,7 @@ sign-off's.
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin (T23).
+clock pin, from release 2.1 in the release run of record 2.31 (T23).
 
 ========= ======================== ======================== =====================
 Clock     Flat, latest port        View, maximum clock      View less flat

@@ -27,7 +27,7 @@ marks an input that is synchronized inside the block.
 ================ ===== ===== ========== ================================================
 Name             Dir   Width Clock      Description
 ================ ===== ===== ========== ================================================
-core_clk         in    1     (clock)    Core clock, 1.0 GHz
+core_clk         in    1     (clock)    Core clock, 1.25 GHz
 core_rst_n       in    1     async      Core reset, active low
 rx_clk{n}        in    1     (clock)    Port n MAC clock, 781.25 MHz
 rx_rst_n{n}      in    1     async      Port n receive reset, active low
@@ -64,7 +64,8 @@ scan_out         out   99    per chain  Scan chain outputs (section 4)
 
 The port budgets at the top are an input delay of 450 ps and an output delay
 of 450 ps on the MAC buses, an output delay of 550 ps on out_*, 4 ns each way
-on APB, and 40% of the period on the scan ports.
+on APB, and 40% of the period on the scan ports (320 ps on the core
+chains).
 
 3 Partition ports
 =================
@@ -252,8 +253,8 @@ frame's first word (the word is sampled at the next rx_clk edge) to the
 core_clk edge at which out_valid rises with the beat that holds that word. It
 applies to frames whose port holds no stored data. The limit is four
 rx_clk and eight core_clk periods, 4 x 1.28 + 8 T ns with a core period of
-T ns, which is 13.12 ns at 1.0 ns. The design's worst case is below
-3 x 1.28 + 8 T ns, 11.84 ns at 1.0 ns (Hippocampus-IBUF specification,
+T ns, which is 11.52 ns at 0.8 ns. The design's worst case is below
+3 x 1.28 + 8 T ns, 10.24 ns at 0.8 ns (Hippocampus-IBUF specification,
 section 2.4). The testbench reports the maximum as bypass_latency_ps.
 
 6.4 Throughput
@@ -381,9 +382,9 @@ Threshold rewritten          The new value is used from the target loaded at
                              as the new bands allow.
 core_rst_n during a fall     The level and the target are lost. rx_fill
                              reads 3 while the core side is in reset (section
-                             10.2), and after the release the level starts from
-                             0 and rises to the count reached of the empty
-                             region.
+                             10.2). After the release the target and the level
+                             start at 3, and they fall by the rule above once
+                             the first transfer enables the port (section 7.4).
 rx_rst_n during a fall       The fill level is kept in the core and the fall
                              goes on. rx_fill shows the level through the reset
                              and after the release (section 10.2).
@@ -466,23 +467,22 @@ leaves 3 at an occupancy of 136 (FILL3 - 24), never at 137. The sweep lasts
 for the first climb to FILL3, FILL3 / r cycles, and about twelve of the
 longest periods, which is 7 us at 1.0 ns.
 
-7.4 Disabled ports, release 2.1
--------------------------------
+7.4 Disabled ports
+------------------
 
-In release 2.1 a disabled port asks its MAC to pause, so that the MAC holds
-its frames instead of sending frames that the block drops. While
-PORT_ENABLE of a port is 0, reached and held (section 7.2) are both taken as
-3, so the target is 3, and the level climbs to 3 in single steps of three
-core cycles and stays there. The enable acts at the same cycle as the fill
-thresholds: the target loaded at edge A + 2 of the transfer (section 9.4) is
-the first formed with the new enable. A core reset starts the target, the
-level and level_code at level 3 (Gray code 10, which rx_fill shows as binary
-3), and the core's copy of the configuration resets with every port
-disabled, so rx_fill reads 3 without a break from the core reset until the
-first transfer after the release enables the port. It then falls by the
-rule of section 7.2. In release 2.1 this replaces the row "core_rst_n during
-a fall" of section 7.2, whose level started from 0. Admission is unchanged:
-a disabled port still drops and counts every frame that its MAC sends.
+A disabled port asks its MAC to pause, so that the MAC holds its frames
+instead of sending frames that the block drops. While PORT_ENABLE of a port
+is 0, reached and held (section 7.2) are both taken as 3, so the target is 3,
+and the level climbs to 3 in single steps of three core cycles and stays
+there. The enable acts at the same cycle as the fill thresholds: the target
+loaded at edge A + 2 of the transfer (section 9.4) is the first formed with
+the new enable. A core reset starts the target, the level and level_code at
+level 3 (Gray code 10, which rx_fill shows as binary 3), and the core's copy
+of the configuration resets with every port disabled, so rx_fill reads 3
+without a break from the core reset until the first transfer after the
+release enables the port. It then falls by the rule of section 7.2. A
+disabled port still drops and counts every frame that its MAC sends (section
+7.1).
 
 A transfer that changes PORT_ENABLE can add up to three changes of rx_fill
 beyond the bound of section 7.3, and one pause or resume frame.
@@ -509,7 +509,7 @@ region                        80, every threshold is held, so rx_fill stays 3
 Enabled during a climb to 3,  These cannot occur. A disable's climb ends by edge
 or during a fall              A + 9, a port falls only while enabled, and a
                               transfer is in flight for at least four pclk
-                              cycles (40 core cycles, see CFG_BUSY in section
+                              cycles (50 core cycles, see CFG_BUSY in section
                               9.2), so the next transfer comes later. An enable
                               therefore always finds the level at 3.
 core_rst_n while disabled     rx_fill reads 3 during the reset (section 10.2), and
@@ -713,7 +713,7 @@ Each domain leaves reset through a two-flop reset synchronizer. The windows
 after release are listed below in each domain's own cycles. Edge k is the
 k-th edge of that clock at the domain's registers after the rise of the
 reset input reaches them. A reset wire inside the block is bounded to
-500 ps, and each clock reaches the registers up to 350 ps after its pin, so
+400 ps, and each clock reaches the registers up to 350 ps after its pin, so
 counted at the block's pins each window can move by one edge either way
 (the integration notes give the delays). When edge 1 falls so
 close to the rise that the first stage resolves to the old value, each count
@@ -734,9 +734,10 @@ core_rst_n   pclk        Core register reads are served from edge 3 (4). Earlier
 rx_rst_n{n}  rx_clk{n}   A word is taken if it is sampled at edge 3 (4) or later. Later words
                          of a frame whose start came earlier are counted once in DROPPED.
 rx_rst_n{n}  core_clk    The flush acts up to edge 2 (3), and FIFO words are handled
-                         normally from edge 3 (4). The first word taken after the release
-                         cannot be read by the core before 5.8 ns after the rise, later than
-                         core edge 4 (at most 4.0 ns), so no new word is flushed.
+                         normally from edge 3 (4). The first word taken after the release is
+                         sampled at rx edge 3 and written at rx edge 4, at least 3.84 ns
+                         after the rise, which is later than core edge 4 (at most 3.2 ns).
+                         No new word is therefore flushed.
 preset_n     pclk        Accesses that complete at edge 3 (4) or later are served. Earlier
                          ones complete with apb_pslverr, apb_prdata 0 and no effect. The
                          defaults are applied in the core before edge 6 (7), and CORE_READY

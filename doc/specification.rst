@@ -7,9 +7,9 @@ Hippocampus-IBUF specification
 
 Hippocampus-IBUF is the ingress buffer in front of one ingress pipeline of
 the switch. Four 200GbE MACs deliver 256-bit words at 781.25 MHz, and the
-block gives the pipeline one 512-bit beat per core_clk cycle at 1.0 GHz
-(512 Gb/s). Four ports at line rate offer 800 Gb/s, so the output is
-oversubscribed 1.56:1, and the excess is held in a 16 KB region per port.
+block gives the pipeline one 512-bit beat per core_clk cycle at 1.25 GHz
+(640 Gb/s). Four ports at line rate offer 800 Gb/s, so the output is
+oversubscribed 1.25:1, and the excess is held in a 16 KB region per port.
 
 A beat is sent straight to the output when its port has nothing stored and
 the beat wins arbitration. This is the bypass path. A beat that loses is
@@ -126,7 +126,13 @@ sends the resulting level to the MAC as rx_fill for pause generation. The
 level rises as soon as a threshold is reached but falls below it only once
 the occupancy is min(T, 24) rows under the threshold T, so that a port held
 at a threshold does not make its MAC send a stream of pause and resume
-frames (interface specification, sections 7.2 and 7.3).
+frames (interface specification, sections 7.2 and 7.3). While the port is
+disabled the fill status takes the counts reached and held as 3, so a
+disabled port asks its MAC to pause instead of sending frames that would be
+dropped. A core reset starts the target and the level at 3, and the core's
+copy of the configuration resets with every port disabled, so rx_fill reads
+3 from the core reset until the first transfer after the release enables
+the port (interface specification, section 7.4).
 
 2.2 Top
 -------
@@ -177,6 +183,17 @@ passes through its stored stream. Every frame has at least two words (the
 partition drops one-word frames), so a row holds at most one start, and no
 word carries both start and end. Every row therefore carries its own
 numbers, including the rows of a frame that became stored in its middle.
+
+A frame that is closed early (a start while it is open, or its port's rx
+reset) ends with a closing beat marked end and error. When the frame has
+sent no beat yet, the packer still holds its first word W, and the closing
+beat carries W and a second word, with start, end and error. Its byte count
+is never 1 to 32 (it is 0, or 33 to 63 when the FIFO presents an end word in
+that cycle), so the beat is two words. W is therefore stored with start and
+the second word with end and error, never as a single word with start and
+end, which would read as an empty half. The rule holds also when rx_rst_n
+closes a frame whose only word is in the packer while its port is stored
+with a full pending word, the case that make close-bench drives.
 
 2.2.2 Write side
 ^^^^^^^^^^^^^^^^
@@ -291,8 +308,8 @@ delayed by two registers to land with it, so that every admission decision
 uses one transfer's enable and threshold together. The cycles at which a
 transfer takes effect are given in the interface specification, section 9.4.
 
-The partition's cfg_* input budget follows from the short hop and is derived
-below at SS.
+The partition's cfg_* input budget follows from the short hop alone, not
+from the core period, and is derived below at SS.
 
 ========================== ======== ==========================================
 Item                       Delay    Basis
@@ -300,9 +317,12 @@ Item                       Delay    Basis
 stage clock to output      50 ps    scan flop of the top into one buffer load
 buffer and wire            40 ps    up to 20 um on M2 to M4 into the pin
 placement margin           60 ps    region edge to the farthest cfg_* pin
-cfg_* input budget         150 ps   sum, against 400 ps for the other core
-                                    inputs, which come from the store column
+cfg_* input budget         150 ps   sum, against 300 ps for region_free, which
+                                    comes from the store column
 ========================== ======== ==========================================
+
+The budget is the same in both grades (section 4.1). At placement at 0.8 ns
+the partition reads +73.2 ps on its cfg_* inputs.
 
 Hold on the hop is short by nature, since the stage and the partition's first
 registers are clocked at the same time. The top's hold repair therefore
@@ -310,6 +330,30 @@ keeps a reserve of 10 ps on every cfg_* pin at FF beyond the limit, which
 covers the largest measured margin of the partition's timing views (9 ps,
 integration notes, section 9.2), so that a later change to the partition's
 views does not turn this hop into a hold miss.
+
+2.2.7 Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every core-side path across the partition boundary runs from a register at
+one level to a register at the other. The partition's constraints bound its
+own share by the input or output delay of the pin, and the rest is the top's
+hop between the pin and its register in the store column or the
+configuration stage. Both sides and the hop must fit the core period less
+its setup uncertainty, 800 - 24 = 776 ps. The budgets of both grades are
+listed in section 4.1.
+
+In release 2.0 at 1.0 ns the partition's share of region_free into the
+admission margin was 1,000 - 30 - 400 - 161.2 = 408.8 ps at placement. With
+the same budget of 400 ps at 0.8 ns it would have 800 - 24 - 400 = 376 ps,
+and the path would miss by 32.8 ps. The region_free budget is therefore
+300 ps. In the baseline at 0.8 ns (runs P21 and T24) the partition then
+reads +68.3 ps at placement, and the top's hop from the store column
+register to the partition pin reads +270.9 ps at the top's placement with
+the partition's timing view.
+
+The beat_* and cnt_* outputs keep 400 ps. The partition's own share of them
+is about 180 ps (+195.6 ps at placement), and the top's worst path from these
+pins reads +101.4 ps at placement.
 
 2.3 Pipeline
 ------------
@@ -351,7 +395,7 @@ beat of that port can.
 The latency runs from the MAC's launch of a frame's first word to the rise of
 out_valid with the beat that holds it, as defined in the interface
 specification, section 6.3. The limit is four rx_clk and eight core_clk
-periods, 4 x 1.28 + 8 x 1.0 = 13.12 ns.
+periods, 4 x 1.28 + 8 x 0.8 = 11.52 ns.
 
 The write pointer for word 2 leaves at rx edge 3, 3 x 1.28 = 3.84 ns after
 launch, and reaches the synchronizer after the crossing delay d. The first
@@ -360,12 +404,13 @@ arrival. This covers an edge just before the arrival as well as an edge at
 the arrival whose first stage resolves to the old value. Six more core edges
 follow (section 2.3). The latency is therefore at most
 
-   3 x 1.28 + d + 7 x 1.0 = 10.84 ns + d.
+   3 x 1.28 + 7 x 0.8 + d = 9.44 ns + d.
 
-The pointer crossings are constrained well inside one core period, so
-d < 1.0 ns and the latency stays below 3 x 1.28 + 8 x 1.0 = 11.84 ns. This
-leaves at least 1.28 ns, one rx period, against the limit. The later words
-and beats of a frame follow at the MAC rate and do not add to the figure.
+The write pointer's crossing is bounded to half a core period, 400 ps
+(section 4.1), so d lies well inside one core period and the latency stays
+below 3 x 1.28 + 8 x 0.8 = 10.24 ns. This leaves at least 1.28 ns, one rx
+period, against the limit. The later words and beats of a frame follow at
+the MAC rate and do not add to the figure.
 
 3 Throughput
 ============
@@ -378,27 +423,29 @@ W / 2 row writes and W / 2 row reads, whatever its length.
 At line rate a frame of B bytes occupies (B + 20) x 8 / 200 ns of the MAC
 (20 bytes of preamble and gap), and never less than its ceil(B / 32) words
 at 1.28 ns each. The MAC bus carries at most one word per 1.28 ns, so a port
-never brings more than 0.391 rows per core cycle. The macro operations of
-one port are listed below for two stored ports sharing the output, each
-granted every other cycle.
+never brings more than 0.8 / 1.28 / 2 = 0.3125 rows per core cycle. The
+macro operations of one port are listed below for two stored ports sharing
+the output, each granted every other cycle.
 
 ========== ===== ============ ============ =========== ==========
 Frame      Words Frame period Rows written Rows read   Operations
 ========== ===== ============ ============ =========== ==========
-64 bytes   2     3.36 ns      0.298        0.500       0.798
-65 bytes   3     3.84 ns      0.391        0.375       0.766
-79 bytes   3     3.96 ns      0.379        0.375       0.754
-80 bytes   3     4.00 ns      0.375        0.375       0.750
-129 bytes  5     6.40 ns      0.391        0.417       0.807
-1518 bytes 48    61.52 ns     0.390        0.500       0.890
+64 bytes   2     3.36 ns      0.238        0.500       0.738
+65 bytes   3     3.84 ns      0.313        0.375       0.688
+79 bytes   3     3.96 ns      0.303        0.375       0.678
+80 bytes   3     4.00 ns      0.300        0.375       0.675
+129 bytes  5     6.40 ns      0.313        0.417       0.729
+1518 bytes 48    61.52 ns     0.312        0.500       0.812
 ========== ===== ============ ============ =========== ==========
 
 Rows written are words per core cycle over two. Rows read are half the words
 of the beats that the port sends in half the cycles (a 65-byte frame is a
-beat of two words and one of one). With three or four stored ports each port
-is granted at most every third cycle and needs at most 0.72 operations. The
-output therefore carries one beat per core cycle while two or more ports
-hold stored data, at every frame length.
+beat of two words and one of one), and do not depend on the period. With
+three or four stored ports each port is granted at most every third cycle
+and needs at most 0.65 operations. The output therefore carries one beat per
+core cycle while two or more ports hold stored data, at every frame length.
+At 1.0 ns a port brings up to 0.391 rows per core cycle, and the table's
+largest figure is 0.890 operations (1,518 bytes).
 
 The margin is spent in short runs. A forced write takes a read cycle, and a
 flush takes half a row. The read buffer holds up to two beats beyond the one
@@ -420,16 +467,73 @@ of the period and hold uncertainty is 10 ps in both modes.
 ============== ================= =========== ============ ============== ==============
 Clock          Source            func period shift period setup (func)   setup (shift)
 ============== ================= =========== ============ ============== ==============
-core_clk       switch PLL        1.00 ns     10 ns        30 ps          300 ps
+core_clk       switch PLL        0.80 ns     10 ns        24 ps          300 ps
 rx_clk0 to 3   MAC of port n     1.28 ns     10 ns        38.4 ps        300 ps
 pclk           management fabric 10 ns       10 ns        300 ps         300 ps
 ============== ================= =========== ============ ============== ==============
 
 All clocks are asynchronous to each other in both modes. Every crossing is
 constrained by a maximum delay that ignores clock latency, together with a
-hold false path, not by clock groups. A Gray pointer's bound is under
-the shorter of its two periods, so at most one step is in flight on the
-crossing.
+hold false path, not by clock groups.
+
+The design is built in two grades. Release 3.0 is the 1.25 GHz grade and
+release 2.1 the 1.0 GHz grade. Both are the same block cycle for cycle, and
+they differ only in the core period. The rx clocks, pclk and the 100 MHz
+scan shift are the same in both, and so are the levels, pins, edges, modes
+and outline goals. Every figure that follows from the core period is listed
+below for both grades.
+
+========================== ================== ================== ==================================
+Item                       1.0 GHz grade      1.25 GHz grade     Basis
+========================== ================== ================== ==================================
+core_clk period            1.0 ns             0.8 ns
+setup / hold uncertainty   30 / 10 ps         24 / 10 ps         3% of the period, and 10 ps
+core scan ports, func      400 ps             320 ps             40% of the period
+request, acknowledge       1,000 ps           800 ps             one core period
+vector, snapshot           2,000 ps           1,600 ps           two core periods
+Gray pointers, fill level  500 ps             400 ps             half a core period
+FIFO entry read            1,000 ps           800 ps             one core period
+reset, pin to synchronizer 500 ps (300 + 200) 400 ps (250 + 150) half a core period, top's and
+                                                                 partition's shares (section 4.2)
+region_free input          400 ps             300 ps             partition's path at placement
+                                                                 (section 2.2.7)
+beat_*, cnt_* outputs      400 ps             400 ps             partition's path at placement
+                                                                 (section 2.2.7)
+cfg_* inputs               150 ps             150 ps             the hop alone (section 2.2.6)
+out_* output delay         550 ps             550 ps             parser's first stage, fixed
+out_* left inside          420 ps             226 ps             period less 550 ps and setup
+                                                                 uncertainty
+bypass latency limit       13,120 ps          11,520 ps          4 x 1.28 ns + 8 core periods
+                                                                 (section 2.4)
+output rate                512 Gb/s, 1.56:1   640 Gb/s, 1.25:1   one beat a core cycle, against
+                                                                 800 Gb/s offered (section 3)
+SRAM power for IR          12 and 3 mW        15 and 3.75 mW     one access a core cycle
+                                                                 (section 7)
+idle power                 15% of full load   15% and 6.19 mW    package's idle budget (section 7)
+clock tree, cell shares    limits             same limits        absolute
+========================== ================== ================== ==================================
+
+Setup uncertainty stays 3% of the period, 24 ps at 0.8 ns, and hold
+uncertainty 10 ps. The ports of the core scan chains have 40% of the period
+in func mode, 320 ps. A configuration or counter request and its acknowledge
+each carry one bit into a synchronizer and are bounded to one core period,
+800 ps. The configuration vector and the counter address are held while the
+request is high and taken two core edges after the request's first stage,
+and the counter snapshot is held until the next request, so both are
+bounded to two core periods, 1,600 ps.
+
+The Gray write and read pointers and the fill level are bounded to half a
+core period, 400 ps, under the shorter of their two periods, so that at most
+one step is in flight on the crossing and wire delay takes little of the
+latency margin. A FIFO entry is read at least two core cycles after its
+pointer step is sampled, so its bound of one core period, 800 ps, leaves a
+cycle in hand.
+
+The out_* output delay stays 550 ps, since the parser's first stage across
+the die does not move. It leaves 800 - 550 - 24 = 226 ps from the mean clock
+arrival at the output registers. The limits on insertion delay, skew, the
+scheduled arrivals and the shares of hold cells and SLVT cells are the same
+in absolute terms in both grades.
 
 4.2 Resets
 ----------
@@ -466,13 +570,13 @@ jump, and no stale entry can be read as a new word after an rx reset.
 
 The reset inputs are asynchronous, so timing checks only their raw wires.
 Every path from a reset pin to a reset synchronizer, at the top and inside
-the partitions, must arrive within 500 ps of the pin. The bound counts from
-the pin and ignores clock latency, at both levels and in flat timing, so
-these checks do not change when the clock tree gets deeper. The top's wire
-up to a partition's reset pins has 300 ps of it, and the partition's own
-wire the other 200 ps, which the partition's constraints give as the input
-delay of its reset pins. The bound protects the
-release counts of the interface specification (section 10.3). Those counts
+the partitions, must arrive within 400 ps of the pin, half a core period.
+The bound counts from the pin and ignores clock latency, at both levels and
+in flat timing, so these checks do not change when the clock tree gets
+deeper. The top's wire up to a partition's reset pins has 250 ps of it, and
+the partition's own wire the other 150 ps, which the partition's
+constraints give as the input delay of its reset pins. The bound protects
+the release counts of the interface specification (section 10.3). Those counts
 allow one edge more where a synchronizer's first stage resolves late, and
 no more. Two synchronizers of one domain therefore must take the release at
 the same edge or at adjacent edges, which holds while their wires differ by
@@ -483,7 +587,7 @@ The largest wire that this allows in each domain is listed below.
 =========== ========= ======== =========== ===============
 Domain      Period    Skew     Uncertainty Largest wire
 =========== ========= ======== =========== ===============
-core_clk    1,000 ps  100 ps   30 ps       870 ps
+core_clk    800 ps    100 ps   24 ps       676 ps
 rx_clk{n}   1,280 ps  80 ps    38 ps       1,162 ps
 pclk        10,000 ps 100 ps   300 ps      9,600 ps
 =========== ========= ======== =========== ===============
@@ -491,10 +595,12 @@ pclk        10,000 ps 100 ps   300 ps      9,600 ps
 The same wire also carries the assertion. core_rst_n clears the top's
 synchronizer output at once, and out_valid is cleared at the next register
 edge through a timed path, which meets the two cycles of the interface
-specification (section 10.2) for any wire below one period. The bound is set
-at 500 ps for every reset, well inside the smallest limit of 870 ps, so that
-a later floorplan keeps a margin of more than a third of the core period.
-The bound applies in shift mode as well.
+specification (section 10.2) for any wire below one period. The bound of
+400 ps lies 276 ps inside the smallest limit of 676 ps (870 ps at 1.0 ns),
+more than a third of the core period (267 ps), so that a later floorplan
+keeps a margin. At placement the worst path inside the partition reads
+296.9 ps from the pin with the top's share of 250 ps, about 47 ps of
+partition wire. The bound applies in shift mode as well.
 
 4.3 Modes
 ---------
@@ -623,7 +729,8 @@ Top       core_clk +118.9 ps     a read register through the scan outputs; the
 Top       rx_clk   +230.9 ps     partition scan output to the top's scan output
 ========= ======== ============= ======================================================
 
-The figures are those of the builds of runs P9 and T11.
+The figures are those of the builds of runs P9 and T11, at a core period of
+1.0 ns.
 
 5.4 Spare cells
 ---------------
@@ -632,6 +739,9 @@ Both levels carry clusters of spare cells, so that a later small logic
 change can be made by changing metal masks only. Such a change adds,
 removes, moves and resizes no cell. It connects spare cells with new wires
 on the lowest metal layers, and the partition's M5 and M6 stay as they are.
+The flow's ECO stage (flow/eco) maps the change onto the spares, routes its
+wires with every other net held as it was, and lists the masks that
+change.
 
 Every cluster holds the same generic mix of LVT cells, the threshold of the
 function's logic and flops, so that a change not yet known finds what it
@@ -813,13 +923,24 @@ Top       M7     0.544 um  10.8 um      straps, onto the partitions' M6 pins
 Top       M8, M9 1.6 um    8.0 um       straps, per VDD and VSS pair
 ========= ====== ========= ============ ==========================================
 
-For IR analysis each fakeram7_256x256 draws 12 mW and each fakeram7_256x32
-draws 3 mW, 27 mW per column and 108 mW for the block. Over a column pitch of
-95.904 um and a column height of 127.08 um this is about 2.2 W/mm2. The
+For IR analysis each macro is taken to make one access a core cycle. A
+fakeram7_256x256 then draws 15 mW and a fakeram7_256x32 3.75 mW at 1.25 GHz,
+the 12 and 3 mW of the 1.0 GHz grade scaled with the clock, which gives
+33.75 mW per column and 135 mW for the block. Over a column pitch of
+95.904 um and a column height of 127.08 um this is about 2.8 W/mm2. The
 static drop limit of 2% per rail is shared between the levels because their
 drops add. The top is allowed 1.7% and a partition 0.3%. The M8 and M9 straps
 are therefore denser and wider than a stock grid, and put two straps of each
 rail under every bump pad.
+
+The block's standard-cell power at TT with every port idle and its clocks
+running (testbench run idle) must be at most 15% of that at full load (run
+workload), and at most 6.19 mW. The second limit is the package's idle
+budget, from which the ratio was set as 15% of release 2.0's full-load
+standard-cell power at 1.0 GHz, 0.15 x 41.27 mW in the same run and corner.
+Full-load power rises with the clock, so at 1.25 GHz the ratio alone would
+admit about 7.7 mW (Hippocampus-IBUF design review, H3). make idle-power
+reports both figures.
 
 8 Sizes
 =======
@@ -843,8 +964,12 @@ total                        7,120  3,750 registers, 1,426.6 um2
 ============================ ====== ====================================================
 
 The partition counts at each depth and the top's own counts are listed below
-against the planned figures. The plan's figures were estimates, and each
-level's plan is now twice its first synthesis (56,000 and 14,200 cells).
+against the planned figures. The plan's figures were estimates. Sign-off's
+cell settings are twice each level's first synthesis, 56,000 for the top's
+own logic (28,000 cells) and 14,200 for the partition (7,100 cells), and its
+size check bars 1.5 times the setting, 84,000 and 21,300 synthesized cells.
+The top's own logic synthesizes to 55,302 cells in release 2.0 with the
+word-packed store, within that bar.
 
 ==================== ========== ======= ====================================================
 Level                Planned    Cells   Note
@@ -1016,10 +1141,12 @@ target allows, and with three equal thresholds rx_fill never rests at 1 or
 Run           Added checks
 ============= ===============================================================================
 admission     The reference sweep of the interface specification, section 7.3, for
-              7 us: port 0 with thresholds 40, 80 and 160 and a MAC that pauses while
-              rx_fill reads 3, ports 1 to 3 at line rate. Prints fill_changes_per_1000
-              and fails outside 4.3 to 6.5 or when rx_fill leaves 3 with the occupancy
-              provably above 136 rows.
+              the first climb and about twelve sweep periods: port 0 with thresholds
+              40, 80 and 160 and a MAC that pauses while rx_fill reads 3, ports 1 to 3
+              at line rate. Prints fill_changes_per_1000 and fails outside the window
+              of that section at the bench's core period (4.3 to 6.5 at 1.0 ns, 1.9 to
+              2.9 at 0.8 ns) or when rx_fill leaves 3 with the occupancy provably above
+              136 rows.
 idle          Four ports filled to about 80 rows and drained, with thresholds 1, 23 and
               300, three equal at 40 and at 23, and 48, 300 and 12 out of order; then
               three equal at 24 and at 25, and equal thresholds just above the first
@@ -1034,25 +1161,29 @@ therefore show level 1 or more within 20 ns of the first dropped frame's
 first word.
 
 The figures of the sign-off bench (signoff run signoff/ibuf.toml --only
-lock,design,bench) are listed below.
+lock,design,bench) are listed below. They are release 2.1's at a core period
+of 1.0 ns, from the release run of record 2.31, apart from the bypass
+latency, which is also given for the same RTL at 0.8 ns.
 
-=========================== ============ =========== ====================================
-Figure                      Run          Result      Limit
-=========================== ============ =========== ====================================
-output_rate_permille        workload     1000        1000, over a 3,022-cycle window
-bypass_latency_ps           latency      10,840      13,120, over 25 phases
-core_ready_after_release_ns resets_core  49          pclk edge 8 after release, or 9
-stored_rate_permille        every run    1000        1000, the locked goal reads the lowest
-drain_alone_rate_permille   two_stored   1000        1000, one port granted every cycle
-peak_occupancy              admission    237         region of 256 rows
-limit_occupancy             admission    238         region of 256 rows, admission at 232
-case_*_port0_alone_permille cases        968 to 1000 none, one port granted every cycle
-=========================== ============ =========== ====================================
+=========================== ============ ================= ====================================
+Figure                      Run          Result            Limit
+=========================== ============ ================= ====================================
+output_rate_permille        workload     1000              1000, over a 3,022-cycle window
+bypass_latency_ps           latency      9,372 at 0.8 ns,  11,520 at 0.8 ns, 13,120 at 1.0 ns,
+                                         10,840 at 1.0 ns  over 25 phases
+core_ready_after_release_ns resets_core  49                pclk edge 8 after release, or 9
+stored_rate_permille        every run    1000              1000, the locked goal reads the lowest
+drain_alone_rate_permille   two_stored   1000              1000, one port granted every cycle
+peak_occupancy              admission    237               region of 256 rows
+limit_occupancy             admission    238               region of 256 rows, admission at 232
+case_*_port0_alone_permille cases        968 to 1000       none, one port granted every cycle
+=========================== ============ ================= ====================================
 
-The simulation has no crossing delay, so bypass_latency_ps equals the bound
-of section 2.4 with d = 0. A first synchronizer stage that resolves a cycle
-late is not simulated either, and the 11.84 ns bound rests on the
-derivation.
+The simulation has no crossing delay, so bypass_latency_ps reaches at most
+the bound of section 2.4 with d = 0. At 1.0 ns it equals that bound
+(10.84 ns), and at 0.8 ns the 25 phases come within 68 ps of it (9.44 ns). A
+first synchronizer stage that resolves a cycle late is not simulated either,
+and the 10.24 ns bound rests on the derivation.
 
 Three scripts cover what the bench cannot. The four-state simulation
 (make xprop) runs the top on the RTL and on the synthesized netlists and
@@ -1086,8 +1217,8 @@ The following are not exercised or not checked exactly.
 * A region that fills to 256 rows, and so a write into a full region and the
   OVERFLOW count. A stored port is granted at least one beat in four cycles,
   so at least 0.19 rows a cycle are read while the last admitted frame brings
-  0.39, and a region held at its admission limit of 232 claimed rows peaks at
-  an OCCUPANCY of 238 rows (run admission).
+  at most 0.31 (0.39 at 1.0 ns). A region held at its admission limit of 232
+  claimed rows peaked at an OCCUPANCY of 238 rows in run admission at 1.0 ns.
 * Forced writes on ports 1 to 3. Only port 0 is taken through them; the four
   store units are one module.
 * The stored rate over the wider interval in which a port merely holds
@@ -1121,69 +1252,3 @@ The following are not exercised or not checked exactly.
     rule prevents (interface specification, section 7.1), so no write meets a
     full region and the mutant changes nothing. Run admission fails if the
     claimed rows that the bench can prove of any port pass 256.
-
-10 Release 2.1
-==============
-
-10.1 The change
----------------
-
-Release 2.1 makes a disabled port pause its MAC (interface specification,
-section 7.4). While cfg_enable is 0 the fill status takes the counts reached
-and held as 3, and a core reset starts the target, the level and level_code
-at level 3. The change is made on release 2.0's routed partition from spare
-cells alone, so that only metal masks change. The RTL and bench changes
-stand as patches in eco/, which make applies to a copy in build/eco/src.
-
-The target and level registers have synchronous resets, so the new reset
-values and the enable are logic before their D pins, and no flop is added,
-removed or retyped. With F = NAND2(core_reset_n, cfg_enable), each target
-bit takes INV(NOR2(D, F)) and each level bit NAND2(INV(D), core_reset_n),
-where D is the bit's release 2.0 input. level[1] and level_code[1] share one
-D net and so one new gate. level_code[0] is unchanged.
-
-10.2 Partition
---------------
-
-The change takes nine spare gates of the two clusters nearest the target and
-level registers (flow/eco/port_patch.tcl). A gate that feeds another new gate
-is sought halfway between that gate's spare and its registers, so that each
-pair stays in one cluster. The spares' tie connections are cut, and the nets
-that lost pins are trimmed from the cut pins outward.
-
-The new wires are routed in a scratch session from the release DEF in which
-every other net is made special with its shapes as special wires, so that
-the router can neither move nor reroute it (flow/eco/port_route.tcl). A net
-that gains pins keeps its wire and takes a branch to a point on its own wire.
-The wires are routed on M1 to M3, or to M4 where M3 does not route clean, and
-flow/eco/splice_def.py writes them into the release DEF, whose cells, fill
-included, and other nets stay exactly as they were. Make checks that every
-component line is the release's, the routed result is checked against the
-rules, and flow/eco/mask_diff.py lists the GDS layers that differ from
-release 2.0's.
-
-10.3 Top
---------
-
-The patched partition's abstract equals release 2.0's pin for pin, which
-make checks. The top is signed off on the patched partition's timing views
-and GDS before its own state is settled. Where it holds, release 2.1's top is
-release 2.0's routed top itself, with its GDS merged again with the patched
-partition. Where the new views need a repair, the top takes a metal-only
-step of its own from its spares, with its own frozen table.
-
-10.4 Sign-off
--------------
-
-The patched partition has a sign-off configuration of its own
-(signoff/ibuf_port_eco.toml) with the same locked limits and a frozen table
-whose start is release 2.0's routed partition. It keeps the pins, their
-order, the outline, the clock tree and the base layers (every cell, fill
-included, with its master and place), and holds every layer that the change
-does not need (V0, V3 to V9, M4 to M9). Its goals allow no cell added,
-removed, moved or resized, and the nets rerouted that the change needs.
-Equivalence proves the patched partition equal to the patched RTL's
-synthesized netlist, and rtl to the patched RTL. The top's configuration
-(signoff/ibuf_eco.toml) names release 2.0's top files and has no frozen
-table, since a frozen table on an unchanged top would compare its layout
-with itself. Both configurations run the patched bench.
