@@ -40,7 +40,10 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Setup repair on the routes
-repair_design
+# Slews are repaired to 10% under the library's 320 ps. Sign-off lumps each
+# wire segment's capacitance at its far end and read 332 ps on scan_en
+# leaves that met the limit exactly here (baseline at 0.8 ns).
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 
 global_route -start_incremental
