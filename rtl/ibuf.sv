@@ -289,7 +289,8 @@ module ibuf
   // Store controllers and regions
   // ---------------------------------------------------------------------------
 
-  logic [PORTS-1:0]                 request;
+  logic [PORTS-1:0]                 request_kept;
+  logic [PORTS-1:0]                 request_granted;
   logic [PORTS-1:0]                 grant;
   logic [PORTS-1:0]                 read_valid;
   logic [PORTS-1:0][STORE_BITS-1:0] read_beat;
@@ -297,83 +298,87 @@ module ibuf
   logic [PORTS-1:0][FREE_BITS-1:0]  occupancy;
 
   ibuf_store u_store0 (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid[0]),
-    .beat_data      (beat_data[0]),
-    .beat_start     (beat_start[0]),
-    .beat_end       (beat_end[0]),
-    .beat_bytes     (beat_bytes[0]),
-    .beat_error     (beat_error[0]),
-    .beat_seq       (beat_seq[0]),
-    .region_free    (region_free[0]),
-    .request        (request[0]),
-    .grant          (grant[0]),
-    .read_valid     (read_valid[0]),
-    .read_beat      (read_beat[0]),
-    .overflow_count (cnt_overflow[0]),
-    .occupancy      (occupancy[0])
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid[0]),
+    .beat_data       (beat_data[0]),
+    .beat_start      (beat_start[0]),
+    .beat_end        (beat_end[0]),
+    .beat_bytes      (beat_bytes[0]),
+    .beat_error      (beat_error[0]),
+    .beat_seq        (beat_seq[0]),
+    .region_free     (region_free[0]),
+    .request_kept    (request_kept[0]),
+    .request_granted (request_granted[0]),
+    .grant           (grant[0]),
+    .read_valid      (read_valid[0]),
+    .read_beat       (read_beat[0]),
+    .overflow_count  (cnt_overflow[0]),
+    .occupancy       (occupancy[0])
   );
 
   ibuf_store u_store1 (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid[1]),
-    .beat_data      (beat_data[1]),
-    .beat_start     (beat_start[1]),
-    .beat_end       (beat_end[1]),
-    .beat_bytes     (beat_bytes[1]),
-    .beat_error     (beat_error[1]),
-    .beat_seq       (beat_seq[1]),
-    .region_free    (region_free[1]),
-    .request        (request[1]),
-    .grant          (grant[1]),
-    .read_valid     (read_valid[1]),
-    .read_beat      (read_beat[1]),
-    .overflow_count (cnt_overflow[1]),
-    .occupancy      (occupancy[1])
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid[1]),
+    .beat_data       (beat_data[1]),
+    .beat_start      (beat_start[1]),
+    .beat_end        (beat_end[1]),
+    .beat_bytes      (beat_bytes[1]),
+    .beat_error      (beat_error[1]),
+    .beat_seq        (beat_seq[1]),
+    .region_free     (region_free[1]),
+    .request_kept    (request_kept[1]),
+    .request_granted (request_granted[1]),
+    .grant           (grant[1]),
+    .read_valid      (read_valid[1]),
+    .read_beat       (read_beat[1]),
+    .overflow_count  (cnt_overflow[1]),
+    .occupancy       (occupancy[1])
   );
 
   ibuf_store u_store2 (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid[2]),
-    .beat_data      (beat_data[2]),
-    .beat_start     (beat_start[2]),
-    .beat_end       (beat_end[2]),
-    .beat_bytes     (beat_bytes[2]),
-    .beat_error     (beat_error[2]),
-    .beat_seq       (beat_seq[2]),
-    .region_free    (region_free[2]),
-    .request        (request[2]),
-    .grant          (grant[2]),
-    .read_valid     (read_valid[2]),
-    .read_beat      (read_beat[2]),
-    .overflow_count (cnt_overflow[2]),
-    .occupancy      (occupancy[2])
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid[2]),
+    .beat_data       (beat_data[2]),
+    .beat_start      (beat_start[2]),
+    .beat_end        (beat_end[2]),
+    .beat_bytes      (beat_bytes[2]),
+    .beat_error      (beat_error[2]),
+    .beat_seq        (beat_seq[2]),
+    .region_free     (region_free[2]),
+    .request_kept    (request_kept[2]),
+    .request_granted (request_granted[2]),
+    .grant           (grant[2]),
+    .read_valid      (read_valid[2]),
+    .read_beat       (read_beat[2]),
+    .overflow_count  (cnt_overflow[2]),
+    .occupancy       (occupancy[2])
   );
 
   ibuf_store u_store3 (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid[3]),
-    .beat_data      (beat_data[3]),
-    .beat_start     (beat_start[3]),
-    .beat_end       (beat_end[3]),
-    .beat_bytes     (beat_bytes[3]),
-    .beat_error     (beat_error[3]),
-    .beat_seq       (beat_seq[3]),
-    .region_free    (region_free[3]),
-    .request        (request[3]),
-    .grant          (grant[3]),
-    .read_valid     (read_valid[3]),
-    .read_beat      (read_beat[3]),
-    .overflow_count (cnt_overflow[3]),
-    .occupancy      (occupancy[3])
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid[3]),
+    .beat_data       (beat_data[3]),
+    .beat_start      (beat_start[3]),
+    .beat_end        (beat_end[3]),
+    .beat_bytes      (beat_bytes[3]),
+    .beat_error      (beat_error[3]),
+    .beat_seq        (beat_seq[3]),
+    .region_free     (region_free[3]),
+    .request_kept    (request_kept[3]),
+    .request_granted (request_granted[3]),
+    .grant           (grant[3]),
+    .read_valid      (read_valid[3]),
+    .read_beat       (read_beat[3]),
+    .overflow_count  (cnt_overflow[3]),
+    .occupancy       (occupancy[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -381,10 +386,11 @@ module ibuf
   // ---------------------------------------------------------------------------
 
   ibuf_arbiter u_arbiter (
-    .clk     (core_clk),
-    .rst_n   (core_reset_n),
-    .request (request),
-    .grant   (grant)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .request_kept    (request_kept),
+    .request_granted (request_granted),
+    .grant           (grant)
   );
 
   ibuf_output u_output (

@@ -20,12 +20,14 @@ module ibuf_read_buffer
   // Slot state
   output logic                            room,
   output logic                            ready,
+  output logic                            ready_kept,
+  output logic                            ready_granted,
   output logic                            empty,
   output logic                            last,
 
-  // Grants
-  input  logic                            pop,
-  input  logic                            bypass,
+  // Grant of the port, a stored pop when ready and a bypass otherwise
+  input  logic                            grant,
+  input  logic                            bypass_request,
   input  logic [CTRL_BITS+BEAT_BITS-1:0]  bypass_beat,
 
   // Read register, {control, data}
@@ -104,36 +106,65 @@ module ibuf_read_buffer
   // First word from the head slot's half, second from its half 1 or from the
   // next slot's half 0
   always_comb begin
-    first_control   = '0;
-    second_control  = '0;
-    head_seq        = '0;
-    head_high_empty = 1'b0;
-    next_high_empty = 1'b0;
+    first_control  = '0;
+    second_control = '0;
+    head_seq       = '0;
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
       logic                         here;
       logic [WORD_CONTROL_BITS-1:0] low_control;
       logic [WORD_CONTROL_BITS-1:0] high_control;
-      logic                         high_empty;
 
       here         = head_q == SLOT_BITS'(slot);
       low_control  = slot_control[slot][WORD_CONTROL_BITS-1:0];
       high_control = slot_control[slot][2*WORD_CONTROL_BITS-1:WORD_CONTROL_BITS];
-      high_empty   = high_control[WORD_START] & high_control[WORD_END];
 
       if (here) begin
-        first_control   = head_half_q ? high_control : low_control;
-        head_seq        = slot_control[slot][ROW_CONTROL_BITS-1:2*WORD_CONTROL_BITS];
-        head_high_empty = high_empty;
+        first_control = head_half_q ? high_control : low_control;
+        head_seq      = slot_control[slot][ROW_CONTROL_BITS-1:2*WORD_CONTROL_BITS];
         if (!head_half_q) begin
           second_control = high_control;
         end
       end
       if (next_slot == SLOT_BITS'(slot)) begin
-        next_high_empty = high_empty;
         if (head_half_q) begin
           second_control = low_control;
         end
       end
+    end
+  end
+
+  // Head flags for the pop and the next request, as AND-OR over the slots.
+  // They take a second one-hot copy of the head position, so that the word
+  // selects load neither it nor the binary head.
+  logic [2*READ_SLOTS-1:0] position_flags_q;
+  logic                    head_high_end;
+  logic                    next_high_end;
+
+  always_comb begin
+    one_word        = 1'b0;
+    head_high_end   = 1'b0;
+    head_high_empty = 1'b0;
+    next_high_end   = 1'b0;
+    next_high_empty = 1'b0;
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      logic low_end;
+      logic high_end;
+      logic high_empty;
+      logic here;
+      logic next_here;
+
+      low_end    = slot_control[slot][WORD_END];
+      high_end   = slot_control[slot][WORD_CONTROL_BITS+WORD_END];
+      high_empty = high_end & slot_control[slot][WORD_CONTROL_BITS+WORD_START];
+      here       = position_flags_q[2*slot] | position_flags_q[2*slot+1];
+      next_here  = position_flags_q[2*((slot + READ_SLOTS - 1) % READ_SLOTS)]
+                 | position_flags_q[2*((slot + READ_SLOTS - 1) % READ_SLOTS)+1];
+
+      one_word        = one_word | (position_flags_q[2*slot] & low_end) | (position_flags_q[2*slot+1] & high_end);
+      head_high_end   = head_high_end | (here & high_end);
+      head_high_empty = head_high_empty | (here & high_empty);
+      next_high_end   = next_high_end | (next_here & high_end);
+      next_high_empty = next_high_empty | (next_here & high_empty);
     end
   end
 
@@ -159,9 +190,12 @@ module ibuf_read_buffer
   end
 
   // A complete beat is at the head when its first word is held and its second
-  // word, if any, too
-  assign one_word = first_control[WORD_END];
-  assign ready    = (held_q != '0) & (one_word | !head_half_q | (held_q > HELD_BITS'(1)));
+  // word, if any, too. The flag is registered, and this is its definition.
+  logic ready_q;
+  logic head_ready;
+
+  assign head_ready = (held_q != '0) & (one_word | !head_half_q | (held_q > HELD_BITS'(1)));
+  assign ready      = ready_q;
 
   // ---------------------------------------------------------------------------
   // Head advance
@@ -173,6 +207,9 @@ module ibuf_read_buffer
   logic [1:0]              freed;
   logic [HELD_BITS-1:0]    held_kept;
   logic [HELD_BITS-1:0]    held_popped;
+  logic                    held_two;
+  logic                    held_three;
+  logic                    ready_popped;
 
   // An empty half 1, left by a flush, is stepped over
   always_comb begin
@@ -193,7 +230,6 @@ module ibuf_read_buffer
 
   assign last = held_q == HELD_BITS'(freed);
 
-  // Both counts are ready before the grant, which only picks one
   assign held_kept   = held_q + HELD_BITS'(capture);
   assign held_popped = held_kept - HELD_BITS'(freed);
 
@@ -202,23 +238,62 @@ module ibuf_read_buffer
     position_next[2*head_next+head_half_next] = 1'b1;
   end
 
+  // Ready in the next cycle, without and with a pop. A pop is decided by the
+  // same cases as the head advance, and compares the kept count with the
+  // slots freed. A head in half 1 lies in a slot held now, so the row being
+  // captured is never needed.
+  assign held_two   = held_kept > HELD_BITS'(1);
+  assign held_three = held_kept > HELD_BITS'(2);
+  assign ready_kept = (held_kept != '0) & (one_word | !head_half_q | held_two);
+
+  always_comb begin
+    if (!head_half_q & one_word & !head_high_empty) begin
+      ready_popped = head_high_end | held_two;
+    end else if (head_half_q & !one_word & next_high_empty) begin
+      ready_popped = held_three;
+    end else if (head_half_q & !one_word) begin
+      ready_popped = held_two & (next_high_end | held_three);
+    end else begin
+      ready_popped = held_two;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant outcomes
+  // ---------------------------------------------------------------------------
+
+  // Every register that the grant moves has its granted value ready from
+  // registered state, so the grant only drives the last mux before the flop.
+  logic [SLOT_BITS-1:0]    head_granted;
+  logic                    head_half_granted;
+  logic [2*READ_SLOTS-1:0] position_granted;
+  logic [HELD_BITS-1:0]    held_granted;
+
+  assign head_granted      = ready_q ? head_next : head_q;
+  assign head_half_granted = ready_q ? head_half_next : head_half_q;
+  assign position_granted  = ready_q ? position_next : position_q;
+  assign held_granted      = ready_q ? held_popped : held_kept;
+  assign ready_granted     = ready_q ? ready_popped : ready_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q      <= '0;
-      head_half_q <= 1'b0;
-      position_q  <= (2*READ_SLOTS)'(1);
-      tail_q      <= '0;
-      held_q      <= '0;
+      head_q           <= '0;
+      head_half_q      <= 1'b0;
+      position_q       <= (2*READ_SLOTS)'(1);
+      position_flags_q <= (2*READ_SLOTS)'(1);
+      tail_q           <= '0;
+      held_q           <= '0;
+      ready_q          <= 1'b0;
     end else begin
-      if (pop) begin
-        head_q      <= head_next;
-        head_half_q <= head_half_next;
-        position_q  <= position_next;
-      end
+      head_q           <= grant ? head_granted : head_q;
+      head_half_q      <= grant ? head_half_granted : head_half_q;
+      position_q       <= grant ? position_granted : position_q;
+      position_flags_q <= grant ? position_granted : position_q;
+      held_q           <= grant ? held_granted : held_kept;
+      ready_q          <= grant ? ready_granted : ready_kept;
       if (capture) begin
         tail_q <= slot_after(tail_q);
       end
-      held_q <= pop ? held_popped : held_kept;
     end
   end
 
@@ -271,8 +346,8 @@ module ibuf_read_buffer
       bypass_q        <= 1'b0;
       read_valid_q    <= 1'b0;
     end else begin
-      staging_valid_q <= pop;
-      bypass_q        <= bypass;
+      staging_valid_q <= grant & ready_q;
+      bypass_q        <= grant & bypass_request;
       read_valid_q    <= staging_valid_q | bypass_q;
     end
   end
@@ -295,14 +370,21 @@ module ibuf_read_buffer
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // The one-hot copy follows the head
+  // The one-hot copies follow the head
   assert property (@(posedge clk) disable iff (!rst_n) position_q == (2*READ_SLOTS)'(1) << {head_q, head_half_q});
+  assert property (@(posedge clk) disable iff (!rst_n) position_flags_q == position_q);
+
+  // The flags agree with the head's control words
+  assert property (@(posedge clk) disable iff (!rst_n) (held_q != '0) |-> one_word == first_control[WORD_END]);
 
   // Read buffer never overruns
   assert property (@(posedge clk) disable iff (!rst_n) !(capture & (held_q == HELD_BITS'(READ_SLOTS))));
 
-  // Only a complete beat is popped
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop & !ready));
+  // Registered ready follows the head
+  assert property (@(posedge clk) disable iff (!rst_n) ready_q == head_ready);
+
+  // A port asks for one kind of grant
+  assert property (@(posedge clk) disable iff (!rst_n) !(ready_q & bypass_request));
 
   // Word order: a start in half 1 follows an end in half 0, and no beat has a
   // start in its second word

@@ -22,8 +22,10 @@ module ibuf_store
   input  logic [SEQ_BITS-1:0]             beat_seq,
   output logic [FREE_BITS-1:0]            region_free,
 
-  // Arbitration
-  output logic                            request,
+  // Arbitration, with the request for the next cycle under both grant
+  // outcomes
+  output logic                            request_kept,
+  output logic                            request_granted,
   input  logic                            grant,
 
   // Read register, {control, data}
@@ -38,7 +40,7 @@ module ibuf_store
   localparam int STORE_BITS   = CTRL_BITS + BEAT_BITS;
   localparam int INDEX_BITS   = (QUEUE_ENTRIES > 1) ? $clog2(QUEUE_ENTRIES) : 1;
   localparam int QUEUE_BITS   = $clog2(QUEUE_ENTRIES + 1);
-  localparam int BACKLOG_BITS = FREE_BITS + 1;
+  localparam int OUTSIDE_BITS = $clog2(QUEUE_ENTRIES + 4);
 
   // ---------------------------------------------------------------------------
   // Beat register and hold register
@@ -88,21 +90,23 @@ module ibuf_store
   // Requests
   // ---------------------------------------------------------------------------
 
+  // The request register sits in the arbiter. Every register here that the
+  // grant moves takes its value for both outcomes from registered state, and
+  // the grant only picks one at the flop.
   logic stored_q;
   logic stored_request;
   logic bypass_request;
   logic bypass_grant;
-  logic read_grant;
-  logic beat_stored;
+  logic beat_stored_kept;
+  logic beat_stored_granted;
 
   assign bypass_request = beat_valid_q & !stored_q;
-  assign request        = bypass_request | stored_request;
 
   assign bypass_grant = grant & bypass_request;
-  assign read_grant   = grant & stored_request;
 
   // A beat that is not sent on goes on to the hold register as a stored beat
-  assign beat_stored = beat_valid_q & !bypass_grant;
+  assign beat_stored_kept    = beat_valid_q;
+  assign beat_stored_granted = beat_valid_q & stored_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +114,7 @@ module ibuf_store
       hold_stored_q <= 1'b0;
     end else begin
       beat_valid_q  <= beat_valid;
-      hold_stored_q <= beat_stored;
+      hold_stored_q <= grant ? beat_stored_granted : beat_stored_kept;
     end
   end
 
@@ -195,6 +199,7 @@ module ibuf_store
   logic [ADDR_BITS:0]    write_pointer_q;
   logic [ADDR_BITS:0]    read_pointer_q;
   logic [FREE_BITS-1:0]  region_rows;
+  logic [FREE_BITS-1:0]  region_room_q;
   logic                  read_in_flight_q;
   logic                  queue_full;
   logic                  force_write;
@@ -209,9 +214,10 @@ module ibuf_store
 
   assign queue_empty  = queue_count_q == '0;
   assign queue_full   = queue_count_q == QUEUE_BITS'(QUEUE_ENTRIES);
-  assign region_empty = write_pointer_q == read_pointer_q;
-  assign region_full  = (write_pointer_q[ADDR_BITS-1:0] == read_pointer_q[ADDR_BITS-1:0])
-                      & (write_pointer_q[ADDR_BITS] != read_pointer_q[ADDR_BITS]);
+  // The room register holds 256 less the rows in the region, so an empty
+  // region is its top bit alone
+  assign region_empty = region_room_q[FREE_BITS-1];
+  assign region_full  = region_room_q == '0;
 
   // A row formed into a full queue pushes the oldest row out in this cycle
   assign force_write = queue_full & row_formed;
@@ -305,6 +311,25 @@ module ibuf_store
 
   assign region_rows = write_pointer_q - read_pointer_q;
 
+  // The rows left in the macros are kept in a register of their own, stepped
+  // with the pointers, so that neither the free figure nor the macro cycle
+  // choice waits for a pointer difference
+  logic [FREE_BITS-1:0] room_up;
+  logic [FREE_BITS-1:0] room_down;
+
+  assign room_up   = region_room_q + 1'b1;
+  assign room_down = region_room_q - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_room_q <= FREE_BITS'(REGION_DEPTH);
+    end else if (read_issue) begin
+      region_room_q <= room_up;
+    end else if (write_store) begin
+      region_room_q <= room_down;
+    end
+  end
+
   assign occupancy = region_rows;
 
   // ---------------------------------------------------------------------------
@@ -353,26 +378,30 @@ module ibuf_store
 
   logic buffer_empty;
   logic buffer_last;
+  logic stored_request_kept;
+  logic stored_request_granted;
 
   ibuf_read_buffer #(
     .READ_SLOTS (READ_SLOTS)
   ) u_read_buffer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .capture      (read_in_flight_q),
-    .row_low      (read_low),
-    .row_high     (read_high),
-    .row_control  (read_control),
-    .room         (slot_room),
-    .ready        (stored_request),
-    .empty        (buffer_empty),
-    .last         (buffer_last),
-    .pop          (read_grant),
-    .bypass       (bypass_grant),
-    .bypass_beat  (hold_q),
-    .read_valid   (read_valid),
-    .read_beat    (read_beat)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .capture        (read_in_flight_q),
+    .row_low        (read_low),
+    .row_high       (read_high),
+    .row_control    (read_control),
+    .room           (slot_room),
+    .ready          (stored_request),
+    .ready_kept     (stored_request_kept),
+    .ready_granted  (stored_request_granted),
+    .empty          (buffer_empty),
+    .last           (buffer_last),
+    .grant          (grant),
+    .bypass_request (bypass_request),
+    .bypass_beat    (hold_q),
+    .read_valid     (read_valid),
+    .read_beat      (read_beat)
   );
 
   // ---------------------------------------------------------------------------
@@ -382,22 +411,36 @@ module ibuf_store
   logic held_before_buffer;
   logic idle;
   logic last_beat;
-  logic stored_next;
+  logic stored_kept;
+  logic stored_granted;
 
   // Stored while any word of this port is in the hold register, P, the
   // queue, the region, a read in flight or the read buffer
   assign held_before_buffer = hold_stored_q | pending_valid_q | !queue_empty | !region_empty | read_in_flight_q;
   assign idle               = !held_before_buffer & buffer_empty;
   assign last_beat          = !held_before_buffer & buffer_last;
-  assign stored_next        = beat_stored | !(idle | (last_beat & read_grant));
+  assign stored_kept        = beat_stored_kept | !idle;
+  assign stored_granted     = beat_stored_granted | !(idle | (last_beat & stored_request));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_q <= 1'b0;
     end else begin
-      stored_q <= stored_next;
+      stored_q <= grant ? stored_granted : stored_kept;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Next request
+  // ---------------------------------------------------------------------------
+
+  // The next bypass request takes the partition's beat valid straight, as
+  // the beat register will
+  logic request;
+
+  assign request         = bypass_request | stored_request;
+  assign request_kept    = (beat_valid & !stored_kept) | stored_request_kept;
+  assign request_granted = (beat_valid & !stored_granted) | stored_request_granted;
 
   // ---------------------------------------------------------------------------
   // Free rows for admission
@@ -406,19 +449,22 @@ module ibuf_store
   // P, the stored beat and the beat register count one row each. The beat
   // register counts even when it will bypass, which keeps the figure one
   // cycle ahead of the grant and never too high.
-  logic [BACKLOG_BITS-1:0] waiting;
+  logic [OUTSIDE_BITS-1:0] outside;
+  logic [FREE_BITS:0]      room_left;
   logic [FREE_BITS-1:0]    region_free_q;
 
-  assign waiting = BACKLOG_BITS'(region_rows) + BACKLOG_BITS'(queue_count_q) + BACKLOG_BITS'(pending_valid_q)
-                 + BACKLOG_BITS'(hold_stored_q) + BACKLOG_BITS'(beat_valid_q);
+  assign outside   = OUTSIDE_BITS'(queue_count_q) + OUTSIDE_BITS'(pending_valid_q)
+                   + OUTSIDE_BITS'(hold_stored_q) + OUTSIDE_BITS'(beat_valid_q);
+  assign room_left = {1'b0, region_room_q} - (FREE_BITS+1)'(outside);
 
+  // Held at 0 once the rows outside pass the room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_free_q <= FREE_BITS'(REGION_DEPTH);
-    end else if (waiting > BACKLOG_BITS'(REGION_DEPTH)) begin
+    end else if (room_left[FREE_BITS]) begin
       region_free_q <= '0;
     end else begin
-      region_free_q <= FREE_BITS'(BACKLOG_BITS'(REGION_DEPTH) - waiting);
+      region_free_q <= room_left[FREE_BITS-1:0];
     end
   end
 
@@ -478,8 +524,22 @@ module ibuf_store
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Room register follows the pointers
+  assert property (@(posedge clk) disable iff (!rst_n) region_room_q == FREE_BITS'(REGION_DEPTH) - region_rows);
+  assert property (@(posedge clk) disable iff (!rst_n) region_empty == (write_pointer_q == read_pointer_q));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    region_full == ((write_pointer_q[ADDR_BITS-1:0] == read_pointer_q[ADDR_BITS-1:0])
+                    & (write_pointer_q[ADDR_BITS] != read_pointer_q[ADDR_BITS])));
+
   // No write into a full region
   assert property (@(posedge clk) disable iff (!rst_n) !(write & region_full));
+
+  // The arbiter's request register matches this port's registered state
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) |-> request == $past(grant ? request_granted : request_kept));
+
+  // Only a requesting port is granted
+  assert property (@(posedge clk) disable iff (!rst_n) !(grant & !request));
 
   // Per-port order, no bypass while the port holds words
   assert property (@(posedge clk) disable iff (!rst_n) !(bypass_grant & !idle));

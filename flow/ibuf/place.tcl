@@ -107,7 +107,8 @@ foreach index {0 1 2 3} {
   lappend spare_control store$index [list $store.*valid_q* $store.*stored_q* $store.*pointer_q* \
     $store.queue_* $store.hold_one_word_q* $store.read_in_flight_q* $store.region_free_q* \
     $store.write_drop_q* $store.u_read_buffer.he* $store.u_read_buffer.position_q* \
-    $store.u_read_buffer.tail_q* $store.u_read_buffer.bypass_q*]
+    $store.u_read_buffer.tail_q* $store.u_read_buffer.bypass_q* $store.region_room_q* \
+    $store.u_read_buffer.ready_q* $store.u_read_buffer.position_flags_q*]
 }
 insert_spares $spare_reach $spare_allowance $spare_control
 
