@@ -287,6 +287,35 @@ $(CLOSE_FAULTS): close-fault-%: tests/cases/close_%.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(CLOSE_FAULT)_$*)/bench $(CLOSE_FAULT)_$*/$(CLOSE_BENCH))
 
 # -----------------------------------------------------------------------------
+# Read buffer unit bench
+# -----------------------------------------------------------------------------
+
+READ_BUFFER_BENCH  := tb/unit/run_read_buffer.sh
+READ_BUFFER_SEEDS  := 1 2 3 4 5
+READ_BUFFER_FAULT  := $(BUILD)/unit_read_buffer_fault
+READ_BUFFER_CASES  := ready_pop
+READ_BUFFER_FAULTS := $(addprefix read-buffer-fault-,$(READ_BUFFER_CASES))
+
+.PHONY: read-buffer-bench read-buffer-fault $(READ_BUFFER_FAULTS)
+
+# The read buffer in lockstep with release 2.1's, on random traffic of each
+# seed and the directed moves of the head into half 1 of the next slot, one
+# build and a log a seed in build/unit_read_buffer
+read-buffer-bench:
+	$(READ_BUFFER_BENCH) $(READ_BUFFER_SEEDS)
+
+# Ready after a pop into half 1 of the next slot taken as two slots held
+# must fail the bench (exit 1). A bench that does not build or prints no
+# verdict (exit 2) is no catch.
+read-buffer-fault: $(READ_BUFFER_FAULTS)
+
+$(READ_BUFFER_FAULTS): read-buffer-fault-%: tests/cases/read_buffer_%.patch
+	rm -rf $(READ_BUFFER_FAULT)_$* && mkdir -p $(READ_BUFFER_FAULT)_$*
+	cp -r rtl tb $(READ_BUFFER_FAULT)_$*/
+	patch -d $(READ_BUFFER_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/read_buffer_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(READ_BUFFER_FAULT)_$*)/bench $(READ_BUFFER_FAULT)_$*/$(READ_BUFFER_BENCH) $(READ_BUFFER_SEEDS))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 

@@ -72,6 +72,10 @@ step fill_fault     make fill-status-fault
 step close_bench    make close-bench
 step close_fault    make close-fault
 
+# The read buffer in lockstep with release 2.1's, and its planted fault
+step read_buffer_bench  make read-buffer-bench
+step read_buffer_fault  make read-buffer-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
