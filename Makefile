@@ -573,11 +573,24 @@ shares-port:
 shares-fault:
 	@$(call expect_fail,$(MEASURE_ENV) SHARES_EDIT=tests/cases/shares_fast_cells.tcl scripts/shares.sh ibuf_port port_shares_fault)
 
-# Standard-cell power at TT, idle over full load, from the bench's activity
-.PHONY: idle-power idle-power-fault
+# Standard-cell power at TT from the bench's activity, idle against 15% of
+# full load and against the package's idle budget. The ratio's twin opens
+# every clock gate in the idle run. The budget's twin runs both windows at
+# twice the clock rate, which must miss the budget and leave the ratio met.
+.PHONY: idle-power idle-power-fault idle-power-budget-fault
+
+POWER_BUDGET_FAULT := power_budget_fault
 
 idle-power:
 	$(MEASURE_ENV) scripts/idle_power.sh ibuf
 
 idle-power-fault:
 	@$(call expect_fail,$(MEASURE_ENV) POWER_EDIT=tests/cases/idle_gates_open.tcl scripts/idle_power.sh power_fault)
+
+idle-power-budget-fault:
+	@status=0; $(MEASURE_ENV) POWER_EDIT=tests/cases/idle_double_rate.tcl POWER_EDIT_RUNS='idle workload' \
+	  scripts/idle_power.sh $(POWER_BUDGET_FAULT) || status=$$?; \
+	missed=$$(cut -f1 $${MEASURE_DIR:-build/measure}/power/$(POWER_BUDGET_FAULT)/judged.txt 2>/dev/null | paste -sd' '); \
+	if [ $$status -ne 1 ] || [ "$$missed" != budget ]; then \
+	  echo "$@: planted fault NOT caught as a budget miss alone (exit $$status, missed: $${missed:-nothing})" >&2; exit 1; fi; \
+	echo "$@: planted fault caught"

@@ -50,6 +50,7 @@ for pid in "${pids[@]}"; do
   wait "$pid" || status=2
 done
 echo "$tool $name: ${#pids[@]} sessions in $(( $(date +%s) - start )) s"
+grep -h -m1 '^crossings' "$work/${modes[0]}_${corners[0]}.log" | sed "s/^/$tool $name: partition /" || true
 
 # Table and verdict
 verdict=0

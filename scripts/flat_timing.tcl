@@ -57,9 +57,44 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
-# The partition's crossings, as its own constraints set them, for each copy
-# on its own rx clock. The top's constraints leave them out, because the
-# partition is timed alone there.
+# Core period of design.json, which both levels' constraints must hold
+package require json
+set file [open design.json]
+set design [json::json2dict [read $file]]
+close $file
+set core_periods {}
+if {[dict exists $design clocks]} {
+  foreach clock [dict get $design clocks] {
+    if {[dict exists $clock port] && [dict get $clock port] eq "core_clk" && [dict exists $clock period_ns]} {
+      lappend core_periods [dict get $clock period_ns]
+    }
+  }
+}
+if {[llength $core_periods] != 1 || ![string is double -strict [lindex $core_periods 0]]} {
+  error "flat_timing: design.json has [llength $core_periods] core_clk entries with a period_ns, not 1"
+}
+set core_period [expr {round(1000 * [lindex $core_periods 0])}]
+
+set file [open constraints/ibuf_port.sdc]
+set port_sdc [read $file]
+close $file
+if {![regexp -line {^set func_core_period\s+(\S+)\s*$} $port_sdc -> port_core_period]} {
+  error "flat_timing: constraints/ibuf_port.sdc sets no func_core_period"
+}
+set level_core_period [expr {[info exists ::func_core_period] ? $::func_core_period : "no"}]
+foreach {source value} [list constraints/$level.sdc $level_core_period constraints/ibuf_port.sdc $port_core_period] {
+  if {![string is double -strict $value] || $value != $core_period} {
+    error "flat_timing: $source has a func core period of $value ps, design.json $core_period ps"
+  }
+}
+
+# The partition's crossings, as its own constraints derive them from the
+# core period, for each copy on its own rx clock. The top's constraints
+# leave them out, because the partition is timed alone there.
+set half_core_period [expr {$core_period / 2}]
+if {$partitions ne ""} {
+  puts "crossings: core period $core_period ps, pointers and fill level $half_core_period ps, FIFO words $core_period ps"
+}
 foreach partition $partitions {
   set port [string index $partition end]
   set rx_clock [get_clocks rx_clk$port]
@@ -69,15 +104,15 @@ foreach partition $partitions {
   set fifo_entries        [get_cells -hierarchical -filter "full_name =~ $partition/u_fifo*g_entry*stored*" *]
 
   # Gray-coded pointers and fill level, under half a core period
-  set_max_delay 500 -ignore_clock_latency -from $rx_clock -to $write_pointer_syncs
+  set_max_delay $half_core_period -ignore_clock_latency -from $rx_clock -to $write_pointer_syncs
   set_false_path -hold -from $rx_clock -to $write_pointer_syncs
-  set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_syncs
+  set_max_delay $half_core_period -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_syncs
   set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_syncs
-  set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $fill_syncs
+  set_max_delay $half_core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fill_syncs
   set_false_path -hold -from [get_clocks core_clk] -to $fill_syncs
 
   # FIFO words, read at least two core cycles after their pointer step
-  set_max_delay 1000 -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks core_clk]
   set_false_path -hold -from $fifo_entries -to [get_clocks core_clk]
 }
 

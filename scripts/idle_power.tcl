@@ -21,7 +21,8 @@ read_verilog $::env(POWER_TOP_NETLIST)
 link_design ibuf
 
 read_spef $::env(POWER_TOP_SPEF)
-foreach partition [lmap cell [get_cells -filter "ref_name == ibuf_port" *] {get_full_name $cell}] {
+set partitions [lmap cell [get_cells -filter "ref_name == ibuf_port" *] {get_full_name $cell}]
+foreach partition $partitions {
   read_spef -path $partition $::env(POWER_PORT_SPEF)
 }
 
@@ -174,9 +175,32 @@ foreach cell [get_cells -quiet -hierarchical spare_*] {
 }
 puts "idle_power: $spare_count spare cells, [format %.3f [expr {1e6 * $spare_power}]] uW"
 
+# SLVT cells of each level, the four partitions together
+set slvt_power   [dict create partition 0.0 top 0.0]
+set slvt_leakage [dict create partition 0.0 top 0.0]
+set slvt_count   [dict create partition 0 top 0]
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+  set level top
+  if {[lindex [split [get_full_name $cell] /] 0] in $partitions} {
+    set level partition
+  }
+  lassign [sta::instance_power $cell [lindex [sta::scenes] 0]] internal switching leakage power
+  dict set slvt_power $level [expr {[dict get $slvt_power $level] + $power}]
+  dict set slvt_leakage $level [expr {[dict get $slvt_leakage $level] + $leakage}]
+  dict incr slvt_count $level
+}
+dict for {level count} $slvt_count {
+  puts "idle_power: $count SLVT cells in the $level level, [format %.3f [expr {1e6 * [dict get $slvt_power $level]}]] uW,\
+    [format %.3f [expr {1e6 * [dict get $slvt_leakage $level]}]] uW of it leakage"
+}
+
 set file [open $::env(POWER_OUT) w]
-puts $file [join {total_w macro_w standard_cell_w annotated unmatched lost duration_ps spare_w spare_cells} \t]
+puts $file [join {total_w macro_w standard_cell_w annotated unmatched lost duration_ps spare_w spare_cells
+  slvt_partition_w slvt_partition_cells slvt_top_w slvt_top_cells partitions slvt_partition_leakage_w
+  slvt_top_leakage_w} \t]
 puts $file [join [list $total $macro [expr {$total - $macro - $pad}] $annotated $unmatched $lost $duration \
-  $spare_power $spare_count] \t]
+  $spare_power $spare_count [dict get $slvt_power partition] [dict get $slvt_count partition] \
+  [dict get $slvt_power top] [dict get $slvt_count top] [llength $partitions] [dict get $slvt_leakage partition] \
+  [dict get $slvt_leakage top]] \t]
 close $file
 puts "idle_power: done"

@@ -8,13 +8,15 @@ module xprop_tb;
 
   localparam int PORTS = 4;
 
-  // Clock periods and reset timing, ns
-  localparam real CORE_PERIOD = 1.0;
+  // Clock periods and reset timing, ns. The core period comes from the run
+  // script as +period_ns.
   localparam real RX_PERIOD   = 1.28;
   localparam real APB_PERIOD  = 10.0;
   localparam real RESET_FALL  = 0.1;
   localparam real RESET_LOW   = 60.0;
   localparam real RUN_TIME    = 2000.0;
+
+  realtime core_period = 0.0;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -125,7 +127,13 @@ module xprop_tb;
   // ---------------------------------------------------------------------------
 
   // The rx clocks start out of phase with one another and with the core
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "no core period: run with +period_ns=NS");
+    end
+    $display("XPROP core period %0.3f ns", core_period);
+    forever #(core_period / 2) core_clk = !core_clk;
+  end
   always #(APB_PERIOD / 2) pclk = !pclk;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_rx_clock
