@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 # Usage: tools/power_sim.sh idle|workload FOLDER TOP_NETLIST PORT_NETLIST
 # Writes FOLDER/TEST.saif over the run's window, scoped at the design, and
-# FOLDER/TEST.window with the window's start and end in ns.
+# FOLDER/TEST.window with the window's start and end in ns. The bench runs at
+# design.json's core period.
 # Exit 0 done, 2 no activity (a missing file, a failed bench run)
 test=$1
 work=$2
@@ -24,6 +25,13 @@ for file in "$top_netlist" "$port_netlist"; do
 done
 mkdir -p "$work/cells"
 
+period=$(python3 -c '
+import json, sys
+clocks = [c for c in json.load(open("design.json")).get("clocks", []) if c.get("port") == "core_clk"]
+if len(clocks) != 1 or not isinstance(clocks[0].get("period_ns"), (int, float)):
+    sys.exit(f"design.json has {len(clocks)} core_clk entries with a period_ns, not 1")
+print(clocks[0]["period_ns"])') || fail "no core period"
+
 # The kit's cell models are written for the R threshold; renamed copies serve
 # the L and SL cells.
 for model in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/{asap7sc7p5t_*,empty}.v; do
@@ -37,13 +45,17 @@ sources=("$work"/cells/*.v tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x
          "$port_netlist" "$top_netlist" "$bench"/ibuf_ref_model.sv "$bench"/ibuf_tb.sv scripts/power_window.sv)
 simulate() {
   poppy sim --threads "$threads" --seed 1 -nospecify --top ibuf_tb +incdir+"$bench" "${sources[@]}" \
-    "+test=$test" +period_ns=1 "$@"
+    "+test=$test" "+period_ns=$period" "$@"
 }
 
 # First run: the bench's verdict and the window
 status=0
 simulate > "$work/$test.log" 2>&1 || status=$?
 grep -q '^BENCH PASS' "$work/$test.log" || fail "the bench did not pass on the netlist (exit $status, log $work/$test.log)"
+ran=$(sed -n 's/^test .*, core period \([0-9.]*\) ns$/\1/p' "$work/$test.log")
+awk -v ran="$ran" -v asked="$period" 'BEGIN { exit !(ran != "" && ran - asked < 0.0005 && asked - ran < 0.0005) }' \
+  || fail "the bench ran at a core period of ${ran:-no} ns, not design.json's $period ns"
+echo "power_sim $test: core period $period ns"
 if [ "$test" = idle ]; then
   start_ns=$(sed -n 's/^FIGURE idle_start_ns //p' "$work/$test.log")
   end_ns=$(sed -n 's/^FIGURE idle_end_ns //p' "$work/$test.log")

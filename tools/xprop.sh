@@ -14,7 +14,8 @@ threads=${THREADS:-4}
 cpus=${CPUS:-0-3}
 name=$view
 [ -z "$patch_file" ] || name=${view}_fault
-work=build/verif/xprop_$name
+# XPROP_DIR names the folder of the runs, build/verif unless told
+work=${XPROP_DIR:-build/verif}/xprop_$name
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -61,11 +62,19 @@ case $view in
     ;;
 esac
 
+# Core period of design.json
+period=$(python3 -c '
+import json, sys
+clocks = [c for c in json.load(open("design.json")).get("clocks", []) if c.get("port") == "core_clk"]
+if len(clocks) != 1 or not isinstance(clocks[0].get("period_ns"), (int, float)):
+    sys.exit(f"design.json has {len(clocks)} core_clk entries with a period_ns, not 1")
+print(clocks[0]["period_ns"])') || { echo "xprop $name: FAIL, no verdict: no core period" >&2; exit 2; }
+
 # Simulation
 start=$(date +%s.%N)
 status=0
 taskset -c "$cpus" poppy sim --threads "$threads" --seed 1 "${options[@]}" --top xprop_tb \
-  "${sources[@]}" tb/xprop_tb.sv > "$work/sim.log" 2>&1 || status=$?
+  "${sources[@]}" tb/xprop_tb.sv "+period_ns=$period" > "$work/sim.log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
 grep '^XPROP' "$work/sim.log" | sed "s/^/  /" || true
@@ -74,6 +83,11 @@ printf 'xprop %s: exit %d after %.1f s, %d failed assertions\n' "$name" "$status
 if grep -q '^XPROP FAIL' "$work/sim.log" || [ "$assertions" -gt 0 ]; then
   echo "xprop $name: FAIL (log $work/sim.log)"
   exit 1
+fi
+ran=$(sed -n 's/^XPROP core period \([0-9.]*\) ns$/\1/p' "$work/sim.log")
+if ! awk -v ran="$ran" -v asked="$period" 'BEGIN { exit !(ran != "" && ran - asked < 0.0005 && asked - ran < 0.0005) }'; then
+  echo "xprop $name: FAIL, no verdict: the bench ran at a core period of ${ran:-no} ns, not design.json's $period ns"
+  exit 2
 fi
 if [ "$status" -ne 0 ] || ! grep -q '^XPROP PASS' "$work/sim.log"; then
   echo "xprop $name: FAIL, no verdict (log $work/sim.log)"
