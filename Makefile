@@ -153,17 +153,20 @@ place: place-port place-top
 
 # Worst slack and failing endpoints of each core_clk path class at SS, on
 # the placed levels, or on any stage's database given as CLASS_PORT_DB and
-# CLASS_TOP_DB
-CLASS_PORT_DB ?= $(PORT_DIR)/6_place.odb
-CLASS_TOP_DB  ?= $(TOP_DIR)/8_place.odb
+# CLASS_TOP_DB; a routed one is timed on the SS parasitics given as
+# CLASS_PORT_SPEF and CLASS_TOP_SPEF (a sign-off run's)
+CLASS_PORT_DB   ?= $(PORT_DIR)/6_place.odb
+CLASS_TOP_DB    ?= $(TOP_DIR)/8_place.odb
+CLASS_PORT_SPEF ?=
+CLASS_TOP_SPEF  ?=
 
 .PHONY: path-classes
 
 path-classes:
 	@mkdir -p $(BUILD)/classes
-	CLASS_LEVEL=ibuf_port CLASS_DB=$(CLASS_PORT_DB) CLASS_OUT=$(BUILD)/classes/ibuf_port.txt \
+	CLASS_LEVEL=ibuf_port CLASS_DB=$(CLASS_PORT_DB) CLASS_SPEF=$(CLASS_PORT_SPEF) CLASS_OUT=$(BUILD)/classes/ibuf_port.txt \
 	  $(PNR_RUN) -log $(BUILD)/classes/ibuf_port.log scripts/path_classes.tcl > /dev/null
-	CLASS_LEVEL=ibuf CLASS_DB=$(CLASS_TOP_DB) CLASS_OUT=$(BUILD)/classes/ibuf.txt \
+	CLASS_LEVEL=ibuf CLASS_DB=$(CLASS_TOP_DB) CLASS_SPEF=$(CLASS_TOP_SPEF) CLASS_OUT=$(BUILD)/classes/ibuf.txt \
 	  $(PNR_RUN) -log $(BUILD)/classes/ibuf.log scripts/path_classes.tcl > /dev/null
 	cat $(BUILD)/classes/ibuf_port.txt $(BUILD)/classes/ibuf.txt
 

@@ -23,12 +23,20 @@ if {$level eq "ibuf"} {
   read_db $::env(CLASS_DB)
   source flow/common/liberty.tcl
 }
-read_sdc constraints/$level.sdc
-source flow/common/setup.tcl
+# A routed level is timed on its extracted wires and built clock tree. The
+# constraints are read again behind them, so that the port budgets count
+# from the tree's mean arrival, as in sign-off.
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  source flow/common/setup.tcl
   read_spef $::env(CLASS_SPEF)
+  set_propagated_clock [all_clocks]
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
 } else {
+  read_sdc constraints/$level.sdc
+  source flow/common/setup.tcl
   estimate_parasitics -placement
 }
 
