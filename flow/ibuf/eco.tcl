@@ -29,6 +29,7 @@ set setup_margin  10.0
 set pin_aim       8.0
 set pin_tolerance 20.0
 set rounds        4
+set slew_margin   15.0
 
 # -----------------------------------------------------------------------------
 # Timing on extracted routes
@@ -348,11 +349,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     }
   }
   set hold_short [expr {min([lindex [dict get $hold SS] 0], [lindex [dict get $hold FF] 0]) < $hold_margin - 1.0}]
-  set slew_short [expr {$round == 1}]
+  set slew_room [sta::max_slew_check_slack_limit]
+  set slew_short [expr {$slew_room < $slew_margin / 100.0}]
   set setup [worst_setup SS]
   set setup_short [expr {[lindex $setup 0] < $setup_margin}]
-  puts [format "eco: round %d, setup SS %.1f ps (%s), hold SS %.1f ps (%s), FF %.1f ps (%s), %d scheduled pins to trim" \
-    $round {*}$setup {*}[dict get $hold SS] {*}[dict get $hold FF] [llength $off]]
+  puts [format "eco: round %d, setup SS %.1f ps (%s), hold SS %.1f ps (%s), FF %.1f ps (%s), slew room %.1f%%, %d scheduled pins to trim" \
+    $round {*}$setup {*}[dict get $hold SS] {*}[dict get $hold FF] [expr {100.0 * $slew_room}] [llength $off]]
   if {$round > $rounds || (!$hold_short && !$setup_short && !$slew_short && ![llength $off])} {
     break
   }
@@ -380,24 +382,24 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # mends only the ends that miss; the next round reads the constraints
   # again.
   set before [llength [$block getInsts]]
-
-  # Slews with a margin
-  # Sign-off keeps each wire segment's capacitance at its far end and read
-  # slews up to 8% above these extracted ones on scan_en's tree, whose
-  # leaves met the 320 ps limit here (baseline at 0.8 ns). Slews are
-  # repaired once to 15% under the limit, with scan_en's case lifted, since
-  # repair leaves the nets of a constant alone.
-  if {$slew_short} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 15
-    set_case_analysis 0 [get_ports scan_en]
-  }
   if {$setup_short} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold_short} {
     set_clock_uncertainty -hold [expr {10.0 + $hold_margin}] [all_clocks]
     repair_timing -hold -hold_margin -0.01 -max_buffer_percent 5
+  }
+
+  # Slews with a margin
+  # Sign-off keeps each wire segment's capacitance at its far end and read
+  # slews up to 12% above these extracted ones, on scan_en's tree and on
+  # cells that setup repair had just remapped. Slews are repaired last in
+  # the round, to the margin under the limit, with scan_en's case lifted,
+  # since repair leaves the nets of a constant alone.
+  if {$slew_short || $setup_short || $hold_short} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
   }
   set added [expr {[llength [$block getInsts]] - $before}]
   puts "eco: round $round, $trims pins trimmed, $added cells added"
