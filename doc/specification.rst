@@ -793,7 +793,9 @@ the rows and the cells by query and holds no coordinate:
 
 1. The core area is cut into equal tiles, as few as keep every corner of a
    tile within the pitch of its centre. The pitch is the distance bound less
-   an allowance of 2 um for legalization.
+   an allowance for legalization and for the cells that repair adds after
+   placement, 2 um in the partition and 6 um at the top, where hold buffers
+   fill the south strip between partitions.
 2. Each tile that holds standard cells takes a cluster at its cell nearest
    the tile centre, so that no cluster lands on a macro, a partition or a
    blockage.

@@ -95,7 +95,10 @@ repair_design
 # and each store unit's pointers, counts and flags.
 source flow/common/spares.tcl
 set spare_reach     36.0
-set spare_allowance 2.0
+# The allowance covers legalization and the cells that later repair puts
+# beside the placed ones. At 2 um, hold buffers that filled the south strip
+# between two partitions ended 38.9 um from every cluster (0.8 ns, T29).
+set spare_allowance 6.0
 set spare_control {
   arbiter {u_arbiter.*}
   config  {u_config.*}
