@@ -131,13 +131,13 @@ a trunk to each partition, and the top's flops are reached about 30 ps earlier t
 ------------------
 
 Inside the top, two groups of core_clk sinks are clocked early on purpose
-(Hippocampus-IBUF skew schedule, section 2). The figures of this section are
-those of the 1.0 GHz grade, the partition's insertion delay from release
-1.0's release build (P10), and will be read again from release 3.0's release
-run. The SRAM clock pins lead the top's flops by 80 ps at SS and 50 ps at
-FF, which gives the write buses into the SRAMs their hold margin. Each
-partition's core_clk pin leads them by the partition's own insertion delay,
-120 ps at SS and 72 ps at FF (P10), so that the partition's flops land with
+(Hippocampus-IBUF skew schedule, section 2). The SRAM clock pins lead the
+top's flops by 80 ps at SS and 50 ps at FF, which gives the write buses into
+the SRAMs their hold margin. Each partition's core_clk pin leads them by the
+partition's own insertion delay, the mean of its view's shortest and
+longest clock tree paths, 124 ps at SS and 74 ps at FF in release 3.0 (P22,
+110 to 139 ps and 66 to 81 ps at an input slew of 20 ps), so that the
+partition's flops land with
 the top's flops and the paths across the partition boundary see no skew. The
 tolerance of every scheduled arrival is 20 ps. The partition offset is read
 from the partition's timing view, so a partition rebuilt with a different
@@ -295,35 +295,35 @@ wide at a pitch of 5.4 um across its full width, fed by the top's M7 straps.
 
 The static drop limit of 2% per rail is shared between the levels because
 their drops add. The top is allowed 1.7% and a partition 0.3%. Sign-off
-computes the top's drop from ideal supplies at 512 feed points per rail on
-the M9 straps, 16 under each of 32 VDD and 32 VSS bumps with 16 um pads
-(flow/ibuf/bumps.toml). The pad centres are listed below. The chip must
-place supply bumps over these centres, or the IR figures no longer hold.
+computes the top's drop from ideal supplies at feed points every 2 um along
+each M9 strap of the rail under the pads of 32 VDD and 32 VSS bumps with
+16 um pads, 768 points for VDD and 800 for VSS (flow/ibuf/bumps.toml). The
+pad centres are listed below. The chip must place supply bumps over these
+centres, or the IR figures no longer hold.
 
-====== ===================================================================== ======================
-Rail   Pad centres, x (um)                                                   Pad centres, y (um)
-====== ===================================================================== ======================
-VDD    10.864, 58.864, 114.864, 162.864, 210.864, 258.864, 314.864, 362.864  25.17, 75.17, 125.17,
-                                                                             175.17
-VSS    38.864, 86.864, 134.864, 182.864, 238.864, 286.864, 334.864, 382.864  25.17, 75.17, 125.17,
-                                                                             175.17
-====== ===================================================================== ======================
+====== ================================================================= ===========================
+Rail   Pad centres, x (um)                                               Pad centres, y (um)
+====== ================================================================= ===========================
+VDD    11.22, 61.22, 111.22, 161.22, 211.22, 261.22, 311.22, 361.22      25.305, 75.305, 125.305,
+                                                                         175.305
+VSS    36.22, 86.22, 136.22, 186.22, 236.22, 286.22, 336.22, 386.22      25.305, 75.305, 125.305,
+                                                                         175.305
+====== ================================================================= ===========================
 
 The power behind the figures is set by the specification, 15 mW for each
 fakeram7_256x256 and 3.75 mW for each fakeram7_256x32 at 1.25 GHz, one
 access a core cycle, with the standard cells at the bench's workload run.
-The power and drops below are release 2.x figures of the 1.0 GHz grade, at
-12 and 3 mW per macro, from release 2.1 in the release run of record 2.31
-(P20, T23) and from earlier releases where named, and will be read again
-from release 3.0's release run. Sign-off's power check gives 170.4 mW for
-the whole block on the workload run (T16), 170.5 mW on release 1.2's (T18),
-and 171.7 mW on release 2.1's (T23). The static drops are listed below.
+Sign-off's power check gives 212.97 mW for the whole block on the workload
+run of release 3.0's release run (T31), against 171.7 mW in release 2.1 at
+1.0 GHz (T23). The top's M7 straps are twice as dense and its M8 and M9
+straps cover 62% of each layer in release 3.0, for the SRAM power of the
+grade. The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.20%, 8.4 mV (T23)      1.39%, 9.7 mV (T23)
-ibuf_port  0.3%    0.073%, 0.51 mV (P20)    0.087%, 0.61 mV (P20)
+ibuf       1.7%    1.21%, 8.44 mV (T31)     1.22%, 8.54 mV (T31)
+ibuf_port  0.3%    0.111%, 0.78 mV (P22)    0.108%, 0.76 mV (P22)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and

@@ -127,16 +127,12 @@ Each target is the mean arrival of the ungated top flops less the group's
 offset of section 2. The tolerance of every scheduled arrival is 20 ps at
 both corners. The measured figures below come from flat timing of the routed
 top with the partitions' own netlists and the parasitics that sign-off
-extracts (``make clock-figures``), in release 1.2's release run T18 of the
-Hippocampus-IBUF run records, whose ECO kept every clock tree. Release 1.1's
-run T16 read the same SRAM and top figures, and the partitions' up to
-0.3 ps earlier. A figure is the arrival less the target, the
-mean of early and late arrival, in ps. A partition's core_clk pin is given
-by the mean arrival at its flops, which is what its offset schedules. Every
-scheduled pin is listed below. In the release run of releases 2.0 and 2.1
-(runs T22 and T23, which read alike) every scheduled pin was again within
-12.5 ps of its target at SS and FF. The table keeps run T18's figures and
-was not written again from those runs.
+extracts (``make clock-figures``), in release 3.0's release run T31 of the
+Hippocampus-IBUF run records, at a core period of 0.8 ns. A figure is the
+arrival less the target, the mean of early and late arrival, in ps. A
+partition's core_clk pin is given by the mean arrival at its flops, which is
+what its offset schedules. Every scheduled pin is listed below, and every one
+is within 13.0 ps of its target at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -146,72 +142,71 @@ was not written again from those runs.
      - Arrival less target, SS (ps)
      - Arrival less target, FF (ps)
    * - Top flops behind root clock gates, mean
-     - 4.8
-     - 2.4
+     - -1.4
+     - -1.3
    * - SRAM clock pins, mean
-     - 3.1
-     - -7.3
+     - 6.8
+     - -1.1
    * - Partition flops, mean
-     - 2.9
-     - -2.4
+     - 1.2
+     - 1.1
    * - u_port0 core_clk pin (mean of its flops)
-     - 2.6
-     - -1.2
+     - 3.6
+     - 4.7
    * - u_port1 core_clk pin (mean of its flops)
-     - 1.5
-     - -4.5
+     - 2.8
+     - 0.8
    * - u_port2 core_clk pin (mean of its flops)
-     - 3.9
-     - -3.5
+     - -0.1
+     - -1.3
    * - u_port3 core_clk pin (mean of its flops)
-     - 3.4
-     - -0.6
+     - -1.7
+     - 0.3
    * - u_store0.u_sram_ctrl.u_macro clock pin
-     - 6.7
-     - -8.2
+     - 7.3
+     - -1.7
    * - u_store0.u_sram_high.u_macro clock pin
-     - 8.7
-     - -6.8
+     - 2.6
+     - -2.2
    * - u_store0.u_sram_low.u_macro clock pin
-     - -0.2
-     - -8.6
+     - 10.0
+     - -0.3
    * - u_store1.u_sram_ctrl.u_macro clock pin
-     - 2.9
-     - -13.9
+     - 9.0
+     - -1.2
    * - u_store1.u_sram_high.u_macro clock pin
-     - 0.2
-     - -5.8
+     - 4.0
+     - 1.3
    * - u_store1.u_sram_low.u_macro clock pin
-     - -3.1
-     - -7.9
+     - 1.5
+     - -0.5
    * - u_store2.u_sram_ctrl.u_macro clock pin
-     - 8.1
-     - -6.7
+     - 9.9
+     - -1.7
    * - u_store2.u_sram_high.u_macro clock pin
-     - -4.9
-     - -6.9
+     - 3.7
+     - -1.2
    * - u_store2.u_sram_low.u_macro clock pin
-     - 0.0
-     - -3.4
+     - 5.5
+     - -4.9
    * - u_store3.u_sram_ctrl.u_macro clock pin
-     - 6.7
-     - -7.4
+     - 13.0
+     - 1.1
    * - u_store3.u_sram_high.u_macro clock pin
-     - 2.3
-     - -6.9
+     - 11.7
+     - 1.2
    * - u_store3.u_sram_low.u_macro clock pin
-     - 10.2
-     - -5.0
+     - 3.0
+     - -2.8
 
-Every scheduled pin lands within 13.9 ps of its target at both corners. The
-insertion delay at the top's ungated flops is 331.2 ps at SS and 225.6 ps at
-FF, and at the flops behind root clock gates 327.5 ps and 223.9 ps, against
-the specification's 350 ps. The partitions' flops are reached at 313.3 ps
-(limit 600 ps) and the SRAM pins at 228.2 ps. The rx clocks reach the
-partitions' flops 189.5 ps after their pins at SS. The core_clk skew over
-the top's and the partitions' flops, with the SRAMs moved by their offset,
-is 39.1 ps at SS and 36.7 ps at FF against 100 ps, and the rx clocks' skew
-is 11.7 ps against 80 ps.
+The insertion delay at the top's ungated flops is 324.6 ps at SS and 215.2 ps
+at FF, and at the flops behind root clock gates 323.6 ps and 215.8 ps,
+against the specification's 350 ps. The partitions' flops are reached at
+313.4 ps (limit 600 ps) and the SRAM pins at 230.5 ps. The rx clocks reach
+the partitions' flops 187.1 ps after their pins at SS. The core_clk skew
+over the top's and the partitions' flops, with the SRAMs moved by their
+offset, is 35.5 ps at SS and 32.7 ps at FF against 100 ps, and the rx
+clocks' skew is 8.1 ps against 80 ps.
 
 5 Open items
 ============
@@ -220,8 +215,8 @@ The routed ECO stage on extracted wires is part of the signed flow
 (Hippocampus-IBUF run records, section 2.13). In rounds of up to four it
 trims every scheduled pin that lands more than 8 ps off its target at
 either corner, by a buffer in front of the pin's own driver or a larger
-driver, and stops with an error on a pin more than 20 ps off. In run T16 it
-trimmed 13 pins in its first round and none in the second, and the flat
+driver, and stops with an error on a pin more than 20 ps off. In run T31 it
+trimmed 9 pins in its first round and none in the second, and the flat
 figures above meet the tolerance on every pin.
 
 Release 1.0 reached the flops behind root clock gates 7.6 ps later than

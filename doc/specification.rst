@@ -246,7 +246,15 @@ of a one-word beat, which is undefined.
 The port raises its stored request when the buffer head holds a complete
 beat. The request comes from registered state, and a grant pops the beat in
 the same cycle, so the grant, the stored flag and the next request close in
-one core cycle. Four slots let a port that is granted in every cycle drain
+one core cycle. At 0.8 ns this loop is closed by structure. The buffer's
+ready is a register (ready_q), whose next value each column computes for
+both outcomes of the grant, and the request register of every port sits in
+the arbiter (request_q), loaded from the column's two next requests by the
+grant. The grant is then the last select of every register that it moves,
+so within one cycle the grant crosses the die once, into the columns, and
+the two next requests cross once, into the arbiter. The head's control
+flags are read through a copy of the one-hot head position, so that the
+512-bit word selects do not load the same register. Four slots let a port that is granted in every cycle drain
 at one beat per cycle with the two-edge read latency, at either word
 alignment.
 
@@ -288,7 +296,10 @@ one cycle ahead of the grant and never too high. Counting P and each beat as
 a whole row bounds the rows that they can still form, flush included, so an
 admitted frame of 24 beats always finds its rows. The figure is held at 0 if
 the sum passes 256. Occupancy, the fill thresholds and the admission
-threshold use the same unit.
+threshold use the same unit. At 0.8 ns the room of the region, 256 less its
+rows, is a register of its own (region_room_q) stepped with the write and
+read pointers, so that region_free is one short subtract of the few rows
+outside the region.
 
 2.2.6 Configuration
 ^^^^^^^^^^^^^^^^^^^
@@ -721,16 +732,18 @@ fakeram timing model, which has one corner only, so it is an estimate.
 ========= ======== ============= ======================================================
 Level     Clock    Setup slack   Worst path
 ========= ======== ============= ======================================================
-Partition core_clk +172.6 ps     region_free input to the admission margin
-Partition rx_clk   +478.7 ps     FIFO read pointer synchronizer to the write count
-Top       core_clk +118.9 ps     a read register through the scan outputs; the
-                   (est.)        arbitration loop has +130.1 ps (a read buffer's head
-                                 position through the arbiter to its next value)
-Top       rx_clk   +230.9 ps     partition scan output to the top's scan output
+Partition core_clk +68.3 ps      region_free input to the admission margin
+Partition rx_clk   +399.3 ps     FIFO read pointer synchronizer to the write count
+Top       core_clk +53.3 ps      a read register through the scan outputs; the
+                   (est.)        arbitration loop has +116.1 ps (a store column's
+                                 next request into the arbiter's request register)
+Top       rx_clk   +259.6 ps     the top's scan input to a partition's scan input
 ========= ======== ============= ======================================================
 
-The figures are those of the builds of runs P9 and T11, at a core period of
-1.0 ns.
+The figures are those of release 3.0's release build (runs P22 and T31), at
+a core period of 0.8 ns. The path classes of both levels, from the baseline
+at 0.8 ns to the release, are listed in the Hippocampus-IBUF run records,
+records 2.32 to 2.36.
 
 5.4 Spare cells
 ---------------
@@ -921,8 +934,8 @@ Partition M6     0.288 um  5.4 um       straps and supply pins
 Top       M1, M2 0.018 um  row          rails
 Top       M5     0.12 um   5.4 um       straps
 Top       M6     0.288 um  5.4 um       straps
-Top       M7     0.544 um  10.8 um      straps, onto the partitions' M6 pins
-Top       M8, M9 1.6 um    8.0 um       straps, per VDD and VSS pair
+Top       M7     0.544 um  5.4 um       straps, onto the partitions' M6 pins
+Top       M8, M9 1.6 um    5.2 um       straps, per VDD and VSS pair, 1.0 um apart
 ========= ====== ========= ============ ==========================================
 
 For IR analysis each macro is taken to make one access a core cycle. A
@@ -932,8 +945,11 @@ the 12 and 3 mW of the 1.0 GHz grade scaled with the clock, which gives
 95.904 um and a column height of 127.08 um this is about 2.8 W/mm2. The
 static drop limit of 2% per rail is shared between the levels because their
 drops add. The top is allowed 1.7% and a partition 0.3%. The M8 and M9 straps
-are therefore denser and wider than a stock grid, and put two straps of each
-rail under every bump pad.
+are therefore denser and wider than a stock grid, with the wide-metal spacing
+of 1.0 um between them, and put three straps of each rail under every bump
+pad. At 8.0 um, with M7 at 10.8 um, the top read 1.88% of VSS drop at the
+grade's SRAM power and 1.22% with the straps above (Hippocampus-IBUF run
+records, record 2.35).
 
 The block's standard-cell power at TT with every port idle and its clocks
 running (testbench run idle) must be at most 15% of that at full load (run
@@ -942,7 +958,31 @@ budget, from which the ratio was set as 15% of release 2.0's full-load
 standard-cell power at 1.0 GHz, 0.15 x 41.27 mW in the same run and corner.
 Full-load power rises with the clock, so at 1.25 GHz the ratio alone would
 admit about 7.7 mW (Hippocampus-IBUF design review, H3). make idle-power
-reports both figures.
+reports both figures. In release 3.0's release run (T31) the idle power is
+6.073 mW, 12.45% of the 48.796 mW at full load (12.04% for the function
+cells alone).
+
+SLVT cells are used by rule, never on hold-critical short paths:
+
+* the top's clock tree buffers and schedule trims, which keep the top's
+  insertion delay under 350 ps,
+* the buffers and inverters that carry a reset from its pin to a partition,
+* the cells that setup repair picks on paths that still miss after the
+  structure of section 2.2 (hold repair takes LVT hold buffers alone).
+
+Their shares and idle power in the release run are listed below against the
+idle budget of 6.19 mW.
+
+========== ====== ====== ========= =============== ==============
+Level      Cells  Share  Idle      Idle leakage    Of the budget
+========== ====== ====== ========= =============== ==============
+Partition  92     0.96%  0.008 mW  0.002 mW        0.13%
+Top        6,588  8.55%  3.102 mW  0.187 mW        50.1%
+Chip       6,956  6.02%  3.133 mW  0.193 mW        50.6%
+========== ====== ====== ========= =============== ==============
+
+Most of the top's SLVT idle power is the switching of the clock tree, which
+runs while the ports idle.
 
 8 Sizes
 =======
