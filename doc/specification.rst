@@ -849,38 +849,37 @@ bound of its level. The bounds and the cluster counts are derived below.
 Item                     Partition               Top                       Derivation
 ======================== ======================= ========================= ==================================
 distance bound           20 um                   36 um                     chosen for about 1% of the area
-pitch                    18 um                   34 um                     bound less 2 um
+pitch                    18 um                   30 um                     bound less 2 um and 6 um
 core                     84.24 x 29.70 um        395.71 x 198.45 um        floorplans, sections 5.1 and 5.2
-tiles                    4 x 2, 21.06 x 14.85 um 14 x 5, 28.27 x 39.69 um  fewest with (w + h) / 2 within the
+tiles                    4 x 2, 21.06 x 14.85 um 15 x 6, 26.38 x 33.07 um  fewest with (w + h) / 2 within the
                                                                            pitch
-centre to corner         17.96 um                33.98 um                  (w + h) / 2
-tile clusters            8                       69                        tiles holding cells
+centre to corner         17.96 um                29.73 um                  (w + h) / 2
+tile clusters            8                       89                        tiles holding cells
 control clusters         4                       11                        control units
-clusters for reach       1                       13                        cells beyond the pitch
-clusters                 13                      93
+clusters for reach       0                       10                        cells beyond the pitch
+clusters                 12                      110
 ======================== ======================= ========================= ==================================
 
 The spares' share of each level is listed below from the routed levels of
-release 2.0 (make check-spares in the release run). A level's spare area
-must lie between 0.5% and 1.5% of its function cells' area. The partition's
-outline and rows are unchanged, and its utilization after placement rises
-from 72.7% to 73.6%.
+release 3.0 (make check-spares in the release run, runs P22 and T31). A
+level's spare area must lie between 0.5% and 1.5% of its function cells'
+area.
 
 ========= ======== ===== ========== ============== =========== ==================
 Level     Clusters Cells Spare area Function cells Share       Worst distance
 ========= ======== ===== ========== ============== =========== ==================
-Partition 13       195   20.85 um2  1,907.3 um2    1.09%       17.89 um (20 um)
-Top       93       1,395 149.15 um2 14,174.6 um2   1.05%       34.03 um (36 um)
+Partition 12       180   19.25 um2  1,911.1 um2    1.01%       17.89 um (20 um)
+Top       110      1,650 176.42 um2 14,258.3 um2   1.24%       28.92 um (36 um)
 ========= ======== ===== ========== ============== =========== ==================
 
 The spare flops are clock sinks, so they draw power while the block idles.
 The flow writes the timer's power of the spare instances, with the clocks
 propagated and every data input held, to each level's reports: 14.7 uW at
-TT in the routed partition, 14.5 uW of it in its 13 flops. make idle-power
+TT in release 2.0's routed partition, 14.5 uW of it in its 13 flops. make idle-power
 takes the same figure for the spares of both levels under the bench's
-activity. They draw 0.165 mW at TT in both runs, 3.7% of the idle
-standard-cell power, and the idle ratio is 11.06% with them and 10.70% for
-the function cells alone.
+activity. In release 3.0 they draw 0.228 mW at TT in both runs, 3.8% of the
+idle standard-cell power, and the idle ratio is 12.45% with them and 12.04%
+for the function cells alone.
 
 make check-spares reads each level's DEF and checks the clusters and their
 numbering, the mix by master, the share, the ties, the open outputs, the

@@ -1,16 +1,16 @@
 name,figure,value
 ibuf,bench_admission_overload_rate_permille,1000
 ibuf,bench_alternating_grants,60
-ibuf,bench_bypass_latency_ps,10840
+ibuf,bench_bypass_latency_ps,9372
 ibuf,bench_case_store_burst_three_rate_permille,1000
 ibuf,bench_case_store_dense_readable_rate_permille,1000
-ibuf,bench_case_store_free_deep_port0_alone_permille,968
+ibuf,bench_case_store_free_deep_port0_alone_permille,1000
 ibuf,bench_case_store_free_deep_rate_permille,1000
-ibuf,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf,bench_case_store_free_line_one_entry_port0_alone_permille,1000
 ibuf,bench_case_store_free_line_one_entry_rate_permille,1000
 ibuf,bench_case_store_free_one_entry_port0_alone_permille,1000
 ibuf,bench_case_store_free_one_entry_rate_permille,1000
-ibuf,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf,bench_case_store_free_three_slots_port0_alone_permille,1000
 ibuf,bench_case_store_free_three_slots_rate_permille,1000
 ibuf,bench_case_store_line_credit_six_rate_permille,1000
 ibuf,bench_case_store_line_early_force_rate_permille,1000
@@ -19,31 +19,31 @@ ibuf,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf,bench_case_store_line_one_extra_rate_permille,1000
 ibuf,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf,bench_case_store_plan_stored_rate_permille,1000
-ibuf,bench_config_transfer_cut_max_cycles,36
-ibuf,bench_config_transfer_cut_min_cycles,34
-ibuf,bench_config_transfer_frames,3456
-ibuf,bench_config_transfer_window_cycles,11
-ibuf,bench_config_transfers,144
+ibuf,bench_config_transfer_cut_max_cycles,45
+ibuf,bench_config_transfer_cut_min_cycles,42
+ibuf,bench_config_transfer_frames,4608
+ibuf,bench_config_transfer_window_cycles,12
+ibuf,bench_config_transfers,192
 ibuf,bench_core_ready_after_release_ns,49
-ibuf,bench_cycles,6119
+ibuf,bench_cycles,7461
 ibuf,bench_drain_alone_long_rate_permille,1000
 ibuf,bench_drain_alone_rate_permille,1000
 ibuf,bench_drain_alone_short_rate_permille,1000
-ibuf,bench_fill_changes_per_1000,5.7
-ibuf,bench_forced_writes_1518_cycles,912
-ibuf,bench_forced_writes_65_cycles,962
+ibuf,bench_fill_changes_per_1000,2.5
+ibuf,bench_forced_writes_1518_cycles,492
+ibuf,bench_forced_writes_65_cycles,567
 ibuf,bench_four_stored_short_rate_permille,1000
 ibuf,bench_idle_end_ns,2939
 ibuf,bench_idle_start_ns,939
-ibuf,bench_latency_phases_covered,25
-ibuf,bench_limit_occupancy,238
+ibuf,bench_latency_phases_covered,15
+ibuf,bench_limit_occupancy,233
 ibuf,bench_output_rate_permille,1000
-ibuf,bench_output_rate_window_cycles,3023
-ibuf,bench_peak_backlog_port0,245
-ibuf,bench_peak_backlog_port1,244
-ibuf,bench_peak_backlog_port2,243
-ibuf,bench_peak_backlog_port3,245
-ibuf,bench_peak_occupancy,237
+ibuf,bench_output_rate_window_cycles,3766
+ibuf,bench_peak_backlog_port0,243
+ibuf,bench_peak_backlog_port1,239
+ibuf,bench_peak_backlog_port2,241
+ibuf,bench_peak_backlog_port3,242
+ibuf,bench_peak_occupancy,232
 ibuf,bench_pending_pause_idle_cycles,3
 ibuf,bench_stored_mid_frame,8
 ibuf,bench_stored_rate_permille,1000
@@ -74,19 +74,19 @@ ibuf,bench_two_stored_97_rate_permille,1000
 ibuf,bench_two_stored_mix_rate_permille,1000
 ibuf,bench_two_stored_mix_short_rate_permille,1000
 ibuf,bench_workload_rate_permille,1000
-ibuf,cell_area_um2,14323.8
+ibuf,cell_area_um2,14434.8
 ibuf,core_area_um2,78529
 ibuf,die_area_um2,79730.4
 ibuf,excepted_endpoints,920
 ibuf,exceptions,12
-ibuf,hold_slack_ns,0.004987
-ibuf,max_delays_ns,3.5
-ibuf,period_ns,1
-ibuf,power_mw,171.674
-ibuf,setup_slack_ns,0.101446
-ibuf,synth_cells,55302
-ibuf,timed_endpoints,106070
-ibuf,wire_length_um,1.54626e+06
+ibuf,hold_slack_ns,0.004948
+ibuf,max_delays_ns,2.8
+ibuf,period_ns,0.8
+ibuf,power_mw,212.78
+ibuf,setup_slack_ns,0.016943
+ibuf,synth_cells,54375
+ibuf,timed_endpoints,106374
+ibuf,wire_length_um,1.54271e+06
 ibuf_eco,bench_admission_overload_rate_permille,1000
 ibuf_eco,bench_alternating_grants,60
 ibuf_eco,bench_bypass_latency_ps,10840
@@ -177,16 +177,16 @@ ibuf_eco,timed_endpoints,106070
 ibuf_eco,wire_length_um,1.54626e+06
 ibuf_port,bench_admission_overload_rate_permille,1000
 ibuf_port,bench_alternating_grants,60
-ibuf_port,bench_bypass_latency_ps,10840
+ibuf_port,bench_bypass_latency_ps,9372
 ibuf_port,bench_case_store_burst_three_rate_permille,1000
 ibuf_port,bench_case_store_dense_readable_rate_permille,1000
-ibuf_port,bench_case_store_free_deep_port0_alone_permille,968
+ibuf_port,bench_case_store_free_deep_port0_alone_permille,1000
 ibuf_port,bench_case_store_free_deep_rate_permille,1000
-ibuf_port,bench_case_store_free_line_one_entry_port0_alone_permille,994
+ibuf_port,bench_case_store_free_line_one_entry_port0_alone_permille,1000
 ibuf_port,bench_case_store_free_line_one_entry_rate_permille,1000
 ibuf_port,bench_case_store_free_one_entry_port0_alone_permille,1000
 ibuf_port,bench_case_store_free_one_entry_rate_permille,1000
-ibuf_port,bench_case_store_free_three_slots_port0_alone_permille,994
+ibuf_port,bench_case_store_free_three_slots_port0_alone_permille,1000
 ibuf_port,bench_case_store_free_three_slots_rate_permille,1000
 ibuf_port,bench_case_store_line_credit_six_rate_permille,1000
 ibuf_port,bench_case_store_line_early_force_rate_permille,1000
@@ -195,31 +195,31 @@ ibuf_port,bench_case_store_line_one_extra_from_beat_rate_permille,1000
 ibuf_port,bench_case_store_line_one_extra_rate_permille,1000
 ibuf_port,bench_case_store_line_two_extra_early_force_rate_permille,1000
 ibuf_port,bench_case_store_plan_stored_rate_permille,1000
-ibuf_port,bench_config_transfer_cut_max_cycles,36
-ibuf_port,bench_config_transfer_cut_min_cycles,34
-ibuf_port,bench_config_transfer_frames,3456
-ibuf_port,bench_config_transfer_window_cycles,11
-ibuf_port,bench_config_transfers,144
+ibuf_port,bench_config_transfer_cut_max_cycles,45
+ibuf_port,bench_config_transfer_cut_min_cycles,42
+ibuf_port,bench_config_transfer_frames,4608
+ibuf_port,bench_config_transfer_window_cycles,12
+ibuf_port,bench_config_transfers,192
 ibuf_port,bench_core_ready_after_release_ns,49
-ibuf_port,bench_cycles,6119
+ibuf_port,bench_cycles,7461
 ibuf_port,bench_drain_alone_long_rate_permille,1000
 ibuf_port,bench_drain_alone_rate_permille,1000
 ibuf_port,bench_drain_alone_short_rate_permille,1000
-ibuf_port,bench_fill_changes_per_1000,5.7
-ibuf_port,bench_forced_writes_1518_cycles,912
-ibuf_port,bench_forced_writes_65_cycles,962
+ibuf_port,bench_fill_changes_per_1000,2.5
+ibuf_port,bench_forced_writes_1518_cycles,492
+ibuf_port,bench_forced_writes_65_cycles,567
 ibuf_port,bench_four_stored_short_rate_permille,1000
 ibuf_port,bench_idle_end_ns,2939
 ibuf_port,bench_idle_start_ns,939
-ibuf_port,bench_latency_phases_covered,25
-ibuf_port,bench_limit_occupancy,238
+ibuf_port,bench_latency_phases_covered,15
+ibuf_port,bench_limit_occupancy,233
 ibuf_port,bench_output_rate_permille,1000
-ibuf_port,bench_output_rate_window_cycles,3023
-ibuf_port,bench_peak_backlog_port0,245
-ibuf_port,bench_peak_backlog_port1,244
-ibuf_port,bench_peak_backlog_port2,243
-ibuf_port,bench_peak_backlog_port3,245
-ibuf_port,bench_peak_occupancy,237
+ibuf_port,bench_output_rate_window_cycles,3766
+ibuf_port,bench_peak_backlog_port0,243
+ibuf_port,bench_peak_backlog_port1,239
+ibuf_port,bench_peak_backlog_port2,241
+ibuf_port,bench_peak_backlog_port3,242
+ibuf_port,bench_peak_occupancy,232
 ibuf_port,bench_pending_pause_idle_cycles,3
 ibuf_port,bench_stored_mid_frame,8
 ibuf_port,bench_stored_rate_permille,1000
@@ -250,19 +250,19 @@ ibuf_port,bench_two_stored_97_rate_permille,1000
 ibuf_port,bench_two_stored_mix_rate_permille,1000
 ibuf_port,bench_two_stored_mix_short_rate_permille,1000
 ibuf_port,bench_workload_rate_permille,1000
-ibuf_port,cell_area_um2,1928.18
+ibuf_port,cell_area_um2,1930.32
 ibuf_port,core_area_um2,2501.93
 ibuf_port,die_area_um2,2718.3
 ibuf_port,excepted_endpoints,2292
 ibuf_port,exceptions,12
-ibuf_port,hold_slack_ns,0.011898
-ibuf_port,max_delays_ns,1.5
-ibuf_port,period_ns,1
-ibuf_port,power_mw,1.79778
-ibuf_port,setup_slack_ns,0.189319
-ibuf_port,synth_cells,7185
+ibuf_port,hold_slack_ns,0.012022
+ibuf_port,max_delays_ns,1.2
+ibuf_port,period_ns,0.8
+ibuf_port,power_mw,1.92386
+ibuf_port,setup_slack_ns,0.146241
+ibuf_port,synth_cells,7180
 ibuf_port,timed_endpoints,16460
-ibuf_port,wire_length_um,48233.7
+ibuf_port,wire_length_um,48688.2
 ibuf_port_eco,bench_admission_overload_rate_permille,1000
 ibuf_port_eco,bench_alternating_grants,60
 ibuf_port_eco,bench_bypass_latency_ps,10840
