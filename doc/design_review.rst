@@ -548,8 +548,9 @@ Hippocampus-IBUF interface specification.
        placement the partition reads +68.3 ps on region_free and the top's
        hop +270.9 ps.
      - The baseline's path-class table at placement (runs P21 and T24), the
-       partition's sign-off on the new budgets, and flat timing across the
-       boundary in the release run.
+       partition's sign-off on the new budgets (P22, +146.2 ps, region_free
+       +149.5 ps routed) and flat timing across the boundary in the release
+       run (T31, +21.4 ps core_clk at SS).
    * - H2
      - Port 1 is stored, and its pending word holds frame N-1's last word.
        Frame N is admitted at its first word W, and rx_rst_n1 falls before
@@ -564,7 +565,9 @@ Hippocampus-IBUF interface specification.
        specification states the rule (section 2.2.1).
      - make close-bench, a unit bench of its own that drives the case on a
        stored port with a full pending word. It fails on a planted closing
-       beat of one word (make close-fault).
+       beat of one word (make close-fault). The bench found that the beat's
+       byte count is 0 or, where the FIFO shows the frame's last word in
+       that cycle, that word's count, always two words.
    * - H3
      - The idle limit of 15% of full load admits more idle power at
        1.25 GHz than the package allows. Release 2.0 reads 4.615 of
@@ -573,8 +576,9 @@ Hippocampus-IBUF interface specification.
        7.7 mW.
      - moderate
      - The grade is held to the ratio and to 6.19 mW (section 7).
-     - make idle-power in the release run, which reports both, and its
-       planted fault on the budget, which must fail.
+     - make idle-power in the release run (T31): 12.45% and 6.073 mW, both
+       within their limits, with the SLVT cells' 3.133 mW listed. make
+       idle-power-budget-fault must miss the budget alone.
    * - H4
      - The top's limits gave a stale basis for their cell setting: cells =
        56000 was said to be twice 28,000 cells, while release 2.0
@@ -582,4 +586,5 @@ Hippocampus-IBUF interface specification.
      - minor
      - The limits' comment gives both figures and the bar that sign-off
        applies, 1.5 times the setting, 84,000 synthesized cells (section 8).
-     - Sign-off's size check on release 3.0.
+     - Sign-off's size check on release 3.0: 54,322 cells counted against
+       84,000 (T31).
