@@ -101,31 +101,27 @@ pclk          10 ns        10 ns         APB registers of the top
 The insertion delay from each clock pin is listed below. The flat figures
 come from timing the routed top with the partitions' netlists and sign-off's
 parasitics (``make clock-figures``) and are the ones to plan with. The timing
-views carry a clock tree path per clock pin. The table holds release 2.x
-figures of the 1.0 GHz grade, the flat ones from release 2.1 in the release
-run of record 2.31 (T23) and the view ones from release 1.2 (P15, T18), and
-will be read again from release 3.0's release run.
+views carry a clock tree path per clock pin, given as the shortest and
+longest path at an input slew of 20 ps (scripts/view_clock_paths.py on the
+views of ``make handoff``). Every figure is from release 3.0's release run
+(P22, T31).
 
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         311 ps (T23)  213 ps (T23)  178 to 321 ps (T18)
-core_clk             partition flops   298 ps (T23)  194 ps (T23)
-core_clk             SRAM clock pins   221 ps (T23)  141 ps (T23)
-rx_clk0 to 3         partition flops   181 ps (T23)  107 ps (T23)  149 to 187 ps (T18)
-pclk                 APB flops         168 ps (T23)  114 ps (T23)  124 to 157 ps (T18)
-ibuf_port core_clk   partition flops                               109 to 123 ps (P15)
-ibuf_port rx_clk     partition flops                               140 to 161 ps (P15)
+core_clk             top flops         325 ps        215 ps        189 to 350 ps
+core_clk             partition flops   313 ps        203 ps
+core_clk             SRAM clock pins   231 ps        141 ps
+rx_clk0 to 3         partition flops   187 ps        112 ps        149 to 198 ps
+pclk                 APB flops         185 ps        127 ps        157 to 204 ps
+ibuf_port core_clk   partition flops                               110 to 140 ps
+ibuf_port rx_clk     partition flops                               141 to 169 ps
 ==================== ================= ============= ============= =====================
 
-The flat figures of release 2.1 equal release 2.0's (T22) to 0.1 ps. The
-timing-view figures are the minimum and maximum clock tree paths at an
-input slew of 20 ps, and were not read again from release 2.x's views. The
-top's carry the derates (section 9.1).
-The skew of core_clk over the top's and partitions' flops is 39 ps at SS,
-with the SRAMs moved by their offset, and that of the rx clocks 12 ps (T23).
-Since release 1.1 a buffer beside the core_clk pin drives the top's tree and
-a trunk to each partition, and the top's flops are reached about 30 ps earlier than in release 1.0.
+The top's view figures carry the derates (section 9.1). The skew of core_clk over the top's and partitions' flops is 35.5 ps
+at SS, with the SRAMs moved by their offset, and that of the rx clocks
+7.9 ps. A buffer beside the core_clk pin drives the top's tree and a trunk to
+each partition.
 
 3.2 Scheduled pins
 ------------------
