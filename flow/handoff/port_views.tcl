@@ -76,6 +76,7 @@ edit_tables $model [list insertion $synchronizers [table_indices $model]]
 # read optimistic in the top against flat timing at that corner (integration
 # notes, section 9.2), rounded up.
 set margins {
-  {beat_*}  hold  {SS 11 TT 8 FF 6}
+  {beat_*}        hold  {SS 11 TT 8 FF 6}
+  {region_free*}  hold  {SS 8  TT 3 FF 0}
 }
 edit_tables $model [list margin $margins $corner]
