@@ -429,11 +429,13 @@ bound without clock latency. Without the correction the reset pins read
 65.6 ps at FF, so release 1.2's margin of 111 ps at every corner fitted SS
 alone.
 
-The margins are listed below. They were measured on release 1.2's release
-build of the 1.0 GHz grade (runs P15 and T18), kept through release 2.1's
-views (record 2.31), and will be measured again on release 3.0's release
-run. Each is the group's worst difference to flat timing at that corner
-without it (section 9.3), rounded up to a whole ps. An input's margin is
+The margins are listed below. The first three were measured on release
+1.2's release build of the 1.0 GHz grade (runs P15 and T18) and kept through
+release 3.0, whose release run read those groups within them. The region_free
+margin was measured on release 3.0's release run (P22, T31), where those
+pins read up to 7.6 ps optimistic for hold at SS without it. Each is the
+group's worst difference to flat timing at that corner without it (section
+9.3), rounded up to a whole ps. An input's margin is
 added to its hold arcs, and an output's is taken off its early clock to
 output delays.
 
@@ -447,6 +449,8 @@ ibuf      apb_paddr, apb_pwdata,     hold  13 ps 10 ps 8 ps  +12.1 / +9.3 / +7.3
 ibuf_port beat_*                     hold  11 ps 8 ps  6 ps  +10.3 / +7.2 / +5.2 ps
                                                              (u_port2/beat_data[461] at SS and FF,
                                                              u_port0/beat_data[461] at TT)
+ibuf_port region_free                hold  8 ps  3 ps  0 ps  +7.6 / +2.7 / +0.0 ps
+                                                             (u_port1/region_free[5], T31)
 ========= ========================== ===== ===== ===== ===== ==========================================
 
 A timing model gives each pin one lumped capacitance, and its arcs are
@@ -566,73 +570,73 @@ caught.
 
 The differences of the top's views are listed below as view slack less flat
 slack, so a positive figure means the view is optimistic. They are from
-release 2.1's hand-off views of the 1.0 GHz grade in the release run of
-record 2.31 (runs P20 and T23), with the views written as described above,
-and will be read again from release 3.0's release run. Release 2.0's views
-of the same run differ from them by at most 1.4 ps in any group. The shift
-mode gave the same figure for every group, corner and check as the func
-mode, so one table serves both. The setup differences come first.
+release 3.0's hand-off views in its release run (runs P22 and T31), with
+the views written as described above and the region_free margin of section
+9.2. The most optimistic group reads +4.0 ps (the partition's scan_in, hold
+at SS). The shift mode gave the same figure for every group, corner and
+check as the func mode, within 0.1 ps, so one table serves both. The setup differences come first.
 
 ==================== ====== ============================ =============== =============== ===============
 Ports                Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx{n}_* inputs       1060   input to partition           +0.3 to +0.5    +0.2 to +0.4    +0.1 to +0.3
-out_* outputs        540    register to output           -0.6 to -0.1    -0.6 to -0.2    -0.6 to -0.2
-rx{n}_fill outputs   8      partition to output          -0.6 to -0.4    -0.4 to -0.3    -0.4 to -0.3
-scan_in inputs       99     input to register            -7.6 to +2.4    -7.2 to +2.2    -6.3 to +2.3
-scan_out outputs     99     register to output           -4.0 to +0.1    -3.6 to +1.6    -2.3 to +2.3
-apb_* ports          56     input to register, register  -11.5 to -0.1   -9.5 to 0.0     -7.6 to 0.0
+rx{n}_* inputs       1060   input to partition           +0.4 to +0.6    +0.3 to +0.4    +0.2 to +0.3
+out_* outputs        540    register to output           -0.5 to +0.1    -0.6 to -0.1    -0.6 to -0.1
+rx{n}_fill outputs   8      partition to output          -0.7 to -0.5    -0.5 to -0.3    -0.5 to -0.3
+scan_in inputs       99     input to register            -12.4 to +0.9   -10.6 to +0.7   -8.6 to +0.6
+scan_out outputs     99     register to output           -4.1 to +0.1    -2.9 to +1.7    -1.0 to +3.3
+apb_* ports          56     input to register, register  -18.3 to -0.1   -16.7 to -0.2   -14.0 to -0.2
                             to output, and through the
                             read multiplexer
 ==================== ====== ============================ =============== =============== ===============
 
-The hold differences of the top's views in the same run (T23), with the
+The hold differences of the top's views in the same run (T31), with the
 margins of section 9.2, are listed below.
 
 ==================== ====== =============== =============== ===============
 Ports                Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx{n}_* inputs       1060   -0.1 to +0.1    -0.1 to +0.1    -0.1 to +0.1
-out_* outputs        540    +0.3 to +0.9    +0.3 to +0.8    +0.2 to +0.6
-rx{n}_fill outputs   8      +0.3 to +0.4    +0.2 to +0.2    +0.1 to +0.2
-scan_in inputs       99     -15.6 to -6.0   -14.2 to -4.5   -10.5 to -2.9
-scan_out outputs     99     -0.9 to +3.2    -0.3 to +2.2    -0.6 to +2.2
-apb_* ports          56     -14.4 to +2.2   -12.1 to +2.2   -9.7 to +2.3
+rx{n}_* inputs       1060   -0.2 to 0.0     -0.2 to 0.0     -0.2 to 0.0
+out_* outputs        540    +0.4 to +0.8    +0.3 to +0.7    +0.2 to +0.5
+rx{n}_fill outputs   8      +0.4 to +0.5    +0.2 to +0.4    +0.1 to +0.2
+scan_in inputs       99     -14.9 to +0.2   -12.9 to -1.9   -9.0 to -0.7
+scan_out outputs     99     -0.4 to +2.8    -1.9 to +1.9    -1.6 to +1.0
+apb_* ports          56     -32.1 to +1.8   -23.2 to +1.6   -18.3 to +1.5
 ==================== ====== =============== =============== ===============
 
 The setup differences of the partition's views in the top are listed below
-in the same way, over the pins of u_port0 to u_port3, from release 2.1 in
-the same run (P20, T23).
+in the same way, over the pins of u_port0 to u_port3, in the same run
+(P22, T31).
 
 ==================== ====== ============================ =============== =============== ===============
 Pins                 Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx_* inputs          1060   MAC input to register        +0.1 to +0.2    0.0 to +0.1     0.0 to +0.1
-rx_fill outputs      8      register to MAC output       -0.4 to -0.1    -0.2 to -0.1    -0.2 to -0.1
-beat_* outputs       2152   register to top register     -14.8 to 0.0    -9.7 to 0.0     -6.3 to 0.0
-cfg_* inputs         148    top register to register     -12.3 to +0.1   -8.9 to +0.1    -8.5 to +0.1
-region_free inputs   36     top register to register     -0.6 to +0.1    -0.2 to +0.1    -0.2 to +0.1
-cnt_* outputs        640    register to top register     -3.3 to -0.1    -2.4 to 0.0     -1.6 to +0.1
-scan_in inputs       48     chain input to register      -3.0 to +0.2    -3.6 to +0.1    -3.2 to +0.1
-scan_out outputs     48     register to chain output     -3.8 to -0.2    -3.2 to +2.2    -0.7 to +2.6
-core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to 0.0     -0.1 to 0.0
+rx_* inputs          1060   MAC input to register        +0.1 to +0.3    +0.1 to +0.2    0.0 to +0.1
+rx_fill outputs      8      register to MAC output       -0.4 to -0.2    -0.3 to -0.2    -0.3 to -0.2
+beat_* outputs       2152   register to top register     -12.4 to 0.0    -7.9 to +0.1    -5.3 to 0.0
+cfg_* inputs         148    top register to register     -8.1 to +1.4    -6.0 to +1.6    -5.1 to +2.2
+region_free inputs   36     top register to register     -0.2 to +0.1    -0.1 to +0.1    -0.2 to 0.0
+cnt_* outputs        640    register to top register     -3.6 to 0.0     -3.0 to 0.0     -2.3 to 0.0
+scan_in inputs       48     chain input to register      -4.7 to +0.2    -4.3 to +0.2    -3.7 to +0.1
+scan_out outputs     48     register to chain output     -4.0 to -0.4    -2.7 to +1.9    -0.7 to +3.6
+core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to +0.1    0.0 to 0.0
 ==================== ====== ============================ =============== =============== ===============
 
 The hold differences of the partition's views in the top in the same run
-(P20, T23), with the margin of section 9.2 on beat_*, are listed below. The
+(P22, T31), with the margins of section 9.2 on beat_* and region_free, are
+listed below. The
 reset pins have no hold check on either side.
 
 ==================== ====== =============== =============== ===============
 Pins                 Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx_* inputs          1060   -0.2 to -0.1    -0.2 to 0.0     -0.1 to 0.0
-rx_fill outputs      8      -0.1 to 0.0     0.0 to 0.0      -0.1 to 0.0
-beat_* outputs       2152   -10.7 to -0.1   -7.8 to -0.1    -5.8 to -0.2
-cfg_* inputs         148    -30.6 to 0.0    -23.0 to 0.0    -19.0 to 0.0
-region_free inputs   36     -0.1 to 0.0     -0.1 to 0.0     -0.1 to +0.1
-cnt_* outputs        640    -0.4 to +3.2    -0.3 to +1.9    -0.2 to +1.5
-scan_in inputs       48     -0.2 to +3.1    -0.1 to +3.1    -0.1 to +2.8
-scan_out outputs     48     -1.1 to +2.5    -0.4 to +1.4    -1.0 to +1.2
+rx_* inputs          1060   -0.3 to -0.1    -0.2 to -0.1    -0.2 to -0.1
+rx_fill outputs      8      0.0 to +0.1     0.0 to +0.1     0.0 to 0.0
+beat_* outputs       2152   -10.7 to -2.2   -7.8 to -1.8    -5.8 to -1.5
+cfg_* inputs         148    -19.4 to +0.1   -15.9 to +0.1   -11.6 to +0.1
+region_free inputs   36     -8.1 to -0.4    -3.1 to -0.3    -0.1 to 0.0
+cnt_* outputs        640    -0.4 to +2.9    -0.2 to +2.4    -0.2 to +1.3
+scan_in inputs       48     -0.2 to +4.0    -0.2 to +3.8    -0.2 to +3.3
+scan_out outputs     48     -0.4 to +2.1    -2.1 to +1.7    -1.6 to +1.0
 ==================== ====== =============== =============== ===============
 
 The views of release 1.1, written from the flow's own extraction and
@@ -646,19 +650,19 @@ sign-off's.
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin, from release 2.1 in the release run of record 2.31 (T23).
+clock pin, from release 3.0's release run (T31).
 
 ========= ======================== ======================== =====================
 Clock     Flat, latest port        View, maximum clock      View less flat
           register, SS / TT / FF   tree path, SS / TT / FF  SS / TT / FF
 ========= ======================== ======================== =====================
-core_clk  304.2 / 238.8 / 204.8 ps 307.9 / 246.6 / 214.6 ps +3.7 / +7.8 / +9.8 ps
-pclk      166.7 / 131.9 / 113.4 ps 149.1 / 121.9 / 106.9 ps -17.6 / -10.0 / -6.5 ps
-rx clocks 180.3 / 132.7 / 106.5 ps 177.4 / 131.7 / 106.5 ps -2.9 / -1.0 / 0.0 ps
+core_clk  326.6 / 255.4 / 216.9 ps 326.7 / 261.1 / 226.0 ps +0.1 / +5.7 / +9.1 ps
+pclk      187.1 / 149.5 / 128.7 ps 188.2 / 153.6 / 133.8 ps +1.1 / +4.1 / +5.1 ps
+rx clocks 186.7 / 138.0 / 111.1 ps 184.7 / 138.0 / 111.8 ps -2.0 / 0.0 / +0.8 ps
 ========= ======================== ======================== =====================
 
 The comparison takes 18 timer sessions of up to 1.7 GB each, twelve at a
-time and then six, and took 2 minutes on the build of record 2.31.
+time and then six, and took 2 minutes on the build of record 2.36.
 
 10 Known limits
 ===============
@@ -672,11 +676,12 @@ The limits that integration must allow for are listed below.
   took them as their LEF pins.
 * The timing models are written from sign-off's parasitics. Margins per
   corner cover the hold of the top's scan and APB inputs and of the
-  partition's beat outputs, whose long edge wires a model holds as one
-  capacitance, and the top's margins assume the hand-off driving cell
-  (section 9.2). They were measured on release 1.2's release build (runs
-  P15 and T18), compared again on the build of record 2.31 (runs P20 and
-  T23, no view more than 3.2 ps optimistic), and are checked on every build by
+  partition's beat outputs and region_free inputs, whose long edge wires a
+  model holds as one capacitance, and the top's margins assume the hand-off
+  driving cell (section 9.2). They were measured on release 1.2's release
+  build (runs P15 and T18) and, for region_free, on release 3.0's (P22,
+  T31), where no view then read more than 4.0 ps optimistic, and are
+  checked on every build by
   ``make view-agreement``, for setup and hold at SS, TT and FF in both
   modes.
 * The top's models carry the block's derates in every arc and must not be
