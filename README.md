@@ -1,47 +1,58 @@
 # Hippocampus-IBUF
 
-Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per 1.0 GHz core cycle. A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 118,581 placed cells in release 2.0 (four partitions of 9,834 and the top's own 79,245), 2,175 of them spare cells for metal-only changes.
+Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per core cycle at 1.25 GHz (core_clk 0.8 ns, the 1.25 GHz grade). A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. A port whose enable is cleared asks its MAC to pause. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 117,930 placed cells in release 3.0, 2,370 of them spare cells for metal-only changes.
 
-![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins](doc/images/ibuf_routed.png)
+![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins, spare clusters ringed](doc/images/ibuf_routed.png)
 
-**Status: releases 2.0 and 2.1 are signed off.** Release 2.0 takes release 1.2's pause hysteresis into the RTL and bench, gives each port's configuration a register stage beside its partition, and carries clusters of spare cells at both levels. Release 2.1 makes a disabled port pause its MAC (interface specification, section 7.4) by a change made from the partition's spare cells alone, so that only the metal masks M2, M3, V1 and V2 of the partition change. The latest release run, `make signoff THREADS=8` on a clean checkout at commit 418636a on 2026-12-22 (runs/runs.rst, record 2.31), ended with status 0 in 101 minutes. It built release 2.0 from the sources to GDS and gave SIGNOFF PASS for `ibuf_port` (27 passed, run P19) and `ibuf` (29 passed, run T22), then applied release 2.1's change and gave SIGNOFF PASS for the patched `ibuf_port_eco` (28 passed, run P20) and for `ibuf_eco`, release 2.0's top around it (29 passed, `levels` on the patched partition included, run T23), with every measurement of both releases passing. It repeated the first release run at 0d4cc23 (record 2.30) figure for figure and left runs/signoff.csv unchanged. `signoff/pending` is empty. Release 1.2 is built by `make signoff` at its own commit, 04de6fb.
+**Status: release 3.0, the 1.25 GHz grade, is signed off.** Release 3.0 is the same block as release 2.1, cycle for cycle, at a core period of 0.8 ns instead of 1.0 ns. The sign-off bench of release 2.1 is locked and judges the grade. The arbitration loop and the store's region_free were closed by structure (runs/runs.rst, record 2.34), the top's grid was resized for the SRAM power of the grade (record 2.35), and the slews of the top are repaired with a margin (record 2.33). The release run, `make signoff THREADS=8` on a clean checkout at commit 0c3b528 on 2026-12-22 (record 2.36), ended with status 0 in 55 minutes: SIGNOFF PASS for `ibuf_port` (27 passed, run P22) and `ibuf` (29 passed, `levels` included, run T31), every project measurement passing, and `signoff/pending` empty. The 22 hand-off views of this build load cleanly. The first view agreement read the partition's region_free pins 7.6 ps optimistic for hold at SS, so the partition's views now carry a hold margin there, and with it no view reads more than 4.0 ps optimistic (record 2.36). Release 2.1, the 1.0 GHz grade, is built by `make signoff` at its own commit, 8565e87 (releases 2.0 and 2.1, record 2.31), and release 1.2 at 04de6fb.
 
 ## Targets and results
 
-The figures below come from the release run at commit 418636a (runs P19 and T22 for release 2.0, P20 and T23 for release 2.1), which equal those of the run at 0d4cc23. Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from release 3.0's release run at commit 0c3b528 (runs P22 and T31) and, for release 2.1, from its release run at commit 418636a (runs P20 and T23, with release 2.0's P19 and T22 where release 2.1 reused them). Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
-| Target | Limit | Release 2.0 | Release 2.1 | Source |
+| Target | Limit (3.0) | Release 3.0, 1.25 GHz | Release 2.1, 1.0 GHz | Source |
 |---|---|---|---|---|
+| Core period, setup uncertainty | 0.8 ns, 24 ps | 0.8 ns, 24 ps | 1.0 ns, 30 ps | constraints |
 | Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | 1000 | bench workload |
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | 1000 in every case | bench two_stored, short_frames, admission, cases |
-| Bypass latency | 13,120 ps | 10,840 ps | 10,840 ps | bench latency, 25 rx phases |
-| rx_fill changes per 1,000 core cycles, reference sweep | 4.3 to 6.5 (interface specification, section 7.3) | 5.7 | 5.7 | bench admission; unit bench exact on the band |
-| Setup slack, partition / top | 0 | +189.3 / +101.4 ps | +174.8 / +90.4 ps | sign-off |
-| Hold slack at FF, partition / top | 0 | +11.9 / +5.0 ps | +7.0 / +5.0 ps | sign-off |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.087% / 1.39% | 0.087% / 1.39% | sign-off |
-| Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | unchanged | sign-off goals |
-| Cells, synthesized, partition / top | 21,300 / 84,000 | 7,185 / 55,302 | 7,189 / unchanged | sign-off size |
-| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 93.3% (95%) | 96.7% (95%) / 93.3% (95%) | sign-off |
-| Flat timing, core-clock insertion and skew, scheduled arrivals, hold-buffer and SLVT shares, idle power, four-state and scan shift simulations | see record 2.31 | all pass: flat setup +93.0 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; insertion 310.5 / 318.4 (gated) / 298.2 ps partition, skew 39.3 / 12.4 ps; scheduled pins within 12.5 ps; hold buffers 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84%; idle 11.2% (10.82% for the function cells); xprop and scan shift pass | all pass: flat setup +93.3 ps core_clk, +16.7 ps rx_clk3, flat hold +5.0 ps FF; clock figures and shares as release 2.0; idle 11.18% (10.82% for the function cells); xprop and scan shift pass | `make measure`, `make measure-eco` |
-| Spare cells, partition / top | about 1% of cell area, every cell within the bound | 13 clusters, 1.09%, within 17.89 of 20 um / 93 clusters, 1.05%, within 34.03 of 36 um | 9 spare gates used | `make check-spares` |
+| Bypass latency | 11,520 ps (13,120 at 1.0 GHz) | 9,372 ps | 10,840 ps | bench latency |
+| rx_fill changes per 1,000 core cycles, reference sweep | 1.9 to 2.9 (4.3 to 6.5 at 1.0 GHz) | 2.5 | 5.7 | bench admission |
+| Setup slack, partition / top | 0 | +146.2 / +16.9 ps | +174.8 / +90.4 ps | sign-off |
+| Hold slack at FF, partition / top | 0 | +12.0 / +4.9 ps | +7.0 / +5.0 ps | sign-off |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.111% / 1.22% | 0.087% / 1.39% | sign-off (SRAMs at 15 and 3.75 mW in 3.0, 12 and 3 mW in 2.1) |
+| Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | 2,718.3 / 79,730.4 um2 | sign-off goals |
+| Cells, synthesized, partition / top | 21,300 / 84,000 | 7,180 / 54,375 | 7,189 / 55,302 | sign-off size |
+| Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 90.0% (85.0%) | 96.7% (95%) / 93.3% (95%) | sign-off |
+| Flat timing, both modes, SS and FF | met | +21.4 ps core_clk, +106.1 ps rx_clk3 at SS, hold +5.5 ps at FF (shift +11.5 ps), reset bound +125.8 ps (400 ps) | +93.3 ps core_clk, +16.7 ps rx_clk3, hold +5.0 ps, reset bound +203.1 ps (500 ps) | `make flat-timing` |
+| core_clk insertion top / gated / partition, rx, skew core / rx | 350 / 350 / 600, 350, 100 / 80 ps | 324.6 / 323.6 / 313.4, 187.1, 35.5 / 7.9 ps | 310.5 / 318.4 / 298.2, 180.3, 39.3 / 12.4 ps | `make clock-figures` |
+| Scheduled arrivals, SS and FF | 20 ps | within 13.0 ps | within 12.5 ps | `make clock-figures` |
+| Hold cells partition / top / chip, SLVT | < 10%, <= 32% | 3.58 / 4.75 / 4.35%, SLVT 0.96 / 8.55 / 6.02% | 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84% | `make shares` |
+| Idle power | <= 15% of full load and <= 6.19 mW | 12.45% (6.073 mW of 6.19 mW; SLVT cells 3.133 mW of it) | 11.18% (4.615 mW) | `make idle-power` |
+| Four-state and scan shift simulations | pass | pass (RTL, synthesized and routed netlists; 99 chains) | pass | `make xprop`, `make scan-sim` |
+| Hand-off views, agreement with flat timing | 22 views load, at most 5 ps optimistic | 22 load, at most +4.0 ps | 22 load, at most +3.2 ps | `make check-views`, `make view-agreement` |
+| Spare cells, partition / top | about 1% of cell area, every cell within 20 / 36 um | 12 clusters, 1.01%, within 17.89 of 20 um / 110 clusters, 1.24%, within 28.92 of 36 um | 13 clusters, 1.09% / 93 clusters, 1.05% | `make check-spares` |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
 
-### Release 2.1, the metal-only change
+### Path classes at 0.8 ns
 
-The change takes nine spare gates of clusters 05 and 09 beside the fill status and routes 17 nets on M1 to M3 (Hippocampus-IBUF specification, section 10; runs/runs.rst, records 2.29 to 2.31). Sign-off compares the patched partition with release 2.0's routed partition in a frozen table.
+The worst setup slack of each class of core_clk paths at SS (`make path-classes`), from the baseline (release 2.1's RTL at 0.8 ns, run T24, placed) to release 3.0's release run (T31, placed and routed on sign-off's parasitics), with the number of failing endpoints where there are any.
 
-| Figure | Goal | P18, P20 |
-|---|---|---|
-| Pins, pin order, outline, clock tree, base layers (every cell with its master and place, fill included) | unchanged | unchanged |
-| Held layers V0, V3 to V9, M4 to M9 | unchanged | unchanged |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
-| Nets rerouted | at most 17 | 17 (9 new, 8 with pins cut or a new branch) |
-| Masks that change | metal only | M2, M3, V1 and V2 (0.62, 0.46, 0.011 and 0.029 um2 differ); every other layer, M1 and M4 to M6 included, is identical |
-| Setup at SS, release 2.0 to 2.1 | 0 | +189.3 to +174.8 ps (cfg_fill_threshold2 into target[1]) |
-| Hold at FF, release 2.0 to 2.1 | 0 | +11.9 to +7.0 ps (cfg_enable into target[1]) |
-
-Equivalence proves the patched partition's routed netlist equal to the patched RTL's synthesized netlist, and rtl to the patched RTL. The top of release 2.1 is release 2.0's routed top, unchanged, with its GDS merged again with the patched partition; its configuration has no frozen table, since such a table would compare the layout with itself.
+| Class | T24, placed (baseline) | T31, placed | T31, routed |
+|---|---|---|---|
+| arbitration loop | -0.4 ps (1 failing) | +116.1 ps | +85.6 ps |
+| macro read to read register | +428.8 ps | +418.7 ps | +475.1 ps |
+| read register to output register | +153.4 ps | +193.5 ps | +114.1 ps |
+| output register to north pins | +62.2 ps | +56.6 ps | +27.8 ps |
+| store column into region_free | -5.3 ps (6 failing) | +144.9 ps | +126.9 ps |
+| region_free hop into partitions | +270.9 ps | +279.6 ps | +216.1 ps |
+| store column write side | +78.5 ps | +100.7 ps | +59.1 ps |
+| partition outputs into the top | +101.4 ps | +89.4 ps | +105.4 ps |
+| cfg hop | +128.3 ps | +150.1 ps | +100.4 ps |
+| scan inputs | +34.4 ps | +64.7 ps | +16.5 ps |
+| every core_clk path, top | -5.3 ps (7 failing) | +34.1 ps | +16.5 ps |
+| partition: region_free into admission | +68.3 ps | +68.3 ps | +149.5 ps |
+| partition: every core_clk path | +68.3 ps | +68.3 ps | +145.5 ps |
 
 ## Building and testing
 
@@ -49,32 +60,32 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on release 2.0's configurations of both levels, and lock, design and bench on release 2.1's patched partition (whose bench is the whole design's) in the background; the fill status unit bench with the bands of 23 and 25 rows that it must fail, on release 2.0's and on release 2.1's patched sources; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (28 minutes for 21 checks on a clean clone at 249a7e9 with an empty HOME, with the release run beside it).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (21 checks in 15 minutes on a clean clone at 0c3b528 with an empty HOME, with the release run beside it).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 2.0's levels from the sources to GDS and their sign-off, then release 2.1's metal-only change on the routed partition and the sign-off of the patched partition and the top around it, with each sign-off's figures written to `runs/signoff.csv`, the measurements below on both releases and the spare check of both routed levels |
-| `make eco-port`, `make eco-top` | release 2.1's patched partition from release 2.0's routed partition, with its mask report, and the top's GDS merged again with it |
-| `make bench`, `make bench-eco` | the testbench in Verilator on release 2.0's RTL, and the patched bench on release 2.1's patched RTL |
-| `make bench-periods` | the whole testbench at core periods of 0.8, 0.9 and 1.0 ns (sign-off runs it at 1.0 ns) |
-| `make fill-status-bench`, `make fill-status-fault` | the fill status unit bench, and the bands of 23 and 25 rows that it must fail; `-eco` twins run them on release 2.1's sources |
+| `make signoff` | both levels from the sources to GDS and their sign-off, with each sign-off's figures written to `runs/signoff.csv`, the measurements below and the spare check of both routed levels |
+| `make bench` | the testbench in Verilator at the design's core period (design.json) |
+| `make bench-periods` | the whole testbench at core periods of 0.8, 0.9 and 1.0 ns |
+| `make fill-status-bench`, `make fill-status-fault` | the fill status unit bench at the design's core period and at 1.0 ns, and the planted faults that it must fail at both |
+| `make close-bench`, `make close-fault` | the closing beat of a frame cut by an rx reset on a stored port with a word pending, and a planted closing beat of one word |
+| `make read-buffer-bench`, `make read-buffer-fault` | the read buffer in lockstep with release 2.1's on store-legal traffic, and a planted fault of its ready after a pop |
 | `make band-fault` | the top bench on a band of 2 rows, which must fail |
+| `make path-classes` | the worst setup slack of each core_clk path class at SS, on the placed levels or any database and parasitics given |
 | `make check-spares`, `make check-spares-fault` | the spare clusters of both levels against their mix, ties, clocks and distance bound; the twin deletes a cluster and must fail |
-| `make handoff`, `make check-views` | the hand-off views of release 2.1 under `build/handoff` (listed below), and a check that loads each of them once |
+| `make handoff`, `make check-views` | the hand-off views under `build/handoff` (listed below), and a check that loads each of them once |
 | `make view-agreement` | both levels' timing views against flat timing of the same layout at SS, TT and FF, for setup and hold, in both modes; fails when a view is more than 5 ps optimistic |
 | `make flat-timing`, `make clock-figures` | flat timing across the hierarchy at SS and FF in both modes; insertion delay, skew and the arrival of every scheduled clock pin |
-| `make shares`, `make idle-power` | hold-buffer, SLVT and spare shares; the idle-power ratio from the bench's idle and workload runs on the routed netlists |
+| `make shares`, `make idle-power`, `make idle-power-budget-fault` | hold-buffer, SLVT and spare shares; idle power against 15% of full load and the 6.19 mW idle budget, with the SLVT cells' part, from the bench's idle and workload runs on the routed netlists; a twin that must miss the budget alone |
 | `make xprop`, `make scan-sim` | the four-state reset simulation and the scan shift simulation of every chain |
 | `make model` | the Murphi models of the store path (needs the Debian package rumur; not in CI) |
-| `make doc-images` | the layout pictures of the documents, from a routed build (needs ImageMagick) |
+| `make doc-images` | the layout pictures of the documents, from a routed build, with the spare clusters ringed (needs ImageMagick) |
 
-The measurement targets take release 2.0's levels; `make measure-eco`, which `make signoff` runs, takes release 2.1's. `make signoff` ends with status 0 only when all four sign-off runs pass and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain. Its configurations are `signoff/ibuf_port.toml` and `signoff/ibuf.toml` for release 2.0 and `signoff/ibuf_port_eco.toml` and `signoff/ibuf_eco.toml` for release 2.1, which all include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst).
-
-Release 2.1's RTL, bench and unit bench changes stand as patches in `eco/`, which make applies to a copy in `build/eco/src`. Release 1.2, the last release built as an all-layer ECO on release 1.1, is built by `make signoff` at its own commit, 04de6fb.
+`make signoff` ends with status 0 only when both sign-off runs pass and every measurement passes; otherwise make reports the failed recipe and ends with status 2. Results go to `build/`, which is never committed. Sign-off is the machine's `signoff` command, which the project needs and does not contain. Its configurations are `signoff/ibuf_port.toml` and `signoff/ibuf.toml`, which include the locked limits, and its open items stand in `signoff/pending`. The tools of each step and their versions are listed in [tools/README.rst](tools/README.rst). The scripts of the metal-only change of release 2.1 stay in `flow/eco` for the next such change; its make targets and configurations are in the history at 8565e87.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 2.1's levels below to `build/handoff` (release 2.0's with the overrides that the Makefile names); `make check-views` loads each once. The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The timing views are written from each level's sign-off parasitics, which are handed off as its SPEF, with the measured margins of the integration notes, section 9.2.
+`make handoff` writes the views of both levels below to `build/handoff`; `make check-views` loads each once. The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The timing views are written from each level's sign-off parasitics, which are handed off as its SPEF, with the measured margins of the integration notes, section 9.2.
 
 | File | Level | Corner | Use |
 |---|---|---|---|
@@ -105,12 +116,14 @@ Release 2.1's RTL, bench and unit bench changes stand as patches in `eco/`, whic
 
 ## Closed and open
 
-Closed in releases 2.0 and 2.1: release 1.2's fill rule in the RTL and bench; a configuration stage beside each partition, so that the configuration no longer sets the worst path at either level (record 2.27); spare cells at both levels with their check (record 2.28); the bench at core periods of 0.8 to 1.0 ns (`make bench-periods`); the fill status unit bench, exact on the band and failing bands of 23 and 25 rows; the views compared with flat timing at SS, TT and FF, setup and hold, in both modes, with the cause of each margin (integration notes, section 9); release 2.1's change from spare cells alone, reviewed before it was built (design review, G1 to G7); the hand-off views of both releases, which load cleanly and read at most 3.2 ps optimistic against flat timing (record 2.31).
+Closed in release 3.0: release 2.1's change folded into the RTL and bench, with the locked bench of release 2.1 judging the grade; every figure that follows from the core period derived in the specification (section 4.1), with the partition's port budgets split from the top's hop (section 2.2.7, design review H1); the arbitration loop and region_free closed by structure and shown cycle-equal by the locked bench, the RTL's assertions and the read buffer's lockstep bench (record 2.34); the top's slews repaired with a margin, its grid resized for the SRAM power of the grade, and its spare reach kept after repair (records 2.33 and 2.35); the SLVT rule with its shares and idle power per level, and the idle power judged against the 6.19 mW budget as well as the ratio (design review H3); the closing-beat rule of an rx reset stated and tested (design review H2); the fill status unit bench at the design's period and at 1.0 ns; the layout pictures mark the spare clusters; the skew schedule's per-pin table and the integration notes' clock, IR and partition insertion figures from release 3.0's release run.
 
 Open:
 
-- The layout pictures of the documents show the levels of release 2.0 but do not mark the spare clusters; their places are given as coordinates by `make check-spares` and in the specification's spare tables.
-- The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair, and the cut's latency from the last write, not the cycle number of edge A + 3. The fill thresholds' edge A + 2 is checked only at the unit, as the first edge that sees its input.
-- Release 2.1's bench patch skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release.
-- Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable; no region fills to 256 rows in the bench.
-- The partition is 7,185 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
+- Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
+- Six mutants survive sign-off's mutant run at the top (90.0% against 85%). One, on next_high_end in the read buffer, is caught by the read buffer's lockstep bench, which sign-off does not run. Five are killed by no test: `last_beat & stored_request` stuck at 0 in the store (a beat arriving with the grant that pops the last buffered beat, which only a cycle-exact store test would see), `region_full` stuck at 0 in the store's write (unreachable under admission), and three on reset logic (u_port1's rx reset stage left without reset, a reset value of the configuration stage, and the configuration request synchronizer's reset held off). Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
+- The idle power is 6.073 mW against the 6.19 mW budget, 0.12 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
+- The closing beat of an rx reset carries bytes 0 or, where the FIFO shows the frame's last word in that cycle, that word's count of 33 to 63; it is always two words, which is what the store relies on.
+- The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair. The fill thresholds' edge A + 2 is checked only at the unit.
+- The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the bench.
+- The partition is 7,180 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
