@@ -172,7 +172,7 @@ foreach port $ports {
 
 set resets [get_ports {core_rst_n preset_n rx_rst_n*}]
 
-# Every reset is asynchronous and reaches only reset synchronizers, here and
+# Every reset is asynchronous and reaches only synchronizers, here and
 # in the port partitions. The bound of half a core period, 400 ps, from the
 # pin to every synchronizer is derived in the specification (section 4.2).
 set_max_delay [expr {$func_core_period / 2}] -ignore_clock_latency -from $resets

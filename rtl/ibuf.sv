@@ -99,17 +99,22 @@ module ibuf
     .rst_n  (core_reset_n)
   );
 
-  ibuf_reset_sync u_apb_reset (
-    .clk    (pclk),
-    .arst_n (preset_n),
-    .rst_n  (apb_reset_n)
+  // Both pclk resets are sampled by plain synchronizers, not cleared at the
+  // fall, because the APB outputs must change only after pclk edges. Neither
+  // has a reset of its own.
+  ibuf_sync u_apb_reset (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (preset_n),
+    .q     (apb_reset_n)
   );
 
   // Core reset as seen on pclk
-  ibuf_reset_sync u_core_seen_reset (
-    .clk    (pclk),
-    .arst_n (core_rst_n),
-    .rst_n  (core_up)
+  ibuf_sync u_core_seen_reset (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_up)
   );
 
   // ---------------------------------------------------------------------------

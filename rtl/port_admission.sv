@@ -24,36 +24,31 @@ module port_admission
 );
 
   // Beats in flight
-  // region_free reflects a beat four edges after the beat register sends it:
-  // the top's beat register (1), its write queue count (2), its region_free
-  // register (3) and the margin register of this unit (4). The beat in
-  // beat_valid and the three before it are therefore not yet counted.
-  localparam int FLIGHT_BEATS = 4;
-  localparam int MARGIN_BITS  = FREE_BITS + 2;
+  // The margin register of this unit samples region_free pins that count a
+  // beat from the third edge after the beat register sends it: the top's
+  // beat register takes the beat at the first edge and its region_free
+  // register counts it at the second. At each margin edge the beat in
+  // beat_valid and the one before it are therefore not yet counted.
+  localparam int MARGIN_BITS = FREE_BITS + 2;
 
-  logic [FLIGHT_BEATS-3:0] flight;
-  logic [1:0]              flight_count;
-  logic [FREE_BITS-1:0]    admit_floor;
-  logic [MARGIN_BITS-1:0]  reserve;
-  logic [MARGIN_BITS-1:0]  margin;
-  logic [MARGIN_BITS-1:0]  demand;
-  logic [1:0]              enable_delay;
+  logic                   flight_q;
+  logic [1:0]             flight_count;
+  logic [FREE_BITS-1:0]   admit_floor;
+  logic [MARGIN_BITS-1:0] reserve;
+  logic [MARGIN_BITS-1:0] margin;
+  logic [MARGIN_BITS-1:0] demand;
+  logic [1:0]             enable_delay;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      flight <= '0;
+      flight_q <= 1'b0;
     end else begin
-      flight <= {flight[FLIGHT_BEATS-4:0], beat_valid};
+      flight_q <= beat_valid;
     end
   end
 
-  // Beats of the three edges before the next cycle
-  always_comb begin
-    flight_count = 2'(beat_valid);
-    for (int index = 0; index < FLIGHT_BEATS - 2; index++) begin
-      flight_count = flight_count + 2'(flight[index]);
-    end
-  end
+  // Beats of the two edges before the next margin edge
+  assign flight_count = 2'(beat_valid) + 2'(flight_q);
 
   // Threshold floor of one longest frame
   always_ff @(posedge core_clk) begin

@@ -44,7 +44,7 @@ reason = "outside pins into the hardened partitions, where they reach only reset
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "preset_n"]
-reason = "outside pins; core_rst_n reaches the core and pclk reset synchronizers, preset_n the pclk one"
+reason = "outside pins; core_rst_n reaches the core reset synchronizer, whose stages it clears, and the plain two-flop synchronizer that shows the core's state on pclk; preset_n reaches the plain two-flop synchronizer of the APB reset. Neither pclk synchronizer clears at the fall, so no reset reaches an APB output or the D input of a pclk register between pclk edges"
 
 [[crossing]]
 scheme   = "synchroniser"
