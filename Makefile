@@ -319,6 +319,72 @@ $(READ_BUFFER_FAULTS): read-buffer-fault-%: tests/cases/read_buffer_%.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(READ_BUFFER_FAULT)_$*)/bench $(READ_BUFFER_FAULT)_$*/$(READ_BUFFER_BENCH) $(READ_BUFFER_SEEDS))
 
 # -----------------------------------------------------------------------------
+# Admission bench
+# -----------------------------------------------------------------------------
+
+ADMISSION_BENCH   := tb/unit/run_admission.sh
+ADMISSION_PERIODS := design 1.0
+ADMISSION_FAULT   := $(BUILD)/unit_admission_fault
+ADMISSION_CASES   := flight_four
+ADMISSION_FAULTS  := $(addprefix admission-fault-,$(ADMISSION_CASES))
+
+.PHONY: admission-bench admission-fault $(ADMISSION_FAULTS)
+
+# A frame that finds region_free less the beats in flight exactly at the
+# threshold is admitted, whichever cycle from the last beat of the frame
+# before to well after region_free counts it decides it, with one row less
+# (every frame dropped) and one row more as controls. The partition alone
+# at FIFO depths 6 and 10 and at each period of ADMISSION_PERIODS, one log a
+# run in build/unit_admission
+admission-bench:
+	$(ADMISSION_BENCH) $(ADMISSION_PERIODS)
+
+# Release 3.0's count of beats in flight, which holds each beat one edge
+# too long, must fail the bench at every period of ADMISSION_PERIODS (exit
+# 1 at each). A bench that does not build or prints no verdict (exit 2) is
+# no catch.
+admission-fault: $(ADMISSION_FAULTS)
+
+$(ADMISSION_FAULTS): admission-fault-%: tests/cases/admission_%.patch
+	rm -rf $(ADMISSION_FAULT)_$* && mkdir -p $(ADMISSION_FAULT)_$*
+	cp -r rtl tb design.json $(ADMISSION_FAULT)_$*/
+	patch -d $(ADMISSION_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/admission_$*.patch
+	@for period in $(ADMISSION_PERIODS); do \
+	  $(call expect_fail,UNIT_BUILD=$(abspath $(ADMISSION_FAULT)_$*)/bench $(ADMISSION_FAULT)_$*/$(ADMISSION_BENCH) $$period); \
+	done
+
+# -----------------------------------------------------------------------------
+# APB reset bench
+# -----------------------------------------------------------------------------
+
+APB_RESET_BENCH  := tb/unit/run_apb_reset.sh
+APB_RESET_FAULT  := $(BUILD)/unit_apb_reset_fault
+APB_RESET_CASES  := async
+APB_RESET_FAULTS := $(addprefix apb-reset-fault-,$(APB_RESET_CASES))
+
+.PHONY: apb-reset-bench apb-reset-fault $(APB_RESET_FAULTS)
+
+# APB responses while core_rst_n or preset_n falls in a wait cycle of a
+# counter read or in the access phase of a CTRL read, swept over 2 to 8 ns
+# after the pclk edge: apb_pready, apb_pslverr and apb_prdata change only at
+# pclk rising edges, and a cut counter read ends with apb_pslverr and
+# apb_prdata 0. Whole design with the RTL's assertions, at the design's core
+# period (core_clk's period_ns in design.json), log in build/unit_apb_reset
+apb-reset-bench:
+	$(APB_RESET_BENCH)
+
+# Release 3.0's pclk reset synchronizers, which clear at the fall of their
+# pin, must fail the bench (exit 1). A bench that does not build or prints
+# no verdict (exit 2) is no catch.
+apb-reset-fault: $(APB_RESET_FAULTS)
+
+$(APB_RESET_FAULTS): apb-reset-fault-%: tests/cases/apb_reset_%.patch
+	rm -rf $(APB_RESET_FAULT)_$* && mkdir -p $(APB_RESET_FAULT)_$*
+	cp -r rtl tb design.json $(APB_RESET_FAULT)_$*/
+	patch -d $(APB_RESET_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/apb_reset_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(APB_RESET_FAULT)_$*)/bench $(APB_RESET_FAULT)_$*/$(APB_RESET_BENCH))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 

@@ -76,6 +76,16 @@ step close_fault    make close-fault
 step read_buffer_bench  make read-buffer-bench
 step read_buffer_fault  make read-buffer-fault
 
+# Admission at exactly the threshold on the partition alone, and release
+# 3.0's count of beats in flight, which it must fail
+step admission_bench    make admission-bench
+step admission_fault    make admission-fault
+
+# APB responses around reset falls on the whole design, and release 3.0's
+# pclk reset synchronizers, which it must fail
+step apb_reset_bench    make apb-reset-bench
+step apb_reset_fault    make apb-reset-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
