@@ -49,4 +49,90 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# Rail ends beside macros
+# Rows stop 2 um short of a macro, where the 5.4 um strap pitch can leave up
+# to a whole pitch of M1 and M2 rail past the last M5 strap. Cells there draw
+# their current along the rail alone, and a cluster of clock and slew
+# buffers in one such end drew 12.5 mV of VDD. Cells are kept off the part of
+# every row end that lies more than half a pitch past its strap.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set rail_reach [expr {round(2.7 * $dbu)}]
+set straps [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      dict lappend straps $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+
+proc strap_beside {straps net row_y0 row_y1 x side} {
+  set best ""
+  foreach strap [dict get $straps $net] {
+    lassign $strap strap_x strap_y0 strap_y1
+    if {$strap_y0 > $row_y0 || $strap_y1 < $row_y1} {
+      continue
+    }
+    if {$side eq "left" && $strap_x <= $x && ($best eq "" || $strap_x > $best)} {
+      set best $strap_x
+    }
+    if {$side eq "right" && $strap_x >= $x && ($best eq "" || $strap_x < $best)} {
+      set best $strap_x
+    }
+  }
+  return $best
+}
+
+set rail_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  foreach {end side} [list [$box xMax] left [$box xMin] right] {
+    set reach {}
+    foreach net {VDD VSS} {
+      lappend reach [strap_beside $straps $net $y0 $y1 $end $side]
+    }
+    if {"" in $reach} {
+      continue
+    }
+    if {$side eq "left"} {
+      set from [expr {[tcl::mathfunc::min {*}$reach] + $rail_reach}]
+      set to   $end
+    } else {
+      set from $end
+      set to   [expr {[tcl::mathfunc::max {*}$reach] - $rail_reach}]
+    }
+    if {$to > $from} {
+      dict lappend rail_ends [list $from $to] [list $y0 $y1]
+    }
+  }
+}
+
+# One blockage for each run of abutting rows with the same end
+set blocked 0
+dict for {span rows} $rail_ends {
+  lassign $span from to
+  set rows [lsort -integer -index 0 $rows]
+  lassign [lindex $rows 0] run_y0 run_y1
+  foreach row [lrange $rows 1 end] {
+    lassign $row y0 y1
+    if {$y0 == $run_y1} {
+      set run_y1 $y1
+      continue
+    }
+    odb::dbBlockage_create $block $from $run_y0 $to $run_y1
+    incr blocked
+    set run_y0 $y0
+    set run_y1 $y1
+  }
+  odb::dbBlockage_create $block $from $run_y0 $to $run_y1
+  incr blocked
+}
+puts "grid: [dict size $rail_ends] rail ends past half a strap pitch, $blocked placement blockages"
+
 save_stage 4_grid
