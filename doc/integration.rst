@@ -180,8 +180,11 @@ specification, section 4.1).
 ========
 
 The three resets assert asynchronously and are released through a two-flop
-synchronizer in each domain. Every flop other than the synchronizers resets
-synchronously, so each clock must run while its reset is low. The reset pins
+synchronizer in each domain. The pclk side samples preset_n and core_rst_n
+with plain two-flop synchronizers, so that the APB outputs change only after
+pclk edges, and sees each fall at pclk edge 3 (4). Every flop other than the
+synchronizers resets synchronously, so each clock must run while its reset
+is low. The reset pins
 are listed below with their minimum low times (Hippocampus-IBUF interface
 specification, section 10).
 
@@ -249,9 +252,9 @@ section 2.2.5), so no frame is cut by a full region.
 =====
 
 The APB port follows APB3 with 32-bit words on pclk at 100 MHz. The map is
-listed below with the behaviour of each group while a reset is low. Fields and
-reset values are given in the Hippocampus-IBUF interface specification,
-section 9.
+listed below with the behaviour of each group while a reset is low, which
+applies from pclk edge 3 (4) after the fall. Fields and reset values are
+given in the Hippocampus-IBUF interface specification, section 9.
 
 ================ ============================= ======= ===================== =========================
 Address          Registers                     Access  preset_n low          core_rst_n low
@@ -265,10 +268,14 @@ to 0x118         PORTn_OCCUPANCY
 ================ ============================= ======= ===================== =========================
 
 An address outside the map, or a write to a read-only register, completes
-with PSLVERR and no effect. apb_pready is low only during a counter read, for
-at most three cycles. After preset_n rises, accesses that complete before
-pclk edge 3 (4) still get PSLVERR. After core_rst_n rises, counter reads are
-served from pclk edge 3 (4).
+with PSLVERR and no effect. apb_pready is low only during a counter read,
+for at most three cycles of the access phase, or four for a counter read
+whose access phase starts at pclk edge 2 (3) after preset_n rises. A counter
+read that is waiting when either reset falls ends with PSLVERR and reads 0.
+After preset_n rises, accesses that complete before pclk edge 3 (4) still
+get PSLVERR. After core_rst_n rises, core register reads whose access phase
+starts at edge 3 (4) or later are served, and earlier ones complete with
+PSLVERR.
 
 7 Power
 =======

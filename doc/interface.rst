@@ -156,14 +156,18 @@ A word is taken when rx_valid is 1 at an rx_clk edge. rx_start marks the
 first word of a frame and rx_end its last, and both may be set on one word.
 rx_bytes counts the valid bytes of the end word, with 0 meaning 32, and is
 ignored on every other word, which is full. Byte k of a word is
-rx_data[8k+7:8k]. rx_error may be set on any word.
+rx_data[8k+7:8k]. rx_error may be set on any word. rx_valid may be 0
+between the words of a frame, which delays only its beats. Every clock runs
+in func mode. A MAC whose link is down keeps rx_clk{n} running and
+rx{n}_valid at 0.
 
 At line rate the bus carries 256 bits at 781.25 MHz, which is 200 Gb/s. A
-frame of B bytes takes ceil(B / 32) consecutive words. The next frame starts
-no earlier than (B + 20) x 8 / 200 ns after the start of this one (20 bytes
-of preamble and gap) and never before this frame's last word has been sent.
-A test MAC at line rate keeps a running time budget and inserts whole idle
-rx cycles so that its average rate equals line rate.
+frame of B bytes takes ceil(B / 32) words. Measured from the start of any
+earlier frame, a frame starts no earlier than the sum of (B + 20) x 8 / 200 ns
+over that frame and those after it, less one rx cycle, and never before the
+previous frame's last word has been sent (20 bytes of preamble and gap a
+frame). A test MAC at line rate keeps a running time budget and inserts whole
+idle rx cycles so that its average rate equals line rate.
 
 5.2 Frames
 ----------
@@ -183,8 +187,8 @@ Runt (start and end on one   Dropped. Counted in RECEIVED and RUNT, never in ADM
 word)                        DROPPED. Takes no sequence number, even when the port is
                              disabled or full.
 Oversize (no end on the      The 24th beat leaves with end and error set. Words 49 up to
-48th word)                   and including the end word are discarded without a count.
-                             Counted once in TRUNCATED.
+48th word)                   and including the end word, or up to the next start, are
+                             discarded without a count. Counted once in TRUNCATED.
 Start while a frame is open  The open frame is closed by one extra beat with end and
                              error set, counted in TRUNCATED. The new frame then begins
                              normally.
@@ -251,7 +255,8 @@ its number on out_seq. Runts and dropped frames take no number.
 Bypass latency is measured from the rx_clk edge at which the MAC launches a
 frame's first word (the word is sampled at the next rx_clk edge) to the
 core_clk edge at which out_valid rises with the beat that holds that word. It
-applies to frames whose port holds no stored data. The limit is four
+applies to frames whose port holds no stored data and whose first two words
+are sent in consecutive rx cycles. The limit is four
 rx_clk and eight core_clk periods, 4 x 1.28 + 8 T ns with a core period of
 T ns, which is 11.52 ns at 0.8 ns. The design's worst case is below
 3 x 1.28 + 8 T ns, 10.24 ns at 0.8 ns (Hippocampus-IBUF specification,
@@ -263,7 +268,8 @@ section 2.4). The testbench reports the maximum as bypass_latency_ps.
 Throughput is the number of output beats per 1,000 core cycles over the
 cycles in which two or more ports each hold at least two stored beats that
 are not yet granted and that reached the top's beat register six or more
-core edges earlier. A stored beat needs up to five edges from the beat
+core edges earlier. Each beat counts in the cycle of its grant, two core
+edges before out_valid rises with it. A stored beat needs up to five edges from the beat
 register to the head of its read buffer, when its last word waited as the
 pending word, so these are the cycles in which two ports can each be
 granted. Over the wider interval in which a port merely holds stored data
@@ -296,10 +302,14 @@ frame that finds the threshold itself is admitted. An ADMIT value above 256
 cannot be met, so the port then drops every frame. A frame that is not
 admitted is read out of the FIFO, discarded and counted once in DROPPED.
 
-There are at most four beats in flight. A testbench that sees region_free
-but not the beats in flight must therefore expect, for an enabled port, a
+The partition judges a first word with region_free as the pins read in the
+core cycle before, which counts every beat sent three or more core edges
+earlier (Hippocampus-IBUF specification, section 2.2.5). There are therefore
+at most three beats in flight: the beat that the partition sends in the
+cycle of the decision and the two before it. A testbench that sees
+region_free but not the beats in flight must expect, for an enabled port, a
 frame to be dropped when region_free is below max(24, ADMIT) at its first
-word, admitted when region_free is at least max(24, ADMIT) + 4, and either
+word, admitted when region_free is at least max(24, ADMIT) + 3, and either
 outcome in between. A start that closes an open frame widens this band by
 that frame's remaining beats. A region cannot overflow, because an admitted
 frame has room for 24 rows, which hold the largest frame, and the top counts
@@ -590,7 +600,11 @@ Address          Name            Access  Bits   Field                     Reset
 0x10C + 0x20 n   PORTn_RUNT      RO core [31:0] COUNT                     0
 0x110 + 0x20 n   PORTn_TRUNCATED RO core [31:0] COUNT                     0
 0x114 + 0x20 n   PORTn_OVERFLOW  RO core [31:0] COUNT                     0
-0x118 + 0x20 n   PORTn_OCCUPANCY RO core [8:0]  ROWS, stored in region    0
+0x118 + 0x20 n   PORTn_OCCUPANCY RO core [8:0]  ROWS in the region,       0
+                                                without the write queue,
+                                                pending word, hold and
+                                                beat registers that
+                                                region_free also counts
 ================ =============== ======= ====== ========================= =====
 
 CORE_READY is 1 when the core is out of reset, as seen from pclk, and a
@@ -606,7 +620,9 @@ apply after core_rst_n. The effective admission threshold is the larger of
 A read of a core register raises a request to core_clk with the address held
 stable. The core copies the addressed value into a snapshot register and
 acknowledges, and the access then completes with the snapshot on
-apb_prdata. apb_pready is low for at most three cycles of the access phase.
+apb_prdata. apb_pready is low for at most three cycles of the access phase,
+or four for a counter read whose access phase starts at pclk edge 2 (3)
+after preset_n rises.
 The value read is the value at some core cycle between the start and the end
 of the access.
 
@@ -629,7 +645,8 @@ register, by the release of preset_n, and when the pclk side sees core_clk's
 domain leave reset. A transfer starts when one is pending and none is in
 flight. Writes made during a transfer are carried by the next one, so the
 last value written is always applied, and values overwritten in the meantime
-may not be.
+may not be. CFG_BUSY returns to 0 at most 12 (16) pclk edges after the last
+write completes, and the values written are then in effect in the core.
 
 A transfer is applied at the core edge at which the core's copy takes the
 vector, called edge A below. The request passes a two-flop synchronizer, so
@@ -681,7 +698,11 @@ preset_n     4 pclk cycles
 Every reset asserts asynchronously. Its effects are listed below, counted
 from the first edge of each clock after the fall. Edges are counted as the
 domain's registers see them, from the time at which the fall reaches them
-(section 10.3).
+(section 10.3). The pclk side samples both core_rst_n and preset_n with a
+two-flop synchronizer, so that apb_pready, apb_pslverr and apb_prdata change
+only after pclk edges. It therefore sees each fall at pclk edge 3, or at
+edge 4 when the first stage resolves to the old value (the figures in
+parentheses).
 
 ============ ============================================================================
 Reset        Effect
@@ -690,8 +711,8 @@ core_rst_n   out_valid is 0 within two core cycles. A frame on the output is cut
              without an end beat, and the stored words (in the write queue, the pending
              word, half-filled rows, the region and the read buffer), sequence numbers,
              counters and the core copy of the configuration are lost. Every port ignores MAC words
-             from rx edge 1 and drives rx_fill = 3 from rx edge 1. From pclk edge 1
-             CORE_READY reads 0 and core register reads complete at once with
+             from rx edge 1 and drives rx_fill = 3 from rx edge 1. From pclk edge 3
+             (4) CORE_READY reads 0 and core register reads complete at once with
              apb_pslverr set and apb_prdata 0. A counter read that is waiting ends the
              same way. Configuration writes are accepted and sent after the release.
 rx_rst_n{n}  Port n ignores MAC words from rx edge 1, and rx{n}_fill keeps showing
@@ -700,16 +721,18 @@ rx_rst_n{n}  Port n ignores MAC words from rx edge 1, and rx{n}_fill keeps showi
              with end and error set and counted in TRUNCATED. The top's store path of
              the port is not reset: its pending word, rows and read buffer carry on,
              and the closing beat joins the stored stream like any other beat. Other
-             ports run on.
-preset_n     Every APB register returns to its reset value. An access completes in its
-             first access cycle with apb_pslverr set, apb_prdata 0 and no effect. The
-             core keeps its configuration.
+             ports run on. It ends a run of words outside a frame, so such words after
+             the release are counted as a new run.
+preset_n     From pclk edge 3 (4) every APB register returns to its reset value, and
+             an access completes in its first access cycle with apb_pslverr set,
+             apb_prdata 0 and no effect. A counter read that is waiting ends the same
+             way. The core keeps its configuration.
 ============ ============================================================================
 
 10.3 Release
 ------------
 
-Each domain leaves reset through a two-flop reset synchronizer. The windows
+Each domain leaves reset through a two-flop synchronizer. The windows
 after release are listed below in each domain's own cycles. Edge k is the
 k-th edge of that clock at the domain's registers after the rise of the
 reset input reaches them. A reset wire inside the block is bounded to
@@ -726,11 +749,12 @@ core_rst_n   core_clk    Core logic runs from edge 3 (4).
 core_rst_n   rx_clk{n}   A word is taken if it is sampled at edge 3 (4) or later. An earlier
                          word is ignored without a count, and a frame whose start was ignored
                          is counted once in DROPPED when its later words arrive.
-core_rst_n   pclk        Core register reads are served from edge 3 (4). Earlier ones
-                         complete with apb_pslverr. The configuration is applied in the core
-                         before edge 6 (7), and CORE_READY reads 1 from edge 8 (9) at the
-                         latest. A frame whose admission is decided before the configuration
-                         takes effect (section 9.4) is dropped and counted in DROPPED.
+core_rst_n   pclk        Core register reads whose access phase starts at edge 3 (4) or
+                         later are served. Earlier ones complete with apb_pslverr. The
+                         configuration is applied in the core before edge 6 (7), and
+                         CORE_READY reads 1 from edge 8 (9) at the latest. A frame whose
+                         admission is decided before the configuration takes effect
+                         (section 9.4) is dropped and counted in DROPPED.
 rx_rst_n{n}  rx_clk{n}   A word is taken if it is sampled at edge 3 (4) or later. Later words
                          of a frame whose start came earlier are counted once in DROPPED.
 rx_rst_n{n}  core_clk    The flush acts up to edge 2 (3), and FIFO words are handled

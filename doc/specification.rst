@@ -294,7 +294,11 @@ in the hold register and a valid beat in the beat register. The beat
 register is counted even when its beat will bypass, which keeps the figure
 one cycle ahead of the grant and never too high. Counting P and each beat as
 a whole row bounds the rows that they can still form, flush included, so an
-admitted frame of 24 beats always finds its rows. The figure is held at 0 if
+admitted frame of 24 beats always finds its rows. A beat that the partition
+sends at core edge e is in the beat register from edge e + 1 and is counted
+in region_free from edge e + 2, so the partition's admission counts it as in
+flight at its next two margin edges only (interface specification, section
+7.1). The figure is held at 0 if
 the sum passes 256. Occupancy, the fill thresholds and the admission
 threshold use the same unit. At 0.8 ns the room of the region, 256 less its
 rows, is a register of its own (region_room_q) stepped with the write and
@@ -549,9 +553,13 @@ in absolute terms in both grades.
 4.2 Resets
 ----------
 
-Every clock domain has its own reset synchronizer (ibuf_reset_sync). Every
-other flop resets synchronously, because ASAP7's scan flops have no
-asynchronous reset. A synchronous reset needs clock edges, so every root
+The core domain and the rx side of each port have their own reset
+synchronizer (ibuf_reset_sync), which asserts asynchronously and releases
+synchronously. The pclk side samples preset_n and core_rst_n with plain
+two-flop synchronizers (ibuf_sync), because apb_pready, apb_pslverr and
+apb_prdata must change only after pclk edges, and a synchronizer that
+cleared at the fall would change them between edges. Every other flop resets
+synchronously, because ASAP7's scan flops have no asynchronous reset. A synchronous reset needs clock edges, so every root
 clock gate is open while its domain is in reset, and valid and state flops
 run on ungated clocks. Only words and their sideband, which are qualified by
 an ungated valid flop, sit behind gates and have no reset.
@@ -580,7 +588,7 @@ synchronizer on rx_clk, and not from rx_rst_n. The pointer therefore does not
 jump, and no stale entry can be read as a new word after an rx reset.
 
 The reset inputs are asynchronous, so timing checks only their raw wires.
-Every path from a reset pin to a reset synchronizer, at the top and inside
+Every path from a reset pin to its synchronizer, at the top and inside
 the partitions, must arrive within 400 ps of the pin, half a core period.
 The bound counts from the pin and ignores clock latency, at both levels and
 in flat timing, so these checks do not change when the clock tree gets
@@ -1195,9 +1203,10 @@ idle          Four ports filled to about 80 rows and drained, with thresholds 1,
               start it.
 ============= ===============================================================================
 
-At the admission limit a frame is dropped only when region_free is below
-24 plus four beats in flight, an occupancy of 229 or more, and admitted only
-when region_free is 24 or more, an occupancy of 232 or less. rx_fill must
+At the admission limit the bench allows four beats in flight, one more than
+the design has (interface specification, section 7.1). A frame is then
+dropped only when region_free is below 28, an occupancy of 229 or more, and
+admitted only when region_free is 24 or more, an occupancy of 232 or less. rx_fill must
 therefore show level 1 or more within 20 ns of the first dropped frame's
 first word.
 
@@ -1233,16 +1242,29 @@ simulation (make scan-sim) shifts a pattern through every chain of the
 placed levels. The equivalence check (make equiv-port) proves the placed
 partition netlist equal to the RTL.
 
+The sign-off bench samples apb_pready at the falling edge of pclk and sees
+region_free only from outside, so two unit benches check what it cannot.
+The APB reset bench (make apb-reset-bench) lets core_rst_n or preset_n fall
+2 to 8 ns after a pclk edge, in a wait cycle of a counter read or in a CTRL
+read, and fails on any change of apb_pready, apb_pslverr or apb_prdata away
+from a pclk rising edge. The admission bench (make admission-bench) is
+described in section 9.3.
+
 9.3 Not covered
 ---------------
 
 The following are not exercised or not checked exactly.
 
-* The exact admission boundary under load. It is checked exactly only at an
-  empty region (thresholds of 256 and 257, and an open frame's reservation
+* The exact admission boundary under load. The sign-off bench checks it
+  exactly only at an empty region (thresholds of 256 and 257, and an open frame's reservation
   of 24 rows); under load it is checked against the bounds seen from outside
   (Hippocampus-IBUF interface specification, section 7.1), because the bench
   does not see the beats in flight, the pending word or the write queue.
+  The partition's admission bench (make admission-bench) checks the
+  boundary exactly at the threshold and one row to either side, behind a
+  frame whose last beat is 0 to at least 10 core cycles old at the
+  decision, with region_free driven with the top's timing, but not under
+  load.
   OCCUPANCY is checked to within about 8 rows at a full region for the same
   reason. Held at its admission limit, port 0 admits frames with region_free
   down to at most 26 and drops them with it up to at least 18, inside the
