@@ -576,9 +576,10 @@ Hippocampus-IBUF interface specification.
        7.7 mW.
      - moderate
      - The grade is held to the ratio and to 6.19 mW (section 7).
-     - make idle-power in the release run (T31): 12.45% and 6.073 mW, both
-       within their limits, with the SLVT cells' 3.133 mW listed. make
-       idle-power-budget-fault must miss the budget alone.
+     - make idle-power, which must miss the budget alone under make
+       idle-power-budget-fault. With the MAC bus driven in idle cycles
+       (T32) it reads 14.02% and 6.949 mW, over the budget, with the SLVT
+       cells' 2.916 mW listed. The miss is open.
    * - H4
      - The top's limits gave a stale basis for their cell setting: cells =
        56000 was said to be twice 28,000 cells, while release 2.0

@@ -965,9 +965,12 @@ budget, from which the ratio was set as 15% of release 2.0's full-load
 standard-cell power at 1.0 GHz, 0.15 x 41.27 mW in the same run and corner.
 Full-load power rises with the clock, so at 1.25 GHz the ratio alone would
 admit about 7.7 mW (Hippocampus-IBUF design review, H3). make idle-power
-reports both figures. In release 3.0's release run (T31) the idle power is
-6.073 mW, 12.45% of the 48.796 mW at full load (12.04% for the function
-cells alone).
+reports both figures. In idle the MAC model drives random data and
+sideband with rx_valid at 0, as in every other run, since no MAC is asked to
+hold its bus. On the first layout of release 3.1 (T32) the idle power is
+6.949 mW, 14.02% of the 49.576 mW at full load (13.62% for the function
+cells alone), which misses the 6.19 mW budget. Release 3.0's release run
+(T31) read 6.073 mW with a quiet bus in idle.
 
 SLVT cells are used by rule, never on hold-critical short paths:
 

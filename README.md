@@ -4,7 +4,7 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins, spare clusters ringed](doc/images/ibuf_routed.png)
 
-**Status: release 3.0, the 1.25 GHz grade, is signed off.** Release 3.0 is the same block as release 2.1, cycle for cycle, at a core period of 0.8 ns instead of 1.0 ns. The sign-off bench of release 2.1 is locked and judges the grade. The arbitration loop and the store's region_free were closed by structure (runs/runs.rst, record 2.34), the top's grid was resized for the SRAM power of the grade (record 2.35), and the slews of the top are repaired with a margin (record 2.33). The release run, `make signoff THREADS=8` on a clean checkout at commit 0c3b528 on 2026-12-22 (record 2.36), ended with status 0 in 55 minutes: SIGNOFF PASS for `ibuf_port` (27 passed, run P22) and `ibuf` (29 passed, `levels` included, run T31), every project measurement passing, and `signoff/pending` empty. The 22 hand-off views of this build load cleanly. The first view agreement read the partition's region_free pins 7.6 ps optimistic for hold at SS, so the partition's views now carry a hold margin there, and with it no view reads more than 4.0 ps optimistic (record 2.36). Release 2.1, the 1.0 GHz grade, is built by `make signoff` at its own commit, 8565e87 (releases 2.0 and 2.1, record 2.31), and release 1.2 at 04de6fb.
+**Status: release 3.1 is in progress and not signed off.** Release 3.1 repairs three faults of release 3.0: a frame that found region_free less the beats in flight exactly at the admission threshold could be dropped, the APB outputs changed between pclk edges when preset_n or core_rst_n fell, and idle power was measured with a quiet MAC bus. The RTL repairs are in (runs/runs.rst, record 2.37) and are covered by two unit benches in CI (`make admission-bench`, `make apb-reset-bench`), each of which fails on release 3.0's logic. On the first layout of the new RTL the partition passed sign-off (27 passed, run P23) and the top failed the IR check alone, 1.792% against 1.7% (run T32). The grid has been changed for that cause (cells kept off row ends far from their M5 strap), and that layout has not yet been signed off. Idle power with the MAC bus driven is 6.949 mW, over the 6.19 mW budget, at 14.02% of full load. Both open items stand in `signoff/pending`. The figures below are release 3.0's, at commit 0c3b528 (record 2.36), which is signed off. Release 2.1, the 1.0 GHz grade, is built by `make signoff` at its own commit, 8565e87 (releases 2.0 and 2.1, record 2.31), and release 1.2 at 04de6fb. The scripts of release 2.1's metal-only change stay in `flow/eco` and run at 8565e87.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (21 checks in 15 minutes on a clean clone at 0c3b528 with an empty HOME, with the release run beside it).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (21 checks in 15 minutes on a clean clone at 0c3b528 with an empty HOME, with the release run beside it).
 
 | Command | What it does |
 |---|---|
@@ -70,6 +70,8 @@ It runs sign-off's lock, design, bench, mutants and coverage checks on both leve
 | `make fill-status-bench`, `make fill-status-fault` | the fill status unit bench at the design's core period and at 1.0 ns, and the planted faults that it must fail at both |
 | `make close-bench`, `make close-fault` | the closing beat of a frame cut by an rx reset on a stored port with a word pending, and a planted closing beat of one word |
 | `make read-buffer-bench`, `make read-buffer-fault` | the read buffer in lockstep with release 2.1's on store-legal traffic, and a planted fault of its ready after a pop |
+| `make admission-bench`, `make admission-fault` | admission at exactly the threshold behind a frame, on the partition with region_free driven with the top's timing, at both FIFO depths and core periods of 0.8 and 1.0 ns; release 3.0's count of beats in flight must fail it |
+| `make apb-reset-bench`, `make apb-reset-fault` | core_rst_n or preset_n falling between pclk edges during APB reads, failing on any change of apb_pready, apb_pslverr or apb_prdata away from a pclk edge; release 3.0's pclk reset synchronizers must fail it |
 | `make band-fault` | the top bench on a band of 2 rows, which must fail |
 | `make path-classes` | the worst setup slack of each core_clk path class at SS, on the placed levels or any database and parasitics given |
 | `make check-spares`, `make check-spares-fault` | the spare clusters of both levels against their mix, ties, clocks and distance bound; the twin deletes a cluster and must fail |
@@ -120,6 +122,9 @@ Closed in release 3.0: release 2.1's change folded into the RTL and bench, with 
 
 Open:
 
+- Release 3.1 is not signed off. The top's first layout of the repaired RTL (T32) failed the IR check, 1.792% VDD against 1.7%, and the layout with the grid change has not been run (`signoff/pending`, row `ibuf:ir`).
+- Idle power with the MAC bus driven in idle cycles is 6.949 mW against the 6.19 mW budget (T32 and P23 at TT), 14.02% of full load against 15%. Most of the rise is the MAC inputs switching the top's input buffers and about 3,000 hold buffers, which hold the rx data behind the partition's own clock insertion (`signoff/pending`, row `idle_power`).
+- The admission bench checks the threshold exactly behind one frame, with nothing draining, on the partition alone; under load the sign-off bench still judges admission only against the band seen from outside.
 - Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
 - Six mutants survive sign-off's mutant run at the top (90.0% against 85%). One, on next_high_end in the read buffer, is caught by the read buffer's lockstep bench, which sign-off does not run. Five are killed by no test: `last_beat & stored_request` stuck at 0 in the store (a beat arriving with the grant that pops the last buffered beat, which only a cycle-exact store test would see), `region_full` stuck at 0 in the store's write (unreachable under admission), and three on reset logic (u_port1's rx reset stage left without reset, a reset value of the configuration stage, and the configuration request synchronizer's reset held off). Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
 - The idle power is 6.073 mW against the 6.19 mW budget, 0.12 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
