@@ -87,11 +87,25 @@ proc strap_beside {straps net row_y0 row_y1 x side} {
   return $best
 }
 
+# Fixed cells (end caps and taps) by row
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
 set rail_ends [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y0 [$box yMin]
   set y1 [$box yMax]
+  set row_fixed {}
+  if {[dict exists $fixed_cells $y0]} {
+    set row_fixed [dict get $fixed_cells $y0]
+  }
   foreach {end side} [list [$box xMax] left [$box xMin] right] {
     set reach {}
     foreach net {VDD VSS} {
@@ -106,6 +120,19 @@ foreach row [$block getRows] {
     } else {
       set from $end
       set to   [expr {[tcl::mathfunc::max {*}$reach] - $rail_reach}]
+    }
+
+    # The row's end cap stays outside the blockage, which stops at it
+    foreach cell $row_fixed {
+      lassign $cell cell_x0 cell_x1
+      if {$cell_x1 <= $from || $cell_x0 >= $to} {
+        continue
+      }
+      if {$side eq "left"} {
+        set to [expr {min($to, $cell_x0)}]
+      } else {
+        set from [expr {max($from, $cell_x1)}]
+      }
     }
     if {$to > $from} {
       dict lappend rail_ends [list $from $to] [list $y0 $y1]
