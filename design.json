@@ -12,6 +12,7 @@
     "rtl/ibuf_port.sv",
     "rtl/ibuf_read_buffer.sv",
     "rtl/ibuf_reset_sync.sv",
+    "rtl/ibuf_rx_isolate.sv",
     "rtl/ibuf_sram_beat.sv",
     "rtl/ibuf_sram_ctrl.sv",
     "rtl/ibuf_store.sv",

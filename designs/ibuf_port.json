@@ -48,6 +48,7 @@
       "rtl/ibuf_config_stage.sv",
       "rtl/ibuf_output.sv",
       "rtl/ibuf_read_buffer.sv",
+      "rtl/ibuf_rx_isolate.sv",
       "rtl/ibuf_sram_beat.sv",
       "rtl/ibuf_sram_ctrl.sv",
       "rtl/ibuf_store.sv",

@@ -70,8 +70,11 @@ chains).
 3 Partition ports
 =================
 
-The ports of ibuf_port are listed below. Every output comes from a register,
-and every input from the top is driven by a top register. The top registers
+The ports of ibuf_port are listed below. Every output comes from a register.
+Every input from the top is driven by a top register, apart from the clocks,
+the resets and the MAC bus. The top passes the MAC data and sideband through
+an AND gate with rx_valid, so rx_data, rx_start, rx_end, rx_bytes and
+rx_error read 0 at the partition while rx_valid is 0. The top registers
 every partition output again before use. For the counters the snapshot
 register of a counter read is that register.
 

@@ -83,6 +83,8 @@ ibuf_output        core_clk              4:1 AND-OR mux of the read registers an
 ibuf_apb           pclk                  APB registers, configuration shadow, request side of
                                          the configuration transfer and counter reads.
 ibuf_config        core_clk              Core copy of the configuration and counter snapshot.
+ibuf_rx_isolate    none                  One per port. Holds the MAC data and sideband at zero
+                                         while rx_valid is 0, ahead of the partition's pins.
 ================== ===================== ==========================================================
 
 Clock gates, synchronizers, reset synchronizers and SRAMs are used only
@@ -139,7 +141,18 @@ the port (interface specification, section 7.4).
 
 The store controller of each port sits in the channel between that port's
 word macros. Every partition output is registered again in the top before
-use, and the top drives every partition input from a register.
+use, and the top drives every partition input from a register, apart from
+the MAC bus and the clocks and resets.
+
+Each MAC data and sideband pin goes through an AND gate with its port's
+rx_valid (ibuf_rx_isolate) before it reaches the partition. The partition
+uses these bits only in a word with rx_valid set, so the gate changes no
+word that it takes. Only the values loaded into the capture register while
+rx_rst_n is low, which are never read, become 0. A MAC may drive any value
+on its bus between words, and the gate keeps the wires, the hold delay
+cells and the capture register's inputs behind it still while the port
+idles. Each pin drives its port buffer and the gate alone, and the hold
+delay of the MAC inputs lies between the gate and the partition (section 7).
 
 The beat register of the store controller takes each beat from the
 partition, at most one per cycle, and a hold register copies it on the next
@@ -707,7 +720,8 @@ store channel          29.376 um    95.904 - 2 x 33.25 um
 gap between partitions 10.58 um     95.904 - 85.32 um, limit 12 um
 die width              397.44 um    4 column pitches, 6 um margins at the sides and
                                     0.864 um core margins, with grid rounding
-south strip            4.32 um      16 rows for the MAC port buffers
+south strip            4.32 um      16 rows for the MAC port buffers, isolation gates and
+                                    hold delay cells
 partition row          31.32 um     partition height, partitions at y = 5.4 um
 band below the SRAMs   15.10 um     253 of the 772 north pins of a partition lie
                                     outside the channel's span and turn toward it on

@@ -146,15 +146,36 @@ module ibuf
   logic [PORTS-1:0][COUNT_BITS-1:0] cnt_runt;
   logic [PORTS-1:0][COUNT_BITS-1:0] cnt_truncated;
 
+  // MAC buses into the partitions, held at zero between words
+  logic [PORTS-1:0][WORD_BITS-1:0]  word_data;
+  logic [PORTS-1:0]                 word_start;
+  logic [PORTS-1:0]                 word_end;
+  logic [PORTS-1:0][WBYTE_BITS-1:0] word_bytes;
+  logic [PORTS-1:0]                 word_error;
+
+  ibuf_rx_isolate u_rx_isolate0 (
+    .rx_valid   (rx0_valid),
+    .rx_data    (rx0_data),
+    .rx_start   (rx0_start),
+    .rx_end     (rx0_end),
+    .rx_bytes   (rx0_bytes),
+    .rx_error   (rx0_error),
+    .word_data  (word_data[0]),
+    .word_start (word_start[0]),
+    .word_end   (word_end[0]),
+    .word_bytes (word_bytes[0]),
+    .word_error (word_error[0])
+  );
+
   ibuf_port u_port0 (
     .rx_clk              (rx_clk0),
     .rx_rst_n            (rx_rst_n0),
-    .rx_data             (rx0_data),
+    .rx_data             (word_data[0]),
     .rx_valid            (rx0_valid),
-    .rx_start            (rx0_start),
-    .rx_end              (rx0_end),
-    .rx_bytes            (rx0_bytes),
-    .rx_error            (rx0_error),
+    .rx_start            (word_start[0]),
+    .rx_end              (word_end[0]),
+    .rx_bytes            (word_bytes[0]),
+    .rx_error            (word_error[0]),
     .rx_fill             (rx0_fill),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
@@ -182,15 +203,29 @@ module ibuf
     .scan_out            (scan_out[TOP_OWN_CHAINS+0*PORT_CHAINS+:PORT_CHAINS])
   );
 
+  ibuf_rx_isolate u_rx_isolate1 (
+    .rx_valid   (rx1_valid),
+    .rx_data    (rx1_data),
+    .rx_start   (rx1_start),
+    .rx_end     (rx1_end),
+    .rx_bytes   (rx1_bytes),
+    .rx_error   (rx1_error),
+    .word_data  (word_data[1]),
+    .word_start (word_start[1]),
+    .word_end   (word_end[1]),
+    .word_bytes (word_bytes[1]),
+    .word_error (word_error[1])
+  );
+
   ibuf_port u_port1 (
     .rx_clk              (rx_clk1),
     .rx_rst_n            (rx_rst_n1),
-    .rx_data             (rx1_data),
+    .rx_data             (word_data[1]),
     .rx_valid            (rx1_valid),
-    .rx_start            (rx1_start),
-    .rx_end              (rx1_end),
-    .rx_bytes            (rx1_bytes),
-    .rx_error            (rx1_error),
+    .rx_start            (word_start[1]),
+    .rx_end              (word_end[1]),
+    .rx_bytes            (word_bytes[1]),
+    .rx_error            (word_error[1]),
     .rx_fill             (rx1_fill),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
@@ -218,15 +253,29 @@ module ibuf
     .scan_out            (scan_out[TOP_OWN_CHAINS+1*PORT_CHAINS+:PORT_CHAINS])
   );
 
+  ibuf_rx_isolate u_rx_isolate2 (
+    .rx_valid   (rx2_valid),
+    .rx_data    (rx2_data),
+    .rx_start   (rx2_start),
+    .rx_end     (rx2_end),
+    .rx_bytes   (rx2_bytes),
+    .rx_error   (rx2_error),
+    .word_data  (word_data[2]),
+    .word_start (word_start[2]),
+    .word_end   (word_end[2]),
+    .word_bytes (word_bytes[2]),
+    .word_error (word_error[2])
+  );
+
   ibuf_port u_port2 (
     .rx_clk              (rx_clk2),
     .rx_rst_n            (rx_rst_n2),
-    .rx_data             (rx2_data),
+    .rx_data             (word_data[2]),
     .rx_valid            (rx2_valid),
-    .rx_start            (rx2_start),
-    .rx_end              (rx2_end),
-    .rx_bytes            (rx2_bytes),
-    .rx_error            (rx2_error),
+    .rx_start            (word_start[2]),
+    .rx_end              (word_end[2]),
+    .rx_bytes            (word_bytes[2]),
+    .rx_error            (word_error[2]),
     .rx_fill             (rx2_fill),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
@@ -254,15 +303,29 @@ module ibuf
     .scan_out            (scan_out[TOP_OWN_CHAINS+2*PORT_CHAINS+:PORT_CHAINS])
   );
 
+  ibuf_rx_isolate u_rx_isolate3 (
+    .rx_valid   (rx3_valid),
+    .rx_data    (rx3_data),
+    .rx_start   (rx3_start),
+    .rx_end     (rx3_end),
+    .rx_bytes   (rx3_bytes),
+    .rx_error   (rx3_error),
+    .word_data  (word_data[3]),
+    .word_start (word_start[3]),
+    .word_end   (word_end[3]),
+    .word_bytes (word_bytes[3]),
+    .word_error (word_error[3])
+  );
+
   ibuf_port u_port3 (
     .rx_clk              (rx_clk3),
     .rx_rst_n            (rx_rst_n3),
-    .rx_data             (rx3_data),
+    .rx_data             (word_data[3]),
     .rx_valid            (rx3_valid),
-    .rx_start            (rx3_start),
-    .rx_end              (rx3_end),
-    .rx_bytes            (rx3_bytes),
-    .rx_error            (rx3_error),
+    .rx_start            (word_start[3]),
+    .rx_end              (word_end[3]),
+    .rx_bytes            (word_bytes[3]),
+    .rx_error            (word_error[3]),
     .rx_fill             (rx3_fill),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
