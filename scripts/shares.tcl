@@ -17,8 +17,9 @@ if {[info exists ::env(SHARES_EDIT)] && $::env(SHARES_EDIT) ne ""} {
 
 # Standard cells with a signal pin count; taps, fillers and decaps do not.
 # The hold repair names each buffer it adds hold followed by a number, and
-# only those count as hold buffers. Delay cells under other names are
-# counted apart, to show what the name rule leaves out. Spare cells
+# the top's MAC bus hold delay names its cells hold_mac_. Only those count
+# as hold buffers. Delay cells under other names are counted apart, to show
+# what the name rule leaves out. Spare cells
 # (spare_*) are counted apart too and stay out of both shares.
 set dbu [$block getDbUnitsPerMicron]
 array set total {cells 0 area 0.0 hold 0 hold_area 0.0 slvt 0 other_delay 0 other_delay_area 0.0 spares 0 spare_area 0.0}
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr total(slvt)
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+|_mac_.+)$} [$inst getName]]} {
     incr total(hold)
     set total(hold_area) [expr {$total(hold_area) + $area}]
   } elseif {[string match HB* $name]} {

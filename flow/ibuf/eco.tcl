@@ -95,12 +95,21 @@ proc rx_input_budgets {} {
   return $budgets
 }
 
-# Top ports whose nets reach the given net through buffers and inverters
+# Top ports whose nets reach the given net through buffers, inverters and
+# the MAC bus isolation gates
 proc port_drivers {net} {
   set found [$net getBTerms]
   set driver [output_iterm_of_net $net]
-  if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-    lappend found {*}[port_drivers [[[$driver getInst] findITerm A] getNet]]
+  if {$driver eq "NULL"} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    lappend found {*}[port_drivers [[$inst findITerm A] getNet]]
+  } elseif {[regexp {^AND2} [[$inst getMaster] getName]]} {
+    foreach pin {A B} {
+      lappend found {*}[port_drivers [[$inst findITerm $pin] getNet]]
+    }
   }
   return $found
 }

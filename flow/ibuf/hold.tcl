@@ -47,6 +47,52 @@ set_propagated_clock [all_clocks]
 # of buffer chains.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# MAC bus hold delay
+# Each MAC data and sideband pin drives its isolation gate through its port
+# buffer alone, and its hold delay must follow the gate, where it stays
+# still while the bus idles. Hold repair would put it ahead of the gate, on
+# nets that are held, so the delay cells go in here first, one a pin in each
+# round, sized to the pin's deficit at the worse of SS and FF.
+set mac_reserve 8.0
+set mac_pins [get_pins {u_port*/rx_data[*] u_port*/rx_start u_port*/rx_end u_port*/rx_bytes[*] u_port*/rx_error}]
+for {set round 1} {$round <= 8} {incr round} {
+  set short 0
+  set worst ""
+  foreach pin $mac_pins {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} {
+      error "MAC bus hold: no hold slack on [get_full_name $pin]"
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    set deficit [expr {$mac_reserve - $slack}]
+    if {$deficit <= 0} {
+      continue
+    }
+    if {$deficit > 45.0} {
+      set cell HB4xp67_ASAP7_75t_L
+    } elseif {$deficit > 25.0} {
+      set cell HB3xp67_ASAP7_75t_L
+    } elseif {$deficit > 12.0} {
+      set cell HB2xp67_ASAP7_75t_L
+    } else {
+      set cell HB1xp67_ASAP7_75t_L
+    }
+    set label "hold_mac_[string map {/ _ [ _ ] _} [get_full_name $pin]]_$round"
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $label -net_name $label
+    incr short
+  }
+  puts [format "MAC bus hold: round %d, worst %.1f ps, %d delay cells added" $round $worst $short]
+  if {!$short} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 
 # Sign-off read hold on scan inputs into a partition up to 11 ps worse than

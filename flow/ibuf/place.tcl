@@ -83,6 +83,24 @@ global_placement -timing_driven -density $place_density
 # pins
 estimate_parasitics -placement
 buffer_ports
+
+# Each MAC data and sideband pin keeps its port buffer and the isolation
+# gate right behind it, so that only these two cells switch while the bus
+# idles. The nets on both sides of the port buffer are held, and repair and
+# hold delay then go on the gated side, which stays still.
+set block [ord::get_db_block]
+set mac_nets {}
+foreach port [get_ports {rx*_data[*] rx*_start rx*_end rx*_bytes[*] rx*_error}] {
+  set net [$block findNet [get_full_name $port]]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "place: MAC pin [get_full_name $port] has no single port buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lappend mac_nets [get_full_name $port] [[[$buffer findITerm Y] getNet] getName]
+}
+set_dont_touch [get_nets $mac_nets]
+puts "place: [llength $mac_nets] MAC bus nets held on both sides of their port buffers"
 repair_design
 
 # -----------------------------------------------------------------------------
