@@ -478,6 +478,18 @@ if {[llength $misses]} {
 # Fill and results
 # -----------------------------------------------------------------------------
 
+# The grid's row-end blockages kept cells off the rail ends through every
+# placement. Fill must reach those ends too, or their n-wells lose the taps
+# of their rows, so the hard blockages go before the fill.
+set row_end_blockages 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr row_end_blockages
+  }
+}
+puts "eco: $row_end_blockages row-end blockages taken out before the fill"
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
