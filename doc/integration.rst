@@ -440,7 +440,9 @@ The margins are listed below. The first three were measured on release
 1.2's release build of the 1.0 GHz grade (runs P15 and T18) and kept through
 release 3.0, whose release run read those groups within them. The region_free
 margin was measured on release 3.0's release run (P22, T31), where those
-pins read up to 7.6 ps optimistic for hold at SS without it. Each is the
+pins read up to 7.6 ps optimistic for hold at SS without it. The cnt_*
+margin was measured on release 3.1's release run (P25, T36), where those
+pins read up to 5.4 ps optimistic for hold at SS without it. Each is the
 group's worst difference to flat timing at that corner without it (section
 9.3), rounded up to a whole ps. An input's margin is
 added to its hold arcs, and an output's is taken off its early clock to
@@ -458,6 +460,8 @@ ibuf_port beat_*                     hold  11 ps 8 ps  6 ps  +10.3 / +7.2 / +5.2
                                                              u_port0/beat_data[461] at TT)
 ibuf_port region_free                hold  8 ps  3 ps  0 ps  +7.6 / +2.7 / +0.0 ps
                                                              (u_port1/region_free[5], T31)
+ibuf_port cnt_*                      hold  6 ps  4 ps  3 ps  +5.4 / +3.4 / +2.1 ps
+                                                             (u_port0/cnt_runt[7] at SS, T36)
 ========= ========================== ===== ===== ===== ===== ==========================================
 
 A timing model gives each pin one lumped capacitance, and its arcs are

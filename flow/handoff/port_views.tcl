@@ -78,5 +78,6 @@ edit_tables $model [list insertion $synchronizers [table_indices $model]]
 set margins {
   {beat_*}        hold  {SS 11 TT 8 FF 6}
   {region_free*}  hold  {SS 8  TT 3 FF 0}
+  {cnt_*}         hold  {SS 6  TT 4 FF 3}
 }
 edit_tables $model [list margin $margins $corner]
