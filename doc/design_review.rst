@@ -23,7 +23,10 @@ before their work began (F1 to F4), and release 2.1's change, a disabled port
 that pauses its MAC, by a reviewer given only the requirements, its
 specification text and its RTL patch, before the ECO was built (G1 to G7).
 The 1.25 GHz grade, release 3.0, was reviewed on its baseline at placement
-at 0.8 ns (runs P21 and T24) and on the RTL (H1 to H4).
+at 0.8 ns (runs P21 and T24) and on the RTL (H1 to H4). Release 3.1's
+isolation of the MAC bus at the top (section 2.2) was reviewed on its RTL,
+constraints and flow scripts and on its first layout by a reviewer who had
+no part in it (I1 to I3).
 The findings are listed below
 with their severity, the fix or the reason why none was made, and the
 testbench run, model run or script that covers them. Testbench runs are named
@@ -577,9 +580,11 @@ Hippocampus-IBUF interface specification.
      - moderate
      - The grade is held to the ratio and to 6.19 mW (section 7).
      - make idle-power, which must miss the budget alone under make
-       idle-power-budget-fault. With the MAC bus driven in idle cycles
-       (T32) it reads 14.02% and 6.949 mW, over the budget, with the SLVT
-       cells' 2.916 mW listed. The miss is open.
+       idle-power-budget-fault. With the MAC bus driven in idle cycles it
+       read 6.949 mW on release 3.1's first layout (T32), over the budget,
+       and 6.020 mW (12.24%) with the MAC bus isolation of section 2.2 in
+       release 3.1's release run (T36), with the SLVT cells' 2.975 mW
+       listed.
    * - H4
      - The top's limits gave a stale basis for their cell setting: cells =
        56000 was said to be twice 28,000 cells, while release 2.0
@@ -589,3 +594,39 @@ Hippocampus-IBUF interface specification.
        applies, 1.5 times the setting, 84,000 synthesized cells (section 8).
      - Sign-off's size check on release 3.0: 54,322 cells counted against
        84,000 (T31).
+   * - I1
+     - The first layout of the isolation gates left every MAC pin with no
+       port buffer, so that nothing before the gate would switch in idle.
+       Sign-off's electrical check fails a switching port that meets logic
+       with no buffer, and all 1,056 MAC pins drove an AND2 gate directly.
+     - serious
+     - Each MAC pin keeps its port buffer, and the nets on both sides of it
+       are held, so the gate follows the buffer and hold delay follows the
+       gate (section 2.2). The buffers add about 0.35 mW of idle power.
+     - Sign-off's electrical check on the development build (T34) and in
+       the release run, and make idle-power.
+   * - I2
+     - make shares counted as hold buffers only cells named hold followed by
+       a number. The MAC inputs' hold delay, now added by the flow under
+       other names, would have fallen out of the hold-cell share: about
+       2.5% judged where about 4.4% was in place.
+     - minor
+     - The flow names these cells hold_mac_, and make shares counts them.
+     - make shares in the release run.
+   * - I3
+     - The specification said that the gate changes nothing that the
+       partition captures, and the interface specification that the top
+       drives every partition input from a register. During rx reset the
+       capture register is clocked and now takes 0 where it took the bus,
+       and the MAC pins of the partition are driven through the gates.
+     - minor
+     - The texts now say that no word that the partition takes changes,
+       that the values loaded during rx reset are never read, and that the
+       partition's MAC pins read 0 while rx_valid is 0 (interface
+       specification, section 3). The south strip's content is corrected
+       (section 5.2).
+     - A one-off four-state run of the reset check's sequence with the bus
+       at all ones, on the RTL before and after the change, which is not
+       kept in the tree. Both passed, with capture_data reading 1111 and
+       0000 at the end. make xprop checks the control outputs in the
+       release run.

@@ -981,10 +981,16 @@ Full-load power rises with the clock, so at 1.25 GHz the ratio alone would
 admit about 7.7 mW (Hippocampus-IBUF design review, H3). make idle-power
 reports both figures. In idle the MAC model drives random data and
 sideband with rx_valid at 0, as in every other run, since no MAC is asked to
-hold its bus. On the first layout of release 3.1 (T32) the idle power is
-6.949 mW, 14.02% of the 49.576 mW at full load (13.62% for the function
-cells alone), which misses the 6.19 mW budget. Release 3.0's release run
-(T31) read 6.073 mW with a quiet bus in idle.
+hold its bus. The MAC inputs need about 100 ps of hold delay at the top at
+FF, because the partitions clock their capture registers behind their own
+trees, and every bit of a driven bus would switch that delay, its port
+buffer, the partition's hold cells and the capture register's D pin. The
+isolation gates of section 2.2 hold all but the port buffer and the gate
+still. The flow places the gate right behind the port buffer and inserts
+the hold delay between the gate and the partition (hold delay cells named
+hold_mac_, counted with the hold buffers). With the gates the idle power is
+6.020 mW, 12.24% of the 49.188 mW at full load (run T36). The first
+layout of release 3.1 without them (T32) read 6.949 mW.
 
 SLVT cells are used by rule, never on hold-critical short paths:
 
@@ -1000,9 +1006,9 @@ idle budget of 6.19 mW.
 ========== ====== ====== ========= =============== ==============
 Level      Cells  Share  Idle      Idle leakage    Of the budget
 ========== ====== ====== ========= =============== ==============
-Partition  92     0.96%  0.008 mW  0.002 mW        0.13%
-Top        6,588  8.55%  3.102 mW  0.187 mW        50.1%
-Chip       6,956  6.02%  3.133 mW  0.193 mW        50.6%
+Partition  66     0.69%  0.005 mW  0.001 mW        0.09%
+Top        8,424  10.66% 2.953 mW  0.221 mW        47.7%
+Chip       8,688  7.40%  2.975 mW  0.225 mW        48.1%
 ========== ====== ====== ========= =============== ==============
 
 Most of the top's SLVT idle power is the switching of the clock tree, which
