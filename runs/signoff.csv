@@ -25,7 +25,7 @@ ibuf,bench_config_transfer_frames,4608
 ibuf,bench_config_transfer_window_cycles,12
 ibuf,bench_config_transfers,192
 ibuf,bench_core_ready_after_release_ns,49
-ibuf,bench_cycles,7461
+ibuf,bench_cycles,7398
 ibuf,bench_drain_alone_long_rate_permille,1000
 ibuf,bench_drain_alone_rate_permille,1000
 ibuf,bench_drain_alone_short_rate_permille,1000
@@ -41,7 +41,7 @@ ibuf,bench_output_rate_permille,1000
 ibuf,bench_output_rate_window_cycles,3766
 ibuf,bench_peak_backlog_port0,243
 ibuf,bench_peak_backlog_port1,239
-ibuf,bench_peak_backlog_port2,241
+ibuf,bench_peak_backlog_port2,240
 ibuf,bench_peak_backlog_port3,242
 ibuf,bench_peak_occupancy,232
 ibuf,bench_pending_pause_idle_cycles,3
@@ -74,19 +74,19 @@ ibuf,bench_two_stored_97_rate_permille,1000
 ibuf,bench_two_stored_mix_rate_permille,1000
 ibuf,bench_two_stored_mix_short_rate_permille,1000
 ibuf,bench_workload_rate_permille,1000
-ibuf,cell_area_um2,14434.8
+ibuf,cell_area_um2,14565.6
 ibuf,core_area_um2,78529
 ibuf,die_area_um2,79730.4
-ibuf,excepted_endpoints,920
+ibuf,excepted_endpoints,912
 ibuf,exceptions,12
-ibuf,hold_slack_ns,0.004948
+ibuf,hold_slack_ns,0.004943
 ibuf,max_delays_ns,2.8
 ibuf,period_ns,0.8
-ibuf,power_mw,212.78
-ibuf,setup_slack_ns,0.016943
-ibuf,synth_cells,54375
-ibuf,timed_endpoints,106374
-ibuf,wire_length_um,1.54271e+06
+ibuf,power_mw,212.491
+ibuf,setup_slack_ns,0.008808
+ibuf,synth_cells,55609
+ibuf,timed_endpoints,106378
+ibuf,wire_length_um,1.57495e+06
 ibuf_eco,bench_admission_overload_rate_permille,1000
 ibuf_eco,bench_alternating_grants,60
 ibuf_eco,bench_bypass_latency_ps,10840
@@ -201,7 +201,7 @@ ibuf_port,bench_config_transfer_frames,4608
 ibuf_port,bench_config_transfer_window_cycles,12
 ibuf_port,bench_config_transfers,192
 ibuf_port,bench_core_ready_after_release_ns,49
-ibuf_port,bench_cycles,7461
+ibuf_port,bench_cycles,7398
 ibuf_port,bench_drain_alone_long_rate_permille,1000
 ibuf_port,bench_drain_alone_rate_permille,1000
 ibuf_port,bench_drain_alone_short_rate_permille,1000
@@ -217,7 +217,7 @@ ibuf_port,bench_output_rate_permille,1000
 ibuf_port,bench_output_rate_window_cycles,3766
 ibuf_port,bench_peak_backlog_port0,243
 ibuf_port,bench_peak_backlog_port1,239
-ibuf_port,bench_peak_backlog_port2,241
+ibuf_port,bench_peak_backlog_port2,240
 ibuf_port,bench_peak_backlog_port3,242
 ibuf_port,bench_peak_occupancy,232
 ibuf_port,bench_pending_pause_idle_cycles,3
@@ -250,19 +250,19 @@ ibuf_port,bench_two_stored_97_rate_permille,1000
 ibuf_port,bench_two_stored_mix_rate_permille,1000
 ibuf_port,bench_two_stored_mix_short_rate_permille,1000
 ibuf_port,bench_workload_rate_permille,1000
-ibuf_port,cell_area_um2,1930.32
+ibuf_port,cell_area_um2,1925.42
 ibuf_port,core_area_um2,2501.93
 ibuf_port,die_area_um2,2718.3
 ibuf_port,excepted_endpoints,2292
 ibuf_port,exceptions,12
-ibuf_port,hold_slack_ns,0.012022
+ibuf_port,hold_slack_ns,0.011436
 ibuf_port,max_delays_ns,1.2
 ibuf_port,period_ns,0.8
-ibuf_port,power_mw,1.92386
-ibuf_port,setup_slack_ns,0.146241
-ibuf_port,synth_cells,7180
-ibuf_port,timed_endpoints,16460
-ibuf_port,wire_length_um,48688.2
+ibuf_port,power_mw,1.83425
+ibuf_port,setup_slack_ns,0.038467
+ibuf_port,synth_cells,7184
+ibuf_port,timed_endpoints,16456
+ibuf_port,wire_length_um,48988.2
 ibuf_port_eco,bench_admission_overload_rate_permille,1000
 ibuf_port_eco,bench_alternating_grants,60
 ibuf_port_eco,bench_bypass_latency_ps,10840

@@ -1,36 +1,36 @@
 # Hippocampus-IBUF
 
-Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per core cycle at 1.25 GHz (core_clk 0.8 ns, the 1.25 GHz grade). A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. A port whose enable is cleared asks its MAC to pause. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 117,930 placed cells in release 3.0, 2,370 of them spare cells for metal-only changes.
+Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency switch. It takes four 200GbE MAC receive streams, each 256 bits wide at 781.25 MHz, and gives the pipeline one 512-bit beat per core cycle at 1.25 GHz (core_clk 0.8 ns, the 1.25 GHz grade). A beat goes straight to the pipeline when its port has nothing stored and wins arbitration. Otherwise it is written to its port's 16 KB region of SRAM, two 32-byte words to a row across frame ends, and later beats of that port follow it there until the region drains. A port whose enable is cleared asks its MAC to pause. Four hardened port partitions (`ibuf_port`) sit in a row along the south edge of the top (`ibuf`), which holds the store controllers with their read buffers, 12 SRAM macros, the arbiter, the output register and the APB registers. The design is built in ASAP7 and has 119,846 placed cells in release 3.1, 2,385 of them spare cells for metal-only changes.
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins, spare clusters ringed](doc/images/ibuf_routed.png)
 
-**Status: release 3.1 is in progress and not signed off.** Release 3.1 repairs three faults of release 3.0: a frame that found region_free less the beats in flight exactly at the admission threshold could be dropped, the APB outputs changed between pclk edges when preset_n or core_rst_n fell, and idle power was measured with a quiet MAC bus. The RTL repairs are in (runs/runs.rst, record 2.37) and are covered by two unit benches in CI (`make admission-bench`, `make apb-reset-bench`), each of which fails on release 3.0's logic. On the first layout of the new RTL the partition passed sign-off (27 passed, run P23) and the top failed the IR check alone, 1.792% against 1.7% (run T32). The grid has been changed for that cause (cells kept off row ends far from their M5 strap), and that layout has not yet been signed off. Idle power with the MAC bus driven is 6.949 mW, over the 6.19 mW budget, at 14.02% of full load. Both open items stand in `signoff/pending`. The figures below are release 3.0's, at commit 0c3b528 (record 2.36), which is signed off. Release 2.1, the 1.0 GHz grade, is built by `make signoff` at its own commit, 8565e87 (releases 2.0 and 2.1, record 2.31), and release 1.2 at 04de6fb. The scripts of release 2.1's metal-only change stay in `flow/eco` and run at 8565e87.
+**Status: release 3.1 is signed off.** `make signoff THREADS=8` on a clean checkout at commit 00874f7 gave SIGNOFF PASS at both levels (runs P25 and T36, record 2.38 of [runs/runs.rst](runs/runs.rst)), every project measurement passed and `signoff/pending` is empty. Release 3.1 repairs three faults of release 3.0. A frame that found region_free less the beats in flight exactly at the admission threshold could be dropped, and the APB outputs changed between pclk edges when preset_n or core_rst_n fell. Both are mended in the RTL and covered by unit benches in CI (`make admission-bench`, `make apb-reset-bench`) that fail on release 3.0's logic. Idle power is now measured with the MAC bus driven in idle cycles, as in every other run, and the top holds each port's MAC data and sideband at zero while rx_valid is 0, so that the hold delay behind them stays still: 6.020 mW against the 6.19 mW budget. The hand-off views of release 3.1 were written at commit 192085b, which adds a hold margin on the partition's cnt_* outputs and leaves both layouts unchanged. Release 3.0 is built by `make signoff` at commit 0c3b528 (record 2.36), release 2.1, the 1.0 GHz grade, at 8565e87 (records 2.30 and 2.31), and release 1.2 at 04de6fb. The scripts of release 2.1's metal-only change stay in `flow/eco` and run at 8565e87.
 
 ## Targets and results
 
-The figures below come from release 3.0's release run at commit 0c3b528 (runs P22 and T31) and, for release 2.1, from its release run at commit 418636a (runs P20 and T23, with release 2.0's P19 and T22 where release 2.1 reused them). Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
+The figures below come from release 3.1's release run at commit 00874f7 (runs P25 and T36) and, for release 2.1, from its release run at commit 418636a (runs P20 and T23, with release 2.0's P19 and T22 where release 2.1 reused them). Slack is at SS 0.63 V 100 C with 5% OCV and the setup uncertainty; hold is also timed at FF.
 
-| Target | Limit (3.0) | Release 3.0, 1.25 GHz | Release 2.1, 1.0 GHz | Source |
+| Target | Limit (3.x) | Release 3.1, 1.25 GHz | Release 2.1, 1.0 GHz | Source |
 |---|---|---|---|---|
 | Core period, setup uncertainty | 0.8 ns, 24 ps | 0.8 ns, 24 ps | 1.0 ns, 30 ps | constraints |
 | Output rate, four ports at line rate | 1000 beats per 1,000 cycles | 1000 | 1000 | bench workload |
 | Output rate while two or more ports hold stored data, every frame length | 1000 (locked goal) | 1000 in every case | 1000 in every case | bench two_stored, short_frames, admission, cases |
 | Bypass latency | 11,520 ps (13,120 at 1.0 GHz) | 9,372 ps | 10,840 ps | bench latency |
 | rx_fill changes per 1,000 core cycles, reference sweep | 1.9 to 2.9 (4.3 to 6.5 at 1.0 GHz) | 2.5 | 5.7 | bench admission |
-| Setup slack, partition / top | 0 | +146.2 / +16.9 ps | +174.8 / +90.4 ps | sign-off |
-| Hold slack at FF, partition / top | 0 | +12.0 / +4.9 ps | +7.0 / +5.0 ps | sign-off |
-| Static IR drop, partition / top | 0.3% / 1.7% | 0.111% / 1.22% | 0.087% / 1.39% | sign-off (SRAMs at 15 and 3.75 mW in 3.0, 12 and 3 mW in 2.1) |
+| Setup slack, partition / top | 0 | +38.5 / +8.8 ps | +174.8 / +90.4 ps | sign-off |
+| Hold slack at FF, partition / top | 0 | +11.4 / +4.9 ps | +7.0 / +5.0 ps | sign-off |
+| Static IR drop, partition / top | 0.3% / 1.7% | 0.102% / 1.22% | 0.087% / 1.39% | sign-off (SRAMs at 15 and 3.75 mW in 3.x, 12 and 3 mW in 2.1) |
 | Outline, partition / top | 2,720 / 84,000 um2 | 2,718.3 / 79,730.4 um2 | 2,718.3 / 79,730.4 um2 | sign-off goals |
-| Cells, synthesized, partition / top | 21,300 / 84,000 | 7,180 / 54,375 | 7,189 / 55,302 | sign-off size |
+| Cells, synthesized, partition / top | 21,300 / 84,000 | 7,184 / 55,609 | 7,189 / 55,302 | sign-off size |
 | Mutants caught, partition / top | 85% (70% control) | 96.7% (95%) / 90.0% (85.0%) | 96.7% (95%) / 93.3% (95%) | sign-off |
-| Flat timing, both modes, SS and FF | met | +21.4 ps core_clk, +106.1 ps rx_clk3 at SS, hold +5.5 ps at FF (shift +11.5 ps), reset bound +125.8 ps (400 ps) | +93.3 ps core_clk, +16.7 ps rx_clk3, hold +5.0 ps, reset bound +203.1 ps (500 ps) | `make flat-timing` |
-| core_clk insertion top / gated / partition, rx, skew core / rx | 350 / 350 / 600, 350, 100 / 80 ps | 324.6 / 323.6 / 313.4, 187.1, 35.5 / 7.9 ps | 310.5 / 318.4 / 298.2, 180.3, 39.3 / 12.4 ps | `make clock-figures` |
-| Scheduled arrivals, SS and FF | 20 ps | within 13.0 ps | within 12.5 ps | `make clock-figures` |
-| Hold cells partition / top / chip, SLVT | < 10%, <= 32% | 3.58 / 4.75 / 4.35%, SLVT 0.96 / 8.55 / 6.02% | 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84% | `make shares` |
-| Idle power | <= 15% of full load and <= 6.19 mW | 12.45% (6.073 mW of 6.19 mW; SLVT cells 3.133 mW of it) | 11.18% (4.615 mW) | `make idle-power` |
+| Flat timing, both modes, SS and FF | met | +13.6 ps core_clk, +116.7 ps rx_clk3 at SS, hold +5.4 ps at FF (shift +9.4 ps), reset bound +76.3 ps (400 ps) | +93.3 ps core_clk, +16.7 ps rx_clk3, hold +5.0 ps, reset bound +203.1 ps (500 ps) | `make flat-timing` |
+| core_clk insertion top / gated / partition, rx, skew core / rx | 350 / 350 / 600, 350, 100 / 80 ps | 318.5 / 329.9 / 310.7, 183.5, 45.2 / 10.4 ps | 310.5 / 318.4 / 298.2, 180.3, 39.3 / 12.4 ps | `make clock-figures` |
+| Scheduled arrivals, SS and FF | 20 ps | within 17.7 ps | within 12.5 ps | `make clock-figures` |
+| Hold cells partition / top / chip, SLVT | < 10%, <= 32% | 3.61 / 4.92 / 4.47%, SLVT 0.69 / 10.66 / 7.40% | 3.71 / 4.26 / 4.07%, SLVT 0.34 / 5.58 / 3.84% | `make shares` |
+| Idle power | <= 15% of full load and <= 6.19 mW | 12.24% (6.020 mW of 6.19 mW, with the MAC bus driven in idle cycles; SLVT cells 2.975 mW of it) | 11.18% (4.615 mW) | `make idle-power` |
 | Four-state and scan shift simulations | pass | pass (RTL, synthesized and routed netlists; 99 chains) | pass | `make xprop`, `make scan-sim` |
-| Hand-off views, agreement with flat timing | 22 views load, at most 5 ps optimistic | 22 load, at most +4.0 ps | 22 load, at most +3.2 ps | `make check-views`, `make view-agreement` |
-| Spare cells, partition / top | about 1% of cell area, every cell within 20 / 36 um | 12 clusters, 1.01%, within 17.89 of 20 um / 110 clusters, 1.24%, within 28.92 of 36 um | 13 clusters, 1.09% / 93 clusters, 1.05% | `make check-spares` |
+| Hand-off views, agreement with flat timing | 22 views load, at most 5 ps optimistic | 22 load, at most +2.7 ps (views at 192085b) | 22 load, at most +3.2 ps | `make check-views`, `make view-agreement` |
+| Spare cells, partition / top | about 1% of cell area, every cell within 20 / 36 um | 13 clusters, 1.09%, within 17.99 of 20 um / 107 clusters, 1.19%, within 29.98 of 36 um | 13 clusters, 1.09% / 93 clusters, 1.05% | `make check-spares` |
 
 Figures of paths through the SRAMs are estimates, since the SRAMs have one typical timing view.
 
@@ -60,7 +60,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (25 checks in 24 minutes on a clean clone at 43fe9b2 with an empty HOME).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (25 checks in 17 minutes on a clean clone at 84504f8 with an empty HOME).
 
 | Command | What it does |
 |---|---|
@@ -120,14 +120,17 @@ It runs sign-off's lock, design, bench, mutants and coverage checks on both leve
 
 Closed in release 3.0: release 2.1's change folded into the RTL and bench, with the locked bench of release 2.1 judging the grade; every figure that follows from the core period derived in the specification (section 4.1), with the partition's port budgets split from the top's hop (section 2.2.7, design review H1); the arbitration loop and region_free closed by structure and shown cycle-equal by the locked bench, the RTL's assertions and the read buffer's lockstep bench (record 2.34); the top's slews repaired with a margin, its grid resized for the SRAM power of the grade, and its spare reach kept after repair (records 2.33 and 2.35); the SLVT rule with its shares and idle power per level, and the idle power judged against the 6.19 mW budget as well as the ratio (design review H3); the closing-beat rule of an rx reset stated and tested (design review H2); the fill status unit bench at the design's period and at 1.0 ns; the layout pictures mark the spare clusters; the skew schedule's per-pin table and the integration notes' clock, IR and partition insertion figures from release 3.0's release run.
 
+Closed in release 3.1: admission counts a beat in flight at two margin edges, as the top's region_free timing gives, and the interface specification states the band (section 7.1); the pclk side samples preset_n and core_rst_n through plain synchronizers, so the APB outputs change only after pclk edges; idle power is measured with the MAC bus driven in idle cycles and meets the 6.19 mW budget through the isolation of the MAC bus at the top (specification, sections 2.2 and 7; design review I1 to I3); the top's grid keeps cells off row ends far from their M5 strap (IR 1.22%), and its final fill reaches those ends (record 2.38).
+
 Open:
 
-- Release 3.1 is not signed off. The top's first layout of the repaired RTL (T32) failed the IR check, 1.792% VDD against 1.7%, and the layout with the grid change has not been run (`signoff/pending`, row `ibuf:ir`).
-- Idle power with the MAC bus driven in idle cycles is 6.949 mW against the 6.19 mW budget (T32 and P23 at TT), 14.02% of full load against 15%. Most of the rise is the MAC inputs switching the top's input buffers and about 3,000 hold buffers, which hold the rx data behind the partition's own clock insertion (`signoff/pending`, row `idle_power`).
 - The admission bench checks the threshold exactly behind one frame, with nothing draining, on the partition alone; under load the sign-off bench still judges admission only against the band seen from outside.
 - Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
 - Six mutants survive sign-off's mutant run at the top (90.0% against 85%). One, on next_high_end in the read buffer, is caught by the read buffer's lockstep bench, which sign-off does not run. Five are killed by no test: `last_beat & stored_request` stuck at 0 in the store (a beat arriving with the grant that pops the last buffered beat, which only a cycle-exact store test would see), `region_full` stuck at 0 in the store's write (unreachable under admission), and three on reset logic (u_port1's rx reset stage left without reset, a reset value of the configuration stage, and the configuration request synchronizer's reset held off). Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
-- The idle power is 6.073 mW against the 6.19 mW budget, 0.12 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
+- The idle power is 6.020 mW against the 6.19 mW budget, 0.17 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
+- No functional test sees the MAC bus isolation gates, since the partition ignores its MAC bus while rx_valid is 0. Only `make idle-power` would show their loss, as a rise of about 1 mW.
+- eqcheck proved the placed top equal to release 3.1's RTL once on the development build (`make equiv-top`, 26 s); CI proves the placed partition only.
+- The sizes of the specification, section 8, the path classes above, and the integration notes' clock insertion and IR tables and the skew schedule's per-pin table are release 3.0's (T31). Release 3.1's own figures of these are in record 2.38 and the table above; its top synthesizes 55,609 cells and places 80,642.
 - The closing beat of an rx reset carries bytes 0 or, where the FIFO shows the frame's last word in that cycle, that word's count of 33 to 63; it is always two words, which is what the store relies on.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair. The fill thresholds' edge A + 2 is checked only at the unit.
 - The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the bench.
