@@ -20,10 +20,9 @@ the north edge, and the management fabric and scan on the west edge. The
 construction is given in the Hippocampus-IBUF specification and the rules
 seen at the ports in the Hippocampus-IBUF interface specification.
 
-The block is the 1.25 GHz grade, release 3.0, with core_clk at 0.8 ns. It
-is release 2.1's design cycle for cycle, and its rx clocks, pclk, scan
-shift, pins and outline goals are those of release 2.1, the 1.0 GHz grade
-(Hippocampus-IBUF specification, section 4.1).
+The block is the 1.25 GHz grade, release 3.1, with core_clk at 0.8 ns. Its
+rx clocks, pclk, scan shift, pins and outline goals are those of release
+2.1, the 1.0 GHz grade (Hippocampus-IBUF specification, section 4.1).
 
 Both levels carry clusters of spare cells, tied off, so that a small logic
 change can be made in metal masks alone (Hippocampus-IBUF specification,
@@ -271,7 +270,8 @@ An address outside the map, or a write to a read-only register, completes
 with PSLVERR and no effect. apb_pready is low only during a counter read,
 for at most three cycles of the access phase, or four for a counter read
 whose access phase starts at pclk edge 2 (3) after preset_n rises. A counter
-read that is waiting when either reset falls ends with PSLVERR and reads 0.
+read that is still waiting at pclk edge 3 (4) after either reset falls ends
+with PSLVERR and reads 0.
 After preset_n rises, accesses that complete before pclk edge 3 (4) still
 get PSLVERR. After core_rst_n rises, core register reads whose access phase
 starts at edge 3 (4) or later are served, and earlier ones complete with

@@ -716,8 +716,9 @@ core_rst_n   out_valid is 0 within two core cycles. A frame on the output is cut
              counters and the core copy of the configuration are lost. Every port ignores MAC words
              from rx edge 1 and drives rx_fill = 3 from rx edge 1. From pclk edge 3
              (4) CORE_READY reads 0 and core register reads complete at once with
-             apb_pslverr set and apb_prdata 0. A counter read that is waiting ends the
-             same way. Configuration writes are accepted and sent after the release.
+             apb_pslverr set and apb_prdata 0. A counter read that is still waiting
+             then ends the same way. Configuration writes are accepted and sent
+             after the release.
 rx_rst_n{n}  Port n ignores MAC words from rx edge 1, and rx{n}_fill keeps showing
              the fill level. The core side reads and discards every word in the FIFO
              without counting it. An admitted frame that is open is closed by one beat
@@ -728,8 +729,8 @@ rx_rst_n{n}  Port n ignores MAC words from rx edge 1, and rx{n}_fill keeps showi
              the release are counted as a new run.
 preset_n     From pclk edge 3 (4) every APB register returns to its reset value, and
              an access completes in its first access cycle with apb_pslverr set,
-             apb_prdata 0 and no effect. A counter read that is waiting ends the same
-             way. The core keeps its configuration.
+             apb_prdata 0 and no effect. A counter read that is still waiting then
+             ends the same way. The core keeps its configuration.
 ============ ============================================================================
 
 10.3 Release
@@ -811,7 +812,10 @@ Admission at exactly the threshold  Admitted.
 Region that fills exactly           The 256th row is stored and region_free reads 0. No
                                     overflow.
 Start while a frame is open         Section 5.2.
-Core reset during a counter read    The read ends with apb_pslverr and apb_prdata 0.
+Core reset during a counter read    The read ends with apb_pslverr and apb_prdata 0 if it
+                                    is still waiting at pclk edge 3 (4) after the fall
+                                    (section 10.2). A read that completes earlier returns
+                                    a value from before the fall.
 Core reset during a configuration   The transfer is abandoned. The programmed settings are
 transfer                            sent again after the release.
 preset_n during a configuration     The core keeps either the old or the new vector whole,

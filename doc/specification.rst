@@ -504,12 +504,14 @@ All clocks are asynchronous to each other in both modes. Every crossing is
 constrained by a maximum delay that ignores clock latency, together with a
 hold false path, not by clock groups.
 
-The design is built in two grades. Release 3.0 is the 1.25 GHz grade and
-release 2.1 the 1.0 GHz grade. Both are the same block cycle for cycle, and
-they differ only in the core period. The rx clocks, pclk and the 100 MHz
-scan shift are the same in both, and so are the levels, pins, edges, modes
-and outline goals. Every figure that follows from the core period is listed
-below for both grades.
+The design is built in two grades. Release 3.1 is the 1.25 GHz grade and
+release 2.1 the 1.0 GHz grade. Release 2.1 lacks release 3.1's repairs: it
+can drop a frame that finds exactly the admission threshold, its APB outputs
+change at the fall of core_rst_n or preset_n itself, and its MAC bus has no
+isolation gates. The rx clocks, pclk and the 100 MHz scan shift are the
+same in both, and so are the levels, pins, edges, modes and outline goals.
+Every figure that follows from the core period is listed below for both
+grades.
 
 ========================== ================== ================== ==================================
 Item                       1.0 GHz grade      1.25 GHz grade     Basis
@@ -988,9 +990,8 @@ buffer, the partition's hold cells and the capture register's D pin. The
 isolation gates of section 2.2 hold all but the port buffer and the gate
 still. The flow places the gate right behind the port buffer and inserts
 the hold delay between the gate and the partition (hold delay cells named
-hold_mac_, counted with the hold buffers). With the gates the idle power is
-6.020 mW, 12.24% of the 49.188 mW at full load (run T36). The first
-layout of release 3.1 without them (T32) read 6.949 mW.
+``hold_mac_``, counted with the hold buffers). With the gates the idle power is
+6.020 mW, 12.24% of the 49.188 mW at full load (run T36).
 
 SLVT cells are used by rule, never on hold-critical short paths:
 
