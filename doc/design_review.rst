@@ -611,7 +611,7 @@ Hippocampus-IBUF interface specification.
        other names, would have fallen out of the hold-cell share: about
        2.5% judged where about 4.4% was in place.
      - minor
-     - The flow names these cells hold_mac_, and make shares counts them.
+     - The flow names these cells ``hold_mac_``, and make shares counts them.
      - make shares in the release run.
    * - I3
      - The specification said that the gate changes nothing that the
