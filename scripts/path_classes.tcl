@@ -34,6 +34,11 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
+} elseif {$level eq "ibuf"} {
+  # The top's own layers and wire figures, as its placement estimates them.
+  # The partition's read a placed counter of the top 115 ps slower.
+  source flow/ibuf/constraints.tcl
+  estimate_parasitics -placement
 } else {
   read_sdc constraints/$level.sdc
   source flow/common/setup.tcl
