@@ -385,6 +385,37 @@ $(APB_RESET_FAULTS): apb-reset-fault-%: tests/cases/apb_reset_%.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(APB_RESET_FAULT)_$*)/bench $(APB_RESET_FAULT)_$*/$(APB_RESET_BENCH))
 
 # -----------------------------------------------------------------------------
+# MAC bus isolation bench
+# -----------------------------------------------------------------------------
+
+ISOLATION_BENCH  := tb/unit/run_isolation.sh
+ISOLATION_FAULT  := $(BUILD)/unit_isolation_fault
+ISOLATION_CASES  := open
+ISOLATION_FAULTS := $(addprefix isolation-fault-,$(ISOLATION_CASES))
+
+.PHONY: isolation-bench isolation-fault $(ISOLATION_FAULTS)
+
+# The MAC data and sideband at the pins of every partition, with each MAC
+# driving random values in words and idle cycles: all 0 while rx_valid is
+# 0 and the MAC's own values while it is 1, at every rx edge and after every
+# change of the bus. Whole design with the RTL's assertions, at the design's
+# core period (core_clk's period_ns in design.json), log in
+# build/unit_isolation
+isolation-bench:
+	$(ISOLATION_BENCH)
+
+# rx3_bytes wired past u_rx_isolate3, every other gate intact, must fail the
+# bench (exit 1). A bench that does not build or prints no verdict (exit 2)
+# is no catch.
+isolation-fault: $(ISOLATION_FAULTS)
+
+$(ISOLATION_FAULTS): isolation-fault-%: tests/cases/isolation_%.patch
+	rm -rf $(ISOLATION_FAULT)_$* && mkdir -p $(ISOLATION_FAULT)_$*
+	cp -r rtl tb design.json $(ISOLATION_FAULT)_$*/
+	patch -d $(ISOLATION_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/isolation_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(ISOLATION_FAULT)_$*)/bench $(ISOLATION_FAULT)_$*/$(ISOLATION_BENCH))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 

@@ -86,6 +86,11 @@ step admission_fault    make admission-fault
 step apb_reset_bench    make apb-reset-bench
 step apb_reset_fault    make apb-reset-fault
 
+# MAC data and sideband at the partition pins of the whole design, and port
+# 3's bytes wired past their gate, which it must fail
+step isolation_bench    make isolation-bench
+step isolation_fault    make isolation-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
