@@ -102,24 +102,24 @@ come from timing the routed top with the partitions' netlists and sign-off's
 parasitics (``make clock-figures``) and are the ones to plan with. The timing
 views carry a clock tree path per clock pin, given as the shortest and
 longest path at an input slew of 20 ps (scripts/view_clock_paths.py on the
-views of ``make handoff``). Every figure is from release 3.0's release run
-(P22, T31).
+views of ``make handoff``). Every figure is from release 3.1's release run
+(P25, T36).
 
 ==================== ================= ============= ============= =====================
 Clock pin            Sinks             Flat, SS      Flat, FF      Timing view, SS
 ==================== ================= ============= ============= =====================
-core_clk             top flops         325 ps        215 ps        189 to 350 ps
-core_clk             partition flops   313 ps        203 ps
-core_clk             SRAM clock pins   231 ps        141 ps
-rx_clk0 to 3         partition flops   187 ps        112 ps        149 to 198 ps
-pclk                 APB flops         185 ps        127 ps        157 to 204 ps
-ibuf_port core_clk   partition flops                               110 to 140 ps
-ibuf_port rx_clk     partition flops                               141 to 169 ps
+core_clk             top flops         330 ps        213 ps        183 to 349 ps
+core_clk             partition flops   311 ps        201 ps
+core_clk             SRAM clock pins   229 ps        141 ps
+rx_clk0 to 3         partition flops   184 ps        109 ps        143 to 194 ps
+pclk                 APB flops         160 ps        112 ps        133 to 174 ps
+ibuf_port core_clk   partition flops                               112 to 137 ps
+ibuf_port rx_clk     partition flops                               134 to 165 ps
 ==================== ================= ============= ============= =====================
 
-The top's view figures carry the derates (section 9.1). The skew of core_clk over the top's and partitions' flops is 35.5 ps
-at SS, with the SRAMs moved by their offset, and that of the rx clocks
-7.9 ps. A buffer beside the core_clk pin drives the top's tree and a trunk to
+The top's view figures carry the derates (section 9.1). The skew of
+core_clk over the top's and partitions' flops is 45.2 ps at SS, with the
+SRAMs moved by their offset, and that of the rx clocks 10.4 ps. A buffer beside the core_clk pin drives the top's tree and a trunk to
 each partition.
 
 3.2 Scheduled pins
@@ -130,10 +130,9 @@ Inside the top, two groups of core_clk sinks are clocked early on purpose
 top's flops by 80 ps at SS and 50 ps at FF, which gives the write buses into
 the SRAMs their hold margin. Each partition's core_clk pin leads them by the
 partition's own insertion delay, the mean of its view's shortest and
-longest clock tree paths, 124 ps at SS and 74 ps at FF in release 3.0 (P22,
-110 to 139 ps and 66 to 81 ps at an input slew of 20 ps), so that the
-partition's flops land with
-the top's flops and the paths across the partition boundary see no skew. The
+longest clock tree paths, 124 ps at SS and 73 ps at FF in release 3.1 (P25,
+112 to 137 ps and 67 to 80 ps at an input slew of 20 ps), so that the
+partition's flops land with the top's flops and the paths across the partition boundary see no skew. The
 tolerance of every scheduled arrival is 20 ps. The partition offset is read
 from the partition's timing view, so a partition rebuilt with a different
 insertion delay needs the top's clock tree built again with the new view.
@@ -316,17 +315,17 @@ VSS    36.22, 86.22, 136.22, 186.22, 236.22, 286.22, 336.22, 386.22      25.305,
 The power behind the figures is set by the specification, 15 mW for each
 fakeram7_256x256 and 3.75 mW for each fakeram7_256x32 at 1.25 GHz, one
 access a core cycle, with the standard cells at the bench's workload run.
-Sign-off's power check gives 212.97 mW for the whole block on the workload
-run of release 3.0's release run (T31), against 171.7 mW in release 2.1 at
-1.0 GHz (T23). The top's M7 straps are twice as dense and its M8 and M9
-straps cover 62% of each layer in release 3.0, for the SRAM power of the
+Sign-off's power check gives 212.49 mW for the whole block on the workload
+run of release 3.1's release run (T36), against 171.7 mW in release 2.1 at
+1.0 GHz (T23). The top's M7 straps are twice as dense as release 2.1's and
+its M8 and M9 straps cover 62% of each layer, for the SRAM power of the
 grade. The static drops are listed below.
 
 ========== ======= ======================== ========================
 Level      Limit   VDD                      VSS
 ========== ======= ======================== ========================
-ibuf       1.7%    1.21%, 8.44 mV (T31)     1.22%, 8.54 mV (T31)
-ibuf_port  0.3%    0.111%, 0.78 mV (P22)    0.108%, 0.76 mV (P22)
+ibuf       1.7%    1.21%, 8.46 mV (T36)     1.22%, 8.56 mV (T36)
+ibuf_port  0.3%    0.096%, 0.67 mV (P25)    0.102%, 0.71 mV (P25)
 ========== ======= ======================== ========================
 
 The partition's figure takes its M6 pins as ideal supplies. Dynamic drop and
@@ -438,7 +437,7 @@ alone.
 
 The margins are listed below. The first three were measured on release
 1.2's release build of the 1.0 GHz grade (runs P15 and T18) and kept through
-release 3.0, whose release run read those groups within them. The region_free
+release 3.1, whose release build read those groups within them. The region_free
 margin was measured on release 3.0's release run (P22, T31), where those
 pins read up to 7.6 ps optimistic for hold at SS without it. The cnt_*
 margin was measured on release 3.1's release run (P25, T36), where those
@@ -581,73 +580,73 @@ caught.
 
 The differences of the top's views are listed below as view slack less flat
 slack, so a positive figure means the view is optimistic. They are from
-release 3.0's hand-off views in its release run (runs P22 and T31), with
-the views written as described above and the region_free margin of section
-9.2. The most optimistic group reads +4.0 ps (the partition's scan_in, hold
-at SS). The shift mode gave the same figure for every group, corner and
-check as the func mode, within 0.1 ps, so one table serves both. The setup differences come first.
+release 3.1's hand-off views on its release build (runs P25 and T36), with
+the views written as described above and the margins of section 9.2. The
+most optimistic group reads +2.7 ps (the top's scan_out, hold at SS). The
+shift mode gave the same figure for every group, corner and check as the
+func mode, within 0.1 ps, so one table serves both. The setup differences
+come first.
 
 ==================== ====== ============================ =============== =============== ===============
 Ports                Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx{n}_* inputs       1060   input to partition           +0.4 to +0.6    +0.3 to +0.4    +0.2 to +0.3
-out_* outputs        540    register to output           -0.5 to +0.1    -0.6 to -0.1    -0.6 to -0.1
-rx{n}_fill outputs   8      partition to output          -0.7 to -0.5    -0.5 to -0.3    -0.5 to -0.3
-scan_in inputs       99     input to register            -12.4 to +0.9   -10.6 to +0.7   -8.6 to +0.6
-scan_out outputs     99     register to output           -4.1 to +0.1    -2.9 to +1.7    -1.0 to +3.3
-apb_* ports          56     input to register, register  -18.3 to -0.1   -16.7 to -0.2   -14.0 to -0.2
+rx{n}_* inputs       1060   input to partition           +0.4 to +0.5    +0.2 to +0.4    +0.1 to +0.3
+out_* outputs        540    register to output           -0.6 to 0.0     -0.6 to -0.1    -0.5 to -0.2
+rx{n}_fill outputs   8      partition to output          -0.8 to -0.3    -0.6 to -0.3    -0.5 to -0.3
+scan_in inputs       99     input to register            -11.9 to +1.0   -11.7 to +0.6   -9.2 to +0.6
+scan_out outputs     99     register to output           -3.6 to 0.0     -2.5 to +1.5    -1.4 to +2.3
+apb_* ports          56     input to register, register  -15.4 to -0.3   -12.7 to -0.1   -11.6 to -0.1
                             to output, and through the
                             read multiplexer
 ==================== ====== ============================ =============== =============== ===============
 
-The hold differences of the top's views in the same run (T31), with the
+The hold differences of the top's views in the same run (T36), with the
 margins of section 9.2, are listed below.
 
 ==================== ====== =============== =============== ===============
 Ports                Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx{n}_* inputs       1060   -0.2 to 0.0     -0.2 to 0.0     -0.2 to 0.0
-out_* outputs        540    +0.4 to +0.8    +0.3 to +0.7    +0.2 to +0.5
-rx{n}_fill outputs   8      +0.4 to +0.5    +0.2 to +0.4    +0.1 to +0.2
-scan_in inputs       99     -14.9 to +0.2   -12.9 to -1.9   -9.0 to -0.7
-scan_out outputs     99     -0.4 to +2.8    -1.9 to +1.9    -1.6 to +1.0
-apb_* ports          56     -32.1 to +1.8   -23.2 to +1.6   -18.3 to +1.5
+rx{n}_* inputs       1060   -0.1 to 0.0     -0.2 to 0.0     -0.1 to +0.1
+out_* outputs        540    +0.5 to +0.9    +0.3 to +0.7    +0.2 to +0.5
+rx{n}_fill outputs   8      +0.3 to +0.5    +0.1 to +0.4    +0.1 to +0.3
+scan_in inputs       99     -14.9 to +1.7   -12.9 to -1.3   -9.1 to -0.4
+scan_out outputs     99     -1.0 to +2.7    -0.3 to +2.4    -0.9 to +1.1
+apb_* ports          56     -29.1 to +0.3   -21.8 to +0.3   -17.2 to +0.2
 ==================== ====== =============== =============== ===============
 
 The setup differences of the partition's views in the top are listed below
 in the same way, over the pins of u_port0 to u_port3, in the same run
-(P22, T31).
+(P25, T36).
 
 ==================== ====== ============================ =============== =============== ===============
 Pins                 Number Paths                        Setup, SS (ps)  Setup, TT (ps)  Setup, FF (ps)
 ==================== ====== ============================ =============== =============== ===============
-rx_* inputs          1060   MAC input to register        +0.1 to +0.3    +0.1 to +0.2    0.0 to +0.1
-rx_fill outputs      8      register to MAC output       -0.4 to -0.2    -0.3 to -0.2    -0.3 to -0.2
-beat_* outputs       2152   register to top register     -12.4 to 0.0    -7.9 to +0.1    -5.3 to 0.0
-cfg_* inputs         148    top register to register     -8.1 to +1.4    -6.0 to +1.6    -5.1 to +2.2
-region_free inputs   36     top register to register     -0.2 to +0.1    -0.1 to +0.1    -0.2 to 0.0
-cnt_* outputs        640    register to top register     -3.6 to 0.0     -3.0 to 0.0     -2.3 to 0.0
-scan_in inputs       48     chain input to register      -4.7 to +0.2    -4.3 to +0.2    -3.7 to +0.1
-scan_out outputs     48     register to chain output     -4.0 to -0.4    -2.7 to +1.9    -0.7 to +3.6
-core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to +0.1    0.0 to 0.0
+rx_* inputs          1060   MAC input to register        +0.1 to +0.2    0.0 to +0.1     0.0 to +0.1
+rx_fill outputs      8      register to MAC output       -0.5 to 0.0     -0.5 to -0.1    -0.3 to -0.2
+beat_* outputs       2152   register to top register     -12.8 to 0.0    -7.9 to -0.1    -5.2 to 0.0
+cfg_* inputs         148    top register to register     -9.5 to +0.1    -6.5 to 0.0     -5.3 to +0.1
+region_free inputs   36     top register to register     -0.5 to +0.1    -0.4 to +0.1    -0.4 to +0.1
+cnt_* outputs        640    register to top register     -4.9 to -0.2    -3.6 to -0.1    -2.5 to -0.1
+scan_in inputs       48     chain input to register      -1.8 to +0.1    -1.8 to +0.1    -1.8 to 0.0
+scan_out outputs     48     register to chain output     -3.5 to -0.1    -2.6 to +1.9    -1.0 to +2.5
+core_rst_n, rx_rst_n 8      reset pin to synchronizer    -0.1 to 0.0     -0.1 to 0.0     -0.1 to 0.0
 ==================== ====== ============================ =============== =============== ===============
 
 The hold differences of the partition's views in the top in the same run
-(P22, T31), with the margins of section 9.2 on beat_* and region_free, are
-listed below. The
-reset pins have no hold check on either side.
+(P25, T36), with the margins of section 9.2 on beat_*, region_free and
+cnt_*, are listed below. The reset pins have no hold check on either side.
 
 ==================== ====== =============== =============== ===============
 Pins                 Number Hold, SS (ps)   Hold, TT (ps)   Hold, FF (ps)
 ==================== ====== =============== =============== ===============
-rx_* inputs          1060   -0.3 to -0.1    -0.2 to -0.1    -0.2 to -0.1
-rx_fill outputs      8      0.0 to +0.1     0.0 to +0.1     0.0 to 0.0
-beat_* outputs       2152   -10.7 to -2.2   -7.8 to -1.8    -5.8 to -1.5
-cfg_* inputs         148    -19.4 to +0.1   -15.9 to +0.1   -11.6 to +0.1
-region_free inputs   36     -8.1 to -0.4    -3.1 to -0.3    -0.1 to 0.0
-cnt_* outputs        640    -0.4 to +2.9    -0.2 to +2.4    -0.2 to +1.3
-scan_in inputs       48     -0.2 to +4.0    -0.2 to +3.8    -0.2 to +3.3
-scan_out outputs     48     -0.4 to +2.1    -2.1 to +1.7    -1.6 to +1.0
+rx_* inputs          1060   -0.2 to -0.1    -0.2 to 0.0     -0.1 to 0.0
+rx_fill outputs      8      0.0 to +0.2     -0.1 to +0.1    0.0 to +0.1
+beat_* outputs       2152   -10.7 to -2.2   -7.8 to -1.8    -5.8 to -1.4
+cfg_* inputs         148    -27.2 to 0.0    -20.4 to 0.0    -16.5 to +0.1
+region_free inputs   36     -11.6 to -8.0   -5.5 to -3.0    -1.8 to 0.0
+cnt_* outputs        640    -5.9 to -0.3    -3.9 to -0.4    -3.0 to -0.7
+scan_in inputs       48     -0.2 to +1.5    -0.2 to +1.6    -0.1 to +1.6
+scan_out outputs     48     -0.8 to +2.6    -0.6 to +2.2    -0.6 to +1.1
 ==================== ====== =============== =============== ===============
 
 The views of release 1.1, written from the flow's own extraction and
@@ -661,16 +660,20 @@ sign-off's.
 The clock tree path of each clock pin spans all of that clock's sinks, the
 SRAM clock pins included. Its maximum is compared below with the latest
 flat clock arrival at a register on a port path, at a slew of 20 ps on the
-clock pin, from release 3.0's release run (T31).
+clock pin, from release 3.1's release build (T36).
 
 ========= ======================== ======================== =====================
 Clock     Flat, latest port        View, maximum clock      View less flat
           register, SS / TT / FF   tree path, SS / TT / FF  SS / TT / FF
 ========= ======================== ======================== =====================
-core_clk  326.6 / 255.4 / 216.9 ps 326.7 / 261.1 / 226.0 ps +0.1 / +5.7 / +9.1 ps
-pclk      187.1 / 149.5 / 128.7 ps 188.2 / 153.6 / 133.8 ps +1.1 / +4.1 / +5.1 ps
-rx clocks 186.7 / 138.0 / 111.1 ps 184.7 / 138.0 / 111.8 ps -2.0 / 0.0 / +0.8 ps
+core_clk  322.4 / 249.9 / 212.2 ps 332.3 / 260.8 / 224.0 ps +9.9 / +10.9 / +11.8 ps
+pclk      164.8 / 134.0 / 117.4 ps 161.6 / 132.7 / 117.5 ps -3.2 / -1.3 / +0.1 ps
+rx clocks 183.5 / 135.7 / 109.4 ps 181.0 / 134.8 / 109.6 ps -2.5 / -0.9 / +0.2 ps
 ========= ======================== ======================== =====================
+
+The core_clk view reads about 10 ps later than the latest port register,
+because its maximum path ends at a flop behind a root clock gate, which flat
+timing reaches at 329.9 ps at SS (Hippocampus-IBUF skew schedule, section 4).
 
 The comparison takes 18 timer sessions of up to 1.7 GB each, twelve at a
 time and then six, and took 2 minutes on the build of record 2.36.
@@ -687,14 +690,13 @@ The limits that integration must allow for are listed below.
   took them as their LEF pins.
 * The timing models are written from sign-off's parasitics. Margins per
   corner cover the hold of the top's scan and APB inputs and of the
-  partition's beat outputs and region_free inputs, whose long edge wires a
-  model holds as one capacitance, and the top's margins assume the hand-off
-  driving cell (section 9.2). They were measured on release 1.2's release
-  build (runs P15 and T18) and, for region_free, on release 3.0's (P22,
-  T31), where no view then read more than 4.0 ps optimistic, and are
-  checked on every build by
-  ``make view-agreement``, for setup and hold at SS, TT and FF in both
-  modes.
+  partition's beat and cnt outputs and region_free inputs, whose long edge
+  wires a model holds as one capacitance, and the top's margins assume the
+  hand-off driving cell (section 9.2). They were measured on release 1.2's
+  release build (runs P15 and T18), for region_free on release 3.0's (P22,
+  T31) and for cnt_* on release 3.1's (P25, T36), where no view then read
+  more than 2.7 ps optimistic. They are checked on every build by ``make
+  view-agreement``, for setup and hold at SS, TT and FF in both modes.
 * The top's models carry the block's derates in every arc and must not be
   derated again. The partition's models carry them in their check arcs only
   (section 9.1).

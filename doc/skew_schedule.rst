@@ -64,8 +64,8 @@ sinks.
      - Hold on the write buses into the SRAMs against setup on the grant to
        address and enable (section 3.1).
    * - Partition core_clk pins
-     - 120
-     - 72
+     - 124
+     - 73
      - The partition's own insertion delay, read from its timing view, so
        that its flops land with the top's flops (section 3.2).
    * - Partition flops
@@ -96,8 +96,8 @@ cells, so it scales with the tree's own delay and is 50 ps at FF.
 ---------------------------
 
 Each partition clocks its flops behind its own tree. The routed partition's
-timing view gives that insertion as its clock tree path, 120 ps at SS and
-72 ps at FF in run P10 (mean of early and late at a 20 ps input slew). The
+timing view gives that insertion as its clock tree path, 124 ps at SS and
+73 ps at FF in run P25 (mean of early and late at a 20 ps input slew). The
 top drives each partition's core_clk pin earlier than its own flops by that
 much, so the partition's flops land with the top's flops and every beat,
 request and status path across the boundary sees no skew by design.
@@ -127,12 +127,12 @@ Each target is the mean arrival of the ungated top flops less the group's
 offset of section 2. The tolerance of every scheduled arrival is 20 ps at
 both corners. The measured figures below come from flat timing of the routed
 top with the partitions' own netlists and the parasitics that sign-off
-extracts (``make clock-figures``), in release 3.0's release run T31 of the
+extracts (``make clock-figures``), in release 3.1's release run T36 of the
 Hippocampus-IBUF run records, at a core period of 0.8 ns. A figure is the
 arrival less the target, the mean of early and late arrival, in ps. A
 partition's core_clk pin is given by the mean arrival at its flops, which is
 what its offset schedules. Every scheduled pin is listed below, and every one
-is within 13.0 ps of its target at SS and FF.
+is within 17.7 ps of its target at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -142,82 +142,85 @@ is within 13.0 ps of its target at SS and FF.
      - Arrival less target, SS (ps)
      - Arrival less target, FF (ps)
    * - Top flops behind root clock gates, mean
-     - -1.4
-     - -1.3
-   * - SRAM clock pins, mean
-     - 6.8
-     - -1.1
-   * - Partition flops, mean
-     - 1.2
-     - 1.1
-   * - u_port0 core_clk pin (mean of its flops)
-     - 3.6
-     - 4.7
-   * - u_port1 core_clk pin (mean of its flops)
-     - 2.8
+     - 1.0
      - 0.8
-   * - u_port2 core_clk pin (mean of its flops)
-     - -0.1
-     - -1.3
-   * - u_port3 core_clk pin (mean of its flops)
+   * - SRAM clock pins, mean
+     - 9.0
      - -1.7
+   * - Partition flops, mean
+     - 5.5
+     - 1.3
+   * - u_port0 core_clk pin (mean of its flops)
+     - 6.9
+     - 4.0
+   * - u_port1 core_clk pin (mean of its flops)
+     - 7.4
+     - 1.3
+   * - u_port2 core_clk pin (mean of its flops)
+     - 5.2
+     - -0.4
+   * - u_port3 core_clk pin (mean of its flops)
+     - 2.3
      - 0.3
    * - u_store0.u_sram_ctrl.u_macro clock pin
-     - 7.3
-     - -1.7
-   * - u_store0.u_sram_high.u_macro clock pin
-     - 2.6
-     - -2.2
-   * - u_store0.u_sram_low.u_macro clock pin
-     - 10.0
-     - -0.3
-   * - u_store1.u_sram_ctrl.u_macro clock pin
-     - 9.0
+     - 16.5
      - -1.2
+   * - u_store0.u_sram_high.u_macro clock pin
+     - 17.7
+     - -1.3
+   * - u_store0.u_sram_low.u_macro clock pin
+     - 4.9
+     - -5.7
+   * - u_store1.u_sram_ctrl.u_macro clock pin
+     - 5.1
+     - -2.1
    * - u_store1.u_sram_high.u_macro clock pin
-     - 4.0
-     - 1.3
+     - 5.5
+     - -0.9
    * - u_store1.u_sram_low.u_macro clock pin
      - 1.5
-     - -0.5
+     - -4.5
    * - u_store2.u_sram_ctrl.u_macro clock pin
-     - 9.9
-     - -1.7
+     - 7.7
+     - -0.6
    * - u_store2.u_sram_high.u_macro clock pin
-     - 3.7
-     - -1.2
+     - 4.9
+     - -2.4
    * - u_store2.u_sram_low.u_macro clock pin
-     - 5.5
-     - -4.9
+     - 8.6
+     - 0.3
    * - u_store3.u_sram_ctrl.u_macro clock pin
-     - 13.0
-     - 1.1
+     - 14.5
+     - -1.7
    * - u_store3.u_sram_high.u_macro clock pin
-     - 11.7
-     - 1.2
+     - 12.2
+     - 2.6
    * - u_store3.u_sram_low.u_macro clock pin
-     - 3.0
-     - -2.8
+     - 9.5
+     - -3.6
 
-The insertion delay at the top's ungated flops is 324.6 ps at SS and 215.2 ps
-at FF, and at the flops behind root clock gates 323.6 ps and 215.8 ps,
+The insertion delay at the top's ungated flops is 318.5 ps at SS and 209.6 ps
+at FF, and at the flops behind root clock gates 329.9 ps and 212.6 ps,
 against the specification's 350 ps. The partitions' flops are reached at
-313.4 ps (limit 600 ps) and the SRAM pins at 230.5 ps. The rx clocks reach
-the partitions' flops 187.1 ps after their pins at SS. The core_clk skew
+310.7 ps (limit 600 ps) and the SRAM pins at 229.2 ps. The rx clocks reach
+the partitions' flops 183.5 ps after their pins at SS. The core_clk skew
 over the top's and the partitions' flops, with the SRAMs moved by their
-offset, is 35.5 ps at SS and 32.7 ps at FF against 100 ps, and the rx
-clocks' skew is 8.1 ps against 80 ps.
+offset, is 45.2 ps at SS and 29.6 ps at FF against 100 ps, and the rx
+clocks' skew is 10.4 ps at SS and 8.5 ps at FF against 80 ps.
 
 5 Open items
 ============
 
 The routed ECO stage on extracted wires is part of the signed flow
 (Hippocampus-IBUF run records, section 2.13). In rounds of up to four it
-trims every scheduled pin that lands more than 8 ps off its target at
-either corner, by a buffer in front of the pin's own driver or a larger
-driver, and stops with an error on a pin more than 20 ps off. In run T31 it
-trimmed 9 pins in its first round and none in the second, and the flat
-figures above meet the tolerance on every pin.
+trims each scheduled pin that lands more than 8 ps off its target at either
+corner, by a buffer in front of the pin's own driver or a larger driver,
+where one brings the pin at least 2 ps closer. It stops with an error on a
+pin more than 20 ps off. In run T36 it trimmed 9 of the 12 pins that were
+off in its first round. No trim brought the other 3, or the 4 still off in
+the second round, closer, so they were left. On its own extraction the
+worst pin then read 11.3 ps off, and on sign-off's the flat figures above
+meet the tolerance on every pin, the worst at 17.7 ps.
 
 Release 1.0 reached the flops behind root clock gates 7.6 ps later than
 the specification allows at SS. The distribution of section 3.2 replaced

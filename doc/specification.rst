@@ -30,10 +30,11 @@ The two levels are listed below with their synthesized cell counts
 ========== ========= ======================= ============================================ ===================
 Level      Module    Instances               Contents                                     Cells
 ========== ========= ======================= ============================================ ===================
-Partition  ibuf_port u_port0 to u_port3      MAC capture, clock-crossing FIFO, packer,    7,096 each
+Partition  ibuf_port u_port0 to u_port3      MAC capture, clock-crossing FIFO, packer,    7,184 each
                                              admission, fill status, port counters
-Top        ibuf      one                     four store controllers, 12 SRAM macros,      54,970 of its own
-                                             arbiter, output mux, APB registers
+Top        ibuf      one                     four store controllers, 12 SRAM macros,      55,609 of its own
+                                             arbiter, output mux, APB registers, MAC
+                                             bus isolation
 ========== ========= ======================= ============================================ ===================
 
 The parameters are listed below. Every instance uses these defaults, so the
@@ -756,18 +757,21 @@ fakeram timing model, which has one corner only, so it is an estimate.
 ========= ======== ============= ======================================================
 Level     Clock    Setup slack   Worst path
 ========= ======== ============= ======================================================
-Partition core_clk +68.3 ps      region_free input to the admission margin
-Partition rx_clk   +399.3 ps     FIFO read pointer synchronizer to the write count
-Top       core_clk +53.3 ps      a read register through the scan outputs; the
-                   (est.)        arbitration loop has +116.1 ps (a store column's
-                                 next request into the arbiter's request register)
-Top       rx_clk   +259.6 ps     the top's scan input to a partition's scan input
+Partition core_clk +72.9 ps      a fill threshold input to the fill status target
+                                 register; region_free into the admission margin has
+                                 +89.9 ps
+Partition rx_clk   +390.6 ps     FIFO read pointer synchronizer to the write pointer
+Top       core_clk +17.8 ps      the core reset's bound to a partition's reset pin;
+                   (est.)        the arbitration loop has +111.0 ps (a read buffer's
+                                 head into the arbiter's request register)
+Top       rx_clk   +200.6 ps     a partition's scan output to the top's scan output
 ========= ======== ============= ======================================================
 
-The figures are those of release 3.0's release build (runs P22 and T31), at
-a core period of 0.8 ns. The path classes of both levels, from the baseline
-at 0.8 ns to the release, are listed in the Hippocampus-IBUF run records,
-records 2.32 to 2.36.
+The figures are those of release 3.1's release build (runs P25 and T36), at
+a core period of 0.8 ns, from the placement reports and ``make
+path-classes``. The path classes of both levels, from the baseline at 0.8 ns
+to the release, are listed in the Hippocampus-IBUF run records, records 2.32
+to 2.38.
 
 5.4 Spare cells
 ---------------
@@ -880,30 +884,30 @@ tiles                    4 x 2, 21.06 x 14.85 um 15 x 6, 26.38 x 33.07 um  fewes
 centre to corner         17.96 um                29.73 um                  (w + h) / 2
 tile clusters            8                       89                        tiles holding cells
 control clusters         4                       11                        control units
-clusters for reach       0                       10                        cells beyond the pitch
-clusters                 12                      110
+clusters for reach       1                       7                         cells beyond the pitch, release 3.1
+clusters                 13                      107                       release 3.1
 ======================== ======================= ========================= ==================================
 
 The spares' share of each level is listed below from the routed levels of
-release 3.0 (make check-spares in the release run, runs P22 and T31). A
+release 3.1 (make check-spares in the release run, runs P25 and T36). A
 level's spare area must lie between 0.5% and 1.5% of its function cells'
 area.
 
 ========= ======== ===== ========== ============== =========== ==================
 Level     Clusters Cells Spare area Function cells Share       Worst distance
 ========= ======== ===== ========== ============== =========== ==================
-Partition 12       180   19.25 um2  1,911.1 um2    1.01%       17.89 um (20 um)
-Top       110      1,650 176.42 um2 14,258.3 um2   1.24%       28.92 um (36 um)
+Partition 13       195   20.85 um2  1,904.6 um2    1.09%       17.99 um (20 um)
+Top       107      1,605 171.61 um2 14,393.9 um2   1.19%       29.98 um (36 um)
 ========= ======== ===== ========== ============== =========== ==================
 
 The spare flops are clock sinks, so they draw power while the block idles.
 The flow writes the timer's power of the spare instances, with the clocks
-propagated and every data input held, to each level's reports: 14.7 uW at
-TT in release 2.0's routed partition, 14.5 uW of it in its 13 flops. make idle-power
-takes the same figure for the spares of both levels under the bench's
-activity. In release 3.0 they draw 0.228 mW at TT in both runs, 3.8% of the
-idle standard-cell power, and the idle ratio is 12.45% with them and 12.04%
-for the function cells alone.
+propagated and every data input held, to each level's reports: 14.4 uW at
+SS in release 3.1's routed partition, 13.1 uW of it in its 13 flops (P25).
+make idle-power takes the same figure for the spares of both levels under
+the bench's activity. In release 3.1 they draw 0.225 mW at TT in both runs, 3.7% of the
+idle standard-cell power, and the idle ratio is 12.24% with them and 11.83%
+for the function cells alone (run T36).
 
 make check-spares reads each level's DEF and checks the clusters and their
 numbering, the mix by master, the share, the ties, the open outputs, the
@@ -1018,22 +1022,22 @@ runs while the ports idle.
 8 Sizes
 =======
 
-The first synthesis (make synth-port, make synth-top) maps the design at SS
-onto LVT cells with SLVT. The counts of the partition at
-FIFO_DEPTH 10 are listed below by unit.
+Synthesis (make synth-port, make synth-top) maps the design at SS onto LVT
+cells with SLVT. The counts of release 3.1's partition at FIFO_DEPTH 10
+(run P25) are listed below by unit.
 
 ============================ ====== ====================================================
 Unit                         Cells  Contents
 ============================ ====== ====================================================
-u_fifo                       3,134  10 entries of 264 bits, pointers, synchronizers
-u_packer                     1,964  beat register, frame rules
-u_counters                   679    five 32-bit counters
+u_fifo                       3,129  10 entries of 264 bits, pointers, synchronizers
+u_packer                     1,968  beat register, frame rules
+u_counters                   659    five 32-bit counters
 u_capture                    268    rx register
-u_admission                  153    in-flight count, margin, sequence number
-u_fill_status                95     level, hold, crossing to rx_clk
+u_fill_status                182    level, band, hold, crossing to rx_clk
+u_admission                  151    in-flight count, margin, sequence number
 reset synchronizers          12     four, 3 cells each
 partition level              815    mostly inverters on the outputs
-total                        7,120  3,750 registers, 1,426.6 um2
+total                        7,184  3,751 registers, 1,431.7 um2
 ============================ ====== ====================================================
 
 The partition counts at each depth and the top's own counts are listed below
@@ -1041,37 +1045,41 @@ against the planned figures. The plan's figures were estimates. Sign-off's
 cell settings are twice each level's first synthesis, 56,000 for the top's
 own logic (28,000 cells) and 14,200 for the partition (7,100 cells), and its
 size check bars 1.5 times the setting, 84,000 and 21,300 synthesized cells.
-The top's own logic synthesizes to 55,302 cells in release 2.0 with the
-word-packed store, within that bar.
+In release 3.1 the top's own logic synthesizes to 55,609 cells and the
+partition to 7,184, within those bars.
 
 ==================== ========== ======= ====================================================
 Level                Planned    Cells   Note
 ==================== ========== ======= ====================================================
-ibuf_port, depth 10  20,000     7,096   FIFO_DEPTH chosen, after the counter clock gates
+ibuf_port, depth 10  20,000     7,184   FIFO_DEPTH chosen, release 3.1
 ibuf_port, depth 8   20,000     6,266   first synthesis
 ibuf_port, depth 6   20,000     5,361   first synthesis
 ibuf (own), beats    16,000     28,343  store unit of one beat per row, u_store0 to
                                         u_store3 about 5,790 each, u_output 2,169
-ibuf (own), words    41,900 to  54,970  word-packed regions, u_store0 to u_store3 12,635
-                     46,100             each, u_output 1,630, u_apb 1,011, u_config 729,
-                                        top level 1,023
-ibuf, whole          96,000     83,354  4 x 7,096 + 54,970, before placement
+ibuf (own), words    41,900 to  55,609  word-packed regions, release 3.1, u_store0 to
+                     46,100             u_store3 12,448 each, u_output 1,630, u_apb 955,
+                                        u_config 745 and its four stages 75 each, top
+                                        level 2,154 with 1,056 isolation gates
+ibuf, whole          96,000     84,345  4 x 7,184 + 55,609, before placement
 ==================== ========== ======= ====================================================
 
 FIFO_DEPTH sets most of the partition size, and it is set to 10, the allowed
 value nearest the planned 20,000. The partition stays about 13,000 cells
 short of that figure. Every register serves the function, and no logic is
-added to reach a size.
+added to reach a size. Placement adds the clock tree, repair and hold
+buffers, spares and taps. In release 3.1 each partition places 9,801
+cells and the top 80,642 of its own, 119,846 for the block against the
+requirement's estimate of about 96,000 (runs P25 and T36).
 
-A word-packed store unit holds 5,781 registers: four read buffer slots of 544
-bits, two write queue rows of 544 bits, and the beat, hold, staging and read
-registers of 537 bits each. About 2,770 of its cells are the buffer's head
-mux and the read register's input mux, and 2,460 are inverters. ASAP7's
-DFFHQN has only a QN output, so synthesis puts an inverter on a register's
-output wherever polarity must be kept, most of them on the write queue rows
-at the write mux. The plan's figure of 13,600 to 17,800 added cells counted
-the registers but not these inverters and muxes, and the revision adds
-26,600.
+A word-packed store unit holds 5,799 registers in release 3.1: four read
+buffer slots of 544 bits, two write queue rows of 544 bits, and the beat,
+hold, staging and read registers of 537 bits each. About 2,570 of its cells
+are the read buffer's head and read register muxes, and 2,020 are
+inverters. ASAP7's DFFHQN has only a QN output, so synthesis puts an
+inverter on a register's output wherever polarity must be kept, most of
+them on the write queue rows at the write mux. The plan's figure of 13,600 to 17,800 added cells counted
+the registers but not these inverters and muxes, and the revision added
+26,600 when it was made (Hippocampus-IBUF run records, record 2.12).
 
 9 Verification
 ==============

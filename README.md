@@ -36,23 +36,23 @@ Figures of paths through the SRAMs are estimates, since the SRAMs have one typic
 
 ### Path classes at 0.8 ns
 
-The worst setup slack of each class of core_clk paths at SS (`make path-classes`), from the baseline (release 2.1's RTL at 0.8 ns, run T24, placed) to release 3.0's release run (T31, placed and routed on sign-off's parasitics), with the number of failing endpoints where there are any.
+The worst setup slack of each class of core_clk paths at SS (`make path-classes`), from the baseline (release 2.1's RTL at 0.8 ns, run T24, placed) to release 3.1's release run (T36, placed, and routed on sign-off's parasitics), with the number of failing endpoints where there are any. Release 3.0's figures (T31) are in record 2.36. The placed top of T24 was estimated with the partition's layer settings, which read the top's long wires slower than its own placement does, and T36's with the top's own settings.
 
-| Class | T24, placed (baseline) | T31, placed | T31, routed |
+| Class | T24, placed (baseline) | T36, placed | T36, routed |
 |---|---|---|---|
-| arbitration loop | -0.4 ps (1 failing) | +116.1 ps | +85.6 ps |
-| macro read to read register | +428.8 ps | +418.7 ps | +475.1 ps |
-| read register to output register | +153.4 ps | +193.5 ps | +114.1 ps |
-| output register to north pins | +62.2 ps | +56.6 ps | +27.8 ps |
-| store column into region_free | -5.3 ps (6 failing) | +144.9 ps | +126.9 ps |
-| region_free hop into partitions | +270.9 ps | +279.6 ps | +216.1 ps |
-| store column write side | +78.5 ps | +100.7 ps | +59.1 ps |
-| partition outputs into the top | +101.4 ps | +89.4 ps | +105.4 ps |
-| cfg hop | +128.3 ps | +150.1 ps | +100.4 ps |
-| scan inputs | +34.4 ps | +64.7 ps | +16.5 ps |
-| every core_clk path, top | -5.3 ps (7 failing) | +34.1 ps | +16.5 ps |
-| partition: region_free into admission | +68.3 ps | +68.3 ps | +149.5 ps |
-| partition: every core_clk path | +68.3 ps | +68.3 ps | +145.5 ps |
+| arbitration loop | -0.4 ps (1 failing) | +111.0 ps | +107.3 ps |
+| macro read to read register | +428.8 ps | +406.2 ps | +453.4 ps |
+| read register to output register | +153.4 ps | +150.6 ps | +130.1 ps |
+| output register to north pins | +62.2 ps | +60.2 ps | +28.2 ps |
+| store column into region_free | -5.3 ps (6 failing) | +148.0 ps | +163.4 ps |
+| region_free hop into partitions | +270.9 ps | +148.1 ps | +77.9 ps |
+| store column write side | +78.5 ps | +117.6 ps | +86.3 ps |
+| partition outputs into the top | +101.4 ps | +91.1 ps | +96.4 ps |
+| cfg hop | +128.3 ps | +72.0 ps | +33.3 ps |
+| scan inputs | +34.4 ps | +37.0 ps | +9.6 ps |
+| every core_clk path, top | -5.3 ps (7 failing) | +17.8 ps | +9.6 ps |
+| partition: region_free into admission | +68.3 ps | +89.9 ps | +38.4 ps |
+| partition: every core_clk path | +68.3 ps | +72.9 ps | +38.4 ps |
 
 ## Building and testing
 
@@ -60,7 +60,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (25 checks in 17 minutes on a clean clone at 84504f8 with an empty HOME).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the MAC bus isolation bench and a gate left open on one port; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist with its RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (25 checks in 17 minutes on a clean clone at 84504f8 with an empty HOME).
 
 | Command | What it does |
 |---|---|
@@ -72,6 +72,7 @@ It runs sign-off's lock, design, bench, mutants and coverage checks on both leve
 | `make read-buffer-bench`, `make read-buffer-fault` | the read buffer in lockstep with release 2.1's on store-legal traffic, and a planted fault of its ready after a pop |
 | `make admission-bench`, `make admission-fault` | admission at exactly the threshold behind a frame, on the partition with region_free driven with the top's timing, at both FIFO depths and core periods of 0.8 and 1.0 ns; release 3.0's count of beats in flight must fail it |
 | `make apb-reset-bench`, `make apb-reset-fault` | core_rst_n or preset_n falling between pclk edges during APB reads, failing on any change of apb_pready, apb_pslverr or apb_prdata away from a pclk edge; release 3.0's pclk reset synchronizers must fail it |
+| `make isolation-bench`, `make isolation-fault` | the MAC data and sideband at the pins of every partition, with each MAC driving random values in words and idle cycles: 0 while rx_valid is 0, the MAC's values while it is 1; port 3's bytes wired past their gate must fail it |
 | `make band-fault` | the top bench on a band of 2 rows, which must fail |
 | `make path-classes` | the worst setup slack of each core_clk path class at SS, on the placed levels or any database and parasitics given |
 | `make check-spares`, `make check-spares-fault` | the spare clusters of both levels against their mix, ties, clocks and distance bound; the twin deletes a cluster and must fail |
@@ -128,10 +129,9 @@ Open:
 - Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
 - Six mutants survive sign-off's mutant run at the top (90.0% against 85%). One, on next_high_end in the read buffer, is caught by the read buffer's lockstep bench, which sign-off does not run. Five are killed by no test: `last_beat & stored_request` stuck at 0 in the store (a beat arriving with the grant that pops the last buffered beat, which only a cycle-exact store test would see), `region_full` stuck at 0 in the store's write (unreachable under admission), and three on reset logic (u_port1's rx reset stage left without reset, a reset value of the configuration stage, and the configuration request synchronizer's reset held off). Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
 - The idle power is 6.020 mW against the 6.19 mW budget, 0.17 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
-- No functional test sees the MAC bus isolation gates, since the partition ignores its MAC bus while rx_valid is 0. Only `make idle-power` would show their loss, as a rise of about 1 mW.
-- eqcheck proved the placed top equal to release 3.1's RTL once on the development build (`make equiv-top`, 26 s); CI proves the placed partition only.
-- The sizes of the specification, section 8, the path classes above, and the integration notes' clock insertion and IR tables and the skew schedule's per-pin table are release 3.0's (T31). Release 3.1's own figures of these are in record 2.38 and the table above; its top synthesizes 55,609 cells and places 80,642.
+- The MAC bus isolation bench runs the RTL only. Gates lost in the netlist are caught by equivalence of the placed top, which CI does not run, and by `make idle-power`, as a rise of about 1 mW.
+- The equivalence checker proved the placed top equal to release 3.1's RTL once on the development build (`make equiv-top`, 26 s); CI proves the placed partition only.
 - The closing beat of an rx reset carries bytes 0 or, where the FIFO shows the frame's last word in that cycle, that word's count of 33 to 63; it is always two words, which is what the store relies on.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair. The fill thresholds' edge A + 2 is checked only at the unit.
 - The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the bench.
-- The partition is 7,180 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
+- The partition is 7,184 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
