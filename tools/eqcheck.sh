@@ -7,6 +7,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Usage: tools/eqcheck.sh ibuf_port|ibuf [EDIT.tcl [NAME]]
+# EQ_NETLIST names a Verilog netlist to check in place of the placed one,
+# such as the synthesized top, which has no scan chains yet.
 level=$1
 edit=${2:-}
 name=${3:-$level}
@@ -39,7 +41,12 @@ case $level in
     exit 2
     ;;
 esac
-[ -f "$database" ] || { echo "eqcheck: $database is missing (FAIL)" >&2; exit 2; }
+netlist=${EQ_NETLIST:-}
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || { echo "eqcheck: $netlist is missing (FAIL)" >&2; exit 2; }
+else
+  [ -f "$database" ] || { echo "eqcheck: $database is missing (FAIL)" >&2; exit 2; }
+fi
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with the inputs one level below.
@@ -48,23 +55,30 @@ work=$(realpath build/verif)/eq_$name
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# Reference from the RTL
+# Reference from the RTL, without the scan outputs where the placed netlist
+# is written without them
+removed=(--remove-port scan_out)
+[ -z "$netlist" ] || removed=()
 sources=(rtl/ibuf_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/ibuf_pkg.sv ] || sources+=("$file")
 done
 start=$(date +%s.%N)
 taskset -c "$cpus" gatesyn ref --top "$level" "${boxes[@]}" \
-  $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
+  $(printf -- '--lib %s ' "${libraries[@]}") "${removed[@]}" \
   --threads "$threads" --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
   "${sources[@]}" > "$work/ref.log" 2>&1 \
   || { echo "eqcheck $name: the reference was not written, no verdict (FAIL)" >&2; exit 2; }
 
-# Placed netlist without scan outputs
-NETLIST_DB=$database NETLIST_OUT=$work/in/net.v NETLIST_EDIT=$edit NETLIST_SCAN=drop \
-  taskset -c "$cpus" laypnr -threads "$threads" -no_splash -exit -log "$work/netlist.log" \
-  scripts/write_netlist.tcl > /dev/null \
-  || { echo "eqcheck $name: the netlist was not written, no verdict (FAIL)" >&2; exit 2; }
+# Placed netlist without scan outputs, or the netlist given
+if [ -n "$netlist" ]; then
+  cp "$netlist" "$work/in/net.v"
+else
+  NETLIST_DB=$database NETLIST_OUT=$work/in/net.v NETLIST_EDIT=$edit NETLIST_SCAN=drop \
+    taskset -c "$cpus" laypnr -threads "$threads" -no_splash -exit -log "$work/netlist.log" \
+    scripts/write_netlist.tcl > /dev/null \
+    || { echo "eqcheck $name: the netlist was not written, no verdict (FAIL)" >&2; exit 2; }
+fi
 
 # Job
 quoted=$(printf "'%s', " "${libraries[@]}")
