@@ -530,7 +530,7 @@ expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "$@: planted fault NOT caught (exit $$status)" >&2; exit 1; fi; \
   echo "$@: planted fault caught"
 
-.PHONY: equiv-port equiv-top equiv-port-fault xprop xprop-rtl xprop-netlist xprop-fault \
+.PHONY: equiv-port equiv-top equiv-port-fault equiv-synth-top equiv-synth-top-fault xprop xprop-rtl xprop-netlist xprop-fault \
         scan-sim scan-sim-port scan-sim-top scan-sim-fault
 
 # Equivalence of the placed netlists with the RTL
@@ -544,6 +544,18 @@ equiv-top:
 
 equiv-port-fault: $(PORT_DIR)/6_place.odb
 	@$(call expect_fail,$(EQUIV_CHECK) ibuf_port tests/cases/equiv_port_gate.tcl port_fault)
+
+# The synthesized top, which needs no layout, against the RTL. Its scan
+# outputs are still the RTL's constant ones.
+equiv-synth-top: $(TOP_DIR)/synth.v
+	EQ_NETLIST=$(TOP_DIR)/synth.v $(EQUIV_CHECK) ibuf "" synth_top
+
+# The first AND2 of the top's own logic made an OR2 must fail it
+equiv-synth-top-fault: $(TOP_DIR)/synth.v
+	@mkdir -p $(BUILD)/verif
+	awk '/^module ibuf\(/ { top = 1 } top && !done && sub(/ AND2x2_ASAP7_75t_L /, " OR2x2_ASAP7_75t_L ") { done = 1 } \
+	  { print } END { exit !done }' $(TOP_DIR)/synth.v > $(BUILD)/verif/synth_top_fault.v
+	@$(call expect_fail,EQ_NETLIST=$(BUILD)/verif/synth_top_fault.v $(EQUIV_CHECK) ibuf "" synth_top_fault)
 
 # Four-state reset check of the top, RTL and synthesized netlists
 xprop: xprop-rtl xprop-netlist

@@ -112,6 +112,10 @@ step early_port     make early-port
 step synth_top      make synth-top
 step early_top      make early-top
 
+# The synthesized top against its RTL, and a gate of it changed
+step equiv_top      make equiv-synth-top
+step equiv_top_fault make equiv-synth-top-fault
+
 # Checks run in the background
 collect
 
