@@ -416,6 +416,73 @@ $(ISOLATION_FAULTS): isolation-fault-%: tests/cases/isolation_%.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(ISOLATION_FAULT)_$*)/bench $(ISOLATION_FAULT)_$*/$(ISOLATION_BENCH))
 
 # -----------------------------------------------------------------------------
+# Reset bench
+# -----------------------------------------------------------------------------
+
+RESETS_BENCH  := tb/unit/run_resets.sh
+RESETS_FAULT  := $(BUILD)/unit_resets_fault
+RESETS_CASES  := port1_rx_stage2 stage3_fill1_reset stage3_fill1_load config_request_sync
+RESETS_FAULTS := $(addprefix resets-fault-,$(RESETS_CASES))
+
+.PHONY: resets-bench resets-fault $(RESETS_FAULTS)
+
+# Every reset synchronizer cleared at the fall of its reset, before an edge
+# of its clock, and released at its clock's edge 2, both pclk views changing
+# at pclk edge 2 only, and the core's configuration path at its reset values
+# from core edge 1 after the fall to edge 2 after the rise, with a transfer in
+# flight. rx_fill reads 3 through a core reset and 0 with empty regions,
+# while every fill threshold is set to each single bit in turn. Whole design
+# at the design's core period (core_clk's period_ns in design.json), log in
+# build/unit_resets
+resets-bench:
+	$(RESETS_BENCH)
+
+# Port 1's rx reset synchronizer without the asynchronous reset of its second
+# stage, port 3's configuration stage resetting FILL1 with bit 7 set or
+# loading FILL1 without bit 7, and the core's configuration request
+# synchronizer without reset must each fail the bench (exit 1). A bench that
+# does not build or prints no verdict (exit 2) is no catch.
+resets-fault: $(RESETS_FAULTS)
+
+$(RESETS_FAULTS): resets-fault-%: tests/cases/resets_%.patch
+	rm -rf $(RESETS_FAULT)_$* && mkdir -p $(RESETS_FAULT)_$*
+	cp -r rtl tb design.json $(RESETS_FAULT)_$*/
+	patch -d $(RESETS_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/resets_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(RESETS_FAULT)_$*)/bench $(RESETS_FAULT)_$*/$(RESETS_BENCH))
+
+# -----------------------------------------------------------------------------
+# Store grant bench
+# -----------------------------------------------------------------------------
+
+STORE_GRANT_BENCH  := tb/unit/run_store_grant.sh
+STORE_GRANT_FAULT  := $(BUILD)/unit_store_grant_fault
+STORE_GRANT_CASES  := last_pop queue_reset
+STORE_GRANT_FAULTS := $(addprefix store-grant-fault-,$(STORE_GRANT_CASES))
+
+.PHONY: store-grant-bench store-grant-fault $(STORE_GRANT_FAULTS)
+
+# One store controller with the arbiter's request register for its port,
+# under random frames and grants: every granted beat in the read register two
+# edges after its grant and in order, a request in the cycle after the beat
+# register is loaded whenever every earlier beat of the port has been
+# granted, and nothing held after a core reset placed while rows wait in the
+# write queue. The store's assertions count as failures. At the design's core
+# period (core_clk's period_ns in design.json), log in build/unit_store_grant
+store-grant-bench:
+	$(STORE_GRANT_BENCH)
+
+# The stored flag kept through the grant of the last buffered beat, and the
+# write queue pointers without reset, must each fail the bench (exit 1). A
+# bench that does not build or prints no verdict (exit 2) is no catch.
+store-grant-fault: $(STORE_GRANT_FAULTS)
+
+$(STORE_GRANT_FAULTS): store-grant-fault-%: tests/cases/store_grant_%.patch
+	rm -rf $(STORE_GRANT_FAULT)_$* && mkdir -p $(STORE_GRANT_FAULT)_$*
+	cp -r rtl tb design.json $(STORE_GRANT_FAULT)_$*/
+	patch -d $(STORE_GRANT_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/store_grant_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(STORE_GRANT_FAULT)_$*)/bench $(STORE_GRANT_FAULT)_$*/$(STORE_GRANT_BENCH))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 
