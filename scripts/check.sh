@@ -91,6 +91,13 @@ step apb_reset_fault    make apb-reset-fault
 step isolation_bench    make isolation-bench
 step isolation_fault    make isolation-fault
 
+# Reset synchronizers and the configuration path through resets, the store
+# controller's requests and grants, and the planted faults that they must fail
+step resets_bench       make resets-bench
+step resets_fault       make resets-fault
+step store_grant_bench  make store-grant-bench
+step store_grant_fault  make store-grant-fault
+
 # Partition through placement, held to its gates and targets
 step place_port     make place-port
 step gates_port     env LEVEL=ibuf_port DEF=build/ibuf_port/6_place.def SDC=constraints/ibuf_port.sdc \
