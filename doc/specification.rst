@@ -1271,16 +1271,35 @@ Three scripts cover what the bench cannot. The four-state simulation
 (make xprop) runs the top on the RTL and on the synthesized netlists and
 fails when a control output is unknown after reset. The scan shift
 simulation (make scan-sim) shifts a pattern through every chain of the
-placed levels. The equivalence check (make equiv-port) proves the placed
-partition netlist equal to the RTL.
+placed levels. The equivalence check proves the placed partition netlist
+(make equiv-port) and the synthesized top (make equiv-synth-top) equal to
+their RTL.
 
-The sign-off bench samples apb_pready at the falling edge of pclk and sees
-region_free only from outside, so two unit benches check what it cannot.
-The APB reset bench (make apb-reset-bench) lets core_rst_n or preset_n fall
-2 to 8 ns after a pclk edge, in a wait cycle of a counter read or in a CTRL
-read, and fails on any change of apb_pready, apb_pslverr or apb_prdata away
-from a pclk rising edge. The admission bench (make admission-bench) is
-described in section 9.3.
+The sign-off bench samples apb_pready at the falling edge of pclk, sees
+region_free and the partitions' MAC pins only from outside, and cannot tell
+some reset and grant faults from the design at the ports. Unit benches
+check what it cannot, each with planted faults that it must fail.
+
+============================ ==================================================================
+Bench                        Checks
+============================ ==================================================================
+make apb-reset-bench         core_rst_n or preset_n falling 2 to 8 ns after a pclk edge, in a
+                             wait cycle of a counter read or in a CTRL read: no change of
+                             apb_pready, apb_pslverr or apb_prdata away from a pclk rising edge
+make admission-bench         section 9.3
+make isolation-bench         the MAC data and sideband at every partition's pins: 0 while
+                             rx_valid is 0, the MAC's values while it is 1, with the MACs
+                             driving random values (section 2.2)
+make resets-bench            every reset synchronizer output cleared at its reset's fall before
+                             a clock edge and released at edge 2, the configuration path at
+                             its reset values from core edge 1 after the fall to edge 2 after
+                             the rise, rx_fill at 3 through a core reset and at 0 with empty
+                             regions under every single-bit fill threshold
+make store-grant-bench       one store controller: each granted beat in the read register two
+                             edges after its grant and in order, a request in the cycle after
+                             a beat reaches an empty port, nothing held after a core reset
+                             with rows in the write queue
+============================ ==================================================================
 
 9.3 Not covered
 ---------------
@@ -1327,7 +1346,9 @@ The following are not exercised or not checked exactly.
   alone still loses grants in three of the four (down to 968 beats per 1,000
   cycles), as the model found.
 * Two mutants of sign-off's draw at the top, which no output or register of
-  the interface specification can tell from the design:
+  the interface specification can tell from the design. The reset bench
+  fails the first by reading the synchronizer's output by hierarchical
+  name, and nothing fails the second:
 
   - The second stage of a partition's rx-domain receive reset synchronizer
     without its reset (u_port1.u_rx_reset.stage2). The rx side then takes
