@@ -132,7 +132,7 @@ Open:
 - Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
 - Six mutants survive sign-off's mutant run at the top (90.0% against 85%), which runs the locked bench alone. Five are killed by the project's unit benches in CI: next_high_end in the read buffer by the read buffer's lockstep bench; `last_beat & stored_request` stuck at 0 in the store by the store grant bench; port 3's FILL1 bit 7 taken as 0 by its configuration stage by the reset bench, at rx3_fill; u_port1's rx reset stage left without reset by the reset bench, by hierarchical name, since no port shows it; and the write queue pointers' reset held off in u_store0 by the store grant bench, from random power-up state only, since any legal reset drains the queue. `region_full` stuck at 0 in the store's write is unreachable under admission and killed by no test. Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
 - The idle power is 6.020 mW against the 6.19 mW budget, 0.17 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
-- The MAC bus isolation bench runs the RTL only. CI proves the synthesized top equal to its RTL, gates included. The placed top's equivalence (`make equiv-top`, 26 s) needs the partition's whole flow and ran once, on the development build of release 3.1.
+- The MAC bus isolation bench runs the RTL only. CI proves the synthesized top equal to its RTL, gates included. The placed top's equivalence (`make equiv-top`, 22 s) needs the partition's whole flow, so CI does not run it; it passed on release 3.1's release build (T36) at 00874f7.
 - The closing beat of an rx reset carries bytes 0 or, where the FIFO shows the frame's last word in that cycle, that word's count of 33 to 63; it is always two words, which is what the store relies on.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair. The fill thresholds' edge A + 2 is checked only at the unit.
 - The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the bench.
