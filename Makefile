@@ -483,6 +483,41 @@ $(STORE_GRANT_FAULTS): store-grant-fault-%: tests/cases/store_grant_%.patch
 	@$(call expect_fail,UNIT_BUILD=$(abspath $(STORE_GRANT_FAULT)_$*)/bench $(STORE_GRANT_FAULT)_$*/$(STORE_GRANT_BENCH))
 
 # -----------------------------------------------------------------------------
+# Store fill bench
+# -----------------------------------------------------------------------------
+
+STORE_FILL_BENCH  := tb/unit/run_store_fill.sh
+STORE_FILL_FAULT  := $(BUILD)/unit_store_fill_fault
+STORE_FILL_CASES  := region_full
+STORE_FILL_FAULTS := $(addprefix store-fill-fault-,$(STORE_FILL_CASES))
+
+.PHONY: store-fill-bench store-fill-fault $(STORE_FILL_FAULTS)
+
+# One store controller without admission, filled with no grants until its
+# region holds exactly 256 rows, ending on a whole row, on a one-word beat in
+# P or on half a beat in P, some after flushes: region_free 0, occupancy 256
+# and no overflow, then every beat read back in order with its control and
+# sequence number and region_free back at 256. Further rows offered to the
+# full region must each be dropped and counted in the overflow count, with
+# the stored rows read back unchanged. The store's assertions count as
+# failures, except its assertion on a write into a full region inside the
+# overflow windows, which must fire once for each dropped row. At the
+# design's core period (core_clk's period_ns in design.json), log in
+# build/unit_store_fill
+store-fill-bench:
+	$(STORE_FILL_BENCH)
+
+# The SRAM write enable ignoring region_full must fail the bench (exit 1). A
+# bench that does not build or prints no verdict (exit 2) is no catch.
+store-fill-fault: $(STORE_FILL_FAULTS)
+
+$(STORE_FILL_FAULTS): store-fill-fault-%: tests/cases/store_fill_%.patch
+	rm -rf $(STORE_FILL_FAULT)_$* && mkdir -p $(STORE_FILL_FAULT)_$*
+	cp -r rtl tb design.json $(STORE_FILL_FAULT)_$*/
+	patch -d $(STORE_FILL_FAULT)_$* -p0 --no-backup-if-mismatch -s < tests/cases/store_fill_$*.patch
+	@$(call expect_fail,UNIT_BUILD=$(abspath $(STORE_FILL_FAULT)_$*)/bench $(STORE_FILL_FAULT)_$*/$(STORE_FILL_BENCH))
+
+# -----------------------------------------------------------------------------
 # Later stages
 # -----------------------------------------------------------------------------
 
