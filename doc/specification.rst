@@ -1299,6 +1299,10 @@ make store-grant-bench       one store controller: each granted beat in the read
                              edges after its grant and in order, a request in the cycle after
                              a beat reaches an empty port, nothing held after a core reset
                              with rows in the write queue
+make store-fill-bench        one store controller filled to exactly 256 rows with no grants,
+                             region_free 0, every word read back in order; rows offered to the
+                             full region dropped and counted in OVERFLOW, with the store's
+                             assertion firing once for each
 ============================ ==================================================================
 
 9.3 Not covered
@@ -1328,11 +1332,17 @@ The following are not exercised or not checked exactly.
   the FIFO fills writes more than one word per core cycle, which the
   write-pointer crossing assertion forbids, so the overflow rule cannot be
   reached within the specification.
-* A region that fills to 256 rows, and so a write into a full region and the
-  OVERFLOW count. A stored port is granted at least one beat in four cycles,
-  so at least 0.19 rows a cycle are read while the last admitted frame brings
-  at most 0.31 (0.39 at 1.0 ns). A region held at its admission limit of 232
-  claimed rows peaked at an OCCUPANCY of 238 rows in run admission at 1.0 ns.
+* A region that fills to 256 rows in the whole design, and so a write into
+  a full region and the OVERFLOW register. A stored port is granted at least
+  one beat in four cycles, so at least 0.19 rows a cycle are read while the
+  last admitted frame brings at most 0.31 (0.39 at 1.0 ns). A region held at
+  its admission limit of 232 claimed rows peaked at an OCCUPANCY of 238 rows
+  in run admission at 1.0 ns. The store fill bench fills one store
+  controller's region exactly and overflows it, but not through the APB
+  registers. After an overflow it checks only the dropped rows and their
+  count. A dropped row that holds the second word of a beat whose first word
+  is already stored would split the beat, and no document or test says what
+  the read side then does.
 * Forced writes on ports 1 to 3. Only port 0 is taken through them; the four
   store units are one module.
 * The stored rate over the wider interval in which a port merely holds
@@ -1348,7 +1358,8 @@ The following are not exercised or not checked exactly.
 * Two mutants of sign-off's draw at the top, which no output or register of
   the interface specification can tell from the design. The reset bench
   fails the first by reading the synchronizer's output by hierarchical
-  name, and nothing fails the second:
+  name, and the store fill bench fails the second on one store controller,
+  which admission does not bound:
 
   - The second stage of a partition's rx-domain receive reset synchronizer
     without its reset (u_port1.u_rx_reset.stage2). The rx side then takes

@@ -97,6 +97,8 @@ step resets_bench       make resets-bench
 step resets_fault       make resets-fault
 step store_grant_bench  make store-grant-bench
 step store_grant_fault  make store-grant-fault
+step store_fill_bench   make store-fill-bench
+step store_fill_fault   make store-fill-fault
 
 # Partition through placement, held to its gates and targets
 step place_port     make place-port

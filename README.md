@@ -60,7 +60,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the MAC bus isolation bench and a gate left open on one port; the reset bench and the store grant bench, which test the rules behind the top's surviving mutants, with those mutants planted; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist and of the synthesized top with their RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (33 checks in 13 minutes on a clean clone at 844bc75 with an empty HOME).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the MAC bus isolation bench and a gate left open on one port; the reset, store grant and store fill benches, which test the rules behind the top's surviving mutants, with those mutants planted; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist and of the synthesized top with their RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (33 checks in 13 minutes on a clean clone at 844bc75 with an empty HOME).
 
 | Command | What it does |
 |---|---|
@@ -75,6 +75,7 @@ It runs sign-off's lock, design, bench, mutants and coverage checks on both leve
 | `make isolation-bench`, `make isolation-fault` | the MAC data and sideband at the pins of every partition, with each MAC driving random values in words and idle cycles: 0 while rx_valid is 0, the MAC's values while it is 1; port 3's bytes wired past their gate must fail it |
 | `make resets-bench`, `make resets-fault` | every reset synchronizer cleared at its reset's fall before a clock edge and released at edge 2, the configuration path at its reset values through a core reset with a transfer in flight, and rx_fill through a core reset and under every single-bit fill threshold; four planted faults must fail it |
 | `make store-grant-bench`, `make store-grant-fault` | one store controller with the arbiter's request register: each granted beat in the read register two edges after its grant and in order, a request for a beat that reaches an empty port, nothing held after a core reset; two planted faults must fail it |
+| `make store-fill-bench`, `make store-fill-fault` | one store controller filled to exactly 256 rows in 18 rounds and read back in order, and rows offered to the full region dropped and counted in OVERFLOW; the write enable ignoring region_full must fail it |
 | `make equiv-synth-top`, `make equiv-synth-top-fault` | equivalence of the synthesized top with its RTL, and one of its gates changed, which must fail |
 | `make band-fault` | the top bench on a band of 2 rows, which must fail |
 | `make path-classes` | the worst setup slack of each core_clk path class at SS, on the placed levels or any database and parasitics given |
@@ -130,10 +131,10 @@ Open:
 
 - The admission bench checks the threshold exactly behind one frame, with nothing draining, on the partition alone; under load the sign-off bench still judges admission only against the band seen from outside.
 - Equivalence of the restructured RTL with release 2.1's ended twice with no answer (record 2.34). The change stands on the locked bench, the RTL's assertions and the read buffer's lockstep bench; the store has no lockstep bench.
-- Six mutants survive sign-off's mutant run at the top (90.0% against 85%), which runs the locked bench alone. Five are killed by the project's unit benches in CI: next_high_end in the read buffer by the read buffer's lockstep bench; `last_beat & stored_request` stuck at 0 in the store by the store grant bench; port 3's FILL1 bit 7 taken as 0 by its configuration stage by the reset bench, at rx3_fill; u_port1's rx reset stage left without reset by the reset bench, by hierarchical name, since no port shows it; and the write queue pointers' reset held off in u_store0 by the store grant bench, from random power-up state only, since any legal reset drains the queue. `region_full` stuck at 0 in the store's write is unreachable under admission and killed by no test. Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
+- Six mutants survive sign-off's mutant run at the top (90.0% against 85%), which runs the locked bench alone. All six are killed by the project's unit benches in CI: next_high_end in the read buffer by the read buffer's lockstep bench; `last_beat & stored_request` stuck at 0 in the store by the store grant bench; port 3's FILL1 bit 7 taken as 0 by its configuration stage by the reset bench, at rx3_fill; u_port1's rx reset stage left without reset by the reset bench, by hierarchical name, since no port shows it; the write queue pointers' reset held off in u_store0 by the store grant bench, from random power-up state only, since any legal reset drains the queue; and `region_full` stuck at 0 in the store's write, which admission makes unreachable in the design, by the store fill bench on one store controller. Two mutants survive at the partition on the FIFO's full-close logic, which the specification makes unreachable.
 - The idle power is 6.020 mW against the 6.19 mW budget, 0.17 mW of margin, and half of it is the switching of the top's SLVT clock buffers.
 - The MAC bus isolation bench runs the RTL only. CI proves the synthesized top equal to its RTL, gates included. The placed top's equivalence (`make equiv-top`, 22 s) needs the partition's whole flow, so CI does not run it; it passed on release 3.1's release build (T36) at 00874f7.
 - The closing beat of an rx reset carries bytes 0 or, where the FIFO shows the frame's last word in that cycle, that word's count of 33 to 63; it is always two words, which is what the store relies on.
 - The bench does not see edge A, which lies inside the block, so the transfer case checks one cut and no mixed pair. The fill thresholds' edge A + 2 is checked only at the unit.
-- The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the bench.
+- The bench skips exact fill checks for 200 ns after an enable change, the APB defaults or a core reset release. No region fills to 256 rows in the system bench; the store fill bench fills one store controller's region exactly.
 - The partition is 7,184 synthesized cells at FIFO_DEPTH 10, the largest allowed depth, against the requirement's estimate of 20,000. Nothing was added to reach a size.
