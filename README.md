@@ -60,7 +60,7 @@ The test command, which CI runs on every landing:
 
     scripts/check.sh
 
-It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the MAC bus isolation bench and a gate left open on one port; the reset, store grant and store fill benches, which test the rules behind the top's surviving mutants, with those mutants planted; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist and of the synthesized top with their RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (33 checks in 13 minutes on a clean clone at 844bc75 with an empty HOME).
+It runs sign-off's lock, design, bench, mutants and coverage checks on both levels; the fill status unit bench at the design's core period and at 1.0 ns with the planted faults that it must fail at both; the closing beat bench of an rx reset on a stored port (design review, H2) and its planted one-word beat; the read buffer's unit bench in lockstep with release 2.1's read buffer and its planted fault; the admission bench and the APB reset bench, each with release 3.0's logic as the planted fault; the MAC bus isolation bench and a gate left open on one port; the reset, store grant and store fill benches, which test the rules behind the top's surviving mutants, with those mutants planted; the band of the fill rule narrowed to 2 rows, which the top bench must fail (`make band-fault`, in the background); the partition's flow through placement with its constraint, placement and supply gates; the layout check against the floorplan and scan targets and the spare check of the placed partition; equivalence of the placed partition netlist and of the synthesized top with their RTL; early sign-off of both levels; and the planted faults that each of the project's own checks must catch. It ends with a count of passed and failed checks (35 checks in 16 minutes on a clean clone at e8c9529 with an empty HOME).
 
 | Command | What it does |
 |---|---|
