@@ -320,9 +320,10 @@ its pending word and each waiting beat as a whole row.
 
 A region holds 256 rows of two words. It can fill exactly, so that
 region_free reads 0, and no word is lost. A row written into a full region
-would be dropped and counted
-in OVERFLOW, and an assertion flags it. The admission rule keeps it from
-happening.
+would be dropped and counted in OVERFLOW, and an assertion flags it. Its two
+words are lost, and the frames that they belong to leave without them. How
+the port's later beats are formed after such a loss is not specified. The
+admission rule keeps it from happening.
 
 7.2 Fill status
 ---------------

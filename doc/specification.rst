@@ -1341,8 +1341,8 @@ The following are not exercised or not checked exactly.
   controller's region exactly and overflows it, but not through the APB
   registers. After an overflow it checks only the dropped rows and their
   count. A dropped row that holds the second word of a beat whose first word
-  is already stored would split the beat, and no document or test says what
-  the read side then does.
+  is already stored would split the beat, and the interface specification
+  leaves the beats formed after such a loss unspecified (section 7.1).
 * Forced writes on ports 1 to 3. Only port 0 is taken through them; the four
   store units are one module.
 * The stored rate over the wider interval in which a port merely holds
