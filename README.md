@@ -4,7 +4,7 @@ Hippocampus-IBUF is the ingress buffer of one ingress pipeline of a low-latency 
 
 ![Routed top level: four partitions along the south edge, SRAM columns with their store channels, output unit under the north pins, spare clusters ringed](doc/images/ibuf_routed.png)
 
-**Status: release 3.1 is signed off.** `make signoff THREADS=8` on a clean checkout at commit 00874f7 gave SIGNOFF PASS at both levels (runs P25 and T36, record 2.38 of [runs/runs.rst](runs/runs.rst)), every project measurement passed and `signoff/pending` is empty. Release 3.1 repairs three faults of release 3.0. A frame that found region_free less the beats in flight exactly at the admission threshold could be dropped, and the APB outputs changed between pclk edges when preset_n or core_rst_n fell. Both are mended in the RTL and covered by unit benches in CI (`make admission-bench`, `make apb-reset-bench`) that fail on release 3.0's logic. Idle power is now measured with the MAC bus driven in idle cycles, as in every other run, and the top holds each port's MAC data and sideband at zero while rx_valid is 0, so that the hold delay behind them stays still. Idle power is then 6.020 mW against the 6.19 mW budget. The hand-off views of release 3.1 were written at commit 192085b, which adds a hold margin on the partition's cnt_* outputs and leaves both layouts unchanged. Release 3.0 is built by `make signoff` at commit 0c3b528 (record 2.36), release 2.1, the 1.0 GHz grade, at 8565e87 (records 2.30 and 2.31), and release 1.2 at 04de6fb. The scripts of release 2.1's metal-only change stay in `flow/eco` and run at 8565e87.
+**Status: release 3.1 is signed off.** `make signoff THREADS=8` on a clean checkout at commit 00874f7 gave SIGNOFF PASS at both levels (runs P25 and T36, record 2.38 of [runs/runs.rst](runs/runs.rst)), every project measurement passed and `signoff/pending` is empty. The same command at 71d6fd9, whose layout scripts are unchanged, repeated it in 57 minutes with the same figures (runs P26 and T37, record 2.39). Release 3.1 repairs three faults of release 3.0. A frame that found region_free less the beats in flight exactly at the admission threshold could be dropped, and the APB outputs changed between pclk edges when preset_n or core_rst_n fell. Both are mended in the RTL and covered by unit benches in CI (`make admission-bench`, `make apb-reset-bench`) that fail on release 3.0's logic. Idle power is now measured with the MAC bus driven in idle cycles, as in every other run, and the top holds each port's MAC data and sideband at zero while rx_valid is 0, so that the hold delay behind them stays still. Idle power is then 6.020 mW against the 6.19 mW budget. The hand-off views of release 3.1 were written at commit 192085b, which adds a hold margin on the partition's cnt_* outputs and leaves both layouts unchanged. Release 3.0 is built by `make signoff` at commit 0c3b528 (record 2.36), release 2.1, the 1.0 GHz grade, at 8565e87 (records 2.30 and 2.31), and release 1.2 at 04de6fb. The scripts of release 2.1's metal-only change stay in `flow/eco` and run at 8565e87.
 
 ## Targets and results
 
